@@ -23,23 +23,29 @@ proc split_loads {loads limit span} {
     [split_loads [lrange $sorted $half end] $limit $span]
 }
 
-# a buffer placed at x y, or beside a macro where that is inside one, driving a new net
-proc add_clock_buffer {master name x y} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
+# x y, or just above a macro where that is inside one
+proc clear_of_macros {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
       set y [expr {[$box yMax] + [ord::microns_to_dbu 1.5]}]
     }
   }
+  list $x $y
+}
+
+# a buffer placed at x y, clear of the macros, driving a new net
+proc add_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  lassign [clear_of_macros $x $y] x y
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   return $buffer
@@ -66,8 +72,8 @@ proc drive_parts {parts master prefix} {
 
 # the tree of a group of loads under the net source: leaves, then the given number of branch levels
 # of at most four loads each (the lower ones within spans, so that no branch mixes near and far
-# loads), then one buffer beside the source's driver at x y; extra loads (SRAM
-# clock drivers) join the first branch level, in parallel with the leaves
+# loads), then one buffer beside the source's driver at x y; extra loads (SRAM clock drivers)
+# join the first branch level, in parallel with the leaves
 proc build_tree {name source loads levels x y {extra {}}} {
   set db [ord::get_db]
   set loads [drive_parts [split_loads $loads $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER)] \
@@ -119,11 +125,11 @@ proc leaves_below {inst} {
   return $leaves
 }
 
-# buffers of one level sized a step at a time, timed with the given parasitics, until the mean
-# arrival of the registers under each is within the tolerance of the mean of all leaves of its
-# clock as the level started; each clock is a list of tree names;
+# buffers of one level sized a step at a time, timed with the given parasitics (none: those read
+# from an extraction), until the mean arrival of the registers under each is within the tolerance
+# of the mean of all leaves of its clock as the level started; each clock is a list of tree names;
 # a buffer turns no way back, one whose output slew is over the limit is not made smaller, and one
-# far too early at its smallest waits behind a delay buffer
+# far too early at its smallest waits behind a delay buffer, except on extracted parasitics
 proc balance_level {pattern sizes clocks parasitics} {
   set sizes [lmap name $sizes {[ord::get_db] findMaster $name}]
   set buffers [lmap inst [[ord::get_db_block] getInsts] {
@@ -132,7 +138,9 @@ proc balance_level {pattern sizes clocks parasitics} {
   }]
   set direction {}
   for {set pass 0} {$pass < 8} {incr pass} {
-    estimate_parasitics $parasitics
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
     set resized 0
     foreach trees $clocks {
       set arrivals [dict merge {*}[lmap tree $trees {leaf_arrivals ${tree}_leaf_*}]]
@@ -151,7 +159,7 @@ proc balance_level {pattern sizes clocks parasitics} {
           set step 1
         } elseif {$arrival < $mean - $::env(CTS_TOLERANCE) && $size > 0 && $slew < $::env(CTS_SLEW_LIMIT)} {
           set step -1
-        } elseif {$arrival < $mean - 3 * $::env(CTS_TOLERANCE)} {
+        } elseif {$arrival < $mean - 3 * $::env(CTS_TOLERANCE) && $parasitics ne ""} {
           lassign [$inst getLocation] x y
           while {[[ord::get_db_block] findInst clock_delay_[incr ::clock_delays]] ne "NULL"} {}
           set delay [add_clock_buffer [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] \

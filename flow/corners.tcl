@@ -13,7 +13,6 @@ proc open_corners {file {tree_built 1} {sdc ""}} {
     read_liberty -corner fast $lib
   }
   read_db $file
-  read_sdc [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
   source $::env(PLATFORM)/setRC.tcl
   set_routing_layers -signal M2-$::env(ROUTING_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
   set tech [ord::get_db_tech]
@@ -22,11 +21,14 @@ proc open_corners {file {tree_built 1} {sdc ""}} {
     if {[$layer getRoutingLevel] < $bottom || [$layer getRoutingLevel] > $top} continue
     $layer getName
   }]
+
+  # the SDC picks the register at the mean clock arrival as it is read, so wires come first
+  estimate_parasitics -placement
+  read_sdc [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
 }
 
-# clock arrival and slew at every register clock pin, the clock gates and SRAM clock pins apart:
-# the late arrival at the slowest corner loaded, and the early one at the fastest, taken back from
-# its derate
+# clock arrival and slew at every register clock pin, the SRAM clock pins apart: the late arrival
+# at the slowest corner loaded, and the early one at the fastest, taken back from its derate
 proc report_clock_tree {} {
   set early [expr {[sta::scenes] eq "slow fast" ? 0.95 : 1.0}]
   foreach clock [all_clocks] {

@@ -69,11 +69,8 @@ foreach gate $gates {
     lappend ys $y
   }
 }
-set middle [add_clock_buffer $trunk clock_gates [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-lassign [$middle getLocation] x y
-odb::dbNet_destroy [[$middle findITerm Y] getNet]
-odb::dbInst_destroy $middle
+lassign [clear_of_macros [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] x y
 foreach gate $gates {
   $gate setLocation $x $y
 }
@@ -114,8 +111,6 @@ build_tree clock_ring [[$roots(ring_clk) findITerm Y] getNet] $ring_registers $:
 set_propagated_clock [all_clocks]
 
 # the free-running registers wait for the clock gates' branches behind delay buffers
-set delay [$db findMaster $::env(CTS_DELAY_BUFFER)]
-set core_top [$block findInst clock_core_top]
 while 1 {
   estimate_parasitics -placement
   set gated [dict values [leaf_arrivals clock_word*_leaf_*]]
@@ -124,7 +119,7 @@ while 1 {
   utl::report [format "Gated branches %.1f ps later than the free-running ones" $late]
   if {$late < 10.0} break
   insert_buffer -load_pins [get_pins clock_core_top/A] -buffer_cell $::env(CTS_DELAY_BUFFER) \
-    -buffer_name clock_delay -net_name clock_delay
+    -buffer_name clock_delay -net_name clock_delay_out
 }
 
 # branch and leaf buffers sized towards the mean arrival, from the top down; a word's branches all
@@ -140,7 +135,8 @@ report_clock_tree
 
 # scan chains reordered so that the flip-flops of each leaf buffer follow one another, in the order
 # in which the stitched chain first reaches each leaf: a shift path that stays on one leaf shares
-# its whole clock path, and only the steps between leaves need hold buffers
+# its whole clock path, and only the steps between leaves need hold buffers; the last flip-flop
+# stays last, since repair buffers on its output to the scan port may also drive its logic
 set links 0
 foreach spec $::env(SCAN_CHAINS) {
   lassign [split $spec :] clock bits
@@ -151,34 +147,27 @@ foreach spec $::env(SCAN_CHAINS) {
   for {set bit $first} {$bit <= $last} {incr bit} {
     set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
     set chain {}
-    set tail ""
     while {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$bit\]"] < 0} {
       set inst [[$net getFirstOutput] getInst]
       if {[string match SDFH* [[$inst getMaster] getName]]} {
         set chain [linsert $chain 0 $inst]
         set net [[$inst findITerm SI] getNet]
       } else {
-        if {[llength $chain] == 0} {
-          set tail [$inst findITerm A]
-        }
         set net [[$inst findITerm A] getNet]
       }
     }
-    set head [[[lindex $chain 0] findITerm SI] getNet]
+    set previous [[[lindex $chain 0] findITerm SI] getNet]
     set leaves {}
-    foreach inst $chain {
+    foreach inst [lrange $chain 0 end-1] {
       dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set previous $head
-    foreach inst [concat {*}[dict values $leaves]] {
+    foreach inst [concat {*}[dict values $leaves] [lindex $chain end]] {
       set input [$inst findITerm SI]
       $input disconnect
       $input connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    $tail disconnect
-    $tail connect $previous
-    incr links [expr {[dict size $leaves] - 1}]
+    incr links [dict size $leaves]
   }
 }
 utl::report "Scan chains reordered by clock leaf: $links steps between leaves"

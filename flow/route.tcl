@@ -1,5 +1,4 @@
 source flow/corners.tcl
-source flow/clock_tree.tcl
 open_corners $::env(BUILD_DIR)/cts.odb
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports scan_en]
@@ -12,13 +11,10 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# the clock's branches and leaves sized again on the global route's parasitics, which see the
-# long trunk nets' detours, then repair; the changed nets are routed again
+# repair on the global route's parasitics, the changed nets routed again; extraction reads long
+# nets on M4 up to 40% slower than the global route, so slew is repaired with a margin
 global_route -start_incremental
-set clocks {{clock_core clock_word*} clock_ring}
-balance_level clock_*_branch1_* $::env(CTS_BRANCH_SIZES) $clocks -global_routing
-balance_level clock_*_leaf_* $::env(CTS_LEAF_SIZES) $clocks -global_routing
-repair_design
+repair_design -slew_margin 30
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -35,6 +31,7 @@ save_design global_route
 check_antennas -report_file $::env(BUILD_DIR)/antennas.rpt
 
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
 check_antennas
 report_design_area
 
