@@ -12,6 +12,10 @@ FLOORPLAN_SETTINGS =
 PDN_M7_PITCH =
 include flow/$(LEVEL).mk
 
+# stage scripts that a level may replace with its own
+STITCH_SCRIPT ?= flow/scan_stitch.tcl
+CTS_SCRIPT ?= flow/cts.tcl
+
 export LEVEL PARTITION BLACKBOX_PARAMETERS RTL_FILES
 export BUILD_DIR = build/$(LEVEL)
 export SDC = constraints/$(LEVEL).func.sdc
@@ -69,7 +73,7 @@ flow-ci:
 
 # both levels through placement, the partition's views in between
 flow-place:
-	$(MAKE) LEVEL=txs_stream place congestion views runs/txs_stream_placed.png
+	$(MAKE) LEVEL=txs_stream place congestion views runs/txs_stream_placed.png VIEW_SOURCE=place
 	$(MAKE) LEVEL=txs_top place congestion runs/txs_top_placed.png
 
 synth: $(BUILD_DIR)/synth.v
@@ -113,8 +117,8 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/pdn.odb flow/scan_swap.tcl
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan.odb flow/global_place.tcl $(BUILD_DIR)/place.settings
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/global_place.odb flow/scan_stitch.tcl $(BUILD_DIR)/scan.settings
-	$(call run,stitch,$(OPENROAD) flow/scan_stitch.tcl)
+$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/global_place.odb $(STITCH_SCRIPT) $(BUILD_DIR)/scan.settings
+	$(call run,stitch,$(OPENROAD) $(STITCH_SCRIPT))
 
 $(BUILD_DIR)/checks.ok: $(BUILD_DIR)/stitch.odb flow/checks.tcl $(SHIFT_SDC)
 	@rm -f $@
@@ -128,13 +132,18 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/stitch.odb flow/detail_place.tcl $(BUILD_DI
 $(BUILD_DIR)/route_estimate.rpt: $(BUILD_DIR)/place.odb flow/route_estimate.tcl
 	$(call run,route_estimate,$(OPENROAD) flow/route_estimate.tcl)
 
-$(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_SS.lib &: $(BUILD_DIR)/place.odb flow/views.tcl
+# the views come from the routed partition with its extracted wires; CI, which stops at placement,
+# writes them from the placed one (VIEW_SOURCE = place)
+export VIEW_SOURCE ?= final
+view_inputs = $(BUILD_DIR)/$(VIEW_SOURCE).odb $(if $(filter final,$(VIEW_SOURCE)),$(BUILD_DIR)/final.spef) flow/views.tcl
+
+$(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_SS.lib &: $(view_inputs)
 	$(call run,views_SS,env CORNER=SS CORNER_LIBS="$(LIBS_SLOW)" $(OPENROAD) flow/views.tcl)
 
-$(BUILD_DIR)/$(DESIGN)_TT.lib: $(BUILD_DIR)/place.odb flow/views.tcl
+$(BUILD_DIR)/$(DESIGN)_TT.lib: $(view_inputs)
 	$(call run,views_TT,env CORNER=TT CORNER_LIBS="$(LIBS_TYPICAL)" $(OPENROAD) flow/views.tcl)
 
-$(BUILD_DIR)/$(DESIGN)_FF.lib: $(BUILD_DIR)/place.odb flow/views.tcl
+$(BUILD_DIR)/$(DESIGN)_FF.lib: $(view_inputs)
 	$(call run,views_FF,env CORNER=FF CORNER_LIBS="$(LIBS_FAST)" $(OPENROAD) flow/views.tcl)
 
 # trial size of the partition at two-byte append granularity
@@ -174,9 +183,9 @@ cts_SETTINGS = CLOCK_LAYERS CTS_LEAF_BUFFER CTS_BRANCH_BUFFER CTS_TRUNK_BUFFER C
 route_SETTINGS = ROUTING_ADJUSTMENT ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN
 finish_SETTINGS = FILL_CELLS
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/corners.tcl $(SDC) \
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(CTS_SCRIPT) flow/clock_tree.tcl flow/corners.tcl $(SDC) \
   $(BUILD_DIR)/cts.settings
-	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,cts,$(OPENROAD) $(CTS_SCRIPT))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(BUILD_DIR)/route.settings
 	$(call run,route,$(OPENROAD) flow/route.tcl)
@@ -216,7 +225,7 @@ bench-ci:
 	$(SIGNOFF) signoff/txs_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/txs_top
 
 early-ci:
-	$(MAKE) LEVEL=txs_stream place views
+	$(MAKE) LEVEL=txs_stream place views VIEW_SOURCE=place
 	$(MAKE) LEVEL=txs_top synth
 	$(SIGNOFF) signoff/txs_stream.toml --early build/txs_stream/place.odb --out $(CI_OUT)/txs_stream.early
 	$(SIGNOFF) signoff/txs_top.toml --early build/txs_top/synth.v --out $(CI_OUT)/txs_top.early

@@ -45,9 +45,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports {egress_valid egress_first e
 set_input_delay {*}$core_outside -max 4000 [get_ports credit_return]
 set_input_delay {*}$core_outside -min 0 [get_ports credit_return]
 
-# scan chains: bits 4 and 5 + 9N + 8 shift on ring_clk, the others on core_clk
-set core_chains {0 1 2 3 5 6 7 8 9 10 11 12 14 15 16 17 18 19 20 21 23 24 25 26 27 28 29 30 32 33 34 35 36 37 38 39}
-set ring_chains {4 13 22 31 40}
+# scan chains: bits 6 + 9N + 8 shift on ring_clk, the others on core_clk
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 15 16 17 18 19 20 21 22 24 25 26 27 28 29 30 31 33 34 35 36 37 38 39 40}
+set ring_chains {14 23 32 41}
 set core_scan_in [get_ports [lmap bit $core_chains {format {scan_in[%d]} $bit}]]
 set core_scan_out [get_ports [lmap bit $core_chains {format {scan_out[%d]} $bit}]]
 set ring_scan_in [get_ports [lmap bit $ring_chains {format {scan_in[%d]} $bit}]]

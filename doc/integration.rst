@@ -123,9 +123,9 @@ Scan
 
 In scan shift, ``scan_en`` is 1 and both clocks run at 10 ns. The chains and their grouping by clock are given in the
 interface document (Scan), and every chain inverts its data once for each scan flop that it passes. The number of the
-top's own chains is set from the top's first synthesis, so that they match the partitions' chain length, and the
-width of ``scan_in`` and ``scan_out`` may change from the 41 bits given now. The abstract of each revision carries the
-final width.
+top's own chains is set from the top's first synthesis, so that they match the partitions' chain length: six top core chains, and the top's ring
+flip-flops appended to the partitions' ring chains, for 42 bits of ``scan_in`` and ``scan_out``. The abstract of each
+revision carries the final width.
 
 Hand-off views
 --------------

@@ -188,7 +188,7 @@ Top ports
      - scan shift enable, 0 in mode ``func``
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 41 each
+     - 42 each
      - core, ring
      - scan chains (see Scan)
 
@@ -558,11 +558,9 @@ once for every scan flip-flop that it passes. Top ``scan_in`` and ``scan_out`` b
 
    * - bits
      - chains
-   * - 3 to 0
+   * - 5 to 0
      - top, ``core_clk``
-   * - 4
-     - top, ``ring_clk``
-   * - 5 + 9N + 7 to 5 + 9N
+   * - 6 + 9N + 7 to 6 + 9N
      - stream N, ``core_clk`` chains 0 to 7
-   * - 5 + 9N + 8
-     - stream N, ``ring_clk`` chain
+   * - 6 + 9N + 8
+     - stream N, ``ring_clk`` chain, then a quarter of the top's ``ring_clk`` flip-flops

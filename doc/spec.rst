@@ -792,8 +792,9 @@ stages left out. At the top's scan ports the partition chains stand beside the t
 sized to within 10% of the partition's length (design review P11). The top's chain count is derived from its first
 synthesis for that. The first top scan stitch run, still on four core chains, gives core chains of 1,322 flip-flops,
 42% longer than the partition's 930, and a ring chain of 244. The count of top chains, and with it the width of the
-top's ``scan_in`` and ``scan_out``, may therefore change from the 41 bits of the interface document (Scan). The final
-count is the flow's figure.
+top's ``scan_in`` and ``scan_out``, changed: the top has six core chains of about 881 flip-flops (5,288 in all, 5% under
+the partition's 930), and its 244 ring flip-flops are split by location into four segments that follow the partitions'
+ring chains, which then hold about 271 each. ``scan_in`` and ``scan_out`` are 42 bits wide (interface document, Scan).
 
 Power
 -----

@@ -39,7 +39,7 @@ export PDN_M6_PITCH = 4.32
 export PDN_M7_PITCH = 10.8
 
 # scan, chains per clock
-export SCAN_CHAINS = core_clk:0-3 ring_clk:4
+export SCAN_CHAINS = core_clk:0-5 ring_clk:14,23,32,41
 
 # placement
 export ROUTING_TOP_LAYER = M7

@@ -59,8 +59,8 @@ module txs_top_tb;
   logic ring_out_valid;
   logic [15:0] ring_out_data;
   logic scan_en;
-  logic [40:0] scan_in;
-  logic [40:0] scan_out;
+  logic [41:0] scan_in;
+  logic [41:0] scan_out;
 
   txs_top dut (
     .core_clk(core_clk),

@@ -35,8 +35,8 @@ module txs_top (
   output logic         ring_out_valid,
   output logic [15:0]  ring_out_data,
   input  logic         scan_en,
-  input  logic [40:0]  scan_in,
-  output logic [40:0]  scan_out
+  input  logic [41:0]  scan_in,
+  output logic [41:0]  scan_out
 );
 
   logic                core_port_reset;
@@ -185,8 +185,8 @@ module txs_top (
     .ring_out_valid (ring_valid[1]),
     .ring_out_data  (ring_data[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[13:5]),
-    .scan_out       (scan_out[13:5])
+    .scan_in        (scan_in[14:6]),
+    .scan_out       (scan_out[14:6])
   );
 
   txs_stream u_stream1 (
@@ -211,8 +211,8 @@ module txs_top (
     .ring_out_valid (ring_valid[2]),
     .ring_out_data  (ring_data[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[22:14]),
-    .scan_out       (scan_out[22:14])
+    .scan_in        (scan_in[23:15]),
+    .scan_out       (scan_out[23:15])
   );
 
   txs_stream u_stream2 (
@@ -237,8 +237,8 @@ module txs_top (
     .ring_out_valid (ring_valid[3]),
     .ring_out_data  (ring_data[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:23]),
-    .scan_out       (scan_out[31:23])
+    .scan_in        (scan_in[32:24]),
+    .scan_out       (scan_out[32:24])
   );
 
   txs_stream u_stream3 (
@@ -263,12 +263,12 @@ module txs_top (
     .ring_out_valid (ring_valid[4]),
     .ring_out_data  (ring_data[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[40:32]),
-    .scan_out       (scan_out[40:32])
+    .scan_in        (scan_in[41:33]),
+    .scan_out       (scan_out[41:33])
   );
 
   // the flow stitches the top's own chains
-  assign scan_out[4:0] = '0;
+  assign scan_out[5:0] = '0;
 
   // bulk ingress and buffer
   txs_bulk_ingress u_bulk_ingress (
