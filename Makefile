@@ -15,6 +15,7 @@ include flow/$(LEVEL).mk
 # stage scripts that a level may replace with its own
 STITCH_SCRIPT ?= flow/scan_stitch.tcl
 CTS_SCRIPT ?= flow/cts.tcl
+GDS_SCRIPT ?= flow/gds.py
 
 export LEVEL PARTITION BLACKBOX_PARAMETERS RTL_FILES
 export BUILD_DIR = build/$(LEVEL)
@@ -162,10 +163,10 @@ endif
 
 # kit, beside the other kit settings
 export CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FILL_CELLS = $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export GDS_ALLOW_EMPTY = fakeram.*
 
-.PHONY: flow-route cts route finish gds timing
+.PHONY: flow-route cts route eco finish gds timing
 
 # the partition from placement to GDS, with its timing at both corners in both modes
 flow-route:
@@ -179,8 +180,10 @@ timing: $(BUILD_DIR)/timing.ok
 
 cts_SETTINGS = CLOCK_LAYERS CTS_LEAF_BUFFER CTS_BRANCH_BUFFER CTS_TRUNK_BUFFER CTS_DELAY_BUFFER CTS_LEAF_SIZES \
   CTS_BRANCH_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BRANCH_SPANS CTS_CORE_LEVELS CTS_WORD_LEVELS \
-  CTS_RING_LEVELS CTS_TOLERANCE CTS_SLEW_LIMIT SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
+  CTS_RING_LEVELS CTS_TOLERANCE CTS_SLEW_LIMIT CTS_REPEATER_DISTANCE SRAM_CLOCK_BUFFER SETUP_MARGIN \
+  HOLD_MARGIN
 route_SETTINGS = ROUTING_ADJUSTMENT ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN
+eco_SETTINGS = ECO_HOLD_MARGIN ROUTE_ITERATIONS
 finish_SETTINGS = FILL_CELLS
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(CTS_SCRIPT) flow/clock_tree.tcl flow/corners.tcl $(SDC) \
@@ -190,12 +193,18 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(CTS_SCRIPT) flow/clock_tree.tcl f
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(BUILD_DIR)/route.settings
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/route.odb flow/finish.tcl \
+# hold repair on the extracted routed database, the new buffers' nets routed again
+export ECO_HOLD_MARGIN ?= 5
+eco: $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(BUILD_DIR)/eco.settings
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/eco.odb flow/finish.tcl \
   $(BUILD_DIR)/finish.settings
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
-	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(GDS_SCRIPT)
+	$(call run,gds,$(PYTHON_EXE) $(GDS_SCRIPT) $(BUILD_DIR)/final.def $@)
 
 $(BUILD_DIR)/timing.ok: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/timing.tcl $(SDC) $(SHIFT_SDC)
 	@rm -f $@

@@ -181,3 +181,35 @@ proc balance_level {pattern sizes clocks parasitics} {
     if {$resized == 0} break
   }
 }
+
+# a load farther than distance um from its clock buffer gets a repeater halfway, since on such a
+# wire the resistance, not the driver, sets the slew
+proc add_repeaters {distance} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)]
+  set limit [ord::microns_to_dbu $distance]
+  set drivers [lmap inst [$block getInsts] {
+    if {![string match clock_* [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+    set inst
+  }]
+  set count 0
+  foreach driver $drivers {
+    lassign [load_location [$driver findITerm Y]] x0 y0
+    set net [[$driver findITerm Y] getNet]
+    set far [lmap load [$net getITerms] {
+      if {[$load getInst] eq $driver} continue
+      lassign [load_location $load] x y
+      if {abs($x - $x0) + abs($y - $y0) <= $limit} continue
+      set load
+    }]
+    foreach load $far {
+      lassign [load_location $load] x y
+      set repeater [add_clock_buffer $master [$driver getName]_repeat[incr count] \
+        [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}]]
+      $load disconnect
+      $load connect [[$repeater findITerm Y] getNet]
+      [$repeater findITerm A] connect $net
+    }
+  }
+  utl::report "Clock repeaters: $count loads farther than $distance um from their buffer"
+}

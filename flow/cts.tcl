@@ -108,6 +108,7 @@ lassign [$roots(ring_clk) getLocation] x y
 build_tree clock_ring [[$roots(ring_clk) findITerm Y] getNet] $ring_registers $::env(CTS_RING_LEVELS) \
   $x [expr {$y - [ord::microns_to_dbu 1.08]}]
 
+add_repeaters $::env(CTS_REPEATER_DISTANCE)
 set_propagated_clock [all_clocks]
 
 # the free-running registers wait for the clock gates' branches behind delay buffers

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-open_corners $::env(BUILD_DIR)/route.odb
+open_corners $::env(BUILD_DIR)/eco.odb
 set block [ord::get_db_block]
 
 # fill cells in every gap of every row, taps kept

@@ -49,6 +49,7 @@ export CTS_WORD_LEVELS = 2
 export CTS_RING_LEVELS = 1
 export CTS_TOLERANCE = 4
 export CTS_SLEW_LIMIT = 40
+export CTS_REPEATER_DISTANCE = 60
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # repair and routing

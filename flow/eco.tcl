@@ -1,0 +1,55 @@
+source flow/corners.tcl
+open_corners $::env(BUILD_DIR)/route.odb
+set_dont_use $::env(DONT_USE)
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+# extracted wires at both corners, as sign-off reads them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+set spef $::env(BUILD_DIR)/eco_before.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+utl::report "Before the ECO"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# routed cells stay where they are, so that only the new buffers are placed
+set routed {}
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend routed $inst
+  }
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+foreach inst $routed {
+  $inst setPlacementStatus PLACED
+}
+
+set added [lmap inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} continue
+  set inst
+}]
+utl::report "ECO: [llength $added] cells added"
+global_route -end_incremental
+
+# every signal wire is routed again along the kept guides: with only the new buffers' nets cleared,
+# the router took the whole design as unrouted over the old wires and stopped with broken nets
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
+detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas
+report_design_area
+
+save_design eco
