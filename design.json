@@ -61,7 +61,7 @@
     "inc": [
       "tb"
     ],
-    "seconds": 5,
+    "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bulk +seed=2",

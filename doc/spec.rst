@@ -901,7 +901,7 @@ behind it is in reset (design review F5).
    * - ``bulk``
      - the uncontended bulk latency, one-beat packets round robin over all queues at one beat per cycle, nine-beat
        packets, every queue wrapped, every case of the bulk ingress table, deficit round robin with random quanta
-       (one of them 0) and a disabled queue
+       (one of them 0), a disabled queue, and ``BULK_DISCARDED`` up to its saturation
      - R2, R11, S4, F10, F11
    * - ``credits``
      - transport models with pools of 9 and 16 beats that fail on overrun, returns that meet grants
@@ -913,8 +913,17 @@ behind it is in reset (design review F5).
      - round robin over streams, urgent streams first, streams before bulk, line FIFO and queue wraps
      - S1, R11
    * - ``ring``
-     - every register, frames to every node and to none, read-only registers, status, a core reset under ring traffic
+     - every register, frames to every node and to none, read-only registers, status, a core reset under ring
+       traffic, ``DROPPED`` saturation and its clearing by a core reset
      - F11
+   * - ``drr``
+     - the deficit round robin order checked packet by packet against a reference, with random quanta and bursty bulk
+       traffic whose load changes, then beside light streams
+     - F10
+   * - ``pacing``
+     - token rates at gain 0 and at either clamp over a long window, and a base rate of 2\ :sup:`24` − 1 that the gain
+       pushes higher
+     -
    * - ``reset_core``
      - core resets alone in mid-traffic, credit pulses around both edges, bulk packets cut by the reset
      - R4, R7, S2, S3, S4, F3, F5, F6
@@ -935,4 +944,6 @@ for ``txs_stream``, ``txs_top`` and ``txs_top_eco``. It runs the benches on RTL 
 equivalence, crossings, timing in every mode at both corners, and the layout, power and IR checks. The project's own
 scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown
 after reset, flat timing and clock skew across the hierarchy, clock slew at every clock pin at each corner and mode,
-and the placement, pin and scan checks of the floorplan.
+the placement, pin and scan checks of the floorplan, the targets that the command does not measure (outlines,
+partition gaps, utilization, SLVT share and cell count), and the sharing of the IR-drop limit between the levels.
+``make signoff`` runs them after both levels are built and signed off.

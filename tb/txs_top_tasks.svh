@@ -530,6 +530,23 @@
     if (bulk_discarded != 6) fail($sformatf("bench model counts %0d discarded beats, 6 planned", bulk_discarded));
     end_checks();
 
+    // stray beats over every queue up to just below saturation, then a first beat that discards a whole open packet
+    for (int i = bulk_discarded; i < 65530; i++) script_beat(i % 8, 0, below(2));
+    script_wait(70000);
+    wait_cycles(10);
+    wait_ring_cycles(20);
+    expect_register(TOP_NODE, BULK_DISCARDED, 65530, "discarded bulk beats just below saturation");
+    script_beat(5, 1, 0);
+    for (int i = 0; i < 7; i++) script_beat(5, 0, 0);
+    script_beat(5, 1, 1);
+    script_wait(100);
+    wait_cycles(10);
+    wait_ring_cycles(20);
+    if (bulk_discarded != 65538) fail($sformatf("bench model counts %0d discarded beats, 65538 planned", bulk_discarded));
+    expect_register(TOP_NODE, BULK_DISCARDED, 16'hFFFF, "discarded bulk beats past saturation");
+    drain(2000);
+    end_checks();
+
     // deficit round robin with random quanta, one of them 0, and a disabled queue
     for (int q = 0; q < 8; q++) drr_quantum[q] = below(21);
     drr_quantum[3] = 0;
@@ -975,6 +992,15 @@
     $display("stream 1 READY_LOW %0d, cycles seen low at the pin %0d", value, ready_low);
     if (value != ready_low) fail($sformatf("stream 1 READY_LOW reads %0d, dp1_ready was low for %0d cycles", value, ready_low));
 
+    // DROPPED holds at 0xFFFF once 65,535 stuffing symbols have gone, and the core reset below clears it
+    dp_source(3, 100, 100, 4200);
+    for (int i = 0; i < 6000 && dp_budget[3] != 0; i++) wait_cycles(1);
+    dp_valid_percent[3] = 0;
+    wait_cycles(20);
+    wait_ring_cycles(20);
+    if (dropped[3] != 4200 * 16) fail($sformatf("stream 3 took %0d stuffing symbols, %0d planned", dropped[3], 4200 * 16));
+    expect_register(4, DROPPED, 16'hFFFF, "dropped symbols past saturation");
+
     // a core reset leaves the ring registers alone
     fork
       core_reset(12);
@@ -1149,6 +1175,23 @@
         fail($sformatf("stream %0d sent %0d packets in %0d cycles, %0.1f expected at a rate of %0d", n, sent, window_length, expected, paced[n]));
       end
     end
+    drain(6000);
+
+    // at a base rate of 2^24 - 1 the gain pushes the sum higher, which is taken as 2^24 - 1: a token in nearly every
+    // cycle, so six payloads held while the stream was disabled leave as fast as staging refills
+    stream_setup(1, 24'hFFFFFF, 65535, 0, 15, 0);
+    ring_settle();
+    dp_source(1, 100, 0, 6 * 16);
+    for (int i = 0; i < 400 && dp_budget[1] != 0; i++) wait_cycles(1);
+    dp_valid_percent[1] = 0;
+    wait_cycles(100);
+    base[1] = stream_packets[1];
+    ring_write(2, CONTROL, 16'h0001);
+    stream_on[1] = 1;
+    wait_ring_cycles(16);
+    wait_cycles(200);
+    $display("stream 1 at a base rate of 2^24 - 1: %0d packets of 6 held payloads sent", stream_packets[1] - base[1]);
+    if (stream_packets[1] - base[1] != 6) fail($sformatf("stream 1 at a base rate of 2^24 - 1 sent %0d of 6 held payloads within 200 core cycles of taking CONTROL", stream_packets[1] - base[1]));
     drain(6000);
     end_checks();
   endtask
