@@ -241,3 +241,7 @@ early-ci:
 
 floorplan-check:
 	ODB=build/txs_stream/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the project's own checks, and make signoff
+include flow/sim.mk
+include flow/signoff.mk

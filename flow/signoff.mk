@@ -1,0 +1,99 @@
+.PHONY: signoff flat-timing clock-tree targets ir-shares
+
+OWN_CHECKS = build/own_checks
+STA = taskset -c $(CORES) sta -no_init -no_splash -exit -threads $(THREADS)
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?=
+PENDING ?= signoff/pending
+
+# an open item, one that the pending list names, still fails make signoff; OPEN_PASSES = 1 lets
+# it pass, as the command's OPEN verdict does
+OPEN_PASSES ?= 0
+
+# kit and SRAM views of one corner, for sessions that hold both levels
+flat_libs = $(call cell_libs,$(1)) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x256.lib
+
+# one sta session: script, corner, mode, and the hierarchy or the partition alone
+define flat_session
+( log=$(OWN_CHECKS)/$(1)_$(4)_$(2)_$(3).log; \
+  env CORNER=$(2) CORNER_LIBS="$(call flat_libs,$(2))" SCOPE=$(4) \
+    MODE_SDC=constraints/$(if $(filter hierarchy,$(4)),txs_top,txs_stream).$(3).sdc \
+    REPORT=$(OWN_CHECKS)/$(1)_$(4)_$(2)_$(3).rpt $(STA) scripts/$(1).tcl > $$log 2>&1; code=$$?; \
+  grep -E '^(PASS|FAIL|INFO) ' $$log; \
+  if [ $$code -ne 0 ] && ! grep -q '^FAIL' $$log; then tail -5 $$log; fi; \
+  [ $$code -eq 0 ] )
+endef
+
+# setup at the slow corner and hold at the fast one, both netlists with each copy's parasitics
+flat_timing = mkdir -p $(OWN_CHECKS); status=0; \
+  $(foreach corner,SS FF,$(foreach mode,func shift,$(call flat_session,flat_timing,$(corner),$(mode),hierarchy) || status=1;)) \
+  [ $$status -eq 0 ]
+
+# insertion, skew and slew of the clock trees through the hierarchy, and of the partition alone
+clock_tree = mkdir -p $(OWN_CHECKS); status=0; \
+  $(foreach scope,hierarchy partition,$(foreach corner,SS FF,$(foreach mode,func shift, \
+    $(call flat_session,clock_tree,$(corner),$(mode),$(scope)) || status=1;))) \
+  [ $$status -eq 0 ]
+
+targets = mkdir -p $(OWN_CHECKS); $(OPENROAD) scripts/targets.tcl > $(OWN_CHECKS)/targets.log 2>&1; code=$$?; \
+  grep -E '^(PASS|FAIL|INFO) ' $(OWN_CHECKS)/targets.log; \
+  if [ $$code -ne 0 ] && ! grep -q '^FAIL' $(OWN_CHECKS)/targets.log; then tail -5 $(OWN_CHECKS)/targets.log; fi; \
+  [ $$code -eq 0 ]
+
+ir_shares = $(PYTHON_EXE) scripts/ir_shares.py $(foreach level,txs_stream txs_top,$(level)=$(SIGNOFF_OUT)/$(level)/report.json)
+
+flat-timing:
+	@$(flat_timing)
+
+clock-tree:
+	@$(clock_tree)
+
+targets:
+	@$(targets)
+
+ir-shares:
+	@$(ir_shares)
+
+# every step runs whatever failed before it; the summary decides at the end
+SUMMARY = $(OWN_CHECKS)/signoff.txt
+
+define step
+@echo "make signoff: $(1)"; if ( $(2) ); then echo "PASS  $(1)" >> $(SUMMARY); else echo "FAIL  $(1)" >> $(SUMMARY); fi
+endef
+
+# an own check that fails is open while the pending list names its target
+define own_step
+@echo "make signoff: $(1)"; if ( $(2) ); then result=PASS; else result=FAIL; fi; \
+  listed=$$(grep -s -c -E '^$(1)[[:space:]]' $(PENDING)); \
+  if [ $$result = FAIL ] && [ "$${listed:-0}" -gt 0 ]; then result=OPEN; fi; \
+  if [ $$result = PASS ] && [ "$${listed:-0}" -gt 0 ]; then result=FAIL; echo "$(PENDING) lists $(1), which passed"; fi; \
+  echo "$$result  $(1)" >> $(SUMMARY)
+endef
+
+define signoff_level
+@echo "make signoff: signoff $(1)"; \
+  $(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) > $(OWN_CHECKS)/signoff_$(1).log 2>&1; \
+  grep -E '^(FAIL|ERROR|SIGNOFF) |^ +(fail|error) ' $(OWN_CHECKS)/signoff_$(1).log; \
+  verdict=$$(grep -s -o -E '"verdict": *"[A-Z]+"' $(SIGNOFF_OUT)/$(1)/report.json | grep -o -E '[A-Z]+"$$' | tr -d '"'); \
+  case "$$verdict" in PASS|OPEN) ;; *) verdict=FAIL ;; esac; \
+  echo "$$verdict  signoff $(1)" >> $(SUMMARY)
+endef
+
+signoff:
+	@mkdir -p $(OWN_CHECKS)
+	@rm -f $(SUMMARY)
+	$(call step,build txs_stream,$(MAKE) LEVEL=txs_stream gds timing views)
+	$(call step,build txs_top,$(MAKE) LEVEL=txs_top gds timing)
+	$(call signoff_level,txs_stream)
+	$(call signoff_level,txs_top)
+	$(call own_step,scan-flush,$(MAKE) scan-flush)
+	$(call own_step,four-state,$(MAKE) four-state)
+	$(call own_step,flat-timing,$(flat_timing))
+	$(call own_step,clock-tree,$(clock_tree))
+	$(call own_step,targets,$(targets))
+	$(call own_step,ir-shares,$(ir_shares))
+	@echo "make signoff:"; cat $(SUMMARY); \
+	if grep -q -v -E '^(PASS|OPEN) ' $(SUMMARY); then echo "make signoff: not signed off, misses above"; exit 1; fi; \
+	if grep -q '^OPEN ' $(SUMMARY); then \
+	  echo "make signoff: not signed off, every miss stands in $(PENDING)"; [ "$(OPEN_PASSES)" = 1 ]; \
+	else echo "make signoff: signed off"; fi
