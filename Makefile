@@ -183,7 +183,7 @@ cts_SETTINGS = CLOCK_LAYERS CTS_LEAF_BUFFER CTS_BRANCH_BUFFER CTS_TRUNK_BUFFER C
   CTS_RING_LEVELS CTS_TOLERANCE CTS_SLEW_LIMIT CTS_REPEATER_DISTANCE SRAM_CLOCK_BUFFER SETUP_MARGIN \
   HOLD_MARGIN
 route_SETTINGS = ROUTING_ADJUSTMENT ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN
-eco_SETTINGS = ECO_HOLD_MARGIN ROUTE_ITERATIONS
+eco_SETTINGS = ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS
 finish_SETTINGS = FILL_CELLS
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(CTS_SCRIPT) flow/clock_tree.tcl flow/corners.tcl $(SDC) \
@@ -195,6 +195,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(BUILD_DIR)/route.s
 
 # hold repair on the extracted routed database, the new buffers' nets routed again
 export ECO_HOLD_MARGIN ?= 5
+export ECO_SLEW_MARGIN ?= 10
 eco: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(BUILD_DIR)/eco.settings
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
@@ -217,7 +218,7 @@ $(BUILD_DIR)/timing.ok: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/timi
 $(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.gds flow/routed_picture.py
 	$(call run,routed_picture,$(PYTHON_EXE) flow/routed_picture.py $(BUILD_DIR)/final.gds $@)
 
-# continuous integration: model, benches with mutants, partition through global
+# continuous integration: model, benches with mutants and coverage, partition through global
 # placement, early sign-off of both levels and the floorplan check
 SIGNOFF = signoff run -j 4
 CI_OUT = build/ci
@@ -230,8 +231,8 @@ test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests
 
 bench-ci:
-	$(SIGNOFF) signoff/txs_stream.toml --only lock,design,bench,mutants --out $(CI_OUT)/txs_stream
-	$(SIGNOFF) signoff/txs_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/txs_top
+	$(SIGNOFF) signoff/txs_stream.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/txs_stream
+	$(SIGNOFF) signoff/txs_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/txs_top
 
 early-ci:
 	$(MAKE) LEVEL=txs_stream place views VIEW_SOURCE=place

@@ -17,11 +17,12 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# routed cells stay where they are, so that only the new buffers are placed
+# routed cells stay where they are, so that only the new buffers are placed; slew is repaired
+# first, with a margin, since the extraction's slews exceed the estimates of the stages before
 set routed {}
 set existing {}
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set existing [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend routed $inst
@@ -29,26 +30,35 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 foreach inst $routed {
   $inst setPlacementStatus PLACED
 }
 
-set added [lmap inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]]} continue
-  set inst
-}]
-utl::report "ECO: [llength $added] cells added"
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
+    incr added
+  } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+utl::report "ECO: $added cells added, $resized resized"
 global_route -end_incremental
 
 # every signal wire is routed again along the kept guides: with only the new buffers' nets cleared,
 # the router took the whole design as unrouted over the old wires and stopped with broken nets
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
+if {$added + $resized > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
-detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas
 report_design_area
 

@@ -30,8 +30,9 @@ flat_timing = mkdir -p $(OWN_CHECKS); status=0; \
   [ $$status -eq 0 ]
 
 # insertion, skew and slew of the clock trees through the hierarchy, and of the partition alone
+CLOCK_SCOPES ?= hierarchy partition
 clock_tree = mkdir -p $(OWN_CHECKS); status=0; \
-  $(foreach scope,hierarchy partition,$(foreach corner,SS FF,$(foreach mode,func shift, \
+  $(foreach scope,$(CLOCK_SCOPES),$(foreach corner,SS FF,$(foreach mode,func shift, \
     $(call flat_session,clock_tree,$(corner),$(mode),$(scope)) || status=1;))) \
   [ $$status -eq 0 ]
 

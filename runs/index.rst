@@ -52,6 +52,15 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 12,649 router violations when stopped
      - not measured
+   * - :doc:`txs_stream_route`
+     - ``txs_stream``
+     - GDS and a full sign-off run (second routed run)
+     - +76.8 extracted
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0 router violations; deck clean but for stock-block rules
+     - core 14,165 um2 at 54.7%
    * - :doc:`own_checks`
      - both
      - the project's own checks on bad inputs
