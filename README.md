@@ -13,39 +13,46 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The RTL, the reference model, both benches, the constraints and the flow through placement are in place. The
-partition's clock tree and global route were tried (`runs/txs_stream_route_trial.rst`), but detailed routing has not
-converged yet, and no GDS or full sign-off run exists at either level, so **the design is not signed off**.
+Both levels are built by make from this checkout. The partition is routed, filled and streamed to GDS, and its full
+sign-off run failed only on one net 2.3 ps over the kit's slew limit and on the missing recorded figures
+(`runs/txs_stream_route.rst`); the ECO stage that repairs that net is in the flow. The top has been through its own
+clock tree and detailed routing in trial runs, and its first full sign-off run is still to come. **The design is not
+signed off.** `make signoff` rebuilds both levels and runs the sign-off command and the project's own checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1111 ps) at SS | placed WNS +64.0 ps partition, +11.3 ps top; -466.4 ps at the top with global routes (scan paths) | `runs/txs_stream_placement.rst`, `runs/txs_top_placement.rst` |
+| core clock | 900 MHz (1111 ps) at SS | partition, extracted: setup +76.8 ps at SS, hold +3.7 ps at FF; top: not yet signed off | `runs/txs_stream_route.rst` |
 | ingress throughput | 1 beat per cycle per partition (goal 0.99) | 1.0000 | partition bench, run workload |
-| egress throughput | 1 beat per cycle (goal 0.99) | 0.9998 | top bench, run workload |
-| partition cells | about 24,000 (ceiling 48,000) | 26,837 after synthesis, 26,177 placed | `runs/first_synthesis.rst` |
-| top cells | about 16,000 (ceiling 32,000) | 20,960 after synthesis (partitions and SRAMs included), 23,143 placed | `runs/first_synthesis.rst` |
-| all levels | about 112,000 | about 128,300 after synthesis | `runs/first_synthesis.rst` |
-| partition outline | 1:3.5 at 54% | 232.4 x 66.4 um, 51.9% placed | `runs/txs_stream_placement.rst` |
+| egress throughput | 1 beat per cycle (goal 0.99) | 1.0 | top bench, run workload |
+| partition cells | about 24,000 (ceiling 48,000) | 26,954 after synthesis | partition sign-off run |
+| top cells | about 16,000 (ceiling 32,000) | 21,243 after synthesis (partitions and SRAMs included) | top trial runs |
+| all levels | about 112,000 (corrected plan 128,300) | about 129,100 after synthesis | |
+| partition outline | 1:3.5 at 54% | 232.4 x 66.4 um (3.499), core 14,165 um2, 54.7% final | `runs/txs_stream_route.rst` |
 | top outline | square, at most 12 um between partitions | 345.6 um square, 12 um gaps | `runs/txs_top_placement.rst` |
-| SLVT share | at most 35% | 7.9% partition, 5.4% top (placed) | placement logs |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 28 of 30 and 18 of 20; top 27 of 30 and 20 of 20 | `signoff run --only mutants` at each level |
-| partition clock tree | 300 ps insertion, 40 ps skew, 60 ps slew at SS (plan's share) | 298 ps, 31.7 ps, 48.8 ps (trial, before routing) | `runs/txs_stream_route_trial.rst` |
-| insertion and skew through the hierarchy, IR drop, DRC, LVS | 600 ps, 100 ps, 3% per rail, clean | not yet measured | |
+| SLVT share | at most 35% | 7.0% partition (final) | targets script |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 28 of 30 and 18 of 20; top 27 of 30 and 20 of 20 | sign-off runs |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs |
+| partition clock tree | 300 ps insertion, 40 ps skew (plan's budgets), 60 ps slew | SS: 305.9 ps, 51.3 ps, 61.1 ps at one pin; FF: 181.9 ps, 33.3 ps, 57.2 ps | clock tree script |
+| partition IR drop | 1.5% per rail | within the limit (sign-off `ir` passed) | partition sign-off run |
+| insertion and skew through the hierarchy, top IR drop, top DRC and LVS | 600 ps, 100 ps, 1.5% per rail, clean | not yet measured on a routed top | |
 
-Synthesis and placement figures come from the build of commit c162f26 (RTL as of b14069d), bench and mutant figures
-from commit 3182746, and the partition clock tree figures from commit 8be1db6.
+Partition figures come from the second routed partition run (commit a3f5220), bench, coverage and mutant figures from
+commit 54f1631.
 
 ## Open items and known weaknesses
 
-- Detailed routing, GDS, IR drop and the full sign-off run of either level are not done yet; the top has no clock tree yet.
-- With global routes the top misses timing by 466 ps on its scan feed-throughs and chain ends (`runs/txs_top_placement.rst`).
-- The top's four core chains hold 1,322 flip-flops each against the partition's 930, so the top needs more chains and a
-  wider scan port to keep chain lengths within 10% (review P11).
+- The top has no full sign-off run yet; the flat timing, the clock tree through the hierarchy, the top's scan flush and
+  four-state runs and the IR shares wait for its routed database.
+- The partition misses its own clock budgets at SS (insertion 305.9 ps against 300, skew 51.3 ps against 40 inside the
+  partition, one repeater input at 61.1 ps of slew); the limits through the hierarchy (600 ps, 100 ps) are not yet
+  measured. The tree is balanced on placement parasitics, and the gated staging words arrive latest after extraction.
 - Surviving mutants with no reaching input, by reasoning and not by proof: a one-stage synchronizer (simulation has no
   metastability and the document gives only upper bounds), `base_rate[2]` stuck at 1 in the urgency threshold (983,040
   is a multiple of 8), and reset-lost mutants of `word_valid` in the append unit and `read_first` in the packetizer (their
   inputs are reset too, and resets last at least 8 cycles; not analysed further). The top survivor `outstanding[0]` stuck
   at 1 in stream 0 is reachable under contention and has no top-level check yet.
+- The clamp of the pacing loop's upper rate to 2^24 - 1 is reached by the top bench but never chosen: at base rates that
+  set it, the clamp span is wider than the largest gain correction.
 - The top's scheduler assertions can fire before the first reset when a simulation starts from a random state, so the top
   bench is run from zero or all-ones start states only.
 - A second core reset within the 2 to 3 core cycles between the ring's first acknowledge after power-up and the core
@@ -61,8 +68,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
-    make ci                                  # the test command: model, benches and mutants, flow through global placement, early sign-off, floorplan check
+    make ci                                  # the test command: model, benches with mutants and coverage, flow through global placement, early sign-off, floorplan check
+    make signoff                             # both levels to GDS, the sign-off command at each, and the project's own checks
     make flow-place                          # both levels through placement
+    make LEVEL=txs_stream flow-route views   # the partition to GDS, its timing and its views for the top
     make LEVEL=txs_stream place              # one level, one stage
     signoff run signoff/txs_stream.toml      # sign-off of a level (after the layout exists)
 
