@@ -54,10 +54,10 @@ Every run that decided something has a record beside this table. Timing is at th
      - not measured
    * - :doc:`txs_stream_route`
      - ``txs_stream``
-     - GDS and a full sign-off run (second routed run)
-     - +76.8 extracted
+     - GDS and SIGNOFF PASS (third routed run)
+     - +68.8 extracted
      - 0
-     - +3.7 at FF
+     - +5.0 at FF
      - 0
      - 0 router violations; deck clean but for stock-block rules
      - core 14,165 um2 at 54.7%

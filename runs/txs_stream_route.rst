@@ -92,3 +92,39 @@ Third routed run: slew in the ECO
 
 The ECO stage now repairs slew with a 10% margin before hold. On the same routed database it inserted one buffer for
 the slew and four hold buffers.
+The finished database met setup at SS by 68.8 ps and hold at FF by 5.0 ps in both modes. The ECO's session ended with
+a script error after it had saved the database, because the stage script had been edited while the session ran;
+``eco.odb`` was checked by the stages after it and by sign-off, and a clean build reruns the stage with the committed
+script.
+
+The full sign-off run on it, with ``--record``, passed::
+
+   SIGNOFF PASS txs_stream: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=26954 die_area_um2=15437 core_area_um2=14165 cell_area_um2=4886.2
+     wire_length_um=2.1685e+05 power_mw=28.724 period_ns=1.111 setup_slack_ns=0.068758 hold_slack_ns=0.00497
+
+Notes of that run: the deck ran on 36 of the die's 168 windows, and the markers in the 12 rules that stock blocks
+break too are not judged; the SRAMs are black boxes in DRC and LVS, and their typical-only views make the slack of
+paths through them an estimate; the IR drop was fed over the partition's 15 M6 pin shapes of each rail, where the top
+connects. The recorded figures are in ``runs/signoff.csv``.
+
+The project's clock script on this database, partition alone without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (budget 300 ps)
+     - skew (budget 40 ps)
+     - worst clock slew (limit 60 ps)
+   * - SS
+     - 254.5 to 309.4 ps
+     - 55.0 ps
+     - 60.3 ps at ``clock_word15_top_repeat15/A``
+   * - FF
+     - 147.7 to 184.3 ps
+     - 36.6 ps
+     - 56.2 ps
+
+The misses at SS stand in ``signoff/pending`` as the row ``clock-tree``. Die 232.4 x 66.4 um, core 14,165 um2,
+utilization 54.7% (cells, taps and SRAMs over the core, fill left out).

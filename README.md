@@ -13,15 +13,14 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-Both levels are built by make from this checkout. The partition is routed, filled and streamed to GDS, and its full
-sign-off run failed only on one net 2.3 ps over the kit's slew limit and on the missing recorded figures
-(`runs/txs_stream_route.rst`); the ECO stage that repairs that net is in the flow. The top has been through its own
-clock tree and detailed routing in trial runs, and its first full sign-off run is still to come. **The design is not
-signed off.** `make signoff` rebuilds both levels and runs the sign-off command and the project's own checks.
+Both levels are built by make from this checkout. The partition is routed, filled, streamed to GDS and passes the
+sign-off command in full (SIGNOFF PASS, `runs/txs_stream_route.rst`), but misses its own clock budgets at SS (open
+items). The top has been through its own clock tree and detailed routing in trial runs, and its first full sign-off
+run is still to come. **The design is not signed off.** `make signoff` rebuilds both levels and runs the sign-off command and the project's own checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1111 ps) at SS | partition, extracted: setup +76.8 ps at SS, hold +3.7 ps at FF; top: not yet signed off | `runs/txs_stream_route.rst` |
+| core clock | 900 MHz (1111 ps) at SS | partition, extracted: setup +68.8 ps at SS, hold +5.0 ps at FF; top: not yet signed off | `runs/txs_stream_route.rst` |
 | ingress throughput | 1 beat per cycle per partition (goal 0.99) | 1.0000 | partition bench, run workload |
 | egress throughput | 1 beat per cycle (goal 0.99) | 1.0 | top bench, run workload |
 | partition cells | about 24,000 (ceiling 48,000) | 26,954 after synthesis | partition sign-off run |
@@ -32,19 +31,19 @@ signed off.** `make signoff` rebuilds both levels and runs the sign-off command 
 | SLVT share | at most 35% | 7.0% partition (final) | targets script |
 | mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 28 of 30 and 18 of 20; top 27 of 30 and 20 of 20 | sign-off runs |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs |
-| partition clock tree | 300 ps insertion, 40 ps skew (plan's budgets), 60 ps slew | SS: 305.9 ps, 51.3 ps, 61.1 ps at one pin; FF: 181.9 ps, 33.3 ps, 57.2 ps | clock tree script |
+| partition clock tree | 300 ps insertion, 40 ps skew (plan's budgets), 60 ps slew | SS: 309.4 ps, 55.0 ps, 60.3 ps at one pin; FF: 184.3 ps, 36.6 ps, 56.2 ps | clock tree script |
 | partition IR drop | 1.5% per rail | within the limit (sign-off `ir` passed) | partition sign-off run |
 | insertion and skew through the hierarchy, top IR drop, top DRC and LVS | 600 ps, 100 ps, 1.5% per rail, clean | not yet measured on a routed top | |
 
-Partition figures come from the second routed partition run (commit a3f5220), bench, coverage and mutant figures from
+Partition figures come from the third routed partition run (commit e0b71c6), bench, coverage and mutant figures from
 commit 54f1631.
 
 ## Open items and known weaknesses
 
 - The top has no full sign-off run yet; the flat timing, the clock tree through the hierarchy, the top's scan flush and
   four-state runs and the IR shares wait for its routed database.
-- The partition misses its own clock budgets at SS (insertion 305.9 ps against 300, skew 51.3 ps against 40 inside the
-  partition, one repeater input at 61.1 ps of slew); the limits through the hierarchy (600 ps, 100 ps) are not yet
+- The partition misses its own clock budgets at SS (insertion 309.4 ps against 300, skew 55.0 ps against 40 inside the
+  partition, one repeater input at 60.3 ps of slew; `signoff/pending`); the limits through the hierarchy (600 ps, 100 ps) are not yet
   measured. The tree is balanced on placement parasitics, and the gated staging words arrive latest after extraction.
 - Surviving mutants with no reaching input, by reasoning and not by proof: a one-stage synchronizer (simulation has no
   metastability and the document gives only upper bounds), `base_rate[2]` stuck at 1 in the urgency threshold (983,040
