@@ -89,9 +89,11 @@ utl::report "Placed $count egress and credit registers in a grid of $columns by 
 create_blockage -region [list $margin $top [expr {$side - $margin}] [expr {$side - $margin}]] \
   -max_density $::env(NORTH_DENSITY)
 
-# rows cut around the macros, and well taps
+# rows cut around the macros, and well taps; the rows end half a micron farther from a macro's north
+# and south edges than the straps do, since a rail just inside the straps' halo got no via to them and
+# was fed from the ends of its channel only (40 mV of drop in the middle of a 232 um channel)
 set halo $::env(MACRO_HALO)
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y [expr {$halo + 0.54}]
 
 save_design floorplan

@@ -13,6 +13,7 @@ export PARTITION = txs_stream
 PARTITION_LEFS = build/txs_stream/txs_stream.lef
 PARTITION_LIBS_SLOW = build/txs_stream/txs_stream_SS.lib
 PARTITION_LIBS_FAST = build/txs_stream/txs_stream_FF.lib
+export PARTITION_GDS = build/txs_stream/final.gds
 
 # floorplan
 FLOORPLAN_SCRIPT = flow/floorplan_txs_top.tcl
@@ -36,11 +37,49 @@ FLOORPLAN_SETTINGS = WEST_BAND SOUTH_BAND NORTH_BAND PARTITION_GAP STRIP_WIDTH E
 export PDN_TOP_LAYER = M7
 export PDN_M5_PITCH = 4.32
 export PDN_M6_PITCH = 4.32
-export PDN_M7_PITCH = 10.8
+# M7 at half the pitch first tried: each partition's 41 mA enters through the vias where M7 crosses its M6 pins
+export PDN_M7_PITCH = 5.4
 
-# scan, chains per clock
+# scan, chains per clock; a list of bits (ring_clk) appends the top's flip-flops of that clock, split
+# by location, to the chains that leave the partitions on those bits
 export SCAN_CHAINS = core_clk:0-5 ring_clk:14,23,32,41
+STITCH_SCRIPT = flow/scan_stitch_top.tcl
 
 # placement
 export ROUTING_TOP_LAYER = M7
 export PLACE_DENSITY = 0.60
+
+# clock tree
+CTS_SCRIPT = flow/cts_top.tcl
+export CLOCK_LAYERS = M4-M7
+export CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_LEAF_SIZES = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_BRANCH_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BRANCH_SPANS = 60 100 150
+export CTS_CORE_LEVELS = 4
+export CTS_RING_LEVELS = 2
+export CTS_TOLERANCE = 4
+export CTS_SLEW_LIMIT = 40
+export CTS_REPEATER_DISTANCE = 90
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# repeaters on the scan feed-throughs between the south pins and the partitions
+export FEED_BUFFER = BUFx12f_ASAP7_75t_L
+export FEED_SPACING = 100
+
+# repair and routing
+# hold is repaired with 20 ps to spare before routing, so that the extracted database needs no ECO,
+# whose detailed route takes as long again at the top
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 20
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_ITERATIONS = 64
+
+# the partition's layout merged into the stream
+GDS_SCRIPT = flow/gds_top.py

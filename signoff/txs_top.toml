@@ -1,10 +1,17 @@
 include = "signoff/txs_top.limits.toml"
 design = "design.json"
 
+# the top reads four partitions and 1.4 million fill cells: every tool gets three times its time-out
+patience = 3
+
+# the build folder of the layout under sign-off (-D build=... for a trial run's folder)
+[vars]
+build = "build/txs_top"
+
 [files]
-synth = "build/txs_top/synth.v"
-odb = "build/txs_top/final.odb"
-gds = "build/txs_top/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

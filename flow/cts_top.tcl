@@ -1,0 +1,454 @@
+source flow/corners.tcl
+source flow/clock_tree.tcl
+open_corners $::env(BUILD_DIR)/place.odb 0
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the scan enable stays free in repair, so that shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+
+# scan enable: buffer_ports skips an input under case analysis, which left its loads on the pin
+set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+insert_buffer -net scan_en -buffer_cell $::env(PORT_BUFFER) -buffer_name scan_en_buffer -net_name scan_en_buffered \
+  -location [list [ord::dbu_to_microns [$pin xCenter]] [expr {[ord::dbu_to_microns [$pin yMax]] + 1.0}]]
+estimate_parasitics -placement
+repair_design
+
+# the partitions' own insertion, from their clock pins to their registers, as their slow view gives
+# it: the earliest and the latest register
+proc clock_tree_path {file pin} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [regsub -all { } [string range $text $start $end] ""]
+  lmap side {min max} {
+    set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $body -> delay]} {
+      utl::error FLW 401 "No ${side}_clock_tree_path on $pin in $file."
+    }
+    set delay
+  }
+}
+
+# partitions and their clock pins, in pairs from the south whose clock pins face one channel
+set partitions [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
+  list $inst [lindex [$inst getLocation] 1]
+}]]
+set partitions [lmap item $partitions {lindex $item 0}]
+set partition_lib [lsearch -inline -glob $::env(LIBS_SLOW) */$::env(PARTITION)_*.lib]
+foreach clock {core_clk ring_clk} {
+  lassign [clock_tree_path $partition_lib $clock] earliest($clock) latest($clock)
+  set internal($clock) [expr {($earliest($clock) + $latest($clock)) / 2.0}]
+  utl::report [format "Partition insertion of %s at SS: %.1f to %.1f ps" $clock $earliest($clock) $latest($clock)]
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# root buffers beside the clock pins
+set trunk [$db findMaster $::env(CTS_TRUNK_BUFFER)]
+set core [$block getCoreArea]
+foreach clock {core_clk ring_clk} {
+  set port [$block findNet $clock]
+  set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set root [add_clock_buffer $trunk clock_[string map {_clk {}} $clock]_root [$pin xCenter] [expr {[$pin yMax] + [ord::microns_to_dbu 2.0]}]]
+  set net [[$root findITerm Y] getNet]
+  foreach load [$port getITerms] {
+    $load disconnect
+    $load connect $net
+  }
+  [$root findITerm A] connect $port
+  set roots($clock) $root
+}
+
+# scan feed-throughs between the south pins and the partitions' east pins: the global router takes
+# no wire over the partitions (on any layer), so these nets run along the south band and up the
+# strip's west edge; the buffers that placement put on the straight line go, and repeaters that
+# repair may not remove stand on that path
+proc feed_path {from to} {
+  global core column_east column_south
+  set band_y [expr {[$core yMin] + [ord::microns_to_dbu 6.0]}]
+  set edge_x [expr {$column_east + [ord::microns_to_dbu 4.0]}]
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  if {$from_y > $column_south && $to_y > $column_south} {
+    return [list $from [list $edge_x $from_y] [list $edge_x $to_y] $to]
+  } elseif {$from_y < $to_y} {
+    return [list $from [list $from_x $band_y] [list $edge_x $band_y] [list $edge_x $to_y] $to]
+  }
+  list $from [list $edge_x $from_y] [list $edge_x $band_y] [list $to_x $band_y] $to
+}
+
+# points every spacing along a path, none within half a spacing of its end
+proc points_along {path spacing} {
+  set points {}
+  set travelled 0
+  set next $spacing
+  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next <= $travelled + $length} {
+      set fraction [expr {double($next - $travelled) / max($length, 1)}]
+      lappend points [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+      incr next $spacing
+    }
+    incr travelled $length
+  }
+  set last [expr {$next - $spacing}]
+  if {[llength $points] > 0 && $travelled - $last < $spacing / 2} {
+    set points [lrange $points 0 end-1]
+  }
+  return $points
+}
+
+proc is_repeater {inst} {
+  expr {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL" && [llength [$inst getITerms]] <= 4
+    && ![regexp {^(input|output)\d+$} [$inst getName]]}
+}
+
+set feed_master [$db findMaster $::env(FEED_BUFFER)]
+set feed_spacing [ord::microns_to_dbu $::env(FEED_SPACING)]
+set column_east [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] xMax}]]
+set column_south [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]
+set feeds 0
+set nets 0
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name] || [$iterm getNet] eq "NULL"} continue
+
+    # the partition pin and the driver or the single load at the far end, repeaters between them removed
+    if {[$iterm getIoType] eq "INPUT"} {
+      set load $iterm
+      while 1 {
+        set net [$load getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || ![is_repeater [$driver getInst]]} break
+        set source [[[$driver getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        $load connect $source
+      }
+      if {$driver eq "NULL"} continue
+      set source [$load getNet]
+      set far [load_location $driver]
+    } else {
+      set source [$iterm getNet]
+      while 1 {
+        set loads [lmap term [$source getITerms] {
+          if {$term eq $iterm} continue
+          set term
+        }]
+        if {[llength $loads] != 1 || [llength [$source getBTerms]] > 0 || ![is_repeater [[lindex $loads 0] getInst]]} break
+        set repeater [[lindex $loads 0] getInst]
+        set output [[$repeater findITerm Y] getNet]
+        set moved [lmap term [$output getITerms] {
+          if {[$term getInst] eq $repeater} continue
+          set term
+        }]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $output
+        foreach term $moved {
+          $term connect $source
+        }
+      }
+      if {[llength $loads] != 1} continue
+      set load [lindex $loads 0]
+      set far [load_location $load]
+    }
+    set near [load_location $iterm]
+    set path [expr {[$iterm getIoType] eq "INPUT" ? [feed_path $far $near] : [feed_path $near $far]}]
+
+    # repeaters from the driver's end
+    $load disconnect
+    set net $source
+    foreach point [points_along $path $feed_spacing] {
+      lassign [clear_of_macros {*}$point] x y
+      set buffer [odb::dbInst_create $block $feed_master scan_feed_$feeds]
+      $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$feed_master getWidth], $x))}] \
+        [expr {max([$core yMin], min([$core yMax] - [$feed_master getHeight], $y))}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block scan_feed_${feeds}_out]
+      [$buffer findITerm Y] connect $net
+      incr feeds
+    }
+    $load connect $net
+    incr nets
+  }
+}
+global_connect
+set_dont_touch [get_cells scan_feed_*]
+utl::report "Scan feed-throughs: $feeds repeaters on $nets nets"
+detailed_placement
+estimate_parasitics -placement
+
+# the global router takes no wire over the partitions, on any layer, so no clock net crosses them:
+# each clock runs north along the west band to the middle channel, and from there a comb of two equal
+# legs along the band to the pair channels and east along each to a tap beside the two clock pins
+# that face each other there
+set column [list [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] xMin}]] \
+  [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]] \
+  [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] xMax}]] \
+  [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]]
+lassign $column column_west column_south column_east column_north
+set band_x [expr {([$core xMin] + $column_west) / 2}]
+
+proc comb {clock prefix source offset} {
+  global partitions trunk band_x
+  set taps {}
+  foreach {south north} $partitions {
+    set pins [list [$south findITerm $clock] [$north findITerm $clock]]
+    set x [expr {round([mean [lmap pin $pins {lindex [load_location $pin] 0}]])}]
+    set y [expr {round([mean [lmap pin $pins {lindex [load_location $pin] 1}]])}]
+    lappend taps [list $x $y $pins]
+  }
+  set middle_y [expr {round([mean [lmap tap $taps {lindex $tap 1}]])}]
+  set spine [add_clock_buffer $trunk ${prefix}_trunk [expr {$band_x + $offset}] $middle_y]
+  [$spine findITerm A] connect $source
+  set index 0
+  foreach tap $taps {
+    lassign $tap x y pins
+    set leg [add_clock_buffer $trunk ${prefix}_leg_$index [expr {$band_x + $offset}] $y]
+    [$leg findITerm A] connect [[$spine findITerm Y] getNet]
+    set buffer [add_clock_buffer $trunk ${prefix}_tap_$index $x $y]
+    [$buffer findITerm A] connect [[$leg findITerm Y] getNet]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect [[$buffer findITerm Y] getNet]
+    }
+    incr index
+  }
+  return $spine
+}
+set spine [comb core_clk clock_core [[$roots(core_clk) findITerm Y] getNet] 0]
+set middle_y [lindex [$spine getLocation] 1]
+
+# the top's registers in three trees that stay off the partitions: the west band, the south band
+# and the strip, the few in the channels and the north band with the nearer of the west band and
+# the strip; each SRAM clock pin has a driver of its own, in parallel with its tree's leaves
+set sram_driver [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+set groups {west {} south {} strip {}}
+set extras {west {} south {} strip {}}
+proc region {x y} {
+  global column_west column_south column_east
+  if {$x < $column_west} {
+    return west
+  } elseif {$x > $column_east} {
+    return strip
+  } elseif {$y < $column_south} {
+    return south
+  }
+  expr {2 * $x < $column_west + $column_east ? "west" : "strip"}
+}
+set index 0
+foreach load [[[$roots(core_clk) findITerm Y] getNet] getITerms] {
+  set inst [$load getInst]
+  if {$inst eq $roots(core_clk) || $inst eq $spine} continue
+  lassign [load_location $load] x y
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set side [expr {2 * $x < [$box xMin] + [$box xMax] ? -1 : 1}]
+    set driver [add_clock_buffer $sram_driver clock_sram$index \
+      [expr {$x + $side * ([$sram_driver getWidth] / 2 + [ord::microns_to_dbu 1.5])}] $y]
+    $load disconnect
+    $load connect [[$driver findITerm Y] getNet]
+    dict lappend extras [region $x $y] [$driver findITerm A]
+    incr index
+  } else {
+    dict lappend groups [region $x $y] $load
+  }
+}
+
+# the west and strip trees hang on the trunk in the middle channel, the south tree on the root
+lassign [$roots(core_clk) getLocation] root_x root_y
+set feeds [list west [list [[$spine findITerm Y] getNet] $band_x [expr {$middle_y + [ord::microns_to_dbu 1.08]}]] \
+  south [list [[$roots(core_clk) findITerm Y] getNet] [expr {$root_x + [ord::microns_to_dbu 12.0]}] $root_y] \
+  strip [list [[$spine findITerm Y] getNet] [expr {$column_east + [ord::microns_to_dbu 6.0]}] $middle_y]]
+set trees {}
+dict for {name loads} $groups {
+  if {[llength $loads] == 0} continue
+  set levels [expr {max(1, min($::env(CTS_CORE_LEVELS), round(log([llength $loads] / 16.0) / log(4))))}]
+  lassign [dict get $feeds $name] source x y
+  build_tree clock_core_$name $source $loads $levels $x $y [dict get $extras $name]
+  utl::report "Core clock tree $name: [llength $loads] registers, $levels branch levels"
+  lappend trees clock_core_$name
+}
+
+# ring clock: the partitions' pins by a comb of their own, and the top's ring registers, most of them
+# in the strip, under a tree that hangs on the comb's trunk like the strip's core tree
+set ring_loads [lmap load [[[$roots(ring_clk) findITerm Y] getNet] getITerms] {
+  if {[$load getInst] eq $roots(ring_clk) || [[[$load getInst] getMaster] isBlock]} continue
+  set load
+}]
+set ring_spine [comb ring_clk clock_ring [[$roots(ring_clk) findITerm Y] getNet] [ord::microns_to_dbu 2.0]]
+build_tree clock_ring [[$ring_spine findITerm Y] getNet] $ring_loads $::env(CTS_RING_LEVELS) \
+  [expr {$column_east + [ord::microns_to_dbu 8.0]}] $middle_y
+
+set_propagated_clock [all_clocks]
+
+# the trees' upper nets span much of the die: a load far from its buffer gets a repeater halfway,
+# and a second pass splits what is still too long
+add_repeaters $::env(CTS_REPEATER_DISTANCE)
+add_repeaters $::env(CTS_REPEATER_DISTANCE)
+
+# the latest arrival at the slow corner at each partition's clock pin, its own insertion added
+proc partition_arrivals {clock} {
+  global partitions internal
+  lmap inst $partitions {
+    expr {[get_property [get_pins [$inst getName]/$clock] arrival_max_rise] + $internal($clock)}
+  }
+}
+
+# the top's branches sized towards the mean of their own tree, from the top down
+set levels [lsort -unique -decreasing -integer [lmap inst [$block getInsts] {
+  if {![regexp {^clock_core_\w+_branch(\d+)_} [$inst getName] -> level]} continue
+  set level
+}]]
+foreach level $levels {
+  balance_level clock_core_*_branch${level}_* $::env(CTS_BRANCH_SIZES) $trees -placement
+}
+balance_level clock_core_*_leaf_* $::env(CTS_LEAF_SIZES) $trees -placement
+balance_level clock_ring_leaf_* $::env(CTS_LEAF_SIZES) {clock_ring} -placement
+
+# every tree and the partitions arrive together: delay buffers ahead of each tree, or ahead of the
+# partitions' legs, that is early against the latest of them by more than half a delay buffer
+proc align {clock trees legs} {
+  for {set round 0} {$round < 40} {incr round} {
+    estimate_parasitics -placement
+    set means [dict create partitions [mean [partition_arrivals $clock]]]
+    foreach tree $trees {
+      dict set means $tree [mean [dict values [leaf_arrivals ${tree}_leaf_*]]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    utl::report "$clock: [join [lmap {name value} $means {format "%s %.1f" $name $value}] {, }] ps"
+    set early [lmap {name value} $means {
+      if {$value > $latest - 15.0} continue
+      set name
+    }]
+    if {[llength $early] == 0} break
+    foreach name $early {
+      set loads [expr {$name eq "partitions" ? [lmap leg $legs {get_pins $leg/A}] : [get_pins ${name}_top/A]}]
+      foreach load $loads {
+        insert_buffer -load_pins $load -buffer_cell $::env(CTS_DELAY_BUFFER) \
+          -buffer_name clock_delay -net_name clock_delay_out
+      }
+    }
+  }
+}
+align core_clk $trees {clock_core_leg_0 clock_core_leg_1}
+align ring_clk {clock_ring} {clock_ring_leg_0 clock_ring_leg_1}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree
+
+# arrivals through the hierarchy at the slow corner, as built
+proc report_hierarchy {} {
+  set own [dict values [leaf_arrivals clock_core_*_leaf_*]]
+  set pins [lmap inst $::partitions {get_property [get_pins [$inst getName]/core_clk] arrival_max_rise}]
+  set early [expr {[tcl::mathfunc::min {*}$pins] + $::earliest(core_clk)}]
+  set late [expr {[tcl::mathfunc::max {*}$pins] + $::latest(core_clk)}]
+  set first [expr {min($early, [tcl::mathfunc::min {*}$own])}]
+  set last [expr {max($late, [tcl::mathfunc::max {*}$own])}]
+  utl::report [format "core_clk: partition pins %s ps, partition registers %.1f to %.1f, top leaves %.1f to %.1f, \
+    skew through the hierarchy %.1f ps" [lmap pin $pins {format %.1f $pin}] $early $late \
+    [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] [expr {$last - $first}]]
+}
+report_hierarchy
+
+# scan chains reordered so that the flip-flops of each leaf buffer follow one another, in the order
+# in which the stitched chain first reaches each leaf; a chain is traced from its scan output back
+# to its scan input or to the partition pin that it leaves; the last flip-flop stays last
+proc chain_of {bit} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+  set chain {}
+  while 1 {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$bit\]"] >= 0} break
+    set inst [[$net getFirstOutput] getInst]
+    if {[[$inst getMaster] isBlock]} break
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set chain [linsert $chain 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $chain
+}
+
+set links 0
+foreach spec $::env(SCAN_CHAINS) {
+  lassign [split $spec :] clock bits
+  if {[string match *,* $bits]} {
+    set chain_bits [split $bits ,]
+  } else {
+    lassign [split $bits -] first last
+    set chain_bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend chain_bits $bit
+    }
+  }
+  foreach bit $chain_bits {
+    set chain [chain_of $bit]
+    set previous [[[lindex $chain 0] findITerm SI] getNet]
+    set leaves {}
+    foreach inst [lrange $chain 0 end-1] {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    foreach inst [concat {*}[dict values $leaves] [lindex $chain end]] {
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    utl::report "Chain $bit on $clock: [llength $chain] flip-flops of the top over [dict size $leaves] leaves"
+    incr links [dict size $leaves]
+  }
+}
+utl::report "Scan chains reordered by clock leaf: $links steps between leaves"
+
+# trunk nets, those between clock buffers, at double spacing; the kit's width tables allow no
+# double width (the next width is five times the least)
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
+set ndr [$block findNonDefaultRule clock_trunk]
+set trunks 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  set name [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+  if {![string match clock_* $name] || [regexp {_leaf_|^clock_sram} $name]} continue
+  $net setNonDefaultRule $ndr
+  incr trunks
+}
+utl::report "Non-default rule on $trunks clock trunk nets"
+
+# port delays from the registers' mean clock arrival, then repair at both corners with the scan
+# enable free
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_tree
+report_hierarchy
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_design cts
