@@ -70,9 +70,18 @@ module txs_packetizer (
     end
   end
 
+  // assertions wait for the first reset, since a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // protocol check
   always @(posedge clk) begin
-    if (!reset && start) begin
+    if (reset_seen && !reset && start) begin
       grant_spacing: assert (!sending)
         else $error("slot_grant less than 9 cycles after the previous grant");
     end

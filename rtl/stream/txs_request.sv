@@ -32,11 +32,20 @@ module txs_request (
     end
   end
 
+  // assertions wait for the first reset, since a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // protocol check
   // a request counts as outstanding from the cycle after its pulse, and the grant was sampled a cycle ago
   always @(posedge clk) begin
     slot_req_delayed <= slot_req;
-    if (!reset && start) begin
+    if (reset_seen && !reset && start) begin
       grant_requested: assert (outstanding > 2'(slot_req) + 2'(slot_req_delayed))
         else $error("slot_grant without an outstanding request");
     end

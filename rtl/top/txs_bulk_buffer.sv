@@ -343,8 +343,17 @@ module txs_bulk_buffer (
     read_data <= (sram_data0 & {256{sram_valid && !sram_bank}}) | (sram_data1 & {256{sram_valid && sram_bank}});
   end
 
+  // assertions wait for the first reset, since a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       for (int q = 0; q < 8; q++) begin
         assert (!(write_select[q] && !write_bank && write_start0[q] - read_pointer0[q] == 6'd32))
           else $error("bulk write into a full half");

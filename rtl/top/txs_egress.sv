@@ -102,8 +102,17 @@ module txs_egress (
 
   assign source_active = {side_valid, bulk_sram_valid};
 
+  // assertions wait for the first reset, since a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (logic_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!logic_reset) begin
+    if (reset_seen && !logic_reset) begin
       assert ((source_active & (source_active - 5'd1)) == 5'd0) else $error("two egress sources in one cycle");
     end
   end

@@ -57,8 +57,17 @@ module txs_packet_fifo (
   // three more packets may close before a lowered ready reaches the source
   assign room = !fill[13];
 
+  // assertions wait for the first reset, since a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(pop && !fill[0])) else $error("packet fifo popped while empty");
       assert (!(push && !pop && fill[15])) else $error("packet fifo pushed while full");
     end

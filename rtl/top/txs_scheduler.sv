@@ -276,8 +276,17 @@ module txs_scheduler (
     end
   end
 
+  // assertions wait for the first reset, since a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(grant_stream && (stream_select & pending) == 4'd0)) else $error("stream granted without a request");
       assert (!(grant_stream && bulk_grant)) else $error("two grants in one cycle");
       assert ((uncontended_watch[4] & ~slot_grant) == 4'd0) else $error("uncontended stream request not granted within 6 cycles");
