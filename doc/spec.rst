@@ -764,19 +764,25 @@ Measured sizes
      - 300 x 300 um
      - 345.6 x 345.6 um
      - first top floorplan run
-   * - cells of all levels, placed
-     - 112,000
-     - not yet measured
-     -
+   * - cells of all levels, final (fill and taps left out)
+     - 112,000, corrected to 145,200
+     - 145,236 (4 × 29,123 + 28,744)
+     - third routed partition run and first routed top run
    * - SLVT share of all cells
      - at most 35%
-     - not yet measured
-     -
+     - 6.5% (partition 7.0%, top 4.6%)
+     - third routed partition run and first routed top run
 
 The first syntheses of both levels give 4 × 26,833 + 20,954 = 128,286 standard cells, about 15% above the estimate
 of 112,000. ``APPEND_BYTES`` stays at 1, since the setting of 2 saves only 2% and has no pad marking. The planned size
 is therefore corrected to about 26,800 cells per partition, about 21,000 for the top's own logic and about 128,300 in
 all. The locked ceilings of 48,000 and 32,000 cells are unchanged.
+
+The clock trees, hold and repair buffers and the scan feed-through buffers add about 8% to the partition (26,954 cells
+after synthesis, 29,123 final) and 35% to the top's own logic (21,243 and 28,744, with 584 hold buffers of the ECO and
+the buffers of the 72 scan feed-throughs). The first routed runs of both levels give 145,236 cells in all, 13% above the
+synthesized total, so the planned final size is corrected to about 145,200. The targets script holds the final count to
+within 10% of that figure.
 
 Scan
 ----

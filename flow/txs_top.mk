@@ -74,10 +74,8 @@ export FEED_BUFFER = BUFx12f_ASAP7_75t_L
 export FEED_SPACING = 100
 
 # repair and routing
-# hold is repaired with 20 ps to spare before routing, so that the extracted database needs no ECO,
-# whose detailed route takes as long again at the top
 export SETUP_MARGIN = 10
-export HOLD_MARGIN = 20
+export HOLD_MARGIN = 10
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
 

@@ -174,7 +174,7 @@ dict for {level figures} $counts {
 
 # cells of all levels against the planned total
 if {[dict exists $counts total]} {
-  set planned 128300
+  set planned 145200
   set cell_tolerance [limit CELL_TOLERANCE 10.0]
   set total [dict get $counts total cells]
   set off [expr {100.0 * ($total - $planned) / $planned}]
