@@ -45,9 +45,12 @@
   endtask
 
   // both resets are low from time 0
+  // the core leaves reset only after the ring logic has entered it, since otherwise the core may take the
+  // ring's configuration of its power-up state once more (interface, reset timing)
   task automatic start_up(int core_length, int ring_length);
     fork
       begin
+        repeat (5) @(posedge ring_clk);
         repeat (core_length) @(posedge core_clk);
         #(core_period * (0.15 + 0.6 * fraction()));
         core_rst_n = 1;
