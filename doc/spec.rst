@@ -953,3 +953,11 @@ after reset, flat timing and clock skew across the hierarchy, clock slew at ever
 the placement, pin and scan checks of the floorplan, the targets that the command does not measure (outlines,
 partition gaps, utilization, SLVT share and cell count), and the sharing of the IR-drop limit between the levels.
 ``make signoff`` runs them after both levels are built and signed off.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 40dcf9c. From then on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit, and coverage (90% of lines and branches) runs in CI. The outlines are locked with it: the
+partition's die is 232.4 x 66.4 um with a core of 14,165 um\ :sup:`2`, and the top's die is 345.6 um square with a
+core of 116,472 um\ :sup:`2`.

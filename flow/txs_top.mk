@@ -72,6 +72,7 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # repeaters on the scan feed-throughs between the south pins and the partitions
 export FEED_BUFFER = BUFx12f_ASAP7_75t_L
 export FEED_SPACING = 100
+CTS_EXTRA_SETTINGS = FEED_BUFFER FEED_SPACING
 
 # repair and routing
 export SETUP_MARGIN = 10
