@@ -61,6 +61,15 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 router violations; deck clean but for stock-block rules
      - core 14,165 um2 at 54.7%
+   * - :doc:`txs_top_route`
+     - ``txs_top``
+     - GDS and a full sign-off run (SIGNOFF FAIL, misses pending)
+     - -63.0 (scan outputs)
+     - -268.3 over 10 ports
+     - +4.5 at FF
+     - 0
+     - 0 router violations; 18,803 deck markers in 4 V1 rules, 4 shorts, 1 LVS short
+     - core 116,472 um2 at 61.7%
    * - :doc:`own_checks`
      - both
      - the project's own checks on bad inputs
