@@ -14,9 +14,12 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 ## Status
 
 Both levels have been taken to GDS and through a full sign-off run. The partition passes the sign-off command in full
-(SIGNOFF PASS, `runs/txs_stream_route.rst`) but misses its own clock budgets at SS. The top's first full run fails on
-its scan outputs' port budget (-63 ps), IR drop (3.6%), four supply shorts at the partitions' edges, V1 spacing markers, one LVS short, the partition abstract it was built on, and the missing recorded figures; its one failed gate-level run passes since a bench fix (`runs/txs_top_route.rst`), and the project's own checks miss the skew through the hierarchy at SS, flat
-setup on the same scan outputs and one partition gap 0.02 um over 12 um. Every miss stands in `signoff/pending`.
+(SIGNOFF PASS, `runs/txs_stream_route.rst`) but misses its own clock budgets at SS. The top's first full run
+(`runs/txs_top_route.rst`) fails on its scan outputs' port budget (-63 ps), IR drop (3.6%), four supply shorts with
+partition obstructions, V1 spacing markers, one LVS short, the older partition abstract that it was built on and the
+missing recorded figures; its one failed gate-level run passes since a bench fix. The project's own checks miss the
+skew through the hierarchy at SS, flat setup on the same scan outputs, the IR shares and one partition gap 0.02 um over
+12 um. Every miss stands in `signoff/pending`.
 **The design is not signed off.** The RTL is frozen at commit 40dcf9c.
 
 | target | specification | measured | run |
