@@ -106,7 +106,8 @@ The full sign-off run on it, with ``--record``, passed::
 Notes of that run: the deck ran on 36 of the die's 168 windows, and the markers in the 12 rules that stock blocks
 break too are not judged; the SRAMs are black boxes in DRC and LVS, and their typical-only views make the slack of
 paths through them an estimate; the IR drop was fed over the partition's 15 M6 pin shapes of each rail, where the top
-connects. The recorded figures are in ``runs/signoff.csv``.
+connects. The static drop was 0.215% on VDD and 0.197% on VSS (limit 1.5%), as the project's IR
+shares script reads them from that run's report. The recorded figures are in ``runs/signoff.csv``.
 
 The project's clock script on this database, partition alone without derates:
 

@@ -43,8 +43,8 @@ skew through the hierarchy at SS, flat setup on the same scan outputs, the IR sh
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs |
 
 The partition's figures come from its third routed run on the scripts of commit e0b71c6, signed off again on the RTL of
-commit 40dcf9c. The top's come from its first routed run (build folder `build/txs_top/next`), built from the top
-scripts as they stood before commit edb2cd3 (PDN_M7_PITCH 10.8, no row blockage beside the partitions, the top's own
+commit 40dcf9c. The top's come from its first routed run (build folder `build/txs_top/next`), built from top
+scripts that were never committed in that exact form; they stood between commits 897a0bc and edb2cd3 (PDN_M7_PITCH 10.8, no row blockage beside the partitions, the top's own
 clock repeaters) and the partition views of the partition's second routed run, with the RTL of the commit before
 40dcf9c, whose netlists the `rtl` check proved equal to the frozen RTL. `make signoff` has not yet been run from a clean
 checkout: the committed scripts (the row blockage, a 5.4 um M7 pitch and the shared clock repeaters) have been run on
