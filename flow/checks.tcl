@@ -137,12 +137,21 @@ close $handle
 set chained 0
 foreach spec $::env(SCAN_CHAINS) {
   lassign [split $spec :] clock bits
-  lassign [split $bits -] first last
-  if {$last eq ""} {
-    set last $first
+  set appended [string match *,* $bits]
+  if {$appended} {
+    set chain_bits [split $bits ,]
+  } else {
+    lassign [split $bits -] first last
+    if {$last eq ""} {
+      set last $first
+    }
+    set chain_bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend chain_bits $bit
+    }
   }
   set lengths {}
-  for {set bit $first} {$bit <= $last} {incr bit} {
+  foreach bit $chain_bits {
     set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
     set length 0
     while {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$bit\]"] < 0} {
@@ -152,6 +161,9 @@ foreach spec $::env(SCAN_CHAINS) {
         break
       }
       set inst [$driver getInst]
+
+      # a segment appended to a partition's chain starts at the partition's scan output
+      if {$appended && [[$inst getMaster] isBlock]} break
       if {[string match SDFH* [[$inst getMaster] getName]]} {
         incr length
         foreach prefix $synchronizers {

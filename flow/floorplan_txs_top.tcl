@@ -37,9 +37,24 @@ utl::report "Die $side x $side um"
 # partitions in one column, stream 0 at the south, in mirrored pairs whose clock pins face one channel
 set x [expr {$margin + $::env(WEST_BAND)}]
 set y [expr {$margin + $::env(SOUTH_BAND)}]
+# place_macro moves a block onto its pins' tracks, which can open a gap by a few nanometres: such a
+# block goes down by the excess and snaps again
+set south_end ""
 foreach name $partitions orientation {R0 MX R0 MX} {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  set y [expr {$y + $partition_height + $gap}]
+  set target $y
+  for {set try 0} {$try < 4} {incr try} {
+    place_macro -macro_name $name -location [list $x $target] -orientation $orientation
+    set box [[$block findInst $name] getBBox]
+    set excess [expr {$south_end eq "" ? 0 : [ord::dbu_to_microns [$box yMin]] - $south_end - $gap}]
+    if {$excess <= 0.0005} break
+    [$block findInst $name] setPlacementStatus UNPLACED
+    set target [expr {$target - $excess - 0.001}]
+  }
+  if {$excess > 0.0005} {
+    utl::error FLW 121 "$name stands [format %.3f [expr {$gap + $excess}]] um from the partition below it."
+  }
+  set south_end [ord::dbu_to_microns [$box yMax]]
+  set y [expr {$south_end + $gap}]
 }
 
 # bulk SRAMs on the south edge, against the east edge so that stream 0 keeps a channel to the
@@ -52,6 +67,22 @@ foreach name $srams orientation {MY R0} offset [list 0 [expr {$sram_width + $::e
 }
 
 place_pins_in_order $::env(PIN_ORDER)
+
+# rows cut around the macros, and well taps, before any cell is placed: a row that holds a placed
+# cell is not cut (ODB-0386), and its rails then ran across two partitions and shorted to them; the
+# rows end half a micron farther from a macro's north and south edges than the straps do, since a
+# rail just inside the straps' halo got no via to them and was fed from the ends of its channel only
+# (40 mV of drop in the middle of a 232 um channel)
+set halo $::env(MACRO_HALO)
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y [expr {$halo + 0.54}]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
 
 # egress and credit registers in the north-east of the strip, within reach of the east pins and of
 # the north pins that the ECO moves them to: a grid ordered like their pins, kept still through
@@ -79,7 +110,18 @@ foreach item [lsort -integer -index 1 $keyed] {
   set y [expr {$top - $region_height + ($index / $columns + 0.5) * $region_height / $rows}]
   set x [expr {round($x / 0.054) * 0.054}]
   set y [expr {$margin + round(($y - $margin) / 0.27) * 0.27}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  set width [[$inst getMaster] getWidth]
+  if {[dict exists $taps $y]} {
+    foreach span [lsort -integer -index 0 [dict get $taps $y]] {
+      lassign $span tap_west tap_east
+      if {$x < $tap_east && $x + $width > $tap_west} {
+        set x $tap_east
+      }
+    }
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus LOCKED
   incr index
 }
@@ -88,12 +130,5 @@ utl::report "Placed $count egress and credit registers in a grid of $columns by 
 # the north band stays sparse for the ECO's port buffers
 create_blockage -region [list $margin $top [expr {$side - $margin}] [expr {$side - $margin}]] \
   -max_density $::env(NORTH_DENSITY)
-
-# rows cut around the macros, and well taps; the rows end half a micron farther from a macro's north
-# and south edges than the straps do, since a rail just inside the straps' halo got no via to them and
-# was fed from the ends of its channel only (40 mV of drop in the middle of a 232 um channel)
-set halo $::env(MACRO_HALO)
-tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $halo -halo_width_y [expr {$halo + 0.54}]
 
 save_design floorplan

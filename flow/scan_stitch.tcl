@@ -70,10 +70,12 @@ foreach clock [dict keys $registers] {
   }
 }
 
-# the registers of one clock are cut into equal chains by position: a chain takes a stripe of
-# the core and snakes through it in bands of 5 um
+# the registers of one clock are cut into equal chains by height: a chain takes a band of the core,
+# runs away from the scan pins' side through the band's lower half and back through its upper
+# half, so that both of its ends lie near the pins
 set core [$block getCoreArea]
-set band [ord::microns_to_dbu 5.0]
+set pin [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set pins_east [expr {[$pin xCenter] > [$core xCenter]}]
 foreach spec $::env(SCAN_CHAINS) {
   lassign [split $spec :] clock bits
   lassign [split $bits -] first last
@@ -84,21 +86,29 @@ foreach spec $::env(SCAN_CHAINS) {
     utl::error FLW 201 "No scan flip-flops on clock $clock."
   }
   set members [lsort -integer -index 1 [lmap inst [dict get $registers $clock] {
-    list $inst [lindex [$inst getLocation] 0]
+    list $inst [lindex [$inst getLocation] 1]
   }]]
   set count [expr {$last - $first + 1}]
   set total [llength $members]
 
   for {set chain 0} {$chain < $count} {incr chain} {
-    set stripe [lrange $members [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set keyed [lmap item $stripe {
-      lassign [[lindex $item 0] getLocation] x y
-      set row [expr {($y - [$core yMin]) / $band}]
-      list [lindex $item 0] $row [expr {$row % 2 ? -$x : $x}]
+    set band [lrange $members [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set outward [lmap item [lrange $band 0 [expr {$half - 1}]] {
+      set inst [lindex $item 0]
+      list $inst [lindex [$inst getLocation] 0]
     }]
-    set ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
+    set inward [lmap item [lrange $band $half end] {
+      set inst [lindex $item 0]
+      list $inst [lindex [$inst getLocation] 0]
+    }]
+    set order [expr {$pins_east ? "-decreasing" : "-increasing"}]
+    set back [expr {$pins_east ? "-increasing" : "-decreasing"}]
+    set ordered [concat \
+      [lmap item [lsort -integer $order -index 1 $outward] {lindex $item 0}] \
+      [lmap item [lsort -integer $back -index 1 $inward] {lindex $item 0}]]
 
-    # run the snake the way that brings its ends nearer to the chain's ports
+    # run the chain the way that brings its ends nearer to its ports
     set bit [expr {$first + $chain}]
     set scan_in [$block findBTerm "scan_in\[$bit\]"]
     set scan_out [$block findBTerm "scan_out\[$bit\]"]

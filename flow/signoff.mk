@@ -1,4 +1,4 @@
-.PHONY: signoff flat-timing clock-tree targets ir-shares
+.PHONY: signoff flat-timing clock-tree targets ir-shares feed-points feed-points-write
 
 OWN_CHECKS = build/own_checks
 STA = taskset -c $(CORES) sta -no_init -no_splash -exit -threads $(THREADS)
@@ -42,6 +42,28 @@ targets = mkdir -p $(OWN_CHECKS); $(OPENROAD) scripts/targets.tcl > $(OWN_CHECKS
   [ $$code -eq 0 ]
 
 ir_shares = $(PYTHON_EXE) scripts/ir_shares.py $(foreach level,txs_stream txs_top,$(level)=$(SIGNOFF_OUT)/$(level)/report.json)
+
+# the top's feed points in its sign-off configuration, below a marker line, drawn from its power grid
+FEED_POINTS_TOML = signoff/txs_top.toml
+FEED_POINTS_DB ?= build/txs_top/final.odb
+FEED_POINTS_MARKER = ^\# feed points:
+feed_points_new = mkdir -p $(OWN_CHECKS); \
+  env DB=$(FEED_POINTS_DB) BUMP_PITCH=50 BUMP_PAD=16 BUMP_LAYER=M7 OUTPUT=$(OWN_CHECKS)/feed_points.toml \
+    $(OPENROAD) scripts/feed_points.tcl > $(OWN_CHECKS)/feed_points.log 2>&1 || { tail -5 $(OWN_CHECKS)/feed_points.log; exit 1; }
+feed_points = $(feed_points_new); \
+  sed -n '/$(FEED_POINTS_MARKER)/,$$p' $(FEED_POINTS_TOML) | tail -n +2 > $(OWN_CHECKS)/feed_points.committed; \
+  if [ ! -s $(OWN_CHECKS)/feed_points.committed ]; then echo "FAIL  no feed points in $(FEED_POINTS_TOML)"; exit 1; fi; \
+  if cmp -s $(OWN_CHECKS)/feed_points.toml $(OWN_CHECKS)/feed_points.committed; then \
+    echo "PASS  feed points in $(FEED_POINTS_TOML) match the power grid"; \
+  else echo "FAIL  feed points in $(FEED_POINTS_TOML) differ from the power grid (make feed-points-write)"; exit 1; fi
+
+feed-points:
+	@$(feed_points)
+
+feed-points-write:
+	@$(feed_points_new); \
+	sed -n '1,/$(FEED_POINTS_MARKER)/p' $(FEED_POINTS_TOML) > $(OWN_CHECKS)/feed_points.head; \
+	cat $(OWN_CHECKS)/feed_points.head $(OWN_CHECKS)/feed_points.toml > $(FEED_POINTS_TOML)
 
 flat-timing:
 	@$(flat_timing)
@@ -93,6 +115,7 @@ signoff:
 	$(call own_step,clock-tree,$(clock_tree))
 	$(call own_step,targets,$(targets))
 	$(call own_step,ir-shares,$(ir_shares))
+	$(call own_step,feed-points,$(feed_points))
 	@echo "make signoff:"; cat $(SUMMARY); \
 	if grep -q -v -E '^(PASS|OPEN) ' $(SUMMARY); then echo "make signoff: not signed off, misses above"; exit 1; fi; \
 	if grep -q '^OPEN ' $(SUMMARY); then \
