@@ -15,40 +15,9 @@ insert_buffer -net scan_en -buffer_cell $::env(PORT_BUFFER) -buffer_name scan_en
 estimate_parasitics -placement
 repair_design
 
-# the partitions' own insertion, from their clock pins to their registers, as their slow view gives
-# it: the earliest and the latest register
-proc clock_tree_path {file pin} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set start [string first "pin(\"$pin\")" $text]
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  set body [regsub -all { } [string range $text $start $end] ""]
-  lmap side {min max} {
-    set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $body -> delay]} {
-      utl::error FLW 401 "No ${side}_clock_tree_path on $pin in $file."
-    }
-    set delay
-  }
-}
-
-# partitions and their clock pins, in pairs from the south whose clock pins face one channel
-set partitions [lsort -integer -index 1 [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
-  list $inst [lindex [$inst getLocation] 1]
-}]]
-set partitions [lmap item $partitions {lindex $item 0}]
-set partition_lib [lsearch -inline -glob $::env(LIBS_SLOW) */$::env(PARTITION)_*.lib]
-foreach clock {core_clk ring_clk} {
-  lassign [clock_tree_path $partition_lib $clock] earliest($clock) latest($clock)
-  set internal($clock) [expr {($earliest($clock) + $latest($clock)) / 2.0}]
-  utl::report [format "Partition insertion of %s at SS: %.1f to %.1f ps" $clock $earliest($clock) $latest($clock)]
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+# the partitions, and their own insertion as their slow view gives it
+source flow/clock_align.tcl
+read_partitions
 
 # root buffers beside the clock pins
 set trunk [$db findMaster $::env(CTS_TRUNK_BUFFER)]
@@ -298,14 +267,6 @@ set_propagated_clock [all_clocks]
 add_repeaters $::env(CTS_REPEATER_DISTANCE)
 add_repeaters $::env(CTS_REPEATER_DISTANCE)
 
-# the latest arrival at the slow corner at each partition's clock pin, its own insertion added
-proc partition_arrivals {clock} {
-  global partitions internal
-  lmap inst $partitions {
-    expr {[get_property [get_pins [$inst getName]/$clock] arrival_max_rise] + $internal($clock)}
-  }
-}
-
 # the top's branches sized towards the mean of their own tree, from the top down
 set levels [lsort -unique -decreasing -integer [lmap inst [$block getInsts] {
   if {![regexp {^clock_core_\w+_branch(\d+)_} [$inst getName] -> level]} continue
@@ -317,33 +278,9 @@ foreach level $levels {
 balance_level clock_core_*_leaf_* $::env(CTS_LEAF_SIZES) $trees -placement
 balance_level clock_ring_leaf_* $::env(CTS_LEAF_SIZES) {clock_ring} -placement
 
-# every tree and the partitions arrive together: delay buffers ahead of each tree, or ahead of the
-# partitions' legs, that is early against the latest of them by more than half a delay buffer
-proc align {clock trees legs} {
-  for {set round 0} {$round < 40} {incr round} {
-    estimate_parasitics -placement
-    set means [dict create partitions [mean [partition_arrivals $clock]]]
-    foreach tree $trees {
-      dict set means $tree [mean [dict values [leaf_arrivals ${tree}_leaf_*]]]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    utl::report "$clock: [join [lmap {name value} $means {format "%s %.1f" $name $value}] {, }] ps"
-    set early [lmap {name value} $means {
-      if {$value > $latest - 15.0} continue
-      set name
-    }]
-    if {[llength $early] == 0} break
-    foreach name $early {
-      set loads [expr {$name eq "partitions" ? [lmap leg $legs {get_pins $leg/A}] : [get_pins ${name}_top/A]}]
-      foreach load $loads {
-        insert_buffer -load_pins $load -buffer_cell $::env(CTS_DELAY_BUFFER) \
-          -buffer_name clock_delay -net_name clock_delay_out
-      }
-    }
-  }
-}
-align core_clk $trees {clock_core_leg_0 clock_core_leg_1}
-align ring_clk {clock_ring} {clock_ring_leg_0 clock_ring_leg_1}
+# every tree and the partitions arrive together
+align core_clk $trees {clock_core_leg_0 clock_core_leg_1} placement
+align ring_clk {clock_ring} {clock_ring_leg_0 clock_ring_leg_1} placement
 
 detailed_placement
 estimate_parasitics -placement

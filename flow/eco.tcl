@@ -30,6 +30,22 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# a top's trees aligned again to its partitions on the extracted wires: the tree step balanced them
+# on placement estimates, which shrink more in the trees than in the trunk to the partitions
+if {$::env(PARTITION) ne ""} {
+  source flow/clock_tree.tcl
+  source flow/clock_align.tcl
+  read_partitions
+  set trees [lmap name {clock_core_west clock_core_south clock_core_strip} {
+    if {[$block findInst ${name}_top] eq "NULL"} continue
+    set name
+  }]
+  set delays [align core_clk $trees {clock_core_leg_0 clock_core_leg_1} extracted]
+  incr delays [align ring_clk {clock_ring} {clock_ring_leg_0 clock_ring_leg_1} extracted]
+  utl::report "Clock delay buffers added on extracted wires: $delays"
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement

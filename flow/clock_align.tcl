@@ -1,0 +1,109 @@
+# the top's trees against the partitions' registers: the partitions' own insertion is read from
+# their slow view, since the top sees only their clock pins
+
+# the earliest and latest register of a partition clock pin, from the view's clock tree paths
+proc clock_tree_path {file pin} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [regsub -all { } [string range $text $start $end] ""]
+  lmap side {min max} {
+    set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $body -> delay]} {
+      utl::error FLW 401 "No ${side}_clock_tree_path on $pin in $file."
+    }
+    set delay
+  }
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# partitions from the south, and the mean of each clock's internal insertion
+proc read_partitions {} {
+  global partitions internal earliest latest
+  set block [ord::get_db_block]
+  set partitions [lsort -integer -index 1 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
+    list $inst [lindex [$inst getLocation] 1]
+  }]]
+  set partitions [lmap item $partitions {lindex $item 0}]
+  set partition_lib [lsearch -inline -glob $::env(LIBS_SLOW) */$::env(PARTITION)_*.lib]
+  foreach clock {core_clk ring_clk} {
+    lassign [clock_tree_path $partition_lib $clock] earliest($clock) latest($clock)
+    set internal($clock) [expr {($earliest($clock) + $latest($clock)) / 2.0}]
+    utl::report [format "Partition insertion of %s at SS: %.1f to %.1f ps" $clock $earliest($clock) $latest($clock)]
+  }
+}
+
+# the latest arrival at the slow corner at each partition's clock pin, its own insertion added
+proc partition_arrivals {clock} {
+  global partitions internal
+  lmap inst $partitions {
+    expr {[get_property [get_pins [$inst getName]/$clock] arrival_max_rise] + $internal($clock)}
+  }
+}
+
+# the mean arrival of a tree's leaves, or of the partitions' registers
+proc group_mean {clock name} {
+  if {$name eq "partitions"} {
+    return [mean [partition_arrivals $clock]]
+  }
+  mean [dict values [leaf_arrivals ${name}_leaf_*]]
+}
+
+# every tree and the partitions arrive together: a delay buffer ahead of each tree, or ahead of the
+# partitions' legs, that is early against the latest of them by more than 15 ps, sized to bring it
+# nearest the latest; placement parasitics are estimated again after each change, extracted ones
+# stay as read
+proc align {clock trees legs parasitics} {
+  set inserted 0
+  for {set round 0} {$round < 20} {incr round} {
+    if {$parasitics eq "placement"} {
+      estimate_parasitics -placement
+    }
+    set means [dict create partitions [group_mean $clock partitions]]
+    foreach tree $trees {
+      dict set means $tree [group_mean $clock $tree]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    utl::report "$clock: [join [lmap {name value} $means {format "%s %.1f" $name $value}] {, }] ps"
+    set early [lmap {name value} $means {
+      if {$value > $latest - 15.0} continue
+      set name
+    }]
+    if {[llength $early] == 0} break
+    foreach name $early {
+      set loads [expr {$name eq "partitions" ? [lmap leg $legs {get_pins $leg/A}] : [get_pins ${name}_top/A]}]
+      set added {}
+      foreach load $loads {
+        insert_buffer -load_pins $load -buffer_cell $::env(CTS_DELAY_BUFFER) \
+          -buffer_name clock_delay -net_name clock_delay_out
+        lappend added [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+        incr inserted
+      }
+      set best ""
+      set best_error 1e9
+      foreach size $::env(CTS_LEAF_SIZES) {
+        foreach inst $added {
+          replace_cell [$inst getName] $size
+        }
+        if {$parasitics eq "placement"} {
+          estimate_parasitics -placement
+        }
+        set error [expr {abs([group_mean $clock $name] - $latest)}]
+        if {$error < $best_error} {
+          set best $size
+          set best_error $error
+        }
+      }
+      foreach inst $added {
+        replace_cell [$inst getName] $best
+      }
+    }
+  }
+  return $inserted
+}
