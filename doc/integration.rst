@@ -43,6 +43,14 @@ files, and the abstract of each revision carries it.
      - south
      - south
 
+Power
+-----
+
+The block's supply pins are its vertical M7 straps, a pair of ``VDD`` and ``VSS`` every 5.4 um across the whole block,
+the partitions included. The chip's M8 straps must land on them, each rail's at most 10.8 um apart over the whole block:
+the block's IR-drop sign-off feeds its grid only where such straps cross its M7 straps of the same rail, and its 1.5%
+share of the drop holds only with that grid above it.
+
 Clocks
 ------
 

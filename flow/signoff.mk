@@ -48,7 +48,7 @@ FEED_POINTS_TOML = signoff/txs_top.toml
 FEED_POINTS_DB ?= build/txs_top/final.odb
 FEED_POINTS_MARKER = ^\# feed points:
 feed_points_new = mkdir -p $(OWN_CHECKS); \
-  env DB=$(FEED_POINTS_DB) BUMP_PITCH=50 BUMP_PAD=16 BUMP_LAYER=M7 OUTPUT=$(OWN_CHECKS)/feed_points.toml \
+  env DB=$(FEED_POINTS_DB) FEED_LAYER=M7 FEED_PITCH=10.8 OUTPUT=$(OWN_CHECKS)/feed_points.toml \
     $(OPENROAD) scripts/feed_points.tcl > $(OWN_CHECKS)/feed_points.log 2>&1 || { tail -5 $(OWN_CHECKS)/feed_points.log; exit 1; }
 feed_points = $(feed_points_new); \
   sed -n '/$(FEED_POINTS_MARKER)/,$$p' $(FEED_POINTS_TOML) | tail -n +2 > $(OWN_CHECKS)/feed_points.committed; \

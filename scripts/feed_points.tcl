@@ -1,10 +1,9 @@
 read_db $::env(DB)
 set block [ord::get_db_block]
-set pitch $::env(BUMP_PITCH)
-set pad $::env(BUMP_PAD)
-set layer $::env(BUMP_LAYER)
+set layer $::env(FEED_LAYER)
+set pitch $::env(FEED_PITCH)
 
-# straps of each rail on the bump layer
+# straps of each rail on the supply pin layer
 foreach rail {VDD VSS} {
   set straps($rail) {}
   foreach swire [[$block findNet $rail] getSWires] {
@@ -14,28 +13,22 @@ foreach rail {VDD VSS} {
         [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
+  if {[llength $straps($rail)] == 0} {
+    utl::error FLW 501 "No $layer strap on $rail."
+  }
 }
 
-# bumps of each rail on a square grid, the two rails half a pitch apart in both directions; a bump
-# feeds every strap of its rail that lies wholly under its pad
-set die [$block getDieArea]
-set width [ord::dbu_to_microns [$die xMax]]
-set height [ord::dbu_to_microns [$die yMax]]
+# the chip's straps of the next layer up cross the block, each rail's at the pitch and the two
+# rails half a pitch apart; a point where one crosses a strap of its own rail
+set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set lines {}
-foreach rail {VDD VSS} offset [list [expr {$pitch / 2.0}] $pitch] {
+foreach rail {VDD VSS} offset [list [expr {$pitch / 4.0}] [expr {3.0 * $pitch / 4.0}]] {
   set points {}
   for {set y $offset} {$y < $height} {set y [expr {$y + $pitch}]} {
-    for {set x $offset} {$x < $width} {set x [expr {$x + $pitch}]} {
-      set fed 0
-      foreach strap [lsort -real -index 0 -unique $straps($rail)] {
-        lassign $strap west east south north
-        if {$west < $x - $pad / 2.0 || $east > $x + $pad / 2.0 || $south > $y || $north < $y} continue
-        lappend points [format {["%s", %.3f, %.3f]} $layer [expr {($west + $east) / 2.0}] $y]
-        incr fed
-      }
-      if {$fed == 0} {
-        utl::error FLW 501 "The $rail bump at $x $y um lands on no $layer strap of its rail."
-      }
+    foreach strap [lsort -real -index 0 -unique $straps($rail)] {
+      lassign $strap west east south north
+      if {$south > $y || $north < $y} continue
+      lappend points [format {["%s", %.3f, %.3f]} $layer [expr {($west + $east) / 2.0}] $y]
     }
   }
   lappend lines "sources.$rail = \["
