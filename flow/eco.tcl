@@ -44,6 +44,11 @@ if {$::env(PARTITION) ne ""} {
   set delays [align core_clk $trees {clock_core_leg_0 clock_core_leg_1} extracted]
   incr delays [align ring_clk {clock_ring} {clock_ring_leg_0 clock_ring_leg_1} extracted]
   utl::report "Clock delay buffers added on extracted wires: $delays"
+
+  # 40 ps here, late-derated, is about 36 ps at sign-off: two thirds of the 5% window
+  source flow/port_skew.tcl
+  set port_leaves [repair_port_skew core_clk 40.0]
+  utl::report "Leaf buffers added for port registers: $port_leaves"
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
