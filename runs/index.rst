@@ -70,6 +70,24 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 router violations; 18,803 deck markers in 4 V1 rules, 4 shorts, 1 LVS short
      - core 116,472 um2 at 61.7%
+   * - :doc:`make_signoff`
+     - both
+     - make signoff from a clean checkout: partition SIGNOFF PASS, top SIGNOFF FAIL
+     - +75.6 partition; -8.5 top (one scan output)
+     - -8.5
+     - +5.4 at FF
+     - 0
+     - 0 router violations, 0 deck markers beyond a stock block's, no short at either level
+     - core 14,165 um2 at 55.0%; 116,472 um2 at 61.7%
+   * - :doc:`make_signoff` (top on the final scripts)
+     - ``txs_top``
+     - GDS and a full sign-off run (SIGNOFF FAIL, misses pending)
+     - -6.0 (three scan inputs)
+     - -9.8
+     - +6.6 at FF
+     - 0
+     - 0 router violations, 0 deck markers beyond a stock block's, no short
+     - core 116,472 um2 at 61.7%
    * - :doc:`own_checks`
      - both
      - the project's own checks on bad inputs

@@ -221,6 +221,19 @@ IR shares (``scripts/ir_shares.py``)
    * - a missing report
      - ``FAIL  read  ...: No such file or directory``, exit 1
 
+Feed points (``scripts/feed_points.tcl``, ``make feed-points``)
+---------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - output
+   * - the first routed top, whose M7 straps stand 10.8 um apart, against the points of the 5.4 um grid
+     - ``FAIL  feed points in signoff/txs_top.toml differ from the power grid (make feed-points-write)``, exit 2
+   * - the top on the final scripts (a good input)
+     - ``PASS  feed points in signoff/txs_top.toml match the power grid``
+
 ``make signoff``
 ----------------
 

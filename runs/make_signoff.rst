@@ -1,0 +1,189 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` ran in a fresh clone of commit 46d7393, with an empty ``build/``, on cores 0 to 7 (``CORES``,
+``THREADS`` at their defaults). It built the partition and the top from RTL to GDS, ECOs included, ran the sign-off
+command on both levels and then the project's own checks, and ended after 210 minutes with ``make signoff: not signed
+off``. Its summary:
+
+.. code-block:: text
+
+   PASS  build txs_stream
+   PASS  build txs_top
+   PASS  signoff txs_stream
+   FAIL  signoff txs_top
+   PASS  scan-flush
+   PASS  four-state
+   OPEN  flat-timing
+   OPEN  clock-tree
+   FAIL  targets
+   OPEN  ir-shares
+   PASS  feed-points
+
+Stage times (s), partition then top: synthesis 20 and 23, floorplan 7 and 7, grid 6 and 8, global placement 56 and 71,
+detailed placement 42 and 126, clock tree 234 and 362, routing 1,574 and 1,230, ECO 1,527 and 921, finish 37 and 59. The
+sign-off runs took 13.5 minutes for the partition and 58 minutes for the top (``-j 4``, the top at ``patience = 3``).
+
+Partition
+---------
+
+SIGNOFF PASS, 29 checks (``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` not applicable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, SS, mode func
+     - +75.6 ps
+   * - hold, FF
+     - +5.4 ps
+   * - clock latency and skew (sign-off's figures, SS)
+     - 260.9 ps, 53.8 ps
+   * - port skew
+     - 15.7 ps
+   * - IR drop
+     - 0.212% (1.48 mV)
+   * - power
+     - 28.8 mW, 16.9 mW of it in the four SRAMs
+   * - cells
+     - 29,552 placed, 24,788 logic; 7,655 registers
+   * - outline
+     - die 232.416 x 66.420 um (3.499), core 14,165 um2 at 55.0%
+   * - routing, DRC
+     - 0 router violations, 0 deck markers beyond a stock block's
+
+The partition's scan chains now run out through the lower half of a band of the partition's height and back through
+its upper half (``flow/scan_stitch.tcl``): every chain's last flip-flop stands 10 to 65 um from its scan pins, where
+it stood 57 to 288 um away before.
+
+Top
+---
+
+SIGNOFF FAIL: 22 checks pass; ``macros``, ``routing``, ``drc``, ``lvs`` and ``clocks`` fail, ``ir``, ``slack`` and
+``record`` are open. Of the failures, four only say that a pending row names nothing that fails: the supply shorts
+with the partitions' obstructions, the V1 markers and the LVS short are gone, as is the older abstract. Their cause was
+the floorplan: the egress registers were placed before ``tapcell`` cut the rows, a row that holds a placed cell is not
+cut (ODB-0386), and 17 rows with their M1 and M2 rails and V1 arrays ran across ``u_stream2`` and ``u_stream3``. Taps
+now come first (``flow/floorplan_txs_top.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, SS, mode func
+     - -8.5 ps at ``scan_out[38]`` from ``u_stream3/scan_out[5]``, the only endpoint under 0 (was -63.0 ps on 10)
+   * - hold, FF
+     - +5.4 ps
+   * - port skew, core_clk, SS
+     - 60.7 ps (at most 55.6): 5 of 1,126 port registers, the write-data registers of bulk SRAM 0
+   * - clock slew at register pins
+     - 29.6 ps
+   * - IR drop, bump feed points of commit 46d7393
+     - VDD 4.39%, VSS 6.54% at the partitions' M6 pins
+   * - power
+     - 145.5 mW, the four partitions included
+   * - cells
+     - 28,951 placed; 147,159 in all (4 x 29,552 + 28,951)
+   * - outline
+     - die 345.6 um square, core 116,472 um2 at 61.7%; partition gaps 12.00, 11.98 and 12.00 um
+   * - routing, DRC, LVS
+     - 0 router violations, 0 shorts, 0 deck markers beyond a stock block's, 0 LVS shorts or opens
+
+The scan output still misses: the top's scan pins are on the south edge, and the chains of the northern partitions
+reach them over about 300 um of wire and five buffers. Flat timing shows the same feed-throughs on the input side.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan flush
+     - pass: 9 partition chains (7,651 flip-flops) and 42 top chains (36,201), 1,990 shift cycles each
+   * - four-state
+     - pass at both levels
+   * - flat timing
+     - setup SS func -44.2 ps, TNS -166.0 ps, 6 endpoints, all from ``scan_in`` ports through the feed-throughs into
+       the northern partitions; setup SS shift +5,270 ps; hold +5.4 ps at FF in both modes
+   * - clock tree through the hierarchy
+     - insertion 346.3 to 513.8 ps at SS (at most 600); skew 153.3 ps at SS (at most 100), 98.1 ps at FF; slew up to
+       80.1 ps at 34 pins (at most 60): the top's ring branches and the partitions' repeaters on their longest words
+   * - clock tree, partition alone
+     - insertion 253.0 to 310.7 ps at SS (budget 300), skew 57.6 ps at SS and 42.7 ps at FF (budget 40), slew up to
+       73.8 ps at 7 pins
+   * - targets
+     - every target met (utilization 55.0%, aspect 3.499, square top, gaps at most 12.00 um, SLVT 6.7%, 4.1% and 6.2%,
+       147,159 cells, 1.3% over the planned 145,200); the check fails only because the pending list still named it
+   * - IR shares
+     - VDD 4.60%, VSS 6.72% against 3% per rail, with the bump feed points
+   * - feed points
+     - pass: the committed points match the built grid
+
+Top on the final scripts
+------------------------
+
+The top was built again, from synthesis, in a clone of commit 2174612 whose ``build/txs_stream`` held the clean run's
+partition (``make LEVEL=txs_top gds timing``, cores 10 to 14 and later 8 to 14). Against commit 46d7393 its scripts
+align the top's trees to the partitions a second time in the ECO stage, on the extracted wires (3 delay buffers: the
+strip's tree had arrived 38 ps and the west tree 16 ps before the partitions' registers), and give the port registers
+that arrive more than 40 ps after the port registers' mean a leaf of their own (``flow/port_skew.tcl``: 2 leaves for 6
+port registers under two leaves of the strip's tree, the latest 66 ps after the mean). Its sign-off used the feed points
+of commit aac744c, where the chip's M8 straps cross the M7 supply pins.
+
+Full sign-off run: 27 checks pass. ``slack`` fails on 3 scan inputs and on the pending row of the scan outputs, which
+now pass; ``levels`` failed only because that clone held no sign-off run of the partition, and passes (``--only
+levels``) with the clean run's partition report beside it; ``record`` is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, SS, mode func
+     - -6.0 ps from ``scan_in[40]`` to ``u_stream3/scan_in[7]``, 3 of 12,430 endpoints (9.8 ps in all); scan outputs
+       met
+   * - hold, FF
+     - +6.6 ps
+   * - port skew, core_clk, SS
+     - 39.3 ps (at most 55.6), 0 of 1,126 port registers over
+   * - clock latency and skew (sign-off's figures, SS)
+     - 439.4 ps, 76.2 ps
+   * - clock slew at register pins
+     - 29.1 ps
+   * - IR drop, M8 feed points
+     - VDD 1.17%, VSS 1.17% (limit 1.5%), with the partitions' power from their own run (145.5 mW in all); the full
+       run, whose clone held no partition report yet, read 0.39% and 0.40% on the top's own 30.4 mW, and was run again
+       (``--only power,ir``)
+   * - cells
+     - 28,532 placed, 21,209 after synthesis; 146,740 in all (4 x 29,552 + 28,532)
+   * - outline
+     - die 345.6 um square, core 116,472 um2 at 61.7%; partition gaps 12.00, 11.98 and 12.00 um
+   * - routing, DRC, LVS
+     - 0 router violations, 0 shorts, 0 deck markers beyond a stock block's, 0 LVS shorts or opens
+
+Own checks on this top (``make flat-timing clock-tree targets`` and the IR shares script in the clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - setup SS func -46.7 ps, TNS -234.6 ps, 7 endpoints, every one from a ``scan_in`` port of stream 3; setup SS
+       shift +5,280 ps; hold +2.7 ps (func) and +3.6 ps (shift) at FF
+   * - clock tree through the hierarchy
+     - insertion 383.3 to 535.1 ps at SS, 239.2 to 354.0 ps at FF; skew 137.7 ps at SS and 105.9 ps at FF (at most
+       100); slew up to 73.8 ps at 36 pins at SS, all of them the partitions' repeaters on their longest words; the
+       leaf buffer that the port step emptied, ``clock_core_strip_leaf_4``, still stands with no load
+   * - targets
+     - every target met: SLVT 6.7%, 4.2% and 6.2%; 146,740 cells, 1.1% over the planned 145,200
+   * - IR shares
+     - VDD 1.38% (partition 0.21%, top 1.17%), VSS 1.35% (0.18%, 1.17%), at most 3%
+
+The skew through the hierarchy cannot come under 100 ps by balancing at the top: by estimate the 5% derates alone
+take about 48 ps on the unshared part of a 500 ps insertion, and the partition's own registers spread over 57.6 ps as
+built (budget 40 ps). The partition's tree has to be built tighter first.

@@ -13,60 +13,63 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-Both levels have been taken to GDS and through a full sign-off run. The partition passes the sign-off command in full
-(SIGNOFF PASS, `runs/txs_stream_route.rst`) but misses its own clock budgets at SS. The top's first full run
-(`runs/txs_top_route.rst`) fails on its scan outputs' port budget (-63 ps), IR drop (3.6%), four supply shorts with
-partition obstructions, V1 spacing markers, one LVS short, the older partition abstract that it was built on and the
-missing recorded figures; its one failed gate-level run passes since a bench fix. The project's own checks miss the
-skew through the hierarchy at SS, flat setup on the same scan outputs, the IR shares and one partition gap 0.02 um over
-12 um. Every miss stands in `signoff/pending`.
-**The design is not signed off.** The RTL is frozen at commit 40dcf9c.
+`make signoff` has run from a clean checkout (commit 46d7393, 210 minutes, `runs/make_signoff.rst`): it built both
+levels to GDS, ECOs included, and ran the sign-off command and the project's own checks to the end. The partition
+passes the sign-off command in full (SIGNOFF PASS). The top was then built again on the scripts of commit 2174612 (the
+ECO's second clock alignment and its port-register leaves) with that run's partition, and given a full sign-off run of
+its own, with the feed points of commit aac744c. The supply shorts, V1 markers and LVS short of the first routed top are
+gone, and its IR drop is 1.17% per rail. What still misses: setup on three scan inputs of the northern partition (the
+top's scan pins are on the south edge), skew through the hierarchy and clock slew at some clock-tree pins, and the
+partition's own clock budgets. Every miss stands in `signoff/pending`. **The design is not signed off.** The RTL is
+frozen at commit 40dcf9c.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 900 MHz (1111 ps) at SS | setup +68.8 ps at SS, hold +5.0 ps at FF (extracted) | partition, third routed run |
-| core clock, top | 900 MHz (1111 ps) at SS | -63.0 ps on 10 scan outputs in mode func, all else met; hold met; flat through both levels -26.8 ps (5 endpoints), hold +4.5 ps | first routed top run |
+| core clock, partition | 900 MHz (1111 ps) at SS | setup +75.6 ps at SS, hold +5.4 ps at FF (extracted) | clean-checkout run |
+| core clock, top | 900 MHz (1111 ps) at SS | setup -6.0 ps on 3 scan inputs of stream 3 in mode func, all else met; hold +6.6 ps; flat through both levels -46.7 ps (7 scan inputs), hold +2.7 ps | top on the final scripts |
 | ingress throughput | 1 beat per cycle per partition (goal 0.99) | 1.0000 | partition bench, run workload |
 | egress throughput | 1 beat per cycle (goal 0.99) | 1.0 | top bench, run workload |
-| cells | about 112,000 estimated, 145,200 planned after the routed runs (ceilings 48,000 partition, 32,000 top) | 145,236 final: 4 x 29,123 + 28,744 (26,954 and 21,243 after synthesis) | targets script |
-| partition outline | 1:3.5 at 54% | 232.4 x 66.4 um (3.499), core 14,165 um2, 54.7% final | targets script |
-| top outline | square, at most 12 um between partitions | 345.6 um square, core 116,472 um2, 61.7% final; gaps 12.00, 12.02 and 12.00 um | targets script |
-| SLVT share | at most 35% per level and in total | 7.0% partition, 4.6% top, 6.5% in all | targets script |
-| clock insertion through the hierarchy | at most 600 ps | 348.0 to 507.8 ps at SS, 226.0 to 322.3 ps at FF | clock tree script |
-| clock skew through the hierarchy | at most 100 ps | 144.8 ps at SS, 86.7 ps at FF | clock tree script |
-| clock slew | at most 60 ps | 60.3 ps at one partition repeater pin at SS, 57.4 ps at FF | clock tree script |
-| IR drop | 1.5% per rail per level, 3% in all | partition 0.22% VDD, 0.20% VSS; top 3.58% VDD, 3.04% VSS; 3.80% and 3.24% in all | sign-off runs, IR shares script |
-| DRC, LVS | no class of error beyond a stock block's; clean | partition clean; top 18,803 markers in four V1 rules, 4 supply shorts to partition obstructions, 1 LVS short | sign-off runs |
-| scan | chains per clock within 10%, every chain flushed | core chains 892 to 931, ring chains 271 and 272 at the top; all 42 top chains and 9 partition chains flushed | scan flush |
+| cells | about 112,000 estimated, 145,200 planned after the routed runs (ceilings 48,000 partition, 32,000 top) | 146,740 final: 4 x 29,552 + 28,532 (26,619 and 21,209 after synthesis) | targets script |
+| partition outline | 1:3.5 at 54% | 232.4 x 66.4 um (3.499), core 14,165 um2, 55.0% final | targets script |
+| top outline | square, at most 12 um between partitions | 345.6 um square, core 116,472 um2, 61.7% final; gaps 12.00, 11.98 and 12.00 um | targets script |
+| SLVT share | at most 35% per level and in total | 6.7% partition, 4.2% top, 6.2% in all | targets script |
+| clock insertion through the hierarchy | at most 600 ps | 383.3 to 535.1 ps at SS, 239.2 to 354.0 ps at FF | clock tree script |
+| clock skew through the hierarchy | at most 100 ps | 137.7 ps at SS, 105.9 ps at FF | clock tree script |
+| clock slew | at most 60 ps | 73.8 ps at the partitions' longest repeaters at SS (36 pins over); 29.1 ps at register pins | clock tree script, sign-off |
+| port skew | 5% of the period around the mean | 39.3 ps at SS (limit 55.6) | sign-off |
+| IR drop | 1.5% per rail per level, 3% in all | partition 0.21% VDD, 0.18% VSS; top 1.17% and 1.17% with the chip's M8 straps as feed points; 1.38% and 1.35% in all | sign-off runs, IR shares script |
+| DRC, LVS | no class of error beyond a stock block's; clean | clean at both levels; no short | sign-off runs |
+| scan | chains per clock within 10%, every chain flushed | partition chains 930 and 931, top core chains 892, ring chains 271 and 272; all 9 partition and 42 top chains flushed | scan flush |
 | four-state | no control output unknown after reset | none at either level | four-state simulation |
 | mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 28 of 30 and 18 of 20; top 27 of 30 and 20 of 20 | sign-off runs |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs |
 
-The partition's figures come from its third routed run on the scripts of commit e0b71c6, signed off again on the RTL of
-commit 40dcf9c. The top's come from its first routed run (build folder `build/txs_top/next`), built from top
-scripts that were never committed in that exact form; they stood between commits 897a0bc and edb2cd3 (PDN_M7_PITCH 10.8, no row blockage beside the partitions, the top's own
-clock repeaters) and the partition views of the partition's second routed run, with the RTL of the commit before
-40dcf9c, whose netlists the `rtl` check proved equal to the frozen RTL. `make signoff` has not yet been run from a clean
-checkout: the committed scripts (the row blockage, a 5.4 um M7 pitch and the shared clock repeaters) have been run on
-the top only through global routing.
+Partition figures come from the clean-checkout run. Top figures come from the top built on the scripts of commit
+2174612 with the clean run's partition (`runs/make_signoff.rst`, section Top on the final scripts); the clean run's
+own top, on the scripts of commit 46d7393, is recorded in the same file.
 
 ## Open items and known weaknesses
 
 - `signoff/pending` lists every miss of the sign-off runs and of the own checks with its figure.
-- The top's clock tree is balanced on placement parasitics, and after extraction the strip's registers arrive about
-  110 ps earlier than the partitions' (skew 144.8 ps at SS). It needs balancing on routed parasitics.
-- The partitions' last scan flip-flops lie in their west part, about 200 um from the east scan pins, so the scan
-  outputs through the top miss the ports' 40% budget in mode func by up to 63 ps. The partition's stitch should end
-  each chain near its pins.
-- The top was placed and routed on the partition abstract of the partition's second routed run; the final abstract
-  differs in its implant-layer obstructions (sign-off `macros`).
+- The top's scan pins are on the south edge, and the chains of the northern partitions reach them through about 300
+  um of wire and five buffers each way: a few scan ports miss their 40% budget in mode func by a few ps at sign-off,
+  and by up to 47 ps in flat timing. Moving the scan pins of streams 2 and 3 beside them (north or east edge) is the
+  fix; it changes the top's pin order and was not tried.
+- Skew through the hierarchy at SS: the 5% derates take about 48 ps of the 100 ps on the unshared insertion alone,
+  and the partition's own tree spreads over 57.6 ps as built (budget 40), so the top cannot reach 100 ps by
+  balancing; the partition's tree must be rebuilt tighter, and it also misses its 300 ps insertion budget (310.7 ps).
+- Clock slew over 60 ps at the partitions' repeaters on their longest words (73.8 ps at SS): the partition's repeater
+  distance of 60 um is too long for those nets.
+- The port-register step of the ECO moves a late register's clock to a new leaf but leaves the old leaf buffer in
+  place when it had no other load (one buffer, `clock_core_strip_leaf_4`, on the final top).
+- The partition's timing view gives its clock tree paths at an ideal clock slew; the top's tree step aligns to them.
 - The global router takes no wire over the partitions although their abstracts block only M1 to M6, so the planned H
   over the partitions was replaced by a comb along the west band (`runs/txs_top_route.rst`).
 - The partition and top flows share code by copy in places (the stitch procedures, the chain reorder by clock leaf,
-  the GDS writer); editing the partition's scripts rebuilds its signed-off database, so they were left apart.
-- The flow's `checks` stage cannot parse the top's appended ring chains (`SCAN_CHAINS` with a list of bits), so
-  `make LEVEL=txs_top checks` fails; CI runs it on the partition only.
-- The ECO stage routes the whole level again whenever its repair adds a cell (about 35 minutes at the top).
+  the GDS writer).
+- The ECO stage routes the whole level again whenever its repair adds a cell (15 to 25 minutes at each level).
+- A top run copied into a fresh checkout is rebuilt by make if the partition's files are older than the checkout's
+  scripts: make decides by date.
 - Surviving mutants with no reaching input, by reasoning and not by proof: a one-stage synchronizer (simulation has no
   metastability and the document gives only upper bounds), `base_rate[2]` stuck at 1 in the urgency threshold (983,040
   is a multiple of 8), and reset-lost mutants of `word_valid` in the append unit and `read_first` in the packetizer (their
