@@ -819,6 +819,10 @@ A top analysis that leaves out the partitions' current sees only its own cells a
 the straps that feed the partitions (review finding S5). The top's analysis therefore carries each partition's power,
 from the partition's own workload, as a load at its supply pins.
 
+The top's grid is fed only where the chip's M8 straps cross its M7 straps of the same rail, each rail's M8 straps at
+most 10.8 um apart (integration notes, Power), not over the whole length of its M7 pins. ``make feed-points`` checks
+that the feed points in the top's sign-off configuration match the built grid.
+
 SLVT cells stay at or below 35% of the cells at every level and in total.
 
 SRAM models
