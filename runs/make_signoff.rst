@@ -187,3 +187,62 @@ Own checks on this top (``make flat-timing clock-tree targets`` and the IR share
 The skew through the hierarchy cannot come under 100 ps by balancing at the top: by estimate the 5% derates alone
 take about 48 ps on the unshared part of a 500 ps insertion, and the partition's own registers spread over 57.6 ps as
 built (budget 40 ps). The partition's tree has to be built tighter first.
+
+Report excerpts
+---------------
+
+The clean run's top sign-off (``build/own_checks/signoff_txs_top.log``), failing and open checks:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 831 s
+           fail pending/shorts: nothing fails under the pending row txs_top:lvs:shorts: remove the row
+   OPEN  slack        35 of 36 items passed, 1357 s
+           fail output_setup/func/SS: -0.008521 ns (at least 0), u_stream3/scan_out[5] to scan_out[38]; 1 of 330 endpoints miss, by 0.008521 ns in all [open: -63.0 ps from u_stream3/scan_out[1] to scan_out[34], 10 of 330 endpoints: each partition chain ends about 200 um from the partition's scan pins]
+   FAIL  clocks       15 of 16 items passed, 2231 s
+           fail port_skew/func/SS/core_clk: 0.060687 ns (at most 0.05555), u_bulk_buffer.u_sram0.write_data[5]_reg/CLK at 0.4534, mean 0.3927; 5 of 1126 port registers over
+   FAIL  macros       11 of 12 items passed, 2502 s
+           fail pending/lef/txs_stream: nothing fails under the pending row txs_top:macros:lef/txs_stream: remove the row
+   OPEN  ir           0 of 2 items passed, 3226 s
+           fail drop/VDD: 4.3897 % (at most 1.5), 30.7 mV at u_stream1 (130.368, 125.716) [open: VDD 3.58%, VSS 3.04% (limit 1.5%) in the channel rows beside the partitions, whose rails reach the trimmed M5 straps only at the channel ends]
+           fail drop/VSS: 6.5406 % (at most 1.5), 45.8 mV at u_stream0 (130.368, 47.06) [open: VDD 3.58%, VSS 3.04% (limit 1.5%) in the channel rows beside the partitions, whose rails reach the trimmed M5 straps only at the channel ends]
+   FAIL  routing      6 of 7 items passed, 3285 s
+           fail pending/shorts: nothing fails under the pending row txs_top:routing:shorts: remove the row
+   FAIL  drc          3 of 4 items passed, 3469 s
+           fail pending/*: nothing fails under the pending row txs_top:drc: remove the row
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL txs_top (not signed off): 22 passed; failed: macros, routing, drc, lvs, clocks; open: ir, slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+The top on the final scripts, full run, failing and open checks:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 37 items passed, 2161 s
+           fail setup/func/SS: -0.006009 ns (at least 0), scan_in[40] to u_stream3/scan_in[7]; 3 of 12430 endpoints miss, by 0.009812 ns in all
+           fail pending/output_setup/func/SS: nothing fails under the pending row txs_top:slack:output_setup/func/SS: remove the row
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail txs_stream: no run of its own has judged this GDS; see 'signoff help levels'
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL txs_top (not signed off): 27 passed; failed: slack, levels; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+The same top, ``--only power,ir`` with the partition's own sign-off report beside it (the last line cut at 200
+characters):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 226 s
+   PASS  ir           2 of 2 items passed, 1021 s
+   SIGNOFF PARTIAL txs_top (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, anten
+
+Own checks on that top that failed (long lines cut at 220 characters):
+
+.. code-block:: text
+
+   FAIL  setup SS func                WNS -46.7 ps, TNS -234.6 ps, 7 of 74544 endpoints negative
+   FAIL  skew core_clk SS func        137.7 ps from u_stream2/u_staging.g_word[5].word[151]_reg/CLK to bulk_read_data[248]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+   FAIL  clock slew SS func           worst 73.8 ps, 36 of 46599 clock pins over 60 ps: u_stream0/clock_word11_top_repeat27/A 73.8, u_stream1/clock_word11_top_repeat27/A 73.8, u_stream2/clock_word11_top_repeat27/A 73.8, u_s
+   FAIL  skew core_clk FF func        105.9 ps from u_stream2/u_staging.g_word[5].word[151]_reg/CLK to bulk_read_data[248]_reg/CLK, 8.9 ps of shared path credited (at most 100 ps)
+   FAIL  clock slew FF func           worst 72.4 ps, 29 of 46599 clock pins over 60 ps: u_stream0/clock_word11_top_repeat27/A 72.4, u_stream1/clock_word11_top_repeat27/A 72.4, u_stream2/clock_word11_top_repeat27/A 72.4, u_s
+   FAIL  insertion core_clk SS func   latest register 310.7 ps at u_staging.g_word[12].word[110]_reg/CLK, earliest 253.0 ps, 7443 registers, SRAM clock pins 254.9 to 264.1 ps (at most 300 ps)
+   FAIL  skew core_clk SS func        57.6 ps from u_append.word_data[246]_reg/CLK to u_staging.g_word[12].word[110]_reg/CLK (at most 40 ps)
+   FAIL  clock slew SS func           worst 73.8 ps, 7 of 9757 clock pins over 60 ps: clock_word11_top_repeat27/A 73.8, clock_word11_top_repeat26/A 72.6, clock_delay_12/A 70.5, clock_word12_top_repeat30/A 69.8, clock_delay_
