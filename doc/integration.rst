@@ -39,9 +39,15 @@ files, and the abstract of each revision carries it.
    * - ``ring_in_*``, ``ring_out_*``
      - south
      - south
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
      - south
      - south
+   * - ``scan_in[32:24]``, ``scan_out[32:24]``
+     - west, in the channel between streams 1 and 2
+     - west, in the channel between streams 1 and 2
+   * - ``scan_in[41:33]``, ``scan_out[41:33]``
+     - north, west half
+     - north, west half
 
 Power
 -----

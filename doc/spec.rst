@@ -695,13 +695,19 @@ register would stand 35 to 55 um from its pin (design review P9). If the pins do
 are raised from the south edge by about 10 um instead, so that the registers fit under them. The top's pin edges are
 given in the integration notes.
 
+A partition's scan pins are on its east edge at its south end, or at its north end where it is mirrored. The scan pins
+of streams 0 and 1 are on the top's south edge with the ring pins. Those of stream 2 stand on the west edge in the
+channel between streams 1 and 2, which its scan pins face, and those of stream 3 on the north edge, in the west half
+that the ECO revision leaves free. From the south edge the chains of streams 2 and 3 ran through about 300 um of wire
+each way and missed their port budgets.
+
 ::
 
    north  +------------------------------------------+
-          |  [ stream 3  MX ]          | egress regs |   ECO egress pins: north edge, east half
-          |  [ stream 2  R0 ]          | scheduler   |
+          |  [ stream 3  MX ]          | egress regs |   north, west half: stream 3 scan
+          |  [ stream 2  R0 ]          | scheduler   |   ECO egress pins: north edge, east half
    west   |  [ stream 1  MX ]  clock H | OR tree     |   east: egress, credit (base)
-   DP     |  [ stream 0  R0 ]          | SRAM  SRAM  |
+   DP     |  [ stream 0  R0 ]          | SRAM  SRAM  |   west, between streams 1 and 2: stream 2 scan
    south  +------------------------------------------+
           clock (south-west)   ring, scan   bulk
 

@@ -281,6 +281,8 @@ if {$level eq "txs_stream"} {
     {dp0_* west stream0} {dp1_* west stream1} {dp2_* west stream2} {dp3_* west stream3}
     {bulk_* south east_half}
     {egress_* east} {credit_return east}
+    {scan_*?2[4-9]? west channel12} {scan_*?3[0-2]? west channel12}
+    {scan_*?3[3-9]? north west_half} {scan_*?4[01]? north west_half}
     {* south}
   }
 }
@@ -314,6 +316,14 @@ foreach bterm [$block getBTerms] {
     lappend faults "$name outside the west quarter"
   } elseif {$where eq "east_half" && $along < 0.5} {
     lappend faults "$name in the west half"
+  } elseif {$where eq "west_half" && $along > 0.5} {
+    lappend faults "$name in the east half"
+  } elseif {[string match channel* $where]} {
+    set south [[$block findInst u_stream[string index $where end-1]] getBBox]
+    set north [[$block findInst u_stream[string index $where end]] getBBox]
+    if {$y < [$south yMax] || $y > [$north yMin]} {
+      lappend faults "$name outside the channel between u_stream[string index $where end-1] and u_stream[string index $where end]"
+    }
   } elseif {[string match stream* $where]} {
     set partition [$block findInst u_stream[string index $where end]]
     set span [$partition getBBox]
