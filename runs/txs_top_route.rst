@@ -98,8 +98,10 @@ went from 7,883 violations to 0 in four passes (27 minutes); the first round's f
 
 Round ``third`` was stopped during its global route's repair, before detailed routing, so its IR fix is not yet
 measured. Sign-off of the first round failed on slack (``output_setup`` at SS, -98.7 ps, stream 3's ``scan_out[0]`` to
-``scan_out[33]``, 12 of 330 endpoints) and IR drop; the full sign-off of round ``next`` is the lead's run. Not checked
-here: DRC, LVS and flat timing through the hierarchy.
+``scan_out[33]``, 12 of 330 endpoints) and IR drop. No sign-off run of round ``next`` is recorded here. The top's later full sign-off runs, ``make
+signoff`` in a fresh clone of commit 46d7393 and ``signoff run signoff/txs_top.toml`` on the top built with the scripts
+of commit 2174612, are recorded in :doc:`make_signoff`. Not checked here: DRC, LVS and flat timing through the
+hierarchy.
 
 .. image:: txs_top_routed.png
    :width: 450
