@@ -1,0 +1,220 @@
+Surviving mutants
+=================
+
+The sign-off command's mutants check draws 30 mutants over all modules and 20 more in control logic at each level,
+and runs that level's bench on each. The partition's check of the clean-checkout run and the top's check of the run on
+the final scripts left seven survivors between them. Each was traced through the RTL to the ports. Four are proved by
+SymbiYosys to change no output under any input that the documents allow (``make formal``, ``flow/formal.mk``), and
+three change only the timing of the configuration handshake, which the documents leave free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 20 34
+
+   * - level, number
+     - mutant
+     - outcome
+     - evidence
+   * - partition 24
+     - ``u_append.word_valid`` loses its reset
+     - proved unreachable
+     - ``formal/txs_append.sby``
+   * - partition 100
+     - ``u_packetizer.read_first`` loses its reset
+     - proved unreachable
+     - ``formal/txs_packetizer.sby``
+   * - top 23
+     - ``base_rate[2]`` stuck at 1 in the urgency threshold of stream 1
+     - proved equivalent
+     - ``formal/txs_stream.sby``
+   * - top 11
+     - ``u_stream0.u_request.outstanding[0]`` stuck at 1
+     - proved unreachable at the top
+     - ``formal/txs_request.sby``
+   * - partition 11, top 20
+     - one-stage synchronizer in the configuration crossing
+     - open: timing only
+     - reasoning
+   * - partition 109
+     - the ring acknowledge's hold path stuck at 1
+     - open: timing only
+     - reasoning
+
+The sign-off command's lines, from ``mutants/mutants.csv`` of the two runs::
+
+   24,all,survived,,"rtl/stream/txs_append.sv:115: core_reset stuck at 0 as the condition of 'word_valid <= 1'b0;', in the logic of u_append.word_valid"
+   100,control,survived,,"rtl/stream/txs_packetizer.sv:60: u_append.reset stuck at 0 as the condition of 'if (reset) begin', in the logic of u_packetizer.read_first"
+   11,all,survived,,"rtl/common/txs_sync.sv:19: bit 0 of a constant inverted in 'stage[STAGES-1]', in the logic of u_stream_regs.u_config_crossing.u_acknowledge_sync.q"
+   109,control,survived,,"rtl/common/txs_config_crossing.sv:84: u_stream_regs.u_config_crossing.ring_acknowledge stuck at 1 in 'ring_acknowledge <= 1'b0;', in the logic of u_stream_regs.u_config_crossing.ring_acknowledge"
+   11,all,survived,,"rtl/stream/txs_request.sv:25: u_stream0.u_request.outstanding[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2)"
+   20,all,survived,,"rtl/common/txs_sync.sv:19: bit 0 of a constant inverted in 'stage[STAGES-1]', in the logic of u_stream2.u_stream_regs.u_config_crossing.u_request_sync.q"
+   23,all,survived,,"rtl/stream/txs_stream.sv:174: u_stream1.u_pacing.base_rate[2] stuck at 1 in 'base_rate >= 24'd983040', in the logic of u_stream1.u_request.full_rate (Yosys's $ge, pin A, bit 2 of 24)"
+
+Proofs
+------
+
+Each proof is a miter. The unit's RTL is read once, Yosys's ``mutate`` pass puts the survivor into one of two copies,
+and every output of the copies is compared. Each ``.sby`` also holds a task on a bad input, marked ``expect fail``, so
+every run of ``make formal`` shows the proof failing where it should. The bad input is a reset of one cycle for the two
+reset mutants, the same fault on bit 16 for the threshold, and the environment without its staging limit for the
+request count.
+
+The reset proofs hold the environment to the interface document (Reset timing). The logic is in reset in the first
+cycle, and each reset lasts at least 8 cycles, the minimum low time at the pins. The packetizer's copies start from any
+state and are compared from the end of that first reset. The append unit's copies start from the same state of zeros,
+because its word register has no reset.
+
+``read_first`` (partition 100)
+   Without its reset the register takes ``start`` in every cycle, so it can be high in the cycle after the first edge
+   of a reset. Its only load is ``pkt_first``, which is still held in reset then, and ``start`` is already cleared at
+   the next edge. The packetizer's own grant-spacing assertion is taken as an assumption on the environment.
+
+``word_valid`` (partition 24)
+   Without its reset the register can be high in the cycle after the first edge of a reset. The line FIFO's write
+   enable has no reset term, so the SRAMs take one write at address 0 during the reset. The unit is the append unit with
+   the line FIFO, the SRAMs left as free read data. The miter compares every register of both copies, the FIFO's
+   outputs and SRAM pins outside reset, and adds a property on one SRAM address held fixed for the trace: a read after
+   a reset returns a word written since that reset. The write made during a reset is therefore overwritten before it
+   is read. Every other unit of the partition is held in the same reset in that cycle.
+
+``base_rate[2]`` (top 23)
+   The threshold 983,040 is ``24'h0F0000``, whose low 16 bits are 0, so no bit below bit 16 can move the comparison.
+   The ``$ge`` cell that drives ``full_rate`` is taken out of the elaborated partition as a module of its own and
+   compared with its mutant for every base rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - proof
+     - engine
+     - time
+     - result
+   * - ``txs_packetizer`` proof
+     - ``abc pdr``
+     - 33 s
+     - ``DONE (PASS, rc=0)``
+   * - ``txs_packetizer`` short reset
+     - ``smtbmc z3``, BMC
+     - 1 s
+     - ``DONE (FAIL, rc=0)``, ``pkt_first`` differs at step 11
+   * - ``txs_append`` proof
+     - ``smtbmc z3``, k-induction, depth 4
+     - 3 s
+     - ``DONE (PASS, rc=0)``, ``successful proof by k-induction``
+   * - ``txs_append`` short reset
+     - ``smtbmc z3``, BMC, depth 24
+     - 3 s
+     - ``DONE (FAIL, rc=0)``, ``word_valid``, ``read_issue``, ``chip_enable`` and ``write_now`` differ at step 12
+   * - ``txs_stream`` proof
+     - ``smtbmc z3``
+     - 3 s
+     - ``DONE (PASS, rc=0)``, ``successful proof by k-induction``
+   * - ``txs_stream`` bit 16
+     - ``smtbmc z3``
+     - 2 s
+     - ``DONE (FAIL, rc=0)``
+
+Times are sby's elapsed clock times in the last run of ``make formal`` on cores 13 and 14, which ended with exit
+status 0 after 46 min 9 s, almost all of it the request proof below. The machine's load average stood near 19 on its 15
+cores during that run. The target was also run once with the append proof's reset shortened to one cycle, and once
+with a unit that has no ``.sby``. Both runs ended in ``make: *** [flow/formal.mk:11: formal] Error 1``, the first on
+``DONE (UNKNOWN, rc=4)`` and ``The following tasks failed: ['proof']``, the second on sby's ``FileNotFoundError``.
+
+A first form of the append proof used ``abc pdr`` on the miter alone. It had not converged after 12 minutes (frame 62),
+so the copies' registers were compared as well, which makes the miter inductive at depth 4.
+
+``outstanding[0]`` in stream 0 (top 11)
+---------------------------------------
+
+With bit 0 of the count stuck at 1 the count reads 1 or 3, never 0 or 2. This has two effects:
+
+- The limit of two outstanding requests never binds. It does not bind in the real design either, because staging holds
+  two payloads and frees a payload's words only from its grant register on, when the count falls. A third payload can
+  never be complete while two are requested.
+- ``slot_urgent`` rises with no request outstanding, and drops for one cycle after the grant of the first of two
+  outstanding requests. The scheduler counts requests three cycles behind the partition's own count and reads
+  ``slot_urgent`` only for streams with a request counted, so the first change never reaches a choice. The second
+  reaches the scheduler 5 cycles after the grant, while that grant holds the egress for 9 cycles, and the next choice
+  uses the candidate formed 8 cycles after the grant.
+
+The fault is therefore visible at the partition's pins and at none of the top's. A scratch copy of the RTL with the
+fault in stream 0 only was placed beside the real RTL in one copy of the top bench, with every output compared at each
+core and ring edge and the RTL's assertions off, as the sign-off command runs its mutants. There, all 12 runs of the top bench and the runs ``full_rate``, ``order``, ``workload`` and ``credits``
+with seeds 21 to 25 ran to ``BENCH PASS`` and showed no difference. The same fault in a
+scratch copy of the partition fails the partition bench in runs ``workload`` and ``grants``::
+
+   MISMATCH at 652713, core cycle 588, ring cycle 65: slot_urgent high with no request outstanding or requested in the cycle before
+   BENCH FAIL (1 mismatches)
+
+No check in the top bench can catch it, so none was added, and the reasoning above is proved instead. The unit is
+stream 0's request unit with the top's scheduler, twice, the packetizer's grant register between them, and every other
+input of both shared and free. The environment's one limit comes from staging, so a payload completes only while fewer
+than two complete payloads wait for their grant register. The miter compares ``token_take`` and ``slot_req`` of stream
+0 and every output of the scheduler. In the top a partition's ``slot_urgent`` goes to the scheduler alone, so these are
+all the signals that the fault can reach. The bad input drops the staging limit, and the mutant then takes a third token and
+request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - task
+     - engine
+     - time
+     - result
+   * - ``txs_request`` proof
+     - ``abc pdr``
+     - 45 min 26 s
+     - ``Property proved.  Time =  2712.05 sec``, ``DONE (PASS, rc=0)``
+   * - ``txs_request`` without the staging limit
+     - ``abc bmc3``, depth 30
+     - 14 s
+     - ``DONE (FAIL, rc=0)``, ``token_take`` differs at step 3
+
+An earlier run of the same miter, before its signals were renamed, was proved in 16 min 31 s (981.71 s in PDR). The
+time depends on the order in which PDR meets the clauses, so the proof is slow and its time varies. Invariants that
+relate the request count to the scheduler's pipeline would let k-induction prove it in seconds, and were not written. A
+BMC with ``smtbmc z3`` on this miter reached only step 8 in 10 minutes and was stopped, so the bad input runs on
+``abc bmc3``.
+
+Configuration crossing (partition 11 and 109, top 20)
+-----------------------------------------------------
+
+The synchronizer mutant reads the first stage as the output, so one crossing of the handshake takes one cycle of the
+receiving clock less. Mutant 109 lets the ring side raise its acknowledge, without copying the hold bank, whenever request and
+acknowledge are both low. The core still takes the bank only while its own request and the acknowledge are both high,
+so it can take a bank copied at an earlier request, and a new configuration can reach it one handshake later. Traced by
+hand, the mutant's handshake settles to a copy every second ring cycle, against about every sixth in the real design.
+Every run of the partition bench passes with it, including the checks of status against the interface document's
+bound of 16 ring cycles, but no bound was proved for it. The interface document gives only upper bounds for the
+crossing, and simulation has no metastability, so a bench can only see these mutants through a lower bound that the
+documents do not state. They stay open.
+
+Counts
+------
+
+The proofs stand outside the sign-off command, which counts only mutants that a bench catches. No bench and no RTL
+changed in this work, so the mutants check was not run again and its counts are those of the runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - survivors proved unreachable
+     - survivors open
+   * - ``txs_stream``
+     - 28 of 30
+     - 18 of 20
+     - 2 (24, 100)
+     - 2 (11, 109)
+   * - ``txs_top``
+     - 27 of 30
+     - 20 of 20
+     - 2 (11, 23)
+     - 1 (20)
+
+Not done: any check of the crossing mutants. The differential simulation and the partition bench run on the mutant used
+scratch copies of the RTL and bench that are not kept.
