@@ -556,10 +556,17 @@ Balancing across levels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's Liberty views carry the insertion delay from its clock pin to its registers as the clock tree path
-delay of that pin, at each corner. They are written from the routed partition, one corner per session. The top's clock
-tree balances each partition clock pin with that delay, so that the partitions' registers and the top's own registers
-see the same arrival. Without it the top would balance its leaves to the partition clock pins, and the skew would be
-the whole partition tree (design review P7).
+delay of that pin, at each corner. They are written from the routed partition, one corner per session. Their setup and
+hold checks include the derates of the partition's constraints, since the top derates no check of a view, and are
+tables over the transition at the input pin. The fast view's clock-to-output arcs take the earliest arrival, because
+hold binds at that corner. For each port group of the partition, in each direction and mode, the worst setup slack at
+SS and the worst hold slack at FF that the top reads through the views must lie within 10 ps of flat timing and never
+more than 5 ps above it. A view that reads high lets a real miss through, and the 5 ps is the hold margin that the
+top's last repair keeps, so a path repaired on the views still meets in flat timing. The 10 ps is the setup and hold
+margin of the top's repair, which a view that reads low may cost in buffers. The top's clock tree balances each
+partition clock pin with the insertion delay, so that the partitions' registers and the top's own registers see the
+same arrival. Without it the top would balance its leaves to the partition clock pins, and the skew would be the whole
+partition tree (design review P7).
 
 The DP pin registers (584, four streams of 146) stand in the west band beside their pins, and the bulk, ring and reset
 pin registers in the south band. Fed from the trunk directly they would need about 400 ps of balancing buffers, which

@@ -1,4 +1,4 @@
-.PHONY: signoff flat-timing clock-tree targets ir-shares feed-points feed-points-write
+.PHONY: signoff flat-timing clock-tree targets ir-shares feed-points feed-points-write view-correlation
 
 OWN_CHECKS = build/own_checks
 STA = taskset -c $(CORES) sta -no_init -no_splash -exit -threads $(THREADS)
@@ -68,6 +68,13 @@ feed-points-write:
 flat-timing:
 	@$(flat_timing)
 
+# the partition's views against flat timing, port group by port group, at both corners in both modes
+view_correlation = mkdir -p $(OWN_CHECKS); env SS_LIBS="$(call flat_libs,SS)" FF_LIBS="$(call flat_libs,FF)" \
+  OUT=$(OWN_CHECKS)/view_correlation $(STA) scripts/view_correlation.tcl
+
+view-correlation:
+	@$(view_correlation)
+
 clock-tree:
 	@$(clock_tree)
 
@@ -112,6 +119,7 @@ signoff:
 	$(call own_step,scan-flush,$(MAKE) scan-flush)
 	$(call own_step,four-state,$(MAKE) four-state)
 	$(call own_step,flat-timing,$(flat_timing))
+	$(call own_step,view-correlation,$(view_correlation))
 	$(call own_step,clock-tree,$(clock_tree))
 	$(call own_step,targets,$(targets))
 	$(call own_step,ir-shares,$(ir_shares))
