@@ -1,33 +1,89 @@
 source flow/corners.tcl
+source flow/eco_route.tcl
 open_corners $::env(BUILD_DIR)/route.odb
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
-# extracted wires at both corners, as sign-off reads them
+# extracted wires at both corners, as sign-off reads them; the extractor reorders the routed
+# wires and drops the router's patches, and the router then reads them as some 400,000 violations,
+# so each wire waits as its net's global wire and is put back afterwards
+proc read_extracted {name} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getGlobalWire] ne "NULL"} continue
+    [odb::dbWire_create $net 1] append [$net getWire]
+    lappend kept $net
+  }
+
+  extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+  set spef $::env(BUILD_DIR)/$name.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+
+  foreach net $kept {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append [$net getGlobalWire]
+    odb::dbWire_destroy [$net getGlobalWire]
+  }
+}
+
+proc report_slack {title} {
+  utl::report $title
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# late arrival at every register clock pin, by clock
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      dict set arrivals [get_name $clock] [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# each signal net's pins, and each cell's master and place
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names [lmap term [$net getITerms] {$term getName}]
+    lappend names {*}[lmap term [$net getBTerms] {$term getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-set spef $::env(BUILD_DIR)/eco_before.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-utl::report "Before the ECO"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+read_extracted eco_before
+report_slack "Before the ECO"
+set arrivals_before [clock_arrivals]
 
 # routed cells stay where they are, so that only the new buffers are placed; slew is repaired
 # first, with a margin, since the extraction's slews exceed the estimates of the stages before
 set routed {}
-set existing {}
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend routed $inst
+    lappend routed [$inst getName]
   }
 }
+set pins_before [net_pins $block]
+set places_before [cell_places $block]
 
 global_route -start_incremental
 
@@ -54,33 +110,70 @@ if {$::env(PARTITION) ne ""} {
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
-foreach inst $routed {
-  $inst setPlacementStatus PLACED
-}
 
+# touched nets: new ones, those whose pins changed, and those of cells resized or moved
+set pins_after [net_pins $block]
+set places_after [cell_places $block]
+set touched [dict create]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
 set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $existing $name]} {
+set changed 0
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} {
     incr added
-  } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
-    incr resized
+    continue
+  }
+  if {[dict get $places_before $name] eq $place} continue
+  incr changed
+  foreach term [[$block findInst $name] getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
   }
 }
-utl::report "ECO: $added cells added, $resized resized"
-global_route -end_incremental
+set removed [llength [lmap name [dict keys $places_before] {
+  if {[dict exists $places_after $name]} continue
+  set name
+}]]
+utl::report "ECO: $added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets touched"
 
-# every signal wire is routed again along the kept guides: with only the new buffers' nets cleared,
-# the router took the whole design as unrouted over the old wires and stopped with broken nets
-if {$added + $resized > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
+eco_route [lmap name [dict keys $touched] {$block findNet $name}]
+foreach name $routed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
   }
-  detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas
 report_design_area
+
+# clock arrivals moved by the new cells and wires, extracted again
+read_extracted eco_after
+report_slack "After the ECO"
+set arrivals_after [clock_arrivals]
+dict for {clock arrivals} $arrivals_before {
+  set largest 0.0
+  set worst ""
+  set compared 0
+  dict for {pin arrival} $arrivals {
+    if {![dict exists $arrivals_after $clock $pin]} continue
+    incr compared
+    set shift [expr {[dict get $arrivals_after $clock $pin] - $arrival}]
+    if {abs($shift) > abs($largest)} {
+      set largest $shift
+      set worst $pin
+    }
+  }
+  if {$compared == 0} {
+    utl::error FLW 611 "No register clock pin of $clock is timed both before and after the ECO."
+  }
+  utl::report [format "%s: clock arrival at SS moved by at most %+.1f ps (%s), %d register clock pins compared" \
+    $clock $largest [expr {$worst eq "" ? "no change" : $worst}] $compared]
+}
 
 save_design eco

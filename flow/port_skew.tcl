@@ -104,6 +104,14 @@ proc repair_port_skew {clock window} {
     }
     utl::report [format "%s: %d port registers of %s from %s" $name [llength $members] $leaf_name [$best getName]]
     incr added
+
+    # a leaf left without load goes, with its net
+    set leaf_net [[$leaf findITerm Y] getNet]
+    if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+      utl::report "$leaf_name removed, no load left"
+    }
   }
   return $added
 }
