@@ -182,17 +182,38 @@ proc balance_level {pattern sizes clocks parasitics} {
   }
 }
 
+# the point halfway along the wire from x0 y0 to x y; where the straight midpoint is on a macro, the
+# wire runs along the macro's north edge, and the point is taken halfway along that detour
+proc midway {x0 y0 x y} {
+  set middle [list [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}]]
+  lassign [clear_of_macros {*}$middle] xm ym
+  if {$ym == [lindex $middle 1]} {
+    return $middle
+  }
+  set half [expr {(abs($ym - $y0) + abs($x - $x0) + abs($ym - $y)) / 2}]
+  if {$half <= abs($ym - $y0)} {
+    return [list $x0 [expr {$y0 + ($ym > $y0 ? $half : -$half)}]]
+  }
+  set half [expr {$half - abs($ym - $y0)}]
+  if {$half <= abs($x - $x0)} {
+    return [list [expr {$x0 + ($x > $x0 ? $half : -$half)}] $ym]
+  }
+  list $x [expr {$ym + ($y > $ym ? 1 : -1) * ($half - abs($x - $x0))}]
+}
+
 # a load farther than distance um from its clock buffer gets a repeater halfway, since on such a
-# wire the resistance, not the driver, sets the slew
-proc add_repeaters {distance} {
+# wire the resistance, not the driver, sets the slew; with around_macros the repeater stands halfway
+# along the wire's way round a macro, so that one repeater serves where a second would otherwise follow
+proc add_repeaters {distance {master ""} {around_macros 0}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)]
+  set master [[ord::get_db] findMaster [expr {$master eq "" ? $::env(CTS_BRANCH_BUFFER) : $master}]]
   set limit [ord::microns_to_dbu $distance]
   set drivers [lmap inst [$block getInsts] {
     if {![string match clock_* [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
     set inst
   }]
   set count 0
+  set added 0
   foreach driver $drivers {
     lassign [load_location [$driver findITerm Y]] x0 y0
     set net [[$driver findITerm Y] getNet]
@@ -204,12 +225,22 @@ proc add_repeaters {distance} {
     }]
     foreach load $far {
       lassign [load_location $load] x y
-      set repeater [add_clock_buffer $master [$driver getName]_repeat[incr count] \
-        [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}]]
+      set name [$driver getName]_repeat[incr count]
+      while {[$block findInst $name] ne "NULL"} {
+        set name [$driver getName]_repeat[incr count]
+      }
+      if {$around_macros} {
+        lassign [midway $x0 $y0 $x $y] x y
+      } else {
+        set x [expr {($x + $x0) / 2}]
+        set y [expr {($y + $y0) / 2}]
+      }
+      set repeater [add_clock_buffer $master $name $x $y]
       $load disconnect
       $load connect [[$repeater findITerm Y] getNet]
       [$repeater findITerm A] connect $net
+      incr added
     }
   }
-  utl::report "Clock repeaters: $count loads farther than $distance um from their buffer"
+  utl::report "Clock repeaters: $added loads farther than $distance um from their buffer"
 }

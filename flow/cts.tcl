@@ -108,7 +108,10 @@ lassign [$roots(ring_clk) getLocation] x y
 build_tree clock_ring [[$roots(ring_clk) findITerm Y] getNet] $ring_registers $::env(CTS_RING_LEVELS) \
   $x [expr {$y - [ord::microns_to_dbu 1.08]}]
 
-add_repeaters $::env(CTS_REPEATER_DISTANCE)
+# each staging word has flip-flops west of the SRAMs, over 100 um from its clock gate; their repeater
+# stands halfway along the way round the SRAMs, so that one stage serves there as on the eastern
+# branches, and it is a trunk buffer, since it drives up to 60 um
+add_repeaters $::env(CTS_REPEATER_DISTANCE) $::env(CTS_TRUNK_BUFFER) 1
 set_propagated_clock [all_clocks]
 
 # the free-running registers wait for the clock gates' branches behind delay buffers
@@ -173,18 +176,8 @@ foreach spec $::env(SCAN_CHAINS) {
 }
 utl::report "Scan chains reordered by clock leaf: $links steps between leaves"
 
-# trunk nets, those between clock buffers, at double spacing; the kit's width tables on M4 to M6
-# allow no double width (the next width is five times the least), and the router cannot finish it
-create_ndr -name clock_trunk -spacing {M4:M6 *2}
-set ndr [$block findNonDefaultRule clock_trunk]
-set trunks 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^clock_\w+_(top|branch)|_root$|^clock_delay} [[$driver getInst] getName]]} continue
-  $net setNonDefaultRule $ndr
-  incr trunks
-}
-utl::report "Non-default rule on $trunks clock trunk nets"
+# every clock net keeps the default rule: extraction reads a net at double spacing faster than the
+# placement estimate and the global route do, and a tree routed so drifts away from the others
 
 # port delays from the registers' mean clock arrival, then repair at both corners with the scan
 # enable free; the hold margin covers the top's flat timing, which reads a few ps worse

@@ -33,7 +33,9 @@ export ROUTING_TOP_LAYER = M6
 export PLACE_DENSITY = 0.62
 
 # clock tree
-export CLOCK_LAYERS = M4-M6
+# horizontal clock wires on M6 rather than M4, whose resistance sets the slew on the long nets round
+# the SRAMs and which extraction reads up to 40% slower than the global route
+export CLOCK_LAYERS = M5-M6
 export CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
@@ -48,7 +50,7 @@ export CTS_CORE_LEVELS = 4
 export CTS_WORD_LEVELS = 2
 export CTS_RING_LEVELS = 1
 export CTS_TOLERANCE = 4
-export CTS_SLEW_LIMIT = 40
+export CTS_SLEW_LIMIT = 32
 export CTS_REPEATER_DISTANCE = 60
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
