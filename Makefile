@@ -7,6 +7,7 @@ PARTITION_MACROS =
 PARTITION_LEFS =
 PARTITION_LIBS_SLOW =
 PARTITION_LIBS_FAST =
+PARTITION_GDS =
 BLACKBOX_PARAMETERS =
 FLOORPLAN_SETTINGS =
 PDN_M7_PITCH =
@@ -15,7 +16,6 @@ include flow/$(LEVEL).mk
 # stage scripts that a level may replace with its own
 STITCH_SCRIPT ?= flow/scan_stitch.tcl
 CTS_SCRIPT ?= flow/cts.tcl
-GDS_SCRIPT ?= flow/gds.py
 
 export LEVEL PARTITION BLACKBOX_PARAMETERS RTL_FILES
 export BUILD_DIR = build/$(LEVEL)
@@ -57,6 +57,20 @@ YOSYS = TMPDIR=/tmp taskset -c $(CORES) yosys
 PYTHON_EXE ?= python3
 OPENROAD = taskset -c $(CORES) openroad -no_init -no_splash -exit -threads $(THREADS)
 
+
+# kit files and cells that the later stages name
+export CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export FILL_CELLS = $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# the views come from the routed partition with its extracted wires; CI, which stops at placement,
+# writes them from the placed one (VIEW_SOURCE = place)
+export VIEW_SOURCE ?= final
+
+# hold repair on the extracted routed database, the new buffers' nets routed again
+export ECO_HOLD_MARGIN ?= 5
+export ECO_SLEW_MARGIN ?= 10
+
 # a stage logs to its own file and adds its run time to times.txt
 define run
 @mkdir -p $(BUILD_DIR)
@@ -64,6 +78,150 @@ define run
 @start=$$(date +%s); $(2) > $(BUILD_DIR)/$(1).log 2>&1; status=$$?; \
   echo "$(1) $$(($$(date +%s) - start)) s" >> $(BUILD_DIR)/times.txt; \
   if [ $$status -ne 0 ]; then tail -30 $(BUILD_DIR)/$(1).log; exit $$status; fi
+endef
+
+# stages: what each writes, the scripts it runs, other files it reads and the stages it starts from
+STAGES = synth floorplan pdn scan global_place stitch checks place route_estimate picture cts route eco finish \
+  gds timing routed_picture views_SS views_TT views_FF
+
+synth_OUTPUTS = $(BUILD_DIR)/synth.v $(BUILD_DIR)/synchronizers.txt
+synth_SCRIPTS = flow/synth.tcl
+
+floorplan_OUTPUTS = $(BUILD_DIR)/floorplan.odb
+floorplan_SCRIPTS = $(FLOORPLAN_SCRIPT)
+floorplan_AFTER = synth
+
+pdn_OUTPUTS = $(BUILD_DIR)/pdn.odb
+pdn_SCRIPTS = flow/pdn.tcl
+pdn_AFTER = floorplan
+
+scan_OUTPUTS = $(BUILD_DIR)/scan.odb
+scan_SCRIPTS = flow/scan_swap.tcl
+scan_AFTER = pdn
+
+global_place_OUTPUTS = $(BUILD_DIR)/global_place.odb
+global_place_SCRIPTS = flow/global_place.tcl
+global_place_AFTER = scan
+
+stitch_OUTPUTS = $(BUILD_DIR)/stitch.odb
+stitch_SCRIPTS = $(STITCH_SCRIPT)
+stitch_AFTER = global_place
+
+checks_OUTPUTS = $(BUILD_DIR)/checks.ok
+checks_SCRIPTS = flow/checks.tcl
+checks_FILES = $(SDC) $(SHIFT_SDC)
+checks_AFTER = stitch synth
+
+place_OUTPUTS = $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def
+place_SCRIPTS = flow/detail_place.tcl
+place_AFTER = stitch
+
+route_estimate_OUTPUTS = $(BUILD_DIR)/route_estimate.rpt
+route_estimate_SCRIPTS = flow/route_estimate.tcl
+route_estimate_AFTER = place
+
+picture_OUTPUTS = runs/$(DESIGN)_placed.png
+picture_SCRIPTS = flow/picture.py
+picture_AFTER = place
+
+cts_OUTPUTS = $(BUILD_DIR)/cts.odb
+cts_SCRIPTS = $(CTS_SCRIPT)
+cts_AFTER = place
+
+route_OUTPUTS = $(BUILD_DIR)/route.odb
+route_SCRIPTS = flow/route.tcl
+route_AFTER = cts
+
+eco_OUTPUTS = $(BUILD_DIR)/eco.odb
+eco_SCRIPTS = flow/eco.tcl
+eco_AFTER = route
+
+finish_OUTPUTS = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef
+finish_SCRIPTS = flow/finish.tcl
+finish_AFTER = eco
+
+gds_OUTPUTS = $(BUILD_DIR)/final.gds
+gds_SCRIPTS = flow/gds.py
+gds_AFTER = finish
+
+timing_OUTPUTS = $(BUILD_DIR)/timing.ok
+timing_SCRIPTS = flow/timing.tcl
+timing_FILES = $(SDC) $(SHIFT_SDC)
+timing_AFTER = finish
+
+routed_picture_OUTPUTS = $(BUILD_DIR)/routed.png
+routed_picture_SCRIPTS = flow/routed_picture.py
+routed_picture_AFTER = gds
+
+views_SS_OUTPUTS = $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_SS.lib
+views_TT_OUTPUTS = $(BUILD_DIR)/$(DESIGN)_TT.lib
+views_FF_OUTPUTS = $(BUILD_DIR)/$(DESIGN)_FF.lib
+views_SS_SCRIPTS = flow/views.tcl
+views_TT_SCRIPTS = flow/views.tcl
+views_FF_SCRIPTS = flow/views.tcl
+views_SS_AFTER = $(if $(filter final,$(VIEW_SOURCE)),finish,place)
+views_TT_AFTER = $(views_SS_AFTER)
+views_FF_AFTER = $(views_SS_AFTER)
+
+# settings by stage; every other variable that a stage's scripts read joins its key as well
+synth_SETTINGS = RTL_FILES SYNTH_PARAMETERS SYNTH_BLACKBOXES BLACKBOX_PARAMETERS MACROS FLOP_VT DONT_USE CLOCK_PERIOD
+floorplan_SETTINGS = CORE_MARGIN SRAM SRAM_CHANNEL MACRO_HALO PIN_LAYER_SIDES PIN_LAYER_ENDS TAP_DISTANCE SDC \
+  $(FLOORPLAN_SETTINGS)
+pdn_SETTINGS = PDN_TOP_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH
+scan_SETTINGS = SCAN_CHAINS
+global_place_SETTINGS = PLACE_DENSITY
+stitch_SETTINGS = SCAN_CHAINS
+place_SETTINGS = PLACE_DENSITY
+cts_SETTINGS = CLOCK_LAYERS CTS_LEAF_BUFFER CTS_BRANCH_BUFFER CTS_TRUNK_BUFFER CTS_DELAY_BUFFER CTS_LEAF_SIZES \
+  CTS_BRANCH_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BRANCH_SPANS CTS_CORE_LEVELS CTS_WORD_LEVELS \
+  CTS_RING_LEVELS CTS_TOLERANCE CTS_SLEW_LIMIT CTS_REPEATER_DISTANCE SRAM_CLOCK_BUFFER SETUP_MARGIN \
+  HOLD_MARGIN $(CTS_EXTRA_SETTINGS)
+route_SETTINGS = ROUTING_ADJUSTMENT ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN
+eco_SETTINGS = ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS
+finish_SETTINGS = FILL_CELLS
+views_TT_SETTINGS = LIBS_TYPICAL
+views_FF_SETTINGS = LIBS_FAST
+
+# A stage runs when its key differs from the one that its last good run recorded in
+# BUILD_DIR/STAGE.key, or when an output is missing; file dates are not looked at. A key holds the
+# content of the stage's scripts and files, its settings, and the keys of the stages it starts from,
+# so a change reruns every stage after it. The top keys a partition file by the partition's key
+# for the stage that makes it.
+STAGE_KEY = sh flow/stage_key.sh
+quote = '$(subst ','\'',$(1))'
+key_items = $(foreach script,$($(1)_SCRIPTS),script:$(script)) $(foreach file,$($(1)_FILES),file:$(file)) \
+  $(foreach name,$($(1)_SETTINGS),$(call quote,set:$(name)=$($(name)))) \
+  $(foreach stage,$($(1)_AFTER),stage:$(stage)=$($(stage)_KEY)) $(partition_keys)
+
+ifneq ($(PARTITION),)
+partition_table := $(shell $(MAKE) --no-print-directory -s LEVEL=$(PARTITION) BUILD_DIR=build/$(PARTITION) \
+  VIEW_SOURCE=$(VIEW_SOURCE) stage-table)
+ifneq ($(.SHELLSTATUS),0)
+$(error keys of $(PARTITION) failed)
+endif
+partition_keys := $(filter made:%,$(partition_table))
+endif
+
+$(foreach stage,$(STAGES),$(eval $(stage)_STATE := $$(shell $$(STAGE_KEY) $(stage) $$(BUILD_DIR)/$(stage).key check \
+  $$($(stage)_OUTPUTS) -- $$(call key_items,$(stage))))$(if $($(stage)_STATE),,$(error key of $(stage) failed)) \
+  $(eval $(stage)_KEY := $(word 1,$($(stage)_STATE))))
+
+# a stage that must run is given the outputs of the stages it starts from, and the partition's files
+# that it reads
+stage_inputs = $(if $(filter stale,$(word 2,$($(1)_STATE))),FORCE $(foreach stage,$($(1)_AFTER),$($(stage)_OUTPUTS)) \
+  $(wordlist 3,$(words $($(1)_STATE)),$($(1)_STATE)))
+
+# the key is removed while the stage runs and recorded once it has run, with the stage's settings
+# in STAGE.settings for the floorplan check
+define start
+@mkdir -p $(BUILD_DIR)
+@echo "$(LEVEL): $(1) runs, $$($(STAGE_KEY) $(1) $(BUILD_DIR)/$(1).key changes -- $(call key_items,$(1)))"
+@rm -f $(BUILD_DIR)/$(1).key $(BUILD_DIR)/$(1).settings
+endef
+define record
+@$(STAGE_KEY) $(1) $(BUILD_DIR)/$(1).key record $($(1)_KEY) -- $(call key_items,$(1))
+$(if $($(1)_SETTINGS),@printf '%s\n' $(foreach name,$($(1)_SETTINGS),$(call quote,$(name) = $($(name)))) \
+  > $(BUILD_DIR)/$(1).settings)
 endef
 
 .PHONY: flow-ci flow-place size-append2 synth floorplan pdn scan global_place stitch checks place congestion views FORCE
@@ -75,7 +233,7 @@ flow-ci:
 # both levels through placement, the partition's views in between
 flow-place:
 	$(MAKE) LEVEL=txs_stream place congestion views runs/txs_stream_placed.png VIEW_SOURCE=place
-	$(MAKE) LEVEL=txs_top place congestion runs/txs_top_placed.png
+	$(MAKE) LEVEL=txs_top place congestion runs/txs_top_placed.png VIEW_SOURCE=place
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -86,85 +244,99 @@ stitch: $(BUILD_DIR)/stitch.odb
 checks: $(BUILD_DIR)/checks.ok
 place: $(BUILD_DIR)/place.odb
 congestion: $(BUILD_DIR)/route_estimate.rpt
-views: $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_SS.lib $(BUILD_DIR)/$(DESIGN)_TT.lib $(BUILD_DIR)/$(DESIGN)_FF.lib
+views: $(views_SS_OUTPUTS) $(views_TT_OUTPUTS) $(views_FF_OUTPUTS)
 
-# a stage runs again when one of its settings changes
-synth_SETTINGS = RTL_FILES SYNTH_PARAMETERS SYNTH_BLACKBOXES BLACKBOX_PARAMETERS MACROS FLOP_VT DONT_USE CLOCK_PERIOD
-floorplan_SETTINGS = CORE_MARGIN SRAM SRAM_CHANNEL MACRO_HALO PIN_LAYER_SIDES PIN_LAYER_ENDS TAP_DISTANCE SDC \
-  $(FLOORPLAN_SETTINGS)
-pdn_SETTINGS = PDN_TOP_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH
-scan_SETTINGS = SCAN_CHAINS
-place_SETTINGS = PLACE_DENSITY
-
-$(BUILD_DIR)/%.settings: FORCE
-	@mkdir -p $(BUILD_DIR)
-	@printf '%s\n' $(foreach name,$($*_SETTINGS),'$(name) = $($(name))') > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl $(BUILD_DIR)/synth.settings
+$(synth_OUTPUTS) &: $(call stage_inputs,synth)
+	$(call start,synth)
 	$(call run,synth,$(YOSYS) -c flow/synth.tcl)
 	@grep -E "^ +[0-9]+ .*cells$$" $(BUILD_DIR)/synth_stat.txt
+	$(call record,synth)
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(FLOORPLAN_SCRIPT) flow/open.tcl flow/pin_order.tcl $(PIN_ORDER) \
-  $(SDC) $(PARTITION_LEFS) $(BUILD_DIR)/floorplan.settings
+$(floorplan_OUTPUTS) &: $(call stage_inputs,floorplan)
+	$(call start,floorplan)
 	$(call run,floorplan,$(OPENROAD) $(FLOORPLAN_SCRIPT))
+	$(call record,floorplan)
 
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(BUILD_DIR)/pdn.settings
+$(pdn_OUTPUTS) &: $(call stage_inputs,pdn)
+	$(call start,pdn)
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call record,pdn)
 
-$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/pdn.odb flow/scan_swap.tcl
+$(scan_OUTPUTS) &: $(call stage_inputs,scan)
+	$(call start,scan)
 	$(call run,scan,$(OPENROAD) flow/scan_swap.tcl)
+	$(call record,scan)
 
-$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan.odb flow/global_place.tcl $(BUILD_DIR)/place.settings
+$(global_place_OUTPUTS) &: $(call stage_inputs,global_place)
+	$(call start,global_place)
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call record,global_place)
 
-$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/global_place.odb $(STITCH_SCRIPT) $(BUILD_DIR)/scan.settings
+$(stitch_OUTPUTS) &: $(call stage_inputs,stitch)
+	$(call start,stitch)
 	$(call run,stitch,$(OPENROAD) $(STITCH_SCRIPT))
+	$(call record,stitch)
 
-$(BUILD_DIR)/checks.ok: $(BUILD_DIR)/stitch.odb flow/checks.tcl $(SHIFT_SDC)
+$(checks_OUTPUTS) &: $(call stage_inputs,checks)
+	$(call start,checks)
 	@rm -f $@
 	$(call run,checks_func,env CHECK_STAGE=stitch MODE_SDC=$(SDC) $(OPENROAD) flow/checks.tcl)
 	$(call run,checks_shift,env CHECK_STAGE=stitch MODE_SDC=$(SHIFT_SDC) $(OPENROAD) flow/checks.tcl)
 	@touch $@
+	$(call record,checks)
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/stitch.odb flow/detail_place.tcl $(BUILD_DIR)/place.settings
+$(place_OUTPUTS) &: $(call stage_inputs,place)
+	$(call start,place)
 	$(call run,place,$(OPENROAD) flow/detail_place.tcl)
+	$(call record,place)
 
-$(BUILD_DIR)/route_estimate.rpt: $(BUILD_DIR)/place.odb flow/route_estimate.tcl
+$(route_estimate_OUTPUTS) &: $(call stage_inputs,route_estimate)
+	$(call start,route_estimate)
 	$(call run,route_estimate,$(OPENROAD) flow/route_estimate.tcl)
+	$(call record,route_estimate)
 
-# the views come from the routed partition with its extracted wires; CI, which stops at placement,
-# writes them from the placed one (VIEW_SOURCE = place)
-export VIEW_SOURCE ?= final
-view_inputs = $(BUILD_DIR)/$(VIEW_SOURCE).odb $(if $(filter final,$(VIEW_SOURCE)),$(BUILD_DIR)/final.spef) flow/views.tcl
-
-$(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_SS.lib &: $(view_inputs)
+$(views_SS_OUTPUTS) &: $(call stage_inputs,views_SS)
+	$(call start,views_SS)
 	$(call run,views_SS,env CORNER=SS CORNER_LIBS="$(LIBS_SLOW)" $(OPENROAD) flow/views.tcl)
+	$(call record,views_SS)
 
-$(BUILD_DIR)/$(DESIGN)_TT.lib: $(view_inputs)
+$(views_TT_OUTPUTS) &: $(call stage_inputs,views_TT)
+	$(call start,views_TT)
 	$(call run,views_TT,env CORNER=TT CORNER_LIBS="$(LIBS_TYPICAL)" $(OPENROAD) flow/views.tcl)
+	$(call record,views_TT)
 
-$(BUILD_DIR)/$(DESIGN)_FF.lib: $(view_inputs)
+$(views_FF_OUTPUTS) &: $(call stage_inputs,views_FF)
+	$(call start,views_FF)
 	$(call run,views_FF,env CORNER=FF CORNER_LIBS="$(LIBS_FAST)" $(OPENROAD) flow/views.tcl)
+	$(call record,views_FF)
 
 # trial size of the partition at two-byte append granularity
 size-append2:
 	$(MAKE) LEVEL=txs_stream BUILD_DIR=build/txs_stream/append2 SYNTH_PARAMETERS=APPEND_BYTES=2 \
 	  build/txs_stream/append2/synth.v
 
-runs/$(DESIGN)_placed.png: $(BUILD_DIR)/place.odb flow/picture.py
+$(picture_OUTPUTS) &: $(call stage_inputs,picture)
+	$(call start,picture)
 	$(call run,picture,$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def $@)
+	$(call record,picture)
 
-# the partition's files, when the top asks for them
-ifneq ($(LEVEL),txs_stream)
-build/txs_stream/%: FORCE
-	$(MAKE) LEVEL=txs_stream $@
+# the partition's files, which the top asks for only when one of its stages must run; each is made
+# again only when the partition's own keys say so
+ifneq ($(PARTITION),)
+partition_files = $(patsubst made:%,%,$(foreach entry,$(partition_keys),$(firstword $(subst =, ,$(entry)))))
+partition_stale = $(patsubst stale:%,%,$(filter stale:%,$(partition_table)))
+$(foreach file,$(filter $(partition_stale),$(partition_files)),$(eval $(file): FORCE))
+$(partition_files):
+	+$(MAKE) LEVEL=$(PARTITION) BUILD_DIR=build/$(PARTITION) VIEW_SOURCE=$(VIEW_SOURCE) $@
 endif
 
-# kit, beside the other kit settings
-export CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-export FILL_CELLS = $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-export GDS_ALLOW_EMPTY = fakeram.*
+# the keys of this level's files, for the top
+.PHONY: stage-table
+stage-table: ;
+ifeq ($(MAKECMDGOALS),stage-table)
+$(foreach stage,$(STAGES),$(foreach output,$($(stage)_OUTPUTS),$(info made:$(output)=$($(stage)_KEY)) \
+  $(if $(filter stale,$(word 2,$($(stage)_STATE))),$(info stale:$(output)))))
+endif
 
 .PHONY: flow-route cts route eco finish gds timing
 
@@ -174,49 +346,50 @@ flow-route:
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 timing: $(BUILD_DIR)/timing.ok
 
-cts_SETTINGS = CLOCK_LAYERS CTS_LEAF_BUFFER CTS_BRANCH_BUFFER CTS_TRUNK_BUFFER CTS_DELAY_BUFFER CTS_LEAF_SIZES \
-  CTS_BRANCH_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BRANCH_SPANS CTS_CORE_LEVELS CTS_WORD_LEVELS \
-  CTS_RING_LEVELS CTS_TOLERANCE CTS_SLEW_LIMIT CTS_REPEATER_DISTANCE SRAM_CLOCK_BUFFER SETUP_MARGIN \
-  HOLD_MARGIN $(CTS_EXTRA_SETTINGS)
-route_SETTINGS = ROUTING_ADJUSTMENT ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN
-eco_SETTINGS = ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS
-finish_SETTINGS = FILL_CELLS
-
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(CTS_SCRIPT) flow/clock_tree.tcl flow/corners.tcl $(SDC) \
-  $(BUILD_DIR)/cts.settings
+$(cts_OUTPUTS) &: $(call stage_inputs,cts)
+	$(call start,cts)
 	$(call run,cts,$(OPENROAD) $(CTS_SCRIPT))
+	$(call record,cts)
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(BUILD_DIR)/route.settings
+$(route_OUTPUTS) &: $(call stage_inputs,route)
+	$(call start,route)
 	$(call run,route,$(OPENROAD) flow/route.tcl)
+	$(call record,route)
 
-# hold repair on the extracted routed database, the new buffers' nets routed again
-export ECO_HOLD_MARGIN ?= 5
-export ECO_SLEW_MARGIN ?= 10
-eco: $(BUILD_DIR)/eco.odb
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(BUILD_DIR)/eco.settings
+$(eco_OUTPUTS) &: $(call stage_inputs,eco)
+	$(call start,eco)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call record,eco)
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/eco.odb flow/finish.tcl \
-  $(BUILD_DIR)/finish.settings
+$(finish_OUTPUTS) &: $(call stage_inputs,finish)
+	$(call start,finish)
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+	$(call record,finish)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(GDS_SCRIPT)
-	$(call run,gds,$(PYTHON_EXE) $(GDS_SCRIPT) $(BUILD_DIR)/final.def $@)
+$(gds_OUTPUTS) &: $(call stage_inputs,gds)
+	$(call start,gds)
+	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@)
+	$(call record,gds)
 
-$(BUILD_DIR)/timing.ok: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/timing.tcl $(SDC) $(SHIFT_SDC)
+$(timing_OUTPUTS) &: $(call stage_inputs,timing)
+	$(call start,timing)
 	@rm -f $@
 	$(call run,timing_func_SS,env CORNER=SS CORNER_LIBS="$(LIBS_SLOW)" MODE_SDC=$(SDC) $(OPENROAD) flow/timing.tcl)
 	$(call run,timing_func_FF,env CORNER=FF CORNER_LIBS="$(LIBS_FAST)" MODE_SDC=$(SDC) $(OPENROAD) flow/timing.tcl)
 	$(call run,timing_shift_SS,env CORNER=SS CORNER_LIBS="$(LIBS_SLOW)" MODE_SDC=$(SHIFT_SDC) $(OPENROAD) flow/timing.tcl)
 	$(call run,timing_shift_FF,env CORNER=FF CORNER_LIBS="$(LIBS_FAST)" MODE_SDC=$(SHIFT_SDC) $(OPENROAD) flow/timing.tcl)
 	@touch $@
+	$(call record,timing)
 
-$(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.gds flow/routed_picture.py
+$(routed_picture_OUTPUTS) &: $(call stage_inputs,routed_picture)
+	$(call start,routed_picture)
 	$(call run,routed_picture,$(PYTHON_EXE) flow/routed_picture.py $(BUILD_DIR)/final.gds $@)
+	$(call record,routed_picture)
 
 # continuous integration: model, benches with mutants and coverage, partition through global
 # placement, early sign-off of both levels and the floorplan check
@@ -245,4 +418,5 @@ floorplan-check:
 
 # the project's own checks, and make signoff
 include flow/sim.mk
+include flow/formal.mk
 include flow/signoff.mk

@@ -137,43 +137,9 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree
 
-# scan chains reordered so that the flip-flops of each leaf buffer follow one another, in the order
-# in which the stitched chain first reaches each leaf: a shift path that stays on one leaf shares
-# its whole clock path, and only the steps between leaves need hold buffers; the last flip-flop
-# stays last, since repair buffers on its output to the scan port may also drive its logic
-set links 0
-foreach spec $::env(SCAN_CHAINS) {
-  lassign [split $spec :] clock bits
-  lassign [split $bits -] first last
-  if {$last eq ""} {
-    set last $first
-  }
-  for {set bit $first} {$bit <= $last} {incr bit} {
-    set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-    set chain {}
-    while {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$bit\]"] < 0} {
-      set inst [[$net getFirstOutput] getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set chain [linsert $chain 0 $inst]
-        set net [[$inst findITerm SI] getNet]
-      } else {
-        set net [[$inst findITerm A] getNet]
-      }
-    }
-    set previous [[[lindex $chain 0] findITerm SI] getNet]
-    set leaves {}
-    foreach inst [lrange $chain 0 end-1] {
-      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-    foreach inst [concat {*}[dict values $leaves] [lindex $chain end]] {
-      set input [$inst findITerm SI]
-      $input disconnect
-      $input connect $previous
-      set previous [[$inst findITerm QN] getNet]
-    }
-    incr links [dict size $leaves]
-  }
-}
+# scan chains reordered by clock leaf
+source flow/scan_chains.tcl
+set links [reorder_chains_by_leaf $::env(SCAN_CHAINS)]
 utl::report "Scan chains reordered by clock leaf: $links steps between leaves"
 
 # every clock net keeps the default rule: extraction reads a net at double spacing faster than the

@@ -300,56 +300,10 @@ proc report_hierarchy {} {
 }
 report_hierarchy
 
-# scan chains reordered so that the flip-flops of each leaf buffer follow one another, in the order
-# in which the stitched chain first reaches each leaf; a chain is traced from its scan output back
-# to its scan input or to the partition pin that it leaves; the last flip-flop stays last
-proc chain_of {bit} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-  set chain {}
-  while 1 {
-    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$bit\]"] >= 0} break
-    set inst [[$net getFirstOutput] getInst]
-    if {[[$inst getMaster] isBlock]} break
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      set chain [linsert $chain 0 $inst]
-      set net [[$inst findITerm SI] getNet]
-    } else {
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  return $chain
-}
-
-set links 0
-foreach spec $::env(SCAN_CHAINS) {
-  lassign [split $spec :] clock bits
-  if {[string match *,* $bits]} {
-    set chain_bits [split $bits ,]
-  } else {
-    lassign [split $bits -] first last
-    set chain_bits {}
-    for {set bit $first} {$bit <= $last} {incr bit} {
-      lappend chain_bits $bit
-    }
-  }
-  foreach bit $chain_bits {
-    set chain [chain_of $bit]
-    set previous [[[lindex $chain 0] findITerm SI] getNet]
-    set leaves {}
-    foreach inst [lrange $chain 0 end-1] {
-      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-    foreach inst [concat {*}[dict values $leaves] [lindex $chain end]] {
-      set input [$inst findITerm SI]
-      $input disconnect
-      $input connect $previous
-      set previous [[$inst findITerm QN] getNet]
-    }
-    utl::report "Chain $bit on $clock: [llength $chain] flip-flops of the top over [dict size $leaves] leaves"
-    incr links [dict size $leaves]
-  }
-}
+# scan chains reordered by clock leaf; a chain that leaves a partition is reordered over the top's
+# flip-flops only
+source flow/scan_chains.tcl
+set links [reorder_chains_by_leaf $::env(SCAN_CHAINS)]
 utl::report "Scan chains reordered by clock leaf: $links steps between leaves"
 
 # trunk nets, those between clock buffers, at double spacing; the kit's width tables allow no

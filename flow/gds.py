@@ -25,6 +25,41 @@ for cell in layout.each_cell():
 for library in os.environ["CELL_GDS"].split():
     layout.read(library)
 
+
+# a cell of the partition's stream into the same-named cell here: its shapes, and its instances
+# on the cells of that name here, which are made from the partition's where they are missing
+def merge(source, target):
+    for index in source.layout().layer_indexes():
+        target.shapes(layout.layer(source.layout().get_info(index))).insert(source.shapes(index))
+    for instance in source.each_inst():
+        name = source.layout().cell(instance.cell_index).name
+        child = layout.cell(name)
+        if child is None:
+            child = layout.create_cell(name)
+            merge(source.layout().cell(instance.cell_index), child)
+        array = instance.cell_inst.dup()
+        array.cell_index = child.cell_index()
+        target.insert(array)
+
+
+# at a level with a partition, the hardened partition's own layout in place of its abstract; a trial
+# run before the partition is routed sets PARTITION_GDS empty and allows its cell to stay empty
+partition = os.environ.get("PARTITION", "")
+partition_stream = os.environ.get("PARTITION_GDS", "")
+if partition and partition_stream:
+    if not os.path.exists(partition_stream):
+        sys.exit(f"no layout of {partition}: {partition_stream}")
+    streamed = db.Layout()
+    streamed.read(partition_stream)
+    if streamed.dbu != layout.dbu:
+        sys.exit(f"{partition_stream} has a database unit of {streamed.dbu}, the design {layout.dbu}")
+    target = layout.cell(partition)
+    target.clear()
+    merge(streamed.cell(partition), target)
+    print(f"{partition}: merged from {partition_stream}")
+elif partition:
+    print(f"{partition}: no layout merged")
+
 # the design's tree alone, every cell of it an instance
 result = db.Layout()
 result.dbu = layout.dbu

@@ -1,74 +1,10 @@
 source flow/open.tcl
+source flow/scan_chains.tcl
 open_design $::env(BUILD_DIR)/global_place.odb
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 
-# the clock port that a register's clock pin comes from, through clock gates and buffers
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# a buffer beside a scan port, between the net and a new one; returns the new net
-proc buffer_port {bterm net} {
-  global block buffer
-  set name [string map {[ _ ] ""} [$bterm getName]]
-  set inst [odb::dbInst_create $block $buffer ${name}_buffer]
-  set inner [odb::dbNet_create $block ${name}_buffered]
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $inner
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    $bterm connect $inner
-  }
-
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set x [expr {max([$core xMin], min([$core xMax] - [$buffer getWidth], $x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$buffer getHeight], $y))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inner
-}
-
-proc distance {location bterm} {
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  expr {abs([lindex $location 0] - [$pin xCenter]) + abs([lindex $location 1] - [$pin yCenter])}
-}
-
-# scan flip-flops by clock
-set registers {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict lappend registers [clock_source [$inst findITerm CLK]] $inst
-  }
-}
-
-set clocks [lmap spec $::env(SCAN_CHAINS) {lindex [split $spec :] 0}]
-foreach clock [dict keys $registers] {
-  if {$clock ni $clocks} {
-    utl::error FLW 202 "[llength [dict get $registers $clock]] scan flip-flops on '$clock', which has no chains."
-  }
-}
+set registers [scan_registers $block $::env(SCAN_CHAINS)]
 
 # the registers of one clock are cut into equal chains by height: a chain takes a band of the core,
 # runs away from the scan pins' side through the band's lower half and back through its upper
@@ -114,26 +50,14 @@ foreach spec $::env(SCAN_CHAINS) {
     set scan_out [$block findBTerm "scan_out\[$bit\]"]
     set head [[lindex $ordered 0] getLocation]
     set tail [[lindex $ordered end] getLocation]
-    set forward [expr {[distance $head $scan_in] + [distance $tail $scan_out]}]
-    set backward [expr {[distance $tail $scan_in] + [distance $head $scan_out]}]
+    set forward [expr {[distance $head [pin_center $scan_in]] + [distance $tail [pin_center $scan_out]]}]
+    set backward [expr {[distance $tail [pin_center $scan_in]] + [distance $head [pin_center $scan_out]]}]
     if {$backward < $forward} {
       set ordered [lreverse $ordered]
     }
 
-    set previous [buffer_port $scan_in [$scan_in getNet]]
-    foreach inst $ordered {
-      [$inst findITerm SI] connect $previous
-      set previous [[$inst findITerm QN] getNet]
-    }
-
-    # the output loses the constant that the RTL tied it to
-    set tied [$scan_out getNet]
-    $scan_out disconnect
-    buffer_port $scan_out $previous
-    if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
-      odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
-      odb::dbNet_destroy $tied
-    }
+    set previous [connect_chain $ordered [buffer_port $scan_in [$scan_in getNet]]]
+    end_chain $scan_out $previous
     utl::report "Chain $bit on $clock: [llength $ordered] flip-flops."
   }
 }

@@ -1,67 +1,12 @@
 source flow/open.tcl
+source flow/scan_chains.tcl
 open_design $::env(BUILD_DIR)/global_place.odb
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 
-# the clock port that a register's clock pin comes from, through clock gates and buffers
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# a buffer beside a scan port, between the net and a new one; returns the new net
-proc buffer_port {bterm net} {
-  global block buffer
-  set name [string map {[ _ ] ""} [$bterm getName]]
-  set inst [odb::dbInst_create $block $buffer ${name}_buffer]
-  set inner [odb::dbNet_create $block ${name}_buffered]
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $inner
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    $bterm connect $inner
-  }
-
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set x [expr {max([$core xMin], min([$core xMax] - [$buffer getWidth], $x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$buffer getHeight], $y))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inner
-}
-
 proc load_center {iterm} {
   set box [$iterm getBBox]
   list [$box xCenter] [$box yCenter]
-}
-
-proc pin_center {bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  list [$box xCenter] [$box yCenter]
-}
-
-proc distance {location point} {
-  expr {abs([lindex $location 0] - [lindex $point 0]) + abs([lindex $location 1] - [lindex $point 1])}
 }
 
 # a group of flip-flops in a snake through bands of 5 um, run the way that brings its head nearer
@@ -96,28 +41,7 @@ proc snake {insts start end} {
   return $ordered
 }
 
-proc connect_chain {ordered previous} {
-  foreach inst $ordered {
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
-  }
-  return $previous
-}
-
-# scan flip-flops by clock
-set registers {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict lappend registers [clock_source [$inst findITerm CLK]] $inst
-  }
-}
-
-set clocks [lmap spec $::env(SCAN_CHAINS) {lindex [split $spec :] 0}]
-foreach clock [dict keys $registers] {
-  if {$clock ni $clocks} {
-    utl::error FLW 202 "[llength [dict get $registers $clock]] scan flip-flops on '$clock', which has no chains."
-  }
-}
+set registers [scan_registers $block $::env(SCAN_CHAINS)]
 
 # a range of bits (first-last) gives the top chains of its own; a list of bits (b,c,...) appends the
 # flip-flops to the chains that leave the partitions on those bits, each between the partition's
@@ -211,14 +135,7 @@ foreach spec $::env(SCAN_CHAINS) {
     set ordered [snake $stripe [pin_center $scan_in] [pin_center $scan_out]]
     set previous [connect_chain $ordered [buffer_port $scan_in [$scan_in getNet]]]
 
-    # the output loses the constant that the RTL tied it to
-    set tied [$scan_out getNet]
-    $scan_out disconnect
-    buffer_port $scan_out $previous
-    if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
-      odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
-      odb::dbNet_destroy $tied
-    }
+    end_chain $scan_out $previous
     utl::report "Chain $bit on $clock: [llength $ordered] flip-flops."
   }
 }

@@ -79,6 +79,3 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
-
-# the partition's layout merged into the stream
-GDS_SCRIPT = flow/gds_top.py
