@@ -2,7 +2,7 @@ Top clock tree and routing
 ==========================
 
 ``make LEVEL=txs_top gds timing`` from the placed top, with the partition's views and GDS from its routed and ECO'd
-database. The top's own stage scripts are ``flow/scan_stitch_top.tcl``, ``flow/cts_top.tcl`` and ``flow/gds_top.py``;
+database. The top's own stage scripts are ``flow/scan_stitch_top.tcl``, ``flow/cts_top.tcl`` and ``flow/gds_top.py`` (since merged into ``flow/gds.py``);
 global and detailed routing, the ECO, fill and timing are the partition's stages. Three rounds ran: a first on interim
 partition views, ``next`` on the final views, and ``third`` with the IR fix below.
 

@@ -1,0 +1,83 @@
+Stages keyed on content
+=======================
+
+Every stage rule depended on the dates of its scripts, RTL, constraints, pins and upstream database. A build folder
+copied beside a fresh clone gets dates in copy order, so make reran whatever happened to be older than one of its
+inputs. In an unpatched clone with a partition build copied in and nothing edited::
+
+   $ make -q LEVEL=txs_stream timing views; echo $?
+   1
+   $ make -n LEVEL=txs_stream timing views | grep "^echo"
+   echo "txs_stream: synth"
+   echo "txs_stream: floorplan"
+   ... (every stage through finish, the four timing runs and the three views)
+
+and the top's ``build/txs_stream/%: FORCE`` rule sent it into the same partition make.
+
+Fix
+---
+
+Each stage has a key: the SHA-256 of its script and every flow file that the script sources, every environment
+variable those files read with its value, the stage's settings, the content of every checkout file that a setting
+names (RTL, constraints, pin files) and the keys of the stages that it starts from. ``flow/stage_key.sh`` computes it
+while make reads the Makefile. A stage runs only when its key differs from ``STAGE.key`` in the build folder or an
+output is missing, so make never compares dates. The key file is removed when a stage starts and written when it has
+passed, after the key is computed once more; a difference fails the stage. At the top, a partition file named in a
+setting (LEF, Liberty, GDS) is keyed by the key of the partition stage that makes it, and the partition's make is
+asked for it only when that stage is stale. ``flow/sim.mk`` keys its bench builds on the content of every file that
+goes into them, the netlists included.
+
+The same change keeps one copy of code that both levels used: the stitch procedures and the chain reorder by clock
+leaf (``flow/scan_chains.tcl``, sourced by both stitch scripts and both tree scripts) and the GDS writer
+(``flow/gds.py``, which merges the partition's layout when ``PARTITION`` is set).
+
+Checks
+------
+
+All in clones of the repository with copied build folders, on one core, with ``make -q``, ``make -n`` and real runs
+of the fast stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - copied build, new dates, partition (``checks place views``)
+     - ``make -q`` returns 0; a real make prints "Nothing to be done" for each
+   * - copied build, top through stitch
+     - the same, and no partition make is started
+   * - every script, RTL, constraint and pin file touched, content unchanged
+     - ``make -q`` returns 0 at both levels
+   * - one byte of ``flow/scan_stitch.tcl``
+     - stitch, checks, place and the three views run; the stages before stay current
+   * - the same byte, asked at the top
+     - the partition's stitch, place and slow view, then the top from floorplan to stitch
+   * - one byte of ``flow/scan_stitch_top.tcl``
+     - the top's stitch alone
+   * - ``PLACE_DENSITY=0.63`` on the command line
+     - global_place and every stage after it
+
+Each bad input stops make before any stage runs::
+
+   stage key of stitch: flow/scan_chain.tcl is missing (sourced by flow/scan_stitch.tcl)
+   Makefile:205: *** key of stitch failed.  Stop.
+   stage key of floorplan: flow/pins/txs_streem.pins is missing (named by PIN_ORDER)
+   stage key of floorplan: LEFS names build/txs_stream/abstract.lef, which no stage of the partition makes
+
+A script edited while its stage runs fails that stage and leaves it stale::
+
+   stage key of floorplan: inputs changed while the stage ran; run make again
+
+A first version of the key step kept only the last sourced file's variable names; reading ``floorplan.key`` showed
+it, and it was fixed before any of the checks above.
+
+The shared code changes no result. The stitch stage, old and new scripts on the same ``global_place.odb``, gave
+byte-identical databases and identical chains, Verilog and DEF at both levels (partition 8 chains of 930 to 931
+flip-flops and one of 210; top 6 core chains of 892). The chain reorder, old and new code on the partition's placed
+database and on a top's tree-stage database, wrote identical netlists (117 and 764 steps between leaves). The old and
+new GDS writers on the same DEFs gave layouts that KLayout's ``LayoutDiff`` finds identical.
+
+Not run with the new Makefile: the stages from the tree onwards, ``make ci`` and ``make signoff``. The command line of
+a recipe is not part of a key, and kit files are keyed by path, not content. Build folders made before the change
+have no key files and are rebuilt once in full. With ``make -j``, two partition files asked for at once still start
+two partition makes.
