@@ -420,3 +420,4 @@ floorplan-check:
 include flow/sim.mk
 include flow/formal.mk
 include flow/signoff.mk
+include flow/eco_revision.mk

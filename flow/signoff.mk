@@ -114,16 +114,22 @@ signoff:
 	@rm -f $(SUMMARY)
 	$(call step,build txs_stream,$(MAKE) LEVEL=txs_stream gds timing views)
 	$(call step,build txs_top,$(MAKE) LEVEL=txs_top gds timing)
+	$(call step,build txs_top_eco,$(MAKE) LEVEL=txs_top eco-revision)
 	$(call signoff_level,txs_stream)
 	$(call signoff_level,txs_top)
+	$(call signoff_level,txs_top_eco)
 	$(call own_step,scan-flush,$(MAKE) scan-flush)
 	$(call own_step,four-state,$(MAKE) four-state)
+	$(call own_step,formal,$(MAKE) formal)
 	$(call own_step,flat-timing,$(flat_timing))
 	$(call own_step,view-correlation,$(view_correlation))
 	$(call own_step,clock-tree,$(clock_tree))
 	$(call own_step,targets,$(targets))
 	$(call own_step,ir-shares,$(ir_shares))
 	$(call own_step,feed-points,$(feed_points))
+	$(call own_step,eco-touched,$(eco_touched))
+	$(call own_step,eco-frozen,$(eco_frozen))
+	$(call own_step,eco-feed-points,$(MAKE) --no-print-directory eco-feed-points)
 	@echo "make signoff:"; cat $(SUMMARY); \
 	if grep -q -v -E '^(PASS|OPEN) ' $(SUMMARY); then echo "make signoff: not signed off, misses above"; exit 1; fi; \
 	if grep -q '^OPEN ' $(SUMMARY); then \

@@ -97,3 +97,66 @@ Every run that decided something has a record beside this table. Timing is at th
      -
      -
      -
+   * - :doc:`txs_stream_clock_tree`
+     - ``txs_stream``
+     - partition tree rebuilt, routed, ECO and GDS; sign-off timing groups only
+     - +37.9
+     - 0
+     - +4.6 at FF
+     - 0
+     - 0 router violations
+     - cell area 7,746 um2, 55% of the core
+   * - :doc:`txs_top_scan_pins`
+     - ``txs_top``
+     - scan pins moved; floorplan to GDS and a full sign-off run, clean-run partition
+     - SIGNOFF_S4_SETUP
+     - 0
+     - SIGNOFF_S4_HOLD
+     - 0
+     - 0 router violations; SIGNOFF_S4_DRC
+     - core 116,472 um2
+   * - :doc:`txs_top_routing_over_partitions`
+     - ``txs_top``
+     - global route with M7 open over the partitions, on a tree-stage copy
+     - +14.3 after repair
+     - 0
+     - +9.4
+     - 0
+     - not routed in detail
+     -
+   * - :doc:`eco_incremental`
+     - both
+     - ECO stage with incremental routing
+     - +25.6 (top, after)
+     - 0
+     - +7.2 (top, after)
+     - 0
+     - 0 router violations (top)
+     -
+   * - :doc:`view_correlation`
+     - both
+     - partition views against flat timing, per port group
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`mutant_survivors`
+     - both
+     - SymbiYosys proofs on the surviving mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`make_keys`
+     - both
+     - make keyed on content, shared scan and GDS code
+     -
+     -
+     -
+     -
+     -
+     -

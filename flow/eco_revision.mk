@@ -1,0 +1,60 @@
+.PHONY: eco-revision eco-touched eco-frozen eco-feed-points eco-feed-points-write
+
+# ECO revision of the top, a stage on the base top's signed-off routed database; its own targets
+# run with LEVEL=txs_top, which sets the top's libraries, cells and partition views
+ECO_DIR = build/txs_top_eco
+ECO_BASE_DIR ?= build/txs_top
+ECO_CELL_LIMIT = 2500
+export ECO_SETUP_MARGIN ?= 20
+
+eco-revision: $(ECO_DIR)/final.gds
+
+# the stage and the GDS log to the revision's own folder, never to the base's
+$(addprefix $(ECO_DIR)/,final.odb final.def final.v final.spef eco_cells.txt final.gds): private BUILD_DIR = $(ECO_DIR)
+
+# the stage runs again when one of its settings changes
+eco_revision_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS PORT_BUFFER PIN_LAYER_SIDES PIN_LAYER_ENDS \
+  FILL_CELLS
+$(ECO_DIR)/eco_revision.settings: FORCE
+	@mkdir -p $(ECO_DIR)
+	@printf '%s\n' $(foreach name,$(eco_revision_SETTINGS),'$(name) = $($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/eco_cells.txt &: \
+  $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.spef eco/txs_top_eco.tcl flow/eco_route.tcl flow/corners.tcl \
+  flow/open.tcl flow/pin_order.tcl flow/pins/txs_top_eco.pins constraints/txs_top.func_eco.sdc $(ECO_DIR)/eco_revision.settings
+	$(call run,eco_revision,env BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE_DIR)/final.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/final.spef \
+	  ECO_SDC=constraints/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins $(OPENROAD) eco/txs_top_eco.tcl)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(GDS_SCRIPT)
+	$(call run,gds,$(PYTHON_EXE) $(GDS_SCRIPT) $(ECO_DIR)/final.def $@)
+
+# cells added, resized, moved or removed against the base, with their list
+eco_touched = mkdir -p $(OWN_CHECKS); \
+  env BASE_DB=$(ECO_BASE_DIR)/final.odb ECO_DB=$(ECO_DIR)/final.odb CELL_LIMIT=$(ECO_CELL_LIMIT) \
+    REPORT=$(OWN_CHECKS)/eco_touched.tsv $(OPENROAD) scripts/eco_touched.tcl > $(OWN_CHECKS)/eco_touched.log 2>&1; \
+  code=$$?; grep -E '^(PASS|FAIL|INFO) ' $(OWN_CHECKS)/eco_touched.log; \
+  if [ $$code -ne 0 ] && ! grep -q '^FAIL' $(OWN_CHECKS)/eco_touched.log; then tail -5 $(OWN_CHECKS)/eco_touched.log; fi; \
+  [ $$code -eq 0 ]
+
+# clock-tree cells and every cell that the stage does not list, against the base
+eco_frozen = mkdir -p $(OWN_CHECKS); \
+  env BASE_DB=$(ECO_BASE_DIR)/final.odb ECO_DB=$(ECO_DIR)/final.odb ECO_CELLS=$(ECO_DIR)/eco_cells.txt \
+    CLOCK_PORTS="core_clk ring_clk" $(OPENROAD) scripts/eco_frozen.tcl > $(OWN_CHECKS)/eco_frozen.log 2>&1; \
+  code=$$?; grep -E '^(PASS|FAIL|INFO) ' $(OWN_CHECKS)/eco_frozen.log; \
+  if [ $$code -ne 0 ] && ! grep -q '^FAIL' $(OWN_CHECKS)/eco_frozen.log; then tail -5 $(OWN_CHECKS)/eco_frozen.log; fi; \
+  [ $$code -eq 0 ]
+
+eco-touched:
+	@$(eco_touched)
+
+eco-frozen:
+	@$(eco_frozen)
+
+# feed points of the revision's sign-off configuration, drawn from its own power grid
+eco-feed-points:
+	@$(MAKE) --no-print-directory feed-points FEED_POINTS_TOML=signoff/txs_top_eco.toml FEED_POINTS_DB=$(ECO_DIR)/final.odb
+
+eco-feed-points-write:
+	@$(MAKE) --no-print-directory feed-points-write FEED_POINTS_TOML=signoff/txs_top_eco.toml \
+	  FEED_POINTS_DB=$(ECO_DIR)/final.odb
