@@ -281,7 +281,7 @@ if {$level eq "txs_stream"} {
     {dp0_* west stream0} {dp1_* west stream1} {dp2_* west stream2} {dp3_* west stream3}
     {bulk_* south east_half}
     {egress_* east} {credit_return east}
-    {scan_*?2[4-9]? west channel12} {scan_*?3[0-2]? west channel12}
+    {scan_*?1[5-9]? west channel12} {scan_*?2[0-9]? west channel12} {scan_*?3[0-2]? west channel12}
     {scan_*?3[3-9]? north west_half} {scan_*?4[01]? north west_half}
     {* south}
   }
