@@ -39,10 +39,10 @@ files, and the abstract of each revision carries it.
    * - ``ring_in_*``, ``ring_out_*``
      - south
      - south
-   * - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - south
      - south
-   * - ``scan_in[32:24]``, ``scan_out[32:24]``
+   * - ``scan_in[32:15]``, ``scan_out[32:15]``
      - west, in the channel between streams 1 and 2
      - west, in the channel between streams 1 and 2
    * - ``scan_in[41:33]``, ``scan_out[41:33]``

@@ -569,6 +569,6 @@ once for every scan flip-flop that it passes. Top ``scan_in`` and ``scan_out`` b
      - stream N, ``ring_clk`` chain, then a quarter of the top's ``ring_clk`` flip-flops
      - see below
 
-The pins of streams 0 and 1 (bits 6 to 23) are on the south edge. Stream 2's (bits 24 to 32) are on the west edge in
-the channel between streams 1 and 2, and stream 3's (bits 33 to 41) on the north edge, in its west half. Each of the
-northern partitions then reaches its pins through its own channel or the north band.
+The pins of stream 0 (bits 6 to 14) are on the south edge. Those of streams 1 and 2 (bits 15 to 32) are on the west
+edge in the channel between the two partitions, and stream 3's (bits 33 to 41) on the north edge, in its west half.
+Each partition then reaches its pins through the band or channel that its own scan pins face.

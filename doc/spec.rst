@@ -703,10 +703,10 @@ are raised from the south edge by about 10 um instead, so that the registers fit
 given in the integration notes.
 
 A partition's scan pins are on its east edge at its south end, or at its north end where it is mirrored. The scan pins
-of streams 0 and 1 are on the top's south edge with the ring pins. Those of stream 2 stand on the west edge in the
-channel between streams 1 and 2, which its scan pins face, and those of stream 3 on the north edge, in the west half
-that the ECO revision leaves free. From the south edge the chains of streams 2 and 3 ran through about 300 um of wire
-each way and missed their port budgets.
+of stream 0 are on the top's south edge with the ring pins. Those of streams 1 and 2 stand on the west edge in the
+channel between them, which both partitions' scan pins face, and those of stream 3 on the north edge, in the west half
+that the ECO revision leaves free. From the south edge the chains of streams 1 to 3 ran through 250 to 330 um of wire
+each way, and those of streams 1 and 3 missed their port budgets.
 
 ::
 
@@ -714,7 +714,7 @@ each way and missed their port budgets.
           |  [ stream 3  MX ]          | egress regs |   north, west half: stream 3 scan
           |  [ stream 2  R0 ]          | scheduler   |   ECO egress pins: north edge, east half
    west   |  [ stream 1  MX ]  clock H | OR tree     |   east: egress, credit (base)
-   DP     |  [ stream 0  R0 ]          | SRAM  SRAM  |   west, between streams 1 and 2: stream 2 scan
+   DP     |  [ stream 0  R0 ]          | SRAM  SRAM  |   west, between streams 1 and 2: their scan
    south  +------------------------------------------+
           clock (south-west)   ring, scan   bulk
 
