@@ -105,6 +105,11 @@ if {$::env(PARTITION) ne ""} {
   source flow/port_skew.tcl
   set port_leaves [repair_port_skew core_clk 40.0]
   utl::report "Leaf buffers added for port registers: $port_leaves"
+
+  # 55 ps on the extracted wires leaves the rerouted nets some room under the limit of 60
+  source flow/clock_slew.tcl
+  set slew_repeaters [repair_clock_slew clock_ring_* 55.0]
+  utl::report "Clock repeaters added for slew: $slew_repeaters"
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)

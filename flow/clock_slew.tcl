@@ -1,0 +1,43 @@
+# clock nets whose loads see more slew on the extracted wires than the tree step estimated: the
+# ring tree's upper nets, sized by no balancing step, reached 62 to 69 ps at SS with their loads 40
+# to 90 um away, where a larger driver gained only 2 to 3 ps. The loads over the limit get a
+# repeater halfway between the driver and their centre; it joins no balancing, since the ring's
+# 10 ns period leaves its tree slack.
+
+proc repair_clock_slew {pattern limit} {
+  set block [ord::get_db_block]
+  set drivers [lmap inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+    set inst
+  }]
+  set repeaters 0
+  foreach inst $drivers {
+    set net [[$inst findITerm Y] getNet]
+    set far {}
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} continue
+      lappend far $pin
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {![llength $far]} continue
+
+    lassign [load_location [$inst findITerm Y]] x0 y0
+    set xs {}
+    set ys {}
+    foreach pin $far {
+      lassign [load_location [sta::sta_to_db_pin $pin]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $x0) / 2}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $y0) / 2}]
+    set name [$inst getName]
+    insert_buffer -load_pins $far -buffer_cell $::env(CTS_BRANCH_BUFFER) -buffer_name ${name}_slew \
+      -net_name ${name}_slew_out -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    utl::report [format "Clock slew: %.1f ps at %d loads of %s, repeater halfway" $worst [llength $far] $name]
+    incr repeaters
+  }
+  return $repeaters
+}

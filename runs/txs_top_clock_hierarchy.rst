@@ -1,0 +1,133 @@
+Clock trees through the hierarchy
+=================================
+
+The project's clock tree script (``make clock-tree``, scopes ``hierarchy`` and ``partition``) reads both netlists with
+their extracted wires. Through the hierarchy it takes the skew as the timer does, late less early arrival with the 5%
+derates of the constraints, less the path that two registers share. On the top built on the scripts of commit 2174612
+with the partition of the clean-checkout run it read::
+
+   FAIL  skew core_clk SS func        137.7 ps from u_stream2/u_staging.g_word[5].word[151]_reg/CLK to bulk_read_data[248]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+   FAIL  clock slew SS func           worst 73.8 ps, 36 of 46599 clock pins over 60 ps: u_stream0/clock_word11_top_repeat27/A 73.8, ...
+
+Cause
+-----
+
+Timing that pair without derates and along its clock path gave the parts of the 137.7 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - late arrival of ``bulk_read_data[248]_reg`` less that of the stream 2 register, no derates
+     - 76.9
+   * - early (min) against late (max) arrival of the stream 2 register at one corner, no derates
+     - 29.3
+   * - 5% derates on both arrivals
+     - 45.7
+   * - shared path credited
+     - -14.2
+
+The first part is the partition's own spread (57.6 ps, word 5 early and word 12 late) and the top's strip tree, which
+stood 20 ps past the partitions' latest register. The second comes from the Liberty pin capacitances, whose smaller
+values the early analysis takes, about 6.5% of the partition's insertion. The third and fourth are set by the tree's
+shape: the partitions' legs and the strip's tree part at the comb's spine, about 100 ps from the clock pin, so the
+derates act on some 350 ps of unshared insertion.
+
+Three causes were fixed:
+
+- The partition's tree (:doc:`txs_stream_clock_tree`): spread 57.6 to 31.2 ps and insertion 310.7 to 288.3 ps at SS.
+- The ECO stage routed the whole top again after aligning its trees on extracted wires, which moved the trees by 10 to
+  20 ps against the partitions (the ECO read the strip at 457.9 ps and the partitions at 457.1 ps, flat timing 449.3
+  and 446 to 449 ps). The stage now routes only the touched nets (:doc:`eco_incremental`).
+- The alignment compared trees timed with the late derate against partitions whose insertion, taken from the views,
+  carries none. On the rebuilt partition the ECO read the west band's tree 11 ps early, and flat timing 28 ps. The
+  alignment now times both without derates (``flow/clock_align.tcl``); on that database it then adds one delay buffer
+  ahead of the west band's tree, which brings it from 419.4 to 443.6 ps against the partitions' 442.0 ps.
+
+The views' clock tree path delays agree with flat timing: on the top of commit 2174612 the slow view gave the
+partition's insertion as 220.4 to 294.7 ps (midpoint 257.5), and flat timing its registers' late arrivals at 240 to
+300 ps behind the clock pin, with a mean of 258.5 ps. The views are now written at a clock transition of 10 ps, where
+the top delivers 12.2 ps (:doc:`view_correlation`).
+
+Clock slew: the partitions' repeaters on the longest staging words (73.8 ps) are fixed with the partition's tree. The
+top's ring tree then showed its own: ``clock_ring_branch1_0`` 68.7 ps at SS, 77 um below its driver, and four
+``branch2`` buffers at 62 to 66 ps, six ``BUFx16f`` loads 40 to 65 um from ``clock_ring_top``. A larger driver gained
+2 to 3 ps, so the ECO stage gives such loads a repeater halfway (``flow/clock_slew.tcl``, at 55 ps on the extracted
+wires, ring tree only).
+
+Results
+-------
+
+Runs, all at SS and FF in modes func and shift (which read the same):
+
+- before: the top on the scripts of commit 2174612 with the partition of the clean-checkout run;
+- scan pins: the top rebuilt from its floorplan on the scripts of commit 2d721fa with the same partition
+  (:doc:`txs_top_scan_pins`), whole-level ECO route;
+- rebuilt partition: the partition of :doc:`txs_stream_clock_tree` (second attempt), the top rebuilt from its tree
+  stage on its views with the scripts of commit 0cbab35, incremental ECO route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - scan pins
+     - rebuilt partition
+     - limit
+   * - skew through the hierarchy, SS
+     - 137.7
+     - 117.5
+     - 94.0
+     - 100
+   * - skew through the hierarchy, FF
+     - 105.9
+     - 80.1
+     - 78.5
+     - 100
+   * - insertion through the hierarchy, SS, latest register
+     - 535.1
+     - 512.9
+     - 489.6
+     - 600
+   * - insertion through the hierarchy, FF, latest register
+     - 354.0
+     - 326.4
+     - 321.9
+     - 600
+   * - clock slew, SS
+     - 73.8 (36 pins)
+     - 73.8 (33 pins)
+     - 68.7 (5 pins, top ring tree)
+     - 60
+   * - clock slew, FF
+     - 72.4
+     - 72.4 (27 pins)
+     - 66.8 (3 pins, top ring tree)
+     - 60
+   * - partition alone: insertion SS / FF
+     - 310.7 / not recorded
+     - 309.4 / 184.3
+     - 288.3 / 176.8
+     - 300
+   * - partition alone: spread SS / FF
+     - 57.6 / 42.7
+     - 55.0 / 36.6
+     - 31.2 / 28.7
+     - 40
+   * - partition alone: slew SS / FF
+     - 73.8 / 72.4
+     - 60.3 / 56.2
+     - 51.8 / 42.3
+     - 60
+
+The worst pair of the last run::
+
+   PASS  skew core_clk SS func        94.0 ps from stream_dp_data[80]_reg/CLK to u_stream0/u_staging.g_word[1].word[159]_reg/CLK, 14.3 ps of shared path credited (at most 100 ps)
+
+Its early register is a DP pin register of the west band's tree, the one that the derated alignment left 28 ps early.
+Flat timing without derates gave the groups' late arrivals as: partitions 431.7 to 466.3 ps (means 446.1 to 449.5), the
+strip's registers 425.2 to 465.8 ps (mean 440.6), the west band's 416.8 to 421.7 ps.
+
+Not yet measured: the alignment without derates and the ring tree's repeaters on a routed top. Both run in the ECO
+stage; the top built with them is the next run.
