@@ -109,9 +109,9 @@ Every run that decided something has a record beside this table. Timing is at th
    * - :doc:`txs_top_scan_pins`
      - ``txs_top``
      - scan pins moved; floorplan to GDS and a full sign-off run, clean-run partition
-     - SIGNOFF_S4_SETUP
+     - +22.3
      - 0
-     - SIGNOFF_S4_HOLD
+     - +7.1 at FF
      - 0
      - 0 router violations; SIGNOFF_S4_DRC
      - core 116,472 um2
