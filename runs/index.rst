@@ -113,7 +113,7 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - +7.1 at FF
      - 0
-     - 0 router violations; SIGNOFF_S4_DRC
+     - 0 router violations; sign-off DRC, LVS and routing pass
      - core 116,472 um2
    * - :doc:`txs_top_routing_over_partitions`
      - ``txs_top``
