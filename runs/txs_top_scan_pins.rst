@@ -70,4 +70,47 @@ Skew through the hierarchy in the same run (own clock tree script, with the part
 at SS and 80.1 ps at FF; its worst pair is now two partition registers, which the partition's own tree decides
 (:doc:`txs_stream_clock_tree`).
 
-Not checked in this run: the partition's rewritten views, which come with the rebuilt partition tree.
+Stream 1 with the rewritten views
+---------------------------------
+
+The partition's views were then rewritten with derated setup and hold tables and the real transitions at their pins
+(:doc:`view_correlation`), and the top was rebuilt from its tree stage on the rebuilt partition
+(:doc:`txs_top_clock_hierarchy`). Before its ECO, on the extracted wires, one scan output of stream 1 missed, still
+through the south feed-throughs::
+
+   25.4   89.8  591.1  791.0 v u_stream1/scan_out[0] (txs_stream)
+   14.9   18.8   86.4  877.4 v scan_feed_17/Y (BUFx12f_ASAP7_75t_L)
+   21.2   15.8   64.2  941.6 v scan_feed_18/Y (BUFx12f_ASAP7_75t_L)
+    5.3   31.7  132.1 1073.6 v output1192/Y (BUFx4_ASAP7_75t_R)
+                      -26.9   slack (VIOLATED)
+
+The worst scan slack of each partition there was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - scan pins
+     - ``scan_out``
+     - ``scan_in``
+   * - stream 0
+     - south
+     - +69.2
+     - +194.8
+   * - stream 1
+     - south
+     - -26.9
+     - +150.2
+   * - stream 2
+     - west channel
+     - +61.1
+     - +220.0
+   * - stream 3
+     - north
+     - +141.5
+     - +313.2
+
+Stream 1 is mirrored, so its scan pins face the same channel as stream 2's, and its pins moved there too (commit
+ff7c27e). The top on that pin order is the next run.
+
+Not checked here: flat timing and sign-off on a top with stream 1's pins in the channel.
