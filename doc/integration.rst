@@ -176,3 +176,35 @@ the tighter budgets of the bulk inputs, the egress outputs and ``credit_return``
 budgets). The clock tree and the partitions are frozen, no pipeline stage is added, at most 2,500 top cells are added,
 resized or moved, and the revision is proved equivalent to the frozen RTL. Both revisions ship until the package is
 approved.
+
+In the ECO revision the 260 moved pins stand on the north edge from 248.8 to 342.1 um (0.72 to 0.99 of the edge), in
+this order from west to east: ``credit_return``, ``egress_valid``, ``egress_first``, ``egress_last``, then
+``egress_data[0]`` to ``egress_data[255]``. Every other pin keeps its place. The port budgets by revision, counted from
+the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - base (``func``)
+     - ECO (``func_eco``)
+   * - DP ingress inputs and ``dp*_ready``
+     - 390 ps
+     - 390 ps
+   * - bulk ingress inputs
+     - 445 ps
+     - 555 ps
+   * - ``bulk_ready``
+     - 445 ps
+     - 445 ps
+   * - egress outputs
+     - 445 ps
+     - 611 ps
+   * - ``credit_return``
+     - 445 ps
+     - 555 ps
+   * - ring, each way
+     - 4 ns
+     - 4 ns
+
+Scan ports keep the base's budgets in both revisions.
