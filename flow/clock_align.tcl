@@ -18,19 +18,6 @@ proc clock_tree_path {file pin} {
   }
 }
 
-# the constraints' global derates
-proc global_derates {} {
-  set handle [open $::env(SDC)]
-  set text [read $handle]
-  close $handle
-  lmap side {early late} {
-    if {![regexp -line "^set_timing_derate -$side (\[0-9.\]+)\\s*$" $text -> factor]} {
-      utl::error FLW 402 "No global $side derate in $::env(SDC)."
-    }
-    set factor
-  }
-}
-
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -73,12 +60,6 @@ proc group_mean {clock name} {
 # nearest the latest; placement parasitics are estimated again after each change, extracted ones
 # stay as read
 proc align {clock trees legs parasitics} {
-  # the views give the partitions' insertion without derates, and the trees are timed without them
-  # too: with the late derate on the trees alone, the west band's registers stood 28 ps early in
-  # flat timing where the ECO read 11 ps
-  lassign [global_derates] derate_early derate_late
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
   set inserted 0
   for {set round 0} {$round < 20} {incr round} {
     if {$parasitics eq "placement"} {
@@ -124,7 +105,5 @@ proc align {clock trees legs parasitics} {
       }
     }
   }
-  set_timing_derate -early $derate_early
-  set_timing_derate -late $derate_late
   return $inserted
 }

@@ -75,13 +75,62 @@ set arrivals_before [clock_arrivals]
 
 # routed cells stay where they are, so that only the new buffers are placed; slew is repaired
 # first, with a margin, since the extraction's slews exceed the estimates of the stages before
-set routed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend routed [$inst getName]
+proc lock_placed {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  return $locked
+}
+
+proc unlock {block names} {
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
+
+# touched nets: new ones, those whose pins changed, and those of cells resized or moved; their
+# wires are routed again
+proc route_changes {block pins_before places_before} {
+  set pins_after [net_pins $block]
+  set places_after [cell_places $block]
+  set touched [dict create]
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  set added 0
+  set changed 0
+  dict for {name place} $places_after {
+    if {![dict exists $places_before $name]} {
+      incr added
+      continue
+    }
+    if {[dict get $places_before $name] eq $place} continue
+    incr changed
+    foreach term [[$block findInst $name] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set removed [llength [lmap name [dict keys $places_before] {
+    if {[dict exists $places_after $name]} continue
+    set name
+  }]]
+  utl::report "ECO: $added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets touched"
+  eco_route [lmap name [dict keys $touched] {$block findNet $name}]
+}
+
+set routed [lock_placed $block]
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
 
@@ -116,50 +165,30 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 
-# touched nets: new ones, those whose pins changed, and those of cells resized or moved
-set pins_after [net_pins $block]
-set places_after [cell_places $block]
-set touched [dict create]
-dict for {name pins} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-set added 0
-set changed 0
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name]} {
-    incr added
-    continue
-  }
-  if {[dict get $places_before $name] eq $place} continue
-  incr changed
-  foreach term [[$block findInst $name] getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-set removed [llength [lmap name [dict keys $places_before] {
-  if {[dict exists $places_after $name]} continue
-  set name
-}]]
-utl::report "ECO: $added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets touched"
-
-eco_route [lmap name [dict keys $touched] {$block findNet $name}]
-foreach name $routed {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+route_changes $block $pins_before $places_before
+unlock $block $routed
 check_antennas
 report_design_area
 
 # clock arrivals moved by the new cells and wires, extracted again
 read_extracted eco_after
 report_slack "After the ECO"
+
+# hold once more on the wires as routed: the first repair timed the new clock buffers' nets before
+# they had wires, and a register behind them can come out later than it saw (-13.3 ps on one
+# scan input of the top, with two delay buffers ahead of the strip's tree)
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {
+  set routed [lock_placed $block]
+  set pins_before [net_pins $block]
+  set places_before [cell_places $block]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  route_changes $block $pins_before $places_before
+  unlock $block $routed
+  read_extracted eco_after
+  report_slack "After the second hold repair"
+}
 set arrivals_after [clock_arrivals]
 dict for {clock arrivals} $arrivals_before {
   set largest 0.0

@@ -40,10 +40,17 @@ Three causes were fixed:
 - The ECO stage routed the whole top again after aligning its trees on extracted wires, which moved the trees by 10 to
   20 ps against the partitions (the ECO read the strip at 457.9 ps and the partitions at 457.1 ps, flat timing 449.3
   and 446 to 449 ps). The stage now routes only the touched nets (:doc:`eco_incremental`).
-- The alignment compared trees timed with the late derate against partitions whose insertion, taken from the views,
-  carries none. On the rebuilt partition the ECO read the west band's tree 11 ps early, and flat timing 28 ps. The
-  alignment now times both without derates (``flow/clock_align.tcl``); on that database it then adds one delay buffer
-  ahead of the west band's tree, which brings it from 419.4 to 443.6 ps against the partitions' 442.0 ps.
+The alignment also compares trees timed with the late derate against partitions whose insertion, taken from the
+views, carries none. On the rebuilt partition the ECO read the west band's tree 11 ps early, and flat timing 28 ps.
+Timing both without derates was tried (commit c465f0f) and taken back: on the top with stream 1's scan pins in the
+west channel the ECO then delayed the west band's tree by one buffer and the strip's by two, the port-register step
+hung four leaves on distant ancestors of the strip's tree, and the clock tree script read::
+
+   FAIL  skew core_clk SS func        140.6 ps from u_stream3/u_staging.g_word[12].word[67]_reg/CLK to u_bulk_buffer.u_sram0.write_data[3]_reg/CLK, 14.3 ps of shared path credited (at most 100 ps)
+   FAIL  clock slew SS func           worst 150.8 ps, 14 of 45945 clock pins over 60 ps: port_leaf_3/A 150.8, clock_core_strip_branch1_3/A 149.8, port_leaf_0/A 142.8, ...
+
+The port-register step does not check the slew of the net that it hangs a new leaf on; that is listed as open. The
+alignment is back to the derated comparison of the run in the table below.
 
 The views' clock tree path delays agree with flat timing: on the top of commit 2174612 the slow view gave the
 partition's insertion as 220.4 to 294.7 ps (midpoint 257.5), and flat timing its registers' late arrivals at 240 to
@@ -129,5 +136,9 @@ Its early register is a DP pin register of the west band's tree, the one that th
 Flat timing without derates gave the groups' late arrivals as: partitions 431.7 to 466.3 ps (means 446.1 to 449.5), the
 strip's registers 425.2 to 465.8 ps (mean 440.6), the west band's 416.8 to 421.7 ps.
 
-Not yet measured: the alignment without derates and the ring tree's repeaters on a routed top. Both run in the ECO
-stage; the top built with them is the next run.
+The same tried run also missed hold after its ECO, by 13.3 ps at ``u_bulk_buffer.u_sram0.write_data[12]_reg/SI``
+from ``scan_in[3]``: the ECO's hold repair timed the new delay buffers' nets before they had wires. The ECO stage now
+repairs hold once more on the routed, extracted wires when the first round leaves a miss.
+
+Not yet measured on a routed top at the time of writing: the ring tree's repeaters and the second hold round with the
+derated alignment, on the top with stream 1's scan pins in the west channel.
