@@ -64,6 +64,13 @@ partition figures.
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
+- The top's trees are aligned to the partitions by comparing trees timed with the late derate against the views'
+  insertion, which carries none; flat timing put the west band's tree 28 ps early where the ECO read 11 ps. Timing both
+  without derates made the ECO delay the strip's tree, and the port-register step then hung leaves on distant ancestors
+  whose nets reached 150 ps of slew: that step does not check the slew of the net it hangs a leaf on
+  (`runs/txs_top_clock_hierarchy.rst`).
+- The ring tree's repeaters for slew and the ECO's second hold round were added at the end of this work and are not
+  yet measured on a routed top together with the derated alignment.
 - The partition's views are written in mode `func` only and read by the top in both modes; the typical view is written
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
