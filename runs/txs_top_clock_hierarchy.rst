@@ -142,3 +142,11 @@ repairs hold once more on the routed, extracted wires when the first round leave
 
 Not yet measured on a routed top at the time of writing: the ring tree's repeaters and the second hold round with the
 derated alignment, on the top with stream 1's scan pins in the west channel.
+
+The routed layouts of the last run in the table, the rebuilt partition and the top on it:
+
+.. image:: txs_stream_routed.png
+   :width: 600
+
+.. image:: txs_top_routed.png
+   :width: 450
