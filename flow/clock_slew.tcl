@@ -4,6 +4,20 @@
 # repeater halfway between the driver and their centre; it joins no balancing, since the ring's
 # 10 ns period leaves its tree slack.
 
+# the loads of the named drivers' nets that see more than the limit
+proc clock_loads_over {pattern limit} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+    foreach pin [get_pins -quiet -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction==input"] {
+      if {[get_property $pin slew_max] > $limit} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 proc repair_clock_slew {pattern limit} {
   set block [ord::get_db_block]
   set drivers [lmap inst [$block getInsts] {

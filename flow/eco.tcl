@@ -174,20 +174,24 @@ report_design_area
 read_extracted eco_after
 report_slack "After the ECO"
 
-# hold once more on the wires as routed: the first repair timed the new clock buffers' nets before
-# they had wires, and a register behind them can come out later than it saw (-13.3 ps on one
-# scan input of the top, with two delay buffers ahead of the strip's tree)
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {
+# a second round on the wires as routed: the first timed the new clock buffers' nets before they
+# had wires, so a register behind them can come out later than it saw (-13.3 ps of hold on one scan
+# input of the top), and a port leaf hung on a distant ancestor reached 150 ps of slew
+set clock_misses [expr {$::env(PARTITION) ne "" ? [clock_loads_over clock_* 57.0] : 0}]
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0 || $clock_misses > 0} {
   set routed [lock_placed $block]
   set pins_before [net_pins $block]
   set places_before [cell_places $block]
   global_route -start_incremental
+  if {$clock_misses > 0} {
+    utl::report "Clock repeaters added for slew on the routed wires: [repair_clock_slew clock_* 57.0]"
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
   route_changes $block $pins_before $places_before
   unlock $block $routed
   read_extracted eco_after
-  report_slack "After the second hold repair"
+  report_slack "After the second round"
 }
 set arrivals_after [clock_arrivals]
 dict for {clock arrivals} $arrivals_before {
