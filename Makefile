@@ -421,3 +421,4 @@ include flow/sim.mk
 include flow/formal.mk
 include flow/signoff.mk
 include flow/eco_revision.mk
+include flow/handoff.mk

@@ -5,7 +5,8 @@ The plan was reviewed independently before any design work, and the fixed plan w
 R13 come from the first review and S1 to S5 from the second. The plan as fixed then had two more reviews, one of its
 physical design and timing (P1 to P12) and one of its function (F1 to F11). Each finding gives its failing case, its
 severity, the fix in the plan or the reason for none, and the test or run that covers it. Bench runs are those of the
-specification (Verification). A run marked planned does not yet check the finding.
+specification (Verification). A run marked planned does not yet check the finding. Rows E1 to E3 give the ECO
+revision's own cases, written with its scripts, and the checks that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +70,8 @@ specification (Verification). A run marked planned does not yet check the findin
      - The egress and credit flops stand in the north-east of the strip in the base revision, on leaves built there,
        within reach of both pin sets. The ECO moves pins and reroutes, re-buffers and resizes the port nets. The reach
        of a leaf is restated by P5.
-     - placement report of flop-to-pin distance for both pin sets (planned). ECO sign-off with the frozen checks and
-       the count of cells touched.
+     - placement report of flop-to-pin distance for both pin sets (planned). ``make eco-touched`` and ``make
+       eco-frozen``, and the frozen check of ``signoff/txs_top_eco.toml`` (``runs/txs_top_eco.rst``).
    * - R9
      - Output budgets were said to leave out the clock insertion, so 467 ps would allow about 300 ps of insertion.
      - not adopted
@@ -311,3 +312,26 @@ specification (Verification). A run marked planned does not yet check the findin
        registers keep their values during a core reset and show core values within 16 ring cycles after it.
      - partition bench, runs registers (unmapped addresses read as 0) and backpressure (status through a core reset of
        400 cycles). Top bench, runs ring and bulk. Reads of the top node's unmapped addresses are planned.
+   * - E1
+     - The ECO revision must meet its tighter budgets without a pipeline stage, since it must stay equivalent to the
+       frozen RTL, and an added egress stage would also take grant to egress past its bound of 9 cycles.
+     - serious
+     - No register is added or removed. The egress and credit registers stay where the base placed them, in the
+       north-east of the strip, and only the port nets are rerouted, re-buffered and resized.
+     - sign-off of ``signoff/txs_top_eco.toml`` (equiv, rtl, frozen and the top bench on the revision's netlist);
+       ``make eco-frozen``; ``runs/txs_top_eco.rst``
+   * - E2
+     - The 260 egress and credit pins move to the north edge's east half while their registers stay put, so the port
+       nets run up to 110 um from register to pin, and egress missed by 364.2 ps at SS before repair.
+     - serious
+     - The pins follow ``flow/pins/txs_top_eco.pins`` (248.8 to 342.1 um), each port buffer follows its pin, and the
+       moved nets are repaired with a 20 ps setup margin. Every other pin and cell keeps its place.
+     - ``make eco-touched`` (619 cells of 2,500); ``make eco-frozen``; sign-off frozen check (ports, logic, clock
+       tree, outline); the revision's hand-off pin order
+   * - E3
+     - The ECO budgets leave 523 ps inside on bulk and credit and 467 ps on egress, against 633 ps in the base.
+     - serious
+     - Modes ``func_eco`` and ``shift_eco`` with the revision's own budgets, and ``[[timing.port]]`` entries of the
+       same limits in ``signoff/txs_top_eco.toml``. ``bulk_ready`` and the scan ports keep the base budgets.
+     - sign-off slack check of ``signoff/txs_top_eco.toml`` (egress +57.8 ps, credit +139.7 ps extracted);
+       ``make handoff-correlation`` (``runs/handoff_views.rst``)

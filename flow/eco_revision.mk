@@ -26,8 +26,8 @@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.sp
 	$(call run,eco_revision,env BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE_DIR)/final.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/final.spef \
 	  ECO_SDC=constraints/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins $(OPENROAD) eco/txs_top_eco.tcl)
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(GDS_SCRIPT)
-	$(call run,gds,$(PYTHON_EXE) $(GDS_SCRIPT) $(ECO_DIR)/final.def $@)
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $@)
 
 # cells added, resized, moved or removed against the base, with their list
 eco_touched = mkdir -p $(OWN_CHECKS); \

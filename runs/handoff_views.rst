@@ -1,0 +1,573 @@
+Hand-off views of both top revisions
+====================================
+
+``make handoff`` (``flow/handoff.mk``) writes the hand-off views of the base revision and of the ECO revision into
+``build/handoff/txs_top`` and ``build/handoff/txs_top_eco``. Each folder holds the GDS, the LEF abstract, the pin order,
+a Liberty model at SS and at FF, the netlists of the top and of ``txs_stream``, the parasitics of both for each corner,
+the constraints of both modes, and ``MANIFEST.txt``, which the target writes last and which lists every file with its
+size, MD5 and content. ``make handoff-correlation`` then holds each revision's Liberty models to flat timing of its
+layout.
+
+Inputs
+------
+
+The runs recorded here used the scripts of this commit on copies in ``build/h_handoff/in``, with ``HANDOFF_BASE_DIR``,
+``HANDOFF_ECO_DIR``, ``HANDOFF_PARTITION_DIR`` and ``HANDOFF_ECO_PARTITION_DIR`` pointed at them and ``HANDOFF_DIR``
+at ``build/h_handoff/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - top
+     - partition
+   * - base
+     - the top built on the rebuilt partition with the scripts of commit 0cbab35, from the build folder
+       ``s5_build/txs_top`` (``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``)
+     - the rebuilt partition of the same build (``s5_build/txs_stream``), with the views that the top was built on
+   * - ECO
+     - the revision recorded in ``runs/txs_top_eco.rst`` (``build/h_ecorev/eco``), made on the base top of commit
+       5e8339a
+     - the partition views and GDS of ``build/h_ecorev/partition``, and the netlist and extraction of the clean-checkout
+       partition build, whose GDS, LEF and views are byte for byte those of ``build/h_ecorev/partition``
+
+Make was run as ``make -f Makefile -f flow/handoff.mk`` with those variables, one target group per core (``CORES`` of
+6 to 10, ``THREADS`` 1). The two revisions were correlated by two runs of ``make handoff-correlation`` with
+``HANDOFF_REVISIONS`` set to one revision each.
+
+Views
+-----
+
+The Liberty models are written by ``flow/views.tcl``, the partition's own view script, in a session of its own for each
+corner with only that corner's libraries, the bulk buffer's SRAM view and the partition's view of the same corner. The
+script reads the revision's functional constraints (``func`` or ``func_eco``) without driving cells, loads and port
+delays, so that no port's driver or load is counted into an arc. Every setup and hold arc is measured again with the
+constraints' derates and written as a table over the input transition, and the fast model's clock-to-output arcs are
+moved to the earliest arrival. Both apply to the top as they do to the partition, because the chip, like the top,
+derates no check of a model and binds hold at the fast corner. The clock tree path delay of ``core_clk`` in the slow
+model of the base is 458.0 ps (rise, latest register) and 395.5 ps (rise, earliest).
+
+Each view took 1,421 s of CPU and 2.0 GB, mostly in the 904 inputs' check arcs at six transitions. A first run of the
+base's slow view by hand and the one that the target wrote came out byte for byte the same.
+
+The abstract and pin order come from ``flow/handoff_abstract.tcl``, which writes the LEF with every routing layer taken
+as occupied and without a ``SYMMETRY`` statement (the partition's abstract allows mirroring, the top is placed once),
+and lists the 1,237 signal pins of each revision by edge, in order, with direction, layer and place. The base has 602
+pins on the west edge, 357 on the south, 260 on the east and 18 on the north, and the ECO revision 584, 393, none and
+260. The GDS, netlists and constraints are
+copies.
+
+ASAP7 has one set of RC rules, so each revision has one extraction (``extract_parasitics`` with ``rcx_patterns.rules``
+in ``flow/finish.tcl``), and the SS and FF parasitics are that file under two names, for the top and for the partition
+alike. The manifest says so at each of the four files.
+
+Correlation
+-----------
+
+``scripts/handoff_correlation.tcl`` runs, for each mode and corner, flat timing of the revision
+(``scripts/flat_design.tcl``: both netlists, each copy of the partition with its own extraction, the mode's
+constraints) and then the revision's model of that corner in a harness, a netlist ``chip`` with the top's ports that
+holds ``txs_top`` as one cell. The harness reads the mode's constraints without the sign-off helper and without the
+commands that name cells inside the block. Every port delay is moved by the clock arrival at the register that flat
+timing counts it from (``at_mean_arrival``), which the flat session prints. For each port group, the worst setup slack
+at SS and the worst hold slack at FF of the harness is compared with flat timing, within the limits of the
+specification (Balancing across levels): at most 5 ps above flat timing and at most 10 ps below. A group without a
+figure, a figure that does not parse, a missing reference or a failed session fails the script. The reset pins have no
+hold check in the constraints, so their hold rows are listed as not timed.
+
+The first harness moved an output's delay by the reference register's early arrival for setup. Flat timing takes the
+late one at inputs and outputs alike, for setup, and the early one for hold::
+
+      0.8 1577.2 ^ u_stream0/u_pacing.partial[2][7]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    -33.0 1544.2   clock uncertainty
+      0.0 1544.2   clock reconvergence pessimism
+   -390.0 1154.2   output external delay
+
+(1577.2 - 1111.0 = 466.2 ps, the reference's late arrival at SS, against 403.8 ps early.) Every output group then read
+44 to 59 ps low. The harness now takes the late arrival for setup and the early one for hold at every port.
+
+Slack in ps, setup at SS and hold at FF, each revision in its own modes (``func`` and ``shift`` for the base,
+``func_eco`` and ``shift_eco`` for the ECO revision, given here as func and shift). A view above flat timing reads
+optimistic. Each run took about 8 minutes on one core and at most 2.2 GB. Both ended with exit code 1, the base on 8
+misses of 40 rows and the ECO revision on 6::
+
+   FAIL  txs_top view correlation: 8 misses (view at most 5.0 ps above flat, 10.0 ps below)
+   FAIL  txs_top_eco view correlation: 6 misses (view at most 5.0 ps above flat, 10.0 ps below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mode
+     - check
+     - base flat
+     - base view
+     - base difference
+     - ECO flat
+     - ECO view
+     - ECO difference
+   * - DP ingress in
+     - func
+     - setup
+     - 450.4
+     - 449.5
+     - -0.9
+     - 459.8
+     - 458.9
+     - -0.9
+   * - DP ingress in
+     - func
+     - hold
+     - 21.3
+     - 21.3
+     - +0.0
+     - 12.6
+     - 12.6
+     - +0.0
+   * - DP ingress in
+     - shift
+     - setup
+     - 5734.7
+     - 5733.8
+     - -0.9
+     - 5747.7
+     - 5746.8
+     - -0.9
+   * - DP ingress in
+     - shift
+     - hold
+     - 22.6
+     - 22.7
+     - +0.1
+     - 13.0
+     - 13.0
+     - +0.0
+   * - DP ready out
+     - func
+     - setup
+     - 528.9
+     - 532.1
+     - +3.2
+     - 475.6
+     - 478.8
+     - +3.2
+   * - DP ready out
+     - func
+     - hold
+     - 36.8
+     - 37.3
+     - +0.5
+     - 43.8
+     - 44.4
+     - +0.6
+   * - DP ready out
+     - shift
+     - setup
+     - 5802.6
+     - 5805.7
+     - +3.1
+     - 5745.7
+     - 5748.9
+     - +3.2
+   * - DP ready out
+     - shift
+     - hold
+     - 35.4
+     - 35.9
+     - +0.5
+     - 43.4
+     - 44.0
+     - +0.6
+   * - bulk in
+     - func
+     - setup
+     - 213.6
+     - 210.0
+     - -3.6
+     - 144.2
+     - 140.6
+     - -3.6
+   * - bulk in
+     - func
+     - hold
+     - 7.7
+     - 8.0
+     - +0.3
+     - 7.4
+     - 7.6
+     - +0.2
+   * - bulk in
+     - shift
+     - setup
+     - 5553.0
+     - 5549.3
+     - -3.7
+     - 5597.1
+     - 5593.4
+     - -3.7
+   * - bulk in
+     - shift
+     - hold
+     - 9.1
+     - 9.3
+     - +0.2
+     - 7.7
+     - 7.9
+     - +0.2
+   * - bulk ready out
+     - func
+     - setup
+     - 324.2
+     - 335.0
+     - +10.8 (miss)
+     - 308.0
+     - 314.4
+     - +6.4 (miss)
+   * - bulk ready out
+     - func
+     - hold
+     - 94.9
+     - 87.4
+     - -7.5
+     - 101.2
+     - 96.8
+     - -4.4
+   * - bulk ready out
+     - shift
+     - setup
+     - 5652.8
+     - 5663.6
+     - +10.8 (miss)
+     - 5633.1
+     - 5639.5
+     - +6.4 (miss)
+   * - bulk ready out
+     - shift
+     - hold
+     - 93.5
+     - 86.0
+     - -7.5
+     - 100.8
+     - 96.4
+     - -4.4
+   * - egress out
+     - func
+     - setup
+     - 303.8
+     - 312.5
+     - +8.7 (miss)
+     - 60.8
+     - 63.9
+     - +3.1
+   * - egress out
+     - func
+     - hold
+     - 56.2
+     - 55.2
+     - -1.0
+     - 76.9
+     - 77.5
+     - +0.6
+   * - egress out
+     - shift
+     - setup
+     - 5632.4
+     - 5641.2
+     - +8.8 (miss)
+     - 5551.9
+     - 5555.1
+     - +3.2
+   * - egress out
+     - shift
+     - hold
+     - 54.8
+     - 53.8
+     - -1.0
+     - 76.5
+     - 77.1
+     - +0.6
+   * - credit in
+     - func
+     - setup
+     - 369.5
+     - 368.5
+     - -1.0
+     - 136.7
+     - 135.8
+     - -0.9
+   * - credit in
+     - func
+     - hold
+     - 33.1
+     - 33.3
+     - +0.2
+     - 111.0
+     - 111.1
+     - +0.1
+   * - credit in
+     - shift
+     - setup
+     - 5708.8
+     - 5707.9
+     - -0.9
+     - 5589.6
+     - 5588.7
+     - -0.9
+   * - credit in
+     - shift
+     - hold
+     - 34.5
+     - 34.7
+     - +0.2
+     - 111.4
+     - 111.5
+     - +0.1
+   * - ring in
+     - func
+     - setup
+     - 5614.2
+     - 5613.3
+     - -0.9
+     - 5449.8
+     - 5448.9
+     - -0.9
+   * - ring in
+     - func
+     - hold
+     - 23.3
+     - 23.3
+     - +0.0
+     - 33.2
+     - 33.3
+     - +0.1
+   * - ring in
+     - shift
+     - setup
+     - 5614.2
+     - 5613.3
+     - -0.9
+     - 5449.8
+     - 5448.9
+     - -0.9
+   * - ring in
+     - shift
+     - hold
+     - 23.3
+     - 23.3
+     - +0.0
+     - 33.2
+     - 33.3
+     - +0.1
+   * - ring out
+     - func
+     - setup
+     - 5486.2
+     - 5489.4
+     - +3.2
+     - 5280.5
+     - 5283.7
+     - +3.2
+   * - ring out
+     - func
+     - hold
+     - 170.6
+     - 171.0
+     - +0.4
+     - 194.7
+     - 195.2
+     - +0.5
+   * - ring out
+     - shift
+     - setup
+     - 5486.2
+     - 5489.4
+     - +3.2
+     - 5280.5
+     - 5283.7
+     - +3.2
+   * - ring out
+     - shift
+     - hold
+     - 170.6
+     - 171.0
+     - +0.4
+     - 194.7
+     - 195.2
+     - +0.5
+   * - scan in
+     - func
+     - setup
+     - 97.9
+     - 97.6
+     - -0.3
+     - -27.3
+     - 15.6
+     - +42.9 (miss)
+   * - scan in
+     - func
+     - hold
+     - 21.4
+     - 21.5
+     - +0.1
+     - 13.6
+     - 13.7
+     - +0.1
+   * - scan in
+     - shift
+     - setup
+     - 5437.2
+     - 5436.9
+     - -0.3
+     - 5315.5
+     - 5358.5
+     - +43.0 (miss)
+   * - scan in
+     - shift
+     - hold
+     - 22.8
+     - 22.9
+     - +0.1
+     - 14.0
+     - 14.0
+     - +0.0
+   * - scan out
+     - func
+     - setup
+     - 21.8
+     - 28.1
+     - +6.3 (miss)
+     - 43.9
+     - 42.0
+     - -1.9
+   * - scan out
+     - func
+     - hold
+     - 54.2
+     - 54.7
+     - +0.5
+     - 61.9
+     - 62.5
+     - +0.6
+   * - scan out
+     - shift
+     - setup
+     - 5350.5
+     - 5356.7
+     - +6.2 (miss)
+     - 5369.0
+     - 5367.1
+     - -1.9
+   * - scan out
+     - shift
+     - hold
+     - 52.8
+     - 53.4
+     - +0.6
+     - 61.5
+     - 62.1
+     - +0.6
+   * - resets in
+     - func
+     - setup
+     - 897.6
+     - 1226.7
+     - +329.1 (miss)
+     - 865.4
+     - 1177.5
+     - +312.1 (miss)
+   * - resets in
+     - func
+     - hold
+     - not timed
+     - -
+     - -
+     - not timed
+     - -
+     - -
+   * - resets in
+     - shift
+     - setup
+     - 9786.6
+     - 10115.7
+     - +329.1 (miss)
+     - 9754.4
+     - 10066.5
+     - +312.1 (miss)
+   * - resets in
+     - shift
+     - hold
+     - not timed
+     - -
+     - -
+     - not timed
+     - -
+     - -
+
+Misses
+------
+
+The reset pins read 329.1 ps high in both modes of the base and 312.1 ps high in the ECO revision. The constraints bound
+them only by ``set_max_delay`` of one period with ``-ignore_clock_latency``, so flat timing charges the data path alone
+(``ring_rst_n`` to ``u_ring_reset.u_sync.stage[0][0]_reg/D``, 190.0 ps, and 23.5 ps of setup). The model carries the pin
+as a setup check against ``core_clk`` whose arc has the register's clock arrival taken off, as every check arc of the
+view script has, and a Liberty check cannot ignore clock latency::
+
+   1111.0 1111.0   max_delay
+    117.3 1228.3   library setup time
+          1228.3   data required time
+
+The model is right for a chip that times the reset synchronously to the clock at the pin, and 312 to 329 ps optimistic
+against the block's own bound. The fix is for the view script to write the reset pins' arcs without the clock arrival
+(data and setup only), which reads pessimistic by the insertion when timed synchronously. It was not made here.
+
+In the ECO revision the scan inputs read 42.9 ps high, and flat timing finds a setup miss there: -27.3 ps at SS in
+mode ``func_eco`` at ``u_stream3/pkt_data[179]_reg/SI``, where the model reads +15.6 ps at ``scan_in[40]``. The revision
+was built and signed off on the partition's earlier views, whose scan input checks read about 41 ps optimistic
+(``runs/view_correlation.rst``), and the top's model is written through them, so it carries that error. The base,
+built on the rewritten partition views, reads 0.3 ps low there. The ECO revision's sign-off figure of +18.8 ps at
+``scan_in[40]`` rests on the same earlier views.
+
+At SS the output groups read high in both modes: ``DP ready`` and ``ring out`` by 3.1 to 3.2 ps, within the limit, in
+the base ``scan out`` by 6.2 to 6.3 ps, ``egress out`` by 8.7 to 8.8 ps and ``bulk ready out`` by 10.8 ps, and in the
+ECO revision ``egress out`` by 3.1 to 3.2 ps and ``bulk ready out`` by 6.4 ps. The inputs read 0.3 to 3.7 ps low. The
+output arcs at SS are ``write_timing_model``'s own, which the view script leaves as written. The worst egress path in
+flat timing falls at ``egress_data[71]`` at 795.5 ps, the last 51.9 ps of it the port wire, and the model's worst is the
+rise at 786.7 ps. Two causes are suspected and neither was measured: the clock pin's transition, which the view script
+sets to 10 ps where the harness and flat timing drive ``core_clk`` with a ``BUFx4_ASAP7_75t_R``, and the output load,
+which the model applies at the block's pin instead of at the end of the port wire. ``bulk ready out`` also reads 7.5 ps
+(base) and 4.4 ps (ECO) low for hold at FF, inside the limit.
+
+Failure on a bad input
+----------------------
+
+The script was run with ``MODES=func`` on a view folder holding a copy of the base's slow model without the check arcs
+of ``credit_return`` (and with the scalar arcs of ``write_timing_model``, and the output references of the first
+harness), and no fast model. It ended with exit code 1::
+
+   FAIL  views func SS: credit in reads 'none' 1 ports
+   FAIL  views func FF: no line for DP ingress in (log build/h_handoff/bad_input/views_func_FF.log)
+   ...
+   FAIL  views func FF: the session failed (log build/h_handoff/bad_input/views_func_FF.log): ERROR build/h_handoff/try/bad/txs_top_FF.lib is missing
+   FAIL  txs_top view correlation: 23 misses (view at most 5.0 ps above flat, 10.0 ps below)
+
+An earlier run failed on the script's own fault: the flat session read the reference's arrival before any timing had
+been searched and found none (``ERROR no early and late arrival at the reference of core_clk``), which failed every
+group of that session (46 misses). The session now times the design first.
+
+Not run or not checked
+----------------------
+
+- ``make handoff`` and ``make handoff-correlation`` were run only with ``-f flow/handoff.mk`` on copies, not from the
+  Makefile, and not within ``make signoff``.
+- No typical model is written, and neither model is written in mode ``shift``. Shift is correlated with the functional
+  models, as the top reads the partition's.
+- The LEF was not compared with the GDS by a tool, and the pin order file was not compared with
+  ``flow/pins/txs_top.pins`` and ``flow/pins/txs_top_eco.pins``. The GDS, netlists and extractions are copies of the
+  builds' files and were not checked again here.
+- The handed-off constraints source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
+  which the chip's tools will not have.
+- The ECO revision was built on an older base and partition than the base revision handed off here, so the two folders
+  do not yet hold one matched pair. Neither layout has the scan pins where the integration notes put them. The base has
+  stream 2's scan pins (bits 24 to 32) in the west channel and stream 3's on the north edge, with stream 1's still on
+  the south edge, and the ECO revision has all 85 scan pins on the south edge. Both must be written again from the
+  layouts of one ``make signoff``.
