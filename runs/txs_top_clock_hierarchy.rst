@@ -140,8 +140,52 @@ The same tried run also missed hold after its ECO, by 13.3 ps at ``u_bulk_buffer
 from ``scan_in[3]``: the ECO's hold repair timed the new delay buffers' nets before they had wires. The ECO stage now
 repairs hold once more on the routed, extracted wires when the first round leaves a miss.
 
-Not yet measured on a routed top at the time of writing: the ring tree's repeaters and the second hold round with the
-derated alignment, on the top with stream 1's scan pins in the west channel.
+Top with stream 1's scan pins in the west channel
+--------------------------------------------------
+
+The top was then rebuilt from its floorplan with stream 1's scan pins in the west channel (commit ff7c27e, the
+rebuilt partition, a fresh clone with its own build folder), and its ECO stage run with the derated alignment, the
+ring tree's repeaters and the second round for hold. The ECO added one delay buffer ahead of the strip's tree and four
+port-register leaves hung on ``clock_core_strip_branch2_0``; hold after the first round read -12.0 ps and after the
+second +2.8 ps. Flat timing then passed (setup +38.7 ps at SS, hold +4.6 ps at FF), but the clock tree script read
+skew through the hierarchy 121.6 ps at SS and 110.5 ps at FF, and clock slew 150.8 ps at ``port_leaf_3/A``: the new
+leaves' nets run far from their ancestor, and the first round timed them before they had wires.
+
+The ECO's second round now also gives clock loads over 57 ps on the routed wires a repeater. That round was run on the
+same database by a script cut from ``flow/eco.tcl`` (its procedures and its second round, started from the ECO's
+result), then finished into a folder of its own::
+
+   Clock slew: 76.0 ps at 6 loads of clock_ring_top_slew11274, repeater halfway
+   Clock slew: 156.8 ps at 8 loads of clock_core_strip_branch2_0, repeater halfway
+   ECO route: 1 runs, 0 violations, clock tree unchanged
+   FAIL  skew core_clk SS func        111.8 ps from stream_dp_data[179]_reg/CLK to u_egress.side_data[145]_reg/CLK, 14.3 ps of shared path credited (at most 100 ps)
+   PASS  skew core_clk FF func        92.2 ps from stream_dp_data[173]_reg/CLK to u_egress.side_data[145]_reg/CLK, 8.9 ps of shared path credited (at most 100 ps)
+   FAIL  clock slew SS func           worst 76.7 ps, 5 of 45945 clock pins over 60 ps: clock_ring_branch2_5/A 76.7, clock_ring_branch2_1/A 69.7, ...
+
+The port leaves' slew is gone, and the worst pair is now a DP pin register of the west band's tree, which the derated
+alignment leaves early, against an egress register of the strip. The ring tree's repeater halfway to six spread loads
+does not bring their slew under the limit: the ring tree needs its upper level rebuilt in the tree stage, with its
+loads split by place. Flat timing on that database: setup +38.7 ps at SS, hold +2.1 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, top with stream 1's pins in the channel
+     - after the ECO's first two rounds
+     - after the clock slew round
+   * - skew through the hierarchy, SS / FF
+     - 121.6 / 110.5
+     - 111.8 / 92.2
+   * - clock slew, SS
+     - 150.8 (14 pins)
+     - 76.7 (5 pins, ring tree)
+   * - flat timing, setup SS / hold FF
+     - +38.7 / +4.6
+     - +38.7 / +2.1
+
+The best figures through the hierarchy stay those of the top on the rebuilt partition with stream 1's pins on the
+south edge (94.0 ps at SS, 78.5 ps at FF). What still separates the two: the early west band's tree, the port-register
+step's leaves, and the ring tree's upper level.
 
 The routed layouts of the last run in the table, the rebuilt partition and the top on it:
 

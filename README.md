@@ -25,8 +25,11 @@ changes were measured on builds made in clones of this repository, not yet by on
   `slack`, which failed only on a pending row that no path matched any more, and `levels`, which wants the partition's
   own report beside it.
 - The top rebuilt on the new partition passes flat timing (setup +21.8 ps SS, hold +4.6 ps FF) and skew through the
-  hierarchy (94.0 ps SS, 78.5 ps FF); clock slew still misses at five pins of the top's ring tree (68.7 ps), which the
-  ECO stage now repairs, not yet measured.
+  hierarchy (94.0 ps SS, 78.5 ps FF); clock slew still misses at five pins of the top's ring tree (68.7 ps).
+- The top rebuilt once more with stream 1's scan pins in the west channel passes flat timing (setup +38.7 ps, hold
+  +4.6 ps after the ECO's second hold round), but its ECO hung four port-register leaves on a distant ancestor of the
+  strip's tree: clock slew 150.8 ps and skew through the hierarchy 121.6 ps SS, 110.5 ps FF. The ECO's second round
+  now gives such loads a repeater; its result on that top is in `runs/txs_top_clock_hierarchy.rst`.
 
 Every miss stands in `signoff/pending`. **The design is not signed off.** The RTL is frozen at commit 40dcf9c. The table
 below gives the figures of the last recorded runs.
