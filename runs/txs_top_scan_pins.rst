@@ -113,4 +113,5 @@ The worst scan slack of each partition there was:
 Stream 1 is mirrored, so its scan pins face the same channel as stream 2's, and its pins moved there too (commit
 ff7c27e). The top on that pin order is the next run.
 
-Not checked here: flat timing and sign-off on a top with stream 1's pins in the channel.
+The top on that pin order (:doc:`txs_top_clock_hierarchy`, last section) passes flat timing: setup +38.7 ps at SS
+with the worst scan path no longer in the list, hold +4.6 ps at FF after the ECO's second hold round.

@@ -72,8 +72,10 @@ partition figures.
   without derates made the ECO delay the strip's tree, and the port-register step then hung leaves on distant ancestors
   whose nets reached 150 ps of slew: that step does not check the slew of the net it hangs a leaf on
   (`runs/txs_top_clock_hierarchy.rst`).
-- The ring tree's repeaters for slew and the ECO's second hold round were added at the end of this work and are not
-  yet measured on a routed top together with the derated alignment.
+- The ring tree's repeater halfway to spread loads does not bring their slew under 60 ps (76.7 ps at SS on the last
+  top); the ring tree's upper level needs rebuilding in the tree stage. The ECO's second round (hold and clock slew
+  on the routed wires) was run on that top from the first round's database by a script cut from the stage, not yet
+  within one run of the stage.
 - The partition's views are written in mode `func` only and read by the top in both modes; the typical view is written
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
