@@ -160,3 +160,31 @@ Every run that decided something has a record beside this table. Timing is at th
      -
      -
      -
+   * - :doc:`txs_top_clock_hierarchy`
+     - ``txs_top``
+     - top rebuilt from its tree stage on the rebuilt partition, then from its floorplan with stream 1's scan pins moved;
+       own checks only
+     - +21.8 flat; +38.7 flat (second top)
+     - 0
+     - +4.6 at FF flat; +2.1 (second top)
+     - 0
+     - 0 router violations
+     - core 116,472 um2 at 61.7%
+   * - :doc:`txs_top_eco`
+     - ``txs_top_eco``
+     - ECO revision on a routed base top; sign-off run not finished
+     - +19.5
+     - 0
+     - +7.5
+     - 0
+     - 0 router violations; 619 cells touched
+     -
+   * - :doc:`handoff_views`
+     - both revisions
+     - hand-off views and their correlation with flat timing
+     -
+     -
+     -
+     -
+     -
+     -
