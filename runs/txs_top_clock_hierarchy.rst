@@ -183,6 +183,12 @@ loads split by place. Flat timing on that database: setup +38.7 ps at SS, hold +
      - +38.7 / +4.6
      - +38.7 / +2.1
 
+The full sign-off run of that top, on its database before the clock slew round, passed every check (DRC, LVS, routing
+and IR drop included) but three: ``slack``, only on a pending row that no path matched any more; ``levels``, since the
+partition's report beside it fails its own ``record``; and ``clocks``, on port skew::
+
+   fail port_skew/func/SS/core_clk: 0.065919 ns (at most 0.05555), u_bulk_buffer.u_sram0.write_data[3]_reg/CLK at 0.4818, mean 0.4159; 17 of 1125 port registers over
+
 The best figures through the hierarchy stay those of the top on the rebuilt partition with stream 1's pins on the
 south edge (94.0 ps at SS, 78.5 ps at FF). What still separates the two: the early west band's tree, the port-register
 step's leaves, and the ring tree's upper level.
