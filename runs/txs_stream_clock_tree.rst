@@ -400,3 +400,23 @@ repeaters (``clock_word10_top_repeat21/A``), because a western branch now runs a
 repeater. The skew through the hierarchy was not
 measured, since the top was not rebuilt against this partition, and ``build/txs_stream`` was not rebuilt with these
 scripts.
+
+Full sign-off of the rebuilt partition
+--------------------------------------
+
+The second attempt's partition (``build/h_cts2/c3``) was copied into a fresh clone of commit 0cbab35 and given a full
+``signoff run -j 2 signoff/txs_stream.toml``. Every check passed but ``record``, whose row in ``runs/signoff.csv`` holds
+the clean-checkout run's figures::
+
+   PASS  lvs          7 of 7 items passed, 116 s
+   PASS  ir           2 of 2 items passed, 904 s
+   PASS  slack        36 of 36 items passed, 961 s
+   PASS  clocks       16 of 16 items passed, 1284 s
+   PASS  drc          3 of 3 items passed, 1860 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail setup_slack_ns: 0.037941, recorded as 0.075556 (within 0.0222)
+   SIGNOFF FAIL txs_stream (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +37.9 ps at SS, hold +4.6 ps at FF, IR drop 0.216%, 28.6 mW, 29,094 placed cells, 54.7% of the
+core. They are recorded from the next ``make signoff``.
+

@@ -200,3 +200,10 @@ The routed layouts of the last run in the table, the rebuilt partition and the t
 
 .. image:: txs_top_routed.png
    :width: 450
+
+The top with stream 1's scan pins in the west channel, after the ECO's first two rounds (the database of its sign-off
+run):
+
+.. image:: txs_top_routed_scan_channel.png
+   :width: 450
+

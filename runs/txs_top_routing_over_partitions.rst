@@ -173,5 +173,15 @@ keeps the range that ``set_routing_layers`` restores before the database is save
 um), and the detailed route ended with no violation after its fifth pass and wrote no wire on M8 (``Total wire length
 on LAYER M8 = 0 um``). The ECO stage's reroute of that top also ended with no violation.
 
-Not checked yet: the sign-off command's routing, DRC and LVS checks on a top routed this way, and the timing of the
-wires that cross the partitions apart from the top's own flat timing.
+That top's full sign-off run (``signoff run -j 2 signoff/txs_top.toml`` in the clone of :doc:`txs_top_scan_pins`)
+passed the layout checks::
+
+   PASS  lvs          7 of 7 items passed, 1855 s
+   PASS  routing      6 of 6 items passed, 3695 s
+   PASS  ir           2 of 2 items passed, 4327 s
+   PASS  drc          3 of 3 items passed, 7461 s
+   SIGNOFF FAIL txs_top (not signed off): 27 passed; failed: slack, levels; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+``slack`` failed only on a pending row that no path matched any more, and ``levels`` for want of the partition's own
+report beside it. The top later built with stream 1's pins moved passed DRC, LVS, routing and IR drop as well
+(:doc:`txs_top_clock_hierarchy`).

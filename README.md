@@ -31,7 +31,10 @@ changes were measured on builds made in clones of this repository, not yet by on
   strip's tree: clock slew 150.8 ps and skew through the hierarchy 121.6 ps SS, 110.5 ps FF. The ECO's second round
   now gives such loads a repeater; its result on that top is in `runs/txs_top_clock_hierarchy.rst`.
 
-Every miss stands in `signoff/pending`. **The design is not signed off.** The RTL is frozen at commit 40dcf9c. The table
+The rebuilt partition was built with the scripts of commit 0cbab35, and the top on it in a clone of that commit; the
+top with moved scan pins on the scripts of commit 2d721fa with the routing change of commit b309a8c; the top with
+stream 1's pins in the channel on commit ff7c27e with the ECO stage of commit 16dce42. Every miss stands in
+`signoff/pending`. **The design is not signed off.** The RTL is frozen at commit 40dcf9c. The table
 below gives the figures of the last recorded runs.
 
 | target | specification | measured | run |
