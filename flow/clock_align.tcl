@@ -22,7 +22,20 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# partitions from the south, and the mean of each clock's internal insertion
+# the constraints' late derate: flat timing, like this session's trees, reads the partition's own
+# cells with it, and the view's insertion carries none; compared underated, the top's trees came out
+# some 14 ps early against the partitions' registers in flat timing
+proc late_derate {} {
+  set handle [open $::env(SDC)]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\s*set_timing_derate\s+-late\s+([0-9.]+)\s*$} $text -> derate]} {
+    utl::error FLW 402 "No late derate in $::env(SDC)."
+  }
+  return $derate
+}
+
+# partitions from the south, and the mean of each clock's internal insertion, late-derated
 proc read_partitions {} {
   global partitions internal earliest latest
   set block [ord::get_db_block]
@@ -34,8 +47,9 @@ proc read_partitions {} {
   set partition_lib [lsearch -inline -glob $::env(LIBS_SLOW) */$::env(PARTITION)_*.lib]
   foreach clock {core_clk ring_clk} {
     lassign [clock_tree_path $partition_lib $clock] earliest($clock) latest($clock)
-    set internal($clock) [expr {($earliest($clock) + $latest($clock)) / 2.0}]
-    utl::report [format "Partition insertion of %s at SS: %.1f to %.1f ps" $clock $earliest($clock) $latest($clock)]
+    set internal($clock) [expr {[late_derate] * ($earliest($clock) + $latest($clock)) / 2.0}]
+    utl::report [format "Partition insertion of %s at SS: %.1f to %.1f ps, %.1f ps late-derated at the mean" \
+      $clock $earliest($clock) $latest($clock) $internal($clock)]
   }
 }
 
@@ -56,7 +70,7 @@ proc group_mean {clock name} {
 }
 
 # every tree and the partitions arrive together: a delay buffer ahead of each tree, or ahead of the
-# partitions' legs, that is early against the latest of them by more than 15 ps, sized to bring it
+# partitions' legs, that is early against the latest of them by more than 10 ps, sized to bring it
 # nearest the latest; placement parasitics are estimated again after each change, extracted ones
 # stay as read
 proc align {clock trees legs parasitics} {
@@ -72,7 +86,7 @@ proc align {clock trees legs parasitics} {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     utl::report "$clock: [join [lmap {name value} $means {format "%s %.1f" $name $value}] {, }] ps"
     set early [lmap {name value} $means {
-      if {$value > $latest - 15.0} continue
+      if {$value > $latest - 10.0} continue
       set name
     }]
     if {[llength $early] == 0} break
@@ -102,6 +116,10 @@ proc align {clock trees legs parasitics} {
       }
       foreach inst $added {
         replace_cell [$inst getName] $best
+      }
+      # the next tree's insert_buffer stops on parasitics left stale by the resizing (EST-0104)
+      if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
       }
     }
   }

@@ -150,9 +150,10 @@ if {$::env(PARTITION) ne ""} {
   incr delays [align ring_clk {clock_ring} {clock_ring_leg_0 clock_ring_leg_1} extracted]
   utl::report "Clock delay buffers added on extracted wires: $delays"
 
-  # 40 ps here, late-derated, is about 36 ps at sign-off: two thirds of the 5% window
+  # 45 ps here, late-derated, is about 41 ps at sign-off, three quarters of the 5% window: a leaf
+  # hung for a register inside it gains less than the new wire's load costs the branch it joins
   source flow/port_skew.tcl
-  set port_leaves [repair_port_skew core_clk 40.0]
+  set port_leaves [repair_port_skew core_clk 45.0 30.0]
   utl::report "Leaf buffers added for port registers: $port_leaves"
 
   # 55 ps on the extracted wires leaves the rerouted nets some room under the limit of 60

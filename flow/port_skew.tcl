@@ -1,7 +1,8 @@
 # registers on port paths are held to 5% of the period around their mean clock arrival; the strip's
 # tree reaches those beside the bulk SRAMs through long branches with repeaters, up to 60 ps late on
 # the extracted wires. Such a register gets a leaf buffer of its own, hung from the ancestor on its
-# own branch that brings it nearest the mean.
+# own branch that brings it nearest the mean, among those that stand within reach um of the
+# registers.
 
 proc port_registers {clock} {
   set clocked [dict create]
@@ -48,7 +49,7 @@ proc output_arrival {inst} {
   get_property [get_pins [$inst getName]/Y] arrival_max_rise
 }
 
-proc repair_port_skew {clock window} {
+proc repair_port_skew {clock window reach} {
   set block [ord::get_db_block]
   set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
   set registers [port_registers $clock]
@@ -68,27 +69,34 @@ proc repair_port_skew {clock window} {
   }
 
   set added 0
+  set reach [ord::microns_to_dbu $reach]
   dict for {leaf_name members} $late {
     set leaf [$block findInst $leaf_name]
     set delay [expr {[output_arrival $leaf] - [get_property [get_pins $leaf_name/A] arrival_max_rise]}]
+    set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+
+    # only through buffers: a clock gate above keeps its registers; and only an ancestor that stands
+    # within reach of the registers, since the new leaf's input wire joins its net: hung on a branch
+    # buffer 40 um and more away, four leaves brought that net to 150 ps of slew
     set best ""
     set best_error 1e9
     set ancestor [clock_driver $leaf]
-    # only through buffers: a clock gate above keeps its registers
     while {$ancestor ne "" && [string match BUF* [[$ancestor getMaster] getName]]} {
+      lassign [load_location [$ancestor findITerm Y]] px py
       set error [expr {abs([output_arrival $ancestor] + $delay - $mean)}]
-      if {$error < $best_error} {
+      if {abs($px - $x) + abs($py - $y) <= $reach && $error < $best_error} {
         set best $ancestor
         set best_error $error
       }
       set ancestor [clock_driver $ancestor]
     }
-    if {$best eq ""} continue
-
-    set xs [lmap inst $members {lindex [$inst getLocation] 0}]
-    set ys [lmap inst $members {lindex [$inst getLocation] 1}]
-    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    if {$best eq ""} {
+      utl::report "$leaf_name: no ancestor within reach of its [llength $members] late port registers"
+      continue
+    }
     set name port_leaf_$added
     set buffer [odb::dbInst_create $block $leaf_master $name]
     set net [odb::dbNet_create $block ${name}_out]

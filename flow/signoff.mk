@@ -84,11 +84,19 @@ targets:
 ir-shares:
 	@$(ir_shares)
 
-# every step runs whatever failed before it; the summary decides at the end
+# make signoff: each step leaves its verdict in a file of its own under $(RESULTS), and a step waits only
+# for the steps whose results it reads, so that make -j runs independent steps side by side: the
+# partition's sign-off beside the top's build, the top's beside the ECO revision's, the proofs and
+# simulations beside both. A step runs whatever failed before it; the summary decides at the end.
+# Builds keep the cores $(CORES), sign-off runs $(SIGNOFF_CORES), proofs and simulations their own.
+RESULTS = $(OWN_CHECKS)/results
 SUMMARY = $(OWN_CHECKS)/signoff.txt
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 8-11
 
 define step
-@echo "make signoff: $(1)"; if ( $(2) ); then echo "PASS  $(1)" >> $(SUMMARY); else echo "FAIL  $(1)" >> $(SUMMARY); fi
+@echo "make signoff: $(1)"; if ( $(2) ); then echo "PASS  $(1)" > $@; else echo "FAIL  $(1)" > $@; fi; \
+  echo "make signoff: $$(cat $@)"
 endef
 
 # an own check that fails is open while the pending list names its target
@@ -97,41 +105,78 @@ define own_step
   listed=$$(grep -s -c -E '^$(1)[[:space:]]' $(PENDING)); \
   if [ $$result = FAIL ] && [ "$${listed:-0}" -gt 0 ]; then result=OPEN; fi; \
   if [ $$result = PASS ] && [ "$${listed:-0}" -gt 0 ]; then result=FAIL; echo "$(PENDING) lists $(1), which passed"; fi; \
-  echo "$$result  $(1)" >> $(SUMMARY)
+  echo "$$result  $(1)" > $@; echo "make signoff: $$result  $(1)"
 endef
 
 define signoff_level
 @echo "make signoff: signoff $(1)"; \
-  $(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) > $(OWN_CHECKS)/signoff_$(1).log 2>&1; \
+  taskset -c $(SIGNOFF_CORES) $(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) \
+    > $(OWN_CHECKS)/signoff_$(1).log 2>&1; \
   grep -E '^(FAIL|ERROR|SIGNOFF) |^ +(fail|error) ' $(OWN_CHECKS)/signoff_$(1).log; \
   verdict=$$(grep -s -o -E '"verdict": *"[A-Z]+"' $(SIGNOFF_OUT)/$(1)/report.json | grep -o -E '[A-Z]+"$$' | tr -d '"'); \
   case "$$verdict" in PASS|OPEN) ;; *) verdict=FAIL ;; esac; \
-  echo "$$verdict  signoff $(1)" >> $(SUMMARY)
+  echo "$$verdict  signoff $(1)" > $@; echo "make signoff: $$verdict  signoff $(1)"
 endef
 
-signoff:
-	@mkdir -p $(OWN_CHECKS)
-	@rm -f $(SUMMARY)
-	$(call step,build txs_stream,$(MAKE) LEVEL=txs_stream gds timing views)
-	$(call step,build txs_top,$(MAKE) LEVEL=txs_top gds timing)
-	$(call step,build txs_top_eco,$(MAKE) LEVEL=txs_top eco-revision)
-	$(call step,handoff,$(MAKE) handoff)
+# the steps in the summary's order
+SIGNOFF_STEPS = build-txs_stream build-txs_top build-txs_top_eco handoff \
+  signoff-txs_stream signoff-txs_top signoff-txs_top_eco \
+  scan-flush four-state formal flat-timing view-correlation handoff-correlation clock-tree targets \
+  ir-shares feed-points eco-touched eco-frozen eco-feed-points
+SIGNOFF_RESULTS = $(addprefix $(RESULTS)/,$(SIGNOFF_STEPS))
+
+# builds run one stage at a time (-j1): each stage takes the cores $(CORES)
+$(RESULTS)/build-txs_stream:
+	$(call step,build txs_stream,$(MAKE) -j1 LEVEL=txs_stream gds timing views)
+$(RESULTS)/build-txs_top: $(RESULTS)/build-txs_stream
+	$(call step,build txs_top,$(MAKE) -j1 LEVEL=txs_top gds timing)
+$(RESULTS)/build-txs_top_eco: $(RESULTS)/build-txs_top
+	$(call step,build txs_top_eco,$(MAKE) -j1 LEVEL=txs_top eco-revision)
+$(RESULTS)/handoff: $(RESULTS)/build-txs_top_eco
+	$(call step,handoff,$(MAKE) -j1 handoff)
+
+# the top's and the ECO revision's `levels` read the partition's report
+$(RESULTS)/signoff-txs_stream: $(RESULTS)/build-txs_stream
 	$(call signoff_level,txs_stream)
+$(RESULTS)/signoff-txs_top: $(RESULTS)/build-txs_top $(RESULTS)/signoff-txs_stream
 	$(call signoff_level,txs_top)
+$(RESULTS)/signoff-txs_top_eco: $(RESULTS)/build-txs_top_eco $(RESULTS)/signoff-txs_stream
 	$(call signoff_level,txs_top_eco)
-	$(call own_step,scan-flush,$(MAKE) scan-flush)
-	$(call own_step,four-state,$(MAKE) four-state)
-	$(call own_step,formal,$(MAKE) formal)
+
+$(RESULTS)/scan-flush: $(RESULTS)/build-txs_top
+	$(call own_step,scan-flush,$(MAKE) -j1 scan-flush)
+$(RESULTS)/four-state: $(RESULTS)/build-txs_top
+	$(call own_step,four-state,$(MAKE) -j1 four-state)
+$(RESULTS)/formal:
+	$(call own_step,formal,$(MAKE) -j1 formal)
+$(RESULTS)/flat-timing: $(RESULTS)/build-txs_top
 	$(call own_step,flat-timing,$(flat_timing))
+$(RESULTS)/view-correlation: $(RESULTS)/build-txs_top
 	$(call own_step,view-correlation,$(view_correlation))
+$(RESULTS)/handoff-correlation: $(RESULTS)/handoff
 	$(call own_step,handoff-correlation,$(handoff_correlation))
+$(RESULTS)/clock-tree: $(RESULTS)/build-txs_top
 	$(call own_step,clock-tree,$(clock_tree))
+$(RESULTS)/targets: $(RESULTS)/build-txs_top
 	$(call own_step,targets,$(targets))
+$(RESULTS)/ir-shares: $(RESULTS)/signoff-txs_stream $(RESULTS)/signoff-txs_top
 	$(call own_step,ir-shares,$(ir_shares))
+$(RESULTS)/feed-points: $(RESULTS)/build-txs_top
 	$(call own_step,feed-points,$(feed_points))
+$(RESULTS)/eco-touched: $(RESULTS)/build-txs_top_eco
 	$(call own_step,eco-touched,$(eco_touched))
+$(RESULTS)/eco-frozen: $(RESULTS)/build-txs_top_eco
 	$(call own_step,eco-frozen,$(eco_frozen))
-	$(call own_step,eco-feed-points,$(MAKE) --no-print-directory eco-feed-points)
+$(RESULTS)/eco-feed-points: $(RESULTS)/build-txs_top_eco
+	$(call own_step,eco-feed-points,$(MAKE) -j1 --no-print-directory eco-feed-points)
+
+# a step's file missing after the run is a step that did not end, and fails
+signoff:
+	@rm -rf $(RESULTS) $(SUMMARY); mkdir -p $(RESULTS)
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RESULTS); \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -s $(RESULTS)/$$step ]; then cat $(RESULTS)/$$step; else echo "FAIL  $$step (no result)"; fi; \
+	done > $(SUMMARY)
 	@echo "make signoff:"; cat $(SUMMARY); \
 	if grep -q -v -E '^(PASS|OPEN) ' $(SUMMARY); then echo "make signoff: not signed off, misses above"; exit 1; fi; \
 	if grep -q '^OPEN ' $(SUMMARY); then \

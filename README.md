@@ -115,12 +115,18 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
     make ci                                  # the test command: model, benches with mutants and coverage, flow through global placement, early sign-off, floorplan check
     make signoff                             # both levels and the ECO revision to GDS, the sign-off command at each, and the project's own checks
+    make signoff SIGNOFF_FLAGS=--record      # the same, writing the sign-off figures to runs/signoff.csv (the reference run)
     make formal                              # proofs on the units of the surviving mutants
     make view-correlation                    # the partition's views against flat timing, per port group
     make flow-place                          # both levels through placement
     make LEVEL=txs_stream flow-route views   # the partition to GDS, its timing and its views for the top
     make LEVEL=txs_stream place              # one level, one stage
     signoff run signoff/txs_stream.toml      # sign-off of a level (after the layout exists)
+
+`make signoff` runs its steps side by side (`SIGNOFF_JOBS`, 3 by default), each when the steps whose results it reads
+have ended: the builds one stage at a time on the cores `CORES` (0-7) with `THREADS` (8), the sign-off command on
+`SIGNOFF_CORES` (8-11), the proofs and simulations on 12-14. It needs about 15 cores and 47 GB. Each step's verdict
+stands in `build/own_checks/results/`, and the summary in `build/own_checks/signoff.txt`.
 
 `build/` holds every generated file and is not part of the repository. A stage runs again when the content of its inputs
 changes (scripts and the flow files they source, settings, named files, the stages before it), not their dates.
