@@ -472,3 +472,47 @@ What was not checked
 - The top drives the partitions' reset inputs at 233 to 350 ps and some ring inputs at up to 257 ps of transition at
   SS. The views now follow that, and the top's sign-off reads no transition limit at a view's pin. It was not pursued
   here.
+
+The run of ``make signoff`` at commit 1c6d907
+---------------------------------------------
+
+``make signoff`` at commit 1c6d907 (``runs/make_signoff.rst``) ran ``scripts/view_correlation.tcl`` on its own
+partition and top. Five rows of 40 miss, all setup at SS::
+
+   FAIL  ring in         func   setup     9481.0    9463.2    17.8
+   FAIL  ring in         shift  setup     9481.0    9463.2    17.8
+   FAIL  ring out        func   setup     9481.0    9463.2    17.8
+   FAIL  ring out        shift  setup     9481.0    9463.2    17.8
+   FAIL  scan in         func   setup      171.9     165.3     6.6
+
+The other 35 rows lie within 0.0 to 1.6 ps above flat timing and 3.7 ps below it. The worst paths were reported in
+both sessions of mode ``func`` at SS (``report_checks -through`` the pin, full clock, in a copy of the script's
+session; not committed).
+
+Ring. ``ring in`` and ``ring out`` are the same path: the ring runs from partition to partition, and the worst
+path goes from ``u_stream1/ring_out_data[9]_reg`` through ``u_stream1/ring_out_data[9]`` straight to
+``u_stream2/ring_in_data[9]`` and ``u_stream2/u_stream_regs.input_data[9]_reg``, with no top cell between. Through the
+views the pin-to-pin wire takes 85.0 ps and the receiving pin sees 276.5 ps of transition; flat timing, which drives
+the whole net from ``u_stream1/output443`` (``BUFx4_ASAP7_75t_R``, 40.3 fF in both sessions) with both partitions'
+wires in it, reads 104.3 ps to the first buffer inside stream 2 and 327.7 ps of transition there::
+
+   views  40.3  133.0  275.1   533.0 v u_stream1/ring_out_data[9] (txs_stream)
+                276.5   85.0   618.0 v u_stream2/ring_in_data[9] (txs_stream)
+   flat   40.3  130.6   55.8   527.5 v u_stream1/output443/Y (BUFx4_ASAP7_75t_R)
+                327.7  104.3   631.8 v u_stream2/hold5077/A (BUFx2_ASAP7_75t_R)
+
+From the launching partition's clock pin to the first buffer of the receiving one, the views give 360.2 ps and flat
+timing 374.0 ps; the receiving partition's input path, at the higher transition, accounts for the remaining 7 ps.
+The net is a partition-to-partition wire with no repeater, driven by a view's arc over a lumped load: the error lies
+in the wire, not in either view's arcs, and it falls with the wire's resistance. The top buffers no such net, because
+no limit binds it (276.5 ps lies under the kit's transition limit). A repeater on each ring hop would bring both the
+transition and the error down; it was not built here.
+
+Scan in. The views session and flat timing count the input delay of ``scan_in[15]`` from different registers: the
+``at_mean_arrival`` helper of the constraints takes the mean clock arrival over the port's registers, which through
+the views are the top's registers alone (reference ``u_egress.merge_data[165]_reg/CLK`` at 461.5 ps) and in flat
+timing include the partitions' (``u_stream2/u_append.rotated_data[225]_reg/CLK`` at 467.6 ps). The 6.1 ps between
+the two references is 6.1 of the 6.6 ps; the view's own share is 0.5 ps. The script compares the sessions as the
+top's sign-off and flat timing read them, so it counts the reference too.
+
+Both misses stay in the pending list with these causes.
