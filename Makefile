@@ -182,6 +182,12 @@ finish_SETTINGS = FILL_CELLS
 views_TT_SETTINGS = LIBS_TYPICAL
 views_FF_SETTINGS = LIBS_FAST
 
+# a setting that the level leaves unset is empty, whatever the environment holds: make signoff runs at
+# the partition's level and passes the partition's settings on to the top's make in the environment,
+# where the top's tree stage keyed the partition's CTS_WORD_LEVELS and was stale when run on its own
+$(foreach name,$(sort $(foreach stage,$(STAGES),$($(stage)_SETTINGS))),$(if \
+  $(filter environment,$(origin $(name))),$(eval $(name) :=)))
+
 # A stage runs when its key differs from the one that its last good run recorded in
 # BUILD_DIR/STAGE.key, or when an output is missing; file dates are not looked at. A key holds the
 # content of the stage's scripts and files, its settings, and the keys of the stages it starts from,

@@ -80,7 +80,8 @@ foreach line $lines {
 }
 
 # each input launched at time 0 from the arc's clock; the margins are measured as write_timing_model
-# measures them, setup from data less clock latency and hold from clock latency less data
+# measures them, setup from data less clock latency and hold from clock latency less data, except
+# where a maximum delay that ignores clock latency binds the path
 dict for {clock pins} $arcs {
   set ports [get_ports [dict keys $pins]]
   set_input_delay 0 -clock [get_clocks $clock] $ports
@@ -95,7 +96,10 @@ dict for {clock pins} $arcs {
             continue
           }
           set data [$end data_arrival_time]
-          set latency [$end target_clk_delay]
+          # a path under a maximum delay (the top's reset inputs, bound by one period with the clock
+          # latency ignored) keeps the register's clock arrival, which the bound leaves out: taken off,
+          # it made the top's reset arcs 312 to 329 ps optimistic against that bound
+          set latency [expr {[$end is_path_delay] ? 0.0 : [$end target_clk_delay]}]
           if {[$end min_max] eq "max"} {
             set margin [expr {$data - $latency + [$end margin]}]
             set check setup_rising

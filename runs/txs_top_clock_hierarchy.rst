@@ -193,6 +193,86 @@ The best figures through the hierarchy stay those of the top on the rebuilt part
 south edge (94.0 ps at SS, 78.5 ps at FF). What still separates the two: the early west band's tree, the port-register
 step's leaves, and the ring tree's upper level.
 
+The run of ``make signoff`` at commit 1c6d907
+---------------------------------------------
+
+Commit 1c6d907 changed four things, each for a cause read above, and ``make signoff`` built the partition and the top
+with them (``runs/make_signoff.rst``):
+
+- The alignment compares like with like: the partition's own insertion, read from its slow view, is taken with the
+  constraints' late derate (``late_derate`` in ``flow/clock_align.tcl``), as flat timing and the top's own trees in the
+  same session read it. Compared underated, the west band's tree came out about 14 ps early. A tree counts as early
+  beyond 10 ps (was 15).
+- The alignment estimates the parasitics again after sizing each tree's delay buffer. With the derate, two trees were
+  early in the same round at the tree stage, and the second tree's ``insert_buffer`` stopped with ``EST-0104
+  inconsistent parasitics state``; a trial of the tree stage on an earlier top showed it, and the fix passed that trial.
+- The port-register step hangs a leaf only for registers more than 45 ps (late-derated) after the mean, and only from
+  an ancestor that stands within 30 um of them (``flow/port_skew.tcl``).
+- The clock slew repair gives far loads a repeater for each group of at most four within 40 um, halfway from the
+  driver to the group's centre (``flow/clock_slew.tcl``), and the ring tree has a third level (``CTS_RING_LEVELS = 3``).
+
+The ECO stage of that run::
+
+   Partition insertion of core_clk at SS: 227.8 to 279.3 ps, 266.2 ps late-derated at the mean
+   core_clk: partitions 465.5, clock_core_west 461.9, clock_core_strip 434.6 ps
+   core_clk: partitions 465.5, clock_core_west 461.9, clock_core_strip 462.6 ps
+   ring_clk: partitions 377.1, clock_ring 371.7 ps
+   Port registers of core_clk: 1126, clock arrival 447.0 to 492.4 ps, mean 464.8
+   Leaf buffers added for port registers: 0
+   Clock repeaters added for slew: 0
+   ...
+   Clock slew: 60.3 ps at 1 loads of clock_core_strip_branch1_4, 1 repeaters halfway
+   Clock slew: 61.8 ps at 4 loads of clock_core_strip_branch2_0, 2 repeaters halfway
+   Clock slew: 59.5 ps at 1 loads of clock_core_strip_top, 1 repeaters halfway
+   core_clk: clock arrival at SS moved by at most +43.1 ps (u_bulk_buffer.u_sram0.write_data[26]_reg/CLK), 5366 register clock pins compared
+
+The west band's tree now arrives with the partitions; no port leaf was needed, since the latest port register came
+27.6 ps after the mean. The ring tree's upper nets needed no repeater in the first round. In the second round, on the
+routed wires, three nets of the strip's tree read 59.5 to 61.8 ps and got repeaters; they delayed the bulk SRAM's
+write registers by up to 43.1 ps less the alignment's share, and nothing aligned the strip's tree again after them.
+
+The clock tree script of that run (``build/own_checks/clock_tree_*``)::
+
+   PASS  skew core_clk SS func        99.2 ps from u_stream3/u_staging.g_word[13].word[30]_reg/CLK to u_egress.side_data[122]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+   PASS  clock slew SS func           worst 55.0 ps, 0 of 46519 clock pins over 60 ps
+   PASS  skew core_clk FF func        71.7 ps from u_bulk_buffer.g_packets[1].u_packets.entry[0][26]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 8.9 ps of shared path credited (at most 100 ps)
+   PASS  clock slew FF func           worst 47.3 ps, 0 of 46519 clock pins over 60 ps
+   PASS  insertion core_clk SS func   latest register 292.2 ps at u_packetizer.tail[3]_reg/CLK, earliest 255.7 ps, 7443 registers, SRAM clock pins 257.5 to 273.6 ps (at most 300 ps)
+   PASS  skew core_clk SS func        36.5 ps from u_stream_regs.u_config_crossing.core_status_hold[17]_reg/CLK to u_packetizer.tail[3]_reg/CLK (at most 40 ps)
+
+(the last two lines are the partition alone). The sign-off command's ``clocks`` check found the port skew within its
+window at every corner: the pending rows for it were the only items that failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top with stream 1's pins in the channel, after the clock slew round
+     - make signoff at 1c6d907
+   * - skew through the hierarchy, SS / FF
+     - 111.8 / 92.2
+     - 99.2 / 71.7
+   * - clock slew, SS / FF
+     - 76.7 / 66.7 (ring tree)
+     - 55.0 / 47.3
+   * - insertion through the hierarchy, SS
+     - 372.1 to 507.4
+     - 382.1 to 500.5
+   * - port skew (sign-off command)
+     - 65.9 (before the clock slew round)
+     - within 55.6 at SS, TT and FF
+   * - partition alone: insertion, spread, slew at SS
+     - 288.3, 31.2, 51.8
+     - 292.2, 36.5, 55.0
+   * - flat timing, setup SS / hold FF
+     - +38.7 / +2.1
+     - +55.1 / +4.3
+
+The skew through the hierarchy passes by 0.8 ps at SS. Its worst pair is a staging register of stream 3 against an
+egress register that the second round's repeaters made later; aligning the strip's tree once more after that round
+would take most of the margin back. The partition's own spread (36.5 ps) is 5.3 ps above the figure of the partition
+built on the scripts of commit 0cbab35; the difference was not traced. It stays under 40.
+
 The routed layouts of the last run in the table, the rebuilt partition and the top on it:
 
 .. image:: txs_stream_routed.png
