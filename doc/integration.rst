@@ -177,8 +177,12 @@ same extraction under two names. ``make handoff-correlation`` times each model i
 revision's netlists and extractions, with each port delay counted from the register that flat timing counts it from,
 and compares the worst setup slack at SS and hold slack at FF of each port group in each mode within the limits of the
 specification (Balancing across levels). The reset pins are bounded by the constraints to one period without clock
-latency, and a model can only carry them as clocked checks, so the chip must time the resets against that bound and
-not through the models' reset arcs. The handed-off constraints source the sign-off command's helper for the mean
+latency. A model can only carry them as clocked checks, so the view script writes each reset arc as the data path to
+the register plus its setup, with the register's clock arrival left on: timed against a clock edge at the pin with
+the latency ignored, as the constraints bound them, the arc gives the block's own figure (within 0.1 ps of flat
+timing on the base top of the make signoff run in the record of the hand-off views); timed as an ordinary clocked check with latency, it is
+pessimistic by the clock insertion. Models written before that change carry the arrival taken off and are 312 to 329
+ps optimistic there. The handed-off constraints source the sign-off command's helper for the mean
 clock arrival (``/opt/signoff/sdc.tcl``), which the chip's tools must be given or replace.
 
 Revisions

@@ -571,3 +571,36 @@ Not run or not checked
   stream 2's scan pins (bits 24 to 32) in the west channel and stream 3's on the north edge, with stream 1's still on
   the south edge, and the ECO revision has all 85 scan pins on the south edge. Both must be written again from the
   layouts of one ``make signoff``.
+
+The run of make signoff at f092265, and the reset arcs
+-----------------------------------------------------
+
+``make signoff`` at commit f092265 (``runs/make_signoff.rst``) wrote both revisions' views from its own base top and
+ECO revision and correlated them: 8 misses in the base and 6 in the revision, all setup at SS::
+
+   FAIL  bulk ready out  func      setup      364.4     354.3    10.1
+   FAIL  egress out      func      setup      324.0     315.2     8.8
+   FAIL  scan out        func      setup      200.2     194.7     5.5
+   FAIL  resets in       func      setup     1239.5     921.6   317.9
+
+(each also in mode ``shift``; the revision misses ``bulk ready out`` by 10.1 ps, ``scan out`` by 5.5 ps and the reset
+pins by 317.9 ps in both of its modes, and its egress outputs now pass).
+
+``flow/views.tcl`` then kept the register's clock arrival on a path that ends under a maximum delay
+(``is_path_delay``), so that a reset pin's arc is its data path and setup, as the constraints bound it. The base's
+views were written again with that script from the same run's top and partition (``make handoff-correlation`` in a
+scratch clone, ``HANDOFF_BASE_DIR`` and ``HANDOFF_PARTITION_DIR`` pointing at that run's build, ``HANDOFF_REVISIONS =
+txs_top``, three cores)::
+
+   PASS  resets in       func      setup      921.5     921.6    -0.1
+   PASS  resets in       shift     setup     9810.5    9810.6    -0.1
+   FAIL  txs_top view correlation: 6 misses (view at most 5.0 ps above flat, 10.0 ps below)
+
+Every other row came out as before, to the tenth of a picosecond. The partition's views have no path under a maximum
+delay from a port, since its reset inputs carry input delays, so the change leaves them as they were; that was
+reasoned from the constraints, not checked by writing them again. The ECO revision's views were not written again.
+
+The output rows stay open. They read 3.1 to 3.3 ps optimistic at ``DP ready`` and ``ring out``, 5.4 ps at the scan
+outputs, 8.8 ps at the egress outputs and 10.1 ps at ``bulk_ready``, while every input group reads 0 to 2.3 ps
+pessimistic; the two causes suspected earlier (the 10 ps clock transition and the output load at the pin instead of
+at the end of the port wire) were not measured.

@@ -188,3 +188,30 @@ Every run that decided something has a record beside this table. Timing is at th
      -
      -
      -
+   * - :doc:`make_signoff` (commits 1c6d907 and f092265)
+     - ``txs_stream``
+     - make signoff: GDS and full sign-off, SIGNOFF PASS
+     - +70.2
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 14,165 um2 at 54.9%
+   * - :doc:`make_signoff` (commits 1c6d907 and f092265)
+     - ``txs_top``
+     - make signoff: GDS and full sign-off, SIGNOFF PASS; flat timing +55.1 / +4.3
+     - +55.1
+     - 0
+     - +3.0 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2
+   * - :doc:`make_signoff` (commits 1c6d907 and f092265)
+     - ``txs_top_eco``
+     - make signoff: ECO revision and full sign-off, SIGNOFF PASS; 612 cells touched
+     - +55.1
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2

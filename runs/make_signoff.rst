@@ -1,6 +1,166 @@
 make signoff from a clean checkout
 ==================================
 
+make signoff at commits 1c6d907 and f092265
+-------------------------------------------
+
+A fresh clone of commit e9c977f, with an empty ``build/``, made the partition with ``make LEVEL=txs_stream gds timing
+views`` (cores 0 to 7, 8 threads) through routing; that make was stopped in the ECO stage. The same clone, moved to
+commit 1c6d907, ran ``make signoff SIGNOFF_FLAGS=--record CORES=0-7 THREADS=8``: the partition's stages up to routing
+had the same keys at both commits and were kept, and the partition's ECO stage and everything after it were made at
+1c6d907. That run's steps ran side by side (``flow/signoff.mk``; three at a time, the sign-off command on cores 8 to
+11). Stage times (s), partition then top: synthesis 26 and 26, floorplan 9 and 9, grid 9 and 9, global placement 64 and
+78, detailed placement 57 and 152, clock tree 382 and 785, routing 810 and 1,504, ECO 297 and 1,926, finish 38 and 71;
+the ECO revision 1,380.
+
+Its summary, at the point where it was stopped (the ECO revision's sign-off and the hand-off correlation were still
+running)::
+
+   PASS  build txs_stream
+   PASS  build txs_top
+   PASS  build txs_top_eco
+   PASS  handoff
+   PASS  signoff txs_stream
+   PASS  scan-flush
+   PASS  four-state
+   PASS  formal
+   PASS  flat-timing
+   OPEN  view-correlation
+   FAIL  clock-tree
+   PASS  targets
+   PASS  feed-points
+   PASS  eco-touched
+   PASS  eco-frozen
+   PASS  eco-feed-points
+
+``clock-tree`` passed every item and failed only because the pending list still named it
+(``signoff/pending lists clock-tree, which passed``). The top's sign-off run passed every check it had reached
+(``slack`` and ``mutants`` among them) but ``clocks``, which failed only on the pending rows of
+port skew::
+
+   FAIL  clocks       16 of 19 items passed, 3876 s
+           fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row txs_top:clocks:port_skew/func/SS/core_clk: remove the row
+
+Commit f092265 removes those four rows and changes no input of any stage (the pending list and a record).
+The run at 1c6d907 was stopped, and ``make signoff SIGNOFF_FLAGS=--record CORES=0-7 THREADS=8 SIGNOFF_CORES=4-11
+SIGNOFF_JOBS=4`` ran in a fresh clone of f092265 whose ``build/`` held hard links to the three level folders of the
+first run. Every stage of both levels was up to date (``Nothing to be done``); the ECO revision was made again (1,450
+s), since its rule goes by file dates and the clone's scripts were newer, and the hand-off views, which were not
+copied. Every check then ran again.
+
+The second run ended after about 98 minutes (02:10 to 03:49 by the machine's clock) with ``make signoff: not signed
+off, every miss stands in signoff/pending``::
+
+   PASS  build txs_stream
+   PASS  build txs_top
+   PASS  build txs_top_eco
+   PASS  handoff
+   PASS  signoff txs_stream
+   PASS  signoff txs_top
+   PASS  signoff txs_top_eco
+   PASS  scan-flush
+   PASS  four-state
+   PASS  formal
+   PASS  flat-timing
+   OPEN  view-correlation
+   OPEN  handoff-correlation
+   PASS  clock-tree
+   PASS  targets
+   PASS  ir-shares
+   PASS  feed-points
+   PASS  eco-touched
+   PASS  eco-frozen
+   PASS  eco-feed-points
+
+The sign-off command's last lines::
+
+   SIGNOFF PASS txs_stream: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS txs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``record`` is not applicable in a run with ``--record``, which writes the figures to ``runs/signoff.csv`` instead of
+comparing them; the file in the repository is the one that run wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``txs_stream``
+     - ``txs_top``
+     - ``txs_top_eco``
+   * - setup, SS (sign-off)
+     - +70.2 ps
+     - +55.1 ps
+     - +55.1 ps
+   * - hold, FF (sign-off)
+     - +5.7 ps
+     - +3.0 ps
+     - +6.6 ps
+   * - port skew, SS
+     - 21.3 ps
+     - 36.3 ps
+     - 36.1 ps
+   * - clock latency and skew (sign-off's figures, SS)
+     - 262.5 ps, 35.8 ps
+     - 430.6 ps, 55.3 ps
+     - 430.6 ps, 55.0 ps
+   * - IR drop
+     - 0.21% (1.48 mV)
+     - 1.16% (8.15 mV)
+     - 1.16% (8.15 mV)
+   * - power
+     - 28.6 mW
+     - 144.7 mW
+     - 144.9 mW
+   * - placed cells
+     - 29,226
+     - 28,730
+     - 28,971 (616 touched, the command's count)
+   * - mutants, control mutants
+     - 93.3%, 90%
+     - 90%, 100%
+     - 90%, 100%
+   * - lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - DRC (beyond a stock block's), routing, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+
+Own checks of the second run, from ``build/own_checks``::
+
+   PASS  setup SS func                WNS 55.1 ps, TNS 0.0 ps, 0 of 74545 endpoints negative
+   PASS  hold FF func                 WNS 4.3 ps, TNS 0.0 ps, 0 of 74545 endpoints negative
+   PASS  skew core_clk SS func        99.2 ps from u_stream3/u_staging.g_word[13].word[30]_reg/CLK to u_egress.side_data[122]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+   PASS  clock slew SS func           worst 55.0 ps, 0 of 46519 clock pins over 60 ps
+   PASS  cells total              145634, top 28730 and 4 x 29226, +0.3% against the planned 145200 (within 10.0%)
+   PASS  ir VDD               1.375% (txs_stream 0.211%, txs_top 1.164%), at most 3%
+   PASS  ir VSS               1.357% (txs_stream 0.195%, txs_top 1.161%), at most 3%
+   PASS  touched        612 cells added, resized, moved or removed (limit 2500): 241 added, 114 resized, 257 moved, 0 removed
+   PASS  clock-tree     931 clock-tree cells and ports with 6544 driven pins in the base, 0 differ in the revision
+   PASS  placement      36226 cells not listed as touched, 0 of them differ from the base; 612 listed in build/txs_top_eco/eco_cells.txt
+
+The two open checks: ``view-correlation`` misses 5 of 40 rows (``runs/view_correlation.rst``: ring in and ring out
++17.8 ps, scan in +6.6 ps in mode ``func``), and ``handoff-correlation`` 8 rows of the base and 6 of the ECO revision
+(``runs/handoff_views.rst``)::
+
+   FAIL  bulk ready out  func      setup      364.4     354.3    10.1
+   FAIL  egress out      func      setup      324.0     315.2     8.8
+   FAIL  scan out        func      setup      200.2     194.7     5.5
+   FAIL  resets in       func      setup     1239.5     921.6   317.9
+   FAIL  txs_top view correlation: 8 misses (view at most 5.0 ps above flat, 10.0 ps below)
+   FAIL  txs_top_eco view correlation: 6 misses (view at most 5.0 ps above flat, 10.0 ps below)
+
+(mode ``shift`` repeats each base row; the ECO revision misses ``bulk ready out``, ``scan out`` and ``resets in`` in
+both of its modes.)
+
+Not part of either run: the hand-off correlation with the view script's reset change (``runs/handoff_views.rst``), and
+CI, which ran separately on the commit that followed.
+
+
+
 ``make signoff`` ran in a fresh clone of commit 46d7393, with an empty ``build/``, on cores 0 to 7 (``CORES``,
 ``THREADS`` at their defaults). It built the partition and the top from RTL to GDS, ECOs included, ran the sign-off
 command on both levels and then the project's own checks, and ended after 210 minutes with ``make signoff: not signed

@@ -155,3 +155,106 @@ Not run or not finished
 - The flat timing, clock-tree, scan-flush and four-state scripts were not run on the revision.
 - No hand-off views (abstract, Liberty) of the revision are built yet.
 - The revision was built on the best routed top of commit 5e8339a, not on a base built from this commit's scripts.
+
+The revision in make signoff at f092265
+---------------------------------------
+
+``make signoff`` at commit f092265 (``runs/make_signoff.rst``) made the revision from that run's base top (1,450 s on
+cores 0 to 7, eight threads) and signed it off with the rest::
+
+   ECO cells: 241 added, 114 resized, 257 moved, 0 removed
+   ECO route: 873 touched nets, 632 of them routed before
+   ECO route: 1 runs, 0 violations, clock tree unchanged
+   SIGNOFF PASS txs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The sign-off command counted 616 cells touched (``eco_cells_touched``), the project's script 612; the command also
+counts the port buffers that were both moved and resized. The project's checks::
+
+   PASS  touched        612 cells added, resized, moved or removed (limit 2500): 241 added, 114 resized, 257 moved, 0 removed
+   PASS  clock-tree     931 clock-tree cells and ports with 6544 driven pins in the base, 0 differ in the revision
+   PASS  placement      36226 cells not listed as touched, 0 of them differ from the base; 612 listed in build/txs_top_eco/eco_cells.txt
+   PASS  feed points in signoff/txs_top_eco.toml match the power grid
+
+Port slack by group, the worst over the group's ports in flat timing (both netlists, each level's extraction), from
+the hand-off correlation of that run: the base in mode ``func``, the revision in mode ``func_eco``, whose budgets
+differ where the pins moved (bulk inputs 555 ps against 445, egress outputs 611 ps, ``credit_return`` 555 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup SS, base (ps)
+     - setup SS, revision
+     - hold FF, base
+     - hold FF, revision
+   * - DP ingress in
+     - 449.5
+     - 444.7
+     - 9.3
+     - 9.5
+   * - DP ready out
+     - 500.3
+     - 505.0
+     - 52.0
+     - 51.8
+   * - bulk in
+     - 230.3
+     - 115.6
+     - 9.5
+     - 8.2
+   * - bulk ready out
+     - 354.3
+     - 359.1
+     - 96.9
+     - 96.7
+   * - egress out
+     - 315.2
+     - 84.8
+     - 55.9
+     - 73.8
+   * - credit in
+     - 371.3
+     - 98.8
+     - 34.4
+     - 133.4
+   * - ring in
+     - 5546.8
+     - 5546.9
+     - 43.6
+     - 43.6
+   * - ring out
+     - 5478.9
+     - 5478.9
+     - 152.8
+     - 152.8
+   * - scan in
+     - 165.3
+     - 160.6
+     - 4.3
+     - 11.9
+   * - scan out
+     - 194.7
+     - 199.4
+     - 82.9
+     - 82.7
+   * - resets in
+     - 921.6
+     - 921.6
+     - not timed
+     - not timed
+
+Sign-off figures of the two: setup +55.1 ps at SS in both (an internal path, untouched by the ECO), hold +3.0 ps
+(base) and +6.6 ps (revision) at FF, port skew 36.3 and 36.1 ps at SS, placed cells 28,730 and 28,971.
+
+Clock arrivals at the registers of the moved ports, from the stage's log (SS, extracted)::
+
+   Registers of the moved ports before the ECO: 260 registers, clock arrival 446.3 to 468.1 ps, mean 454.1 ps
+   Registers of the moved ports after the ECO: 260 registers, clock arrival 446.8 to 468.1 ps, mean 454.5 ps
+
+The revision moves no register, and ``eco-frozen`` found every clock-tree cell and the pins it drives unchanged; the
+0.4 ps on the mean lies in the extracted clock wiring, which the router may move beside rerouted nets. Which wires
+moved was not traced.
+
+Still not run on the revision: the flat timing, clock tree, scan flush and four-state scripts. Its hand-off views
+miss the specification's tolerance on ``bulk ready out`` (+10.1 ps), ``scan out`` (+5.5 ps) and the reset pins
+(``runs/handoff_views.rst``).

@@ -13,56 +13,48 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The last `make signoff` from a clean checkout ran on commit 46d7393 (210 minutes, `runs/make_signoff.rst`); its
-partition passed the sign-off command in full. Since then the partition's clock tree was rebuilt, the top's scan pins
-moved beside the partitions they serve, the partitions' timing views were rewritten to follow flat timing, the ECO stage
-routes incrementally and aligns the top's trees without derates, and the ECO revision of the top was scripted. Those
-changes were measured on builds made in clones of this repository, not yet by one `make signoff` of one commit:
+**The design is not signed off**, though the sign-off command passes it. `make signoff` at commit f092265
+(`runs/make_signoff.rst`) gave SIGNOFF PASS for the partition `txs_stream`, the base top `txs_top` and the ECO revision
+`txs_top_eco`, and every own check passed but two, which stand open in `signoff/pending`: `view-correlation` (5 of 40
+rows: an unbuffered ring wire between partitions, and the input delay reference) and `handoff-correlation` (the top's
+reset arcs 317.9 ps optimistic, since changed in the view script; the outputs `bulk_ready`, egress and scan 5.4 to
+10.1 ps optimistic at SS, cause not measured). Release 1.0 has not been made.
 
-- The rebuilt partition passes every check of the sign-off command but `record` (its figures are not the recorded
-  ones): setup +37.9 ps at SS, hold +4.6 ps at FF, clock insertion 288.3 ps, spread 31.2 ps, slew 51.8 ps.
-- The top with the moved scan pins passed every check of a full sign-off run (DRC, LVS and IR drop included) except
-  `slack`, which failed only on a pending row that no path matched any more, and `levels`, which wants the partition's
-  own report beside it.
-- The top rebuilt on the new partition passes flat timing (setup +21.8 ps SS, hold +4.6 ps FF) and skew through the
-  hierarchy (94.0 ps SS, 78.5 ps FF); clock slew still misses at five pins of the top's ring tree (68.7 ps).
-- The top rebuilt once more with stream 1's scan pins in the west channel passes flat timing (setup +38.7 ps, hold
-  +4.6 ps after the ECO's second hold round), but its ECO hung four port-register leaves on a distant ancestor of the
-  strip's tree: clock slew 150.8 ps and skew through the hierarchy 121.6 ps SS, 110.5 ps FF. The ECO's second round
-  now gives such loads a repeater; its result on that top is in `runs/txs_top_clock_hierarchy.rst`.
+How that run was made: a fresh clone of commit e9c977f, with an empty build folder, made the partition's stages up to
+routing; at commit 1c6d907, whose keys for those stages are the same, `make signoff SIGNOFF_FLAGS=--record` made every
+other stage of both levels and the ECO revision and ran every check. Its top failed the sign-off command only because
+three pending rows named port-skew misses that no longer failed, and its `clock-tree` step only because the pending
+list still named it. Commit f092265 removes those rows and changes no input of any stage. `make signoff` at f092265,
+in a fresh clone whose build folder held hard links to the first run's level folders, found every stage of both levels
+up to date, made the ECO revision again (its rule goes by file dates, and the clone's scripts were newer) and the
+hand-off views, and ran every check again; `runs/signoff.csv` holds its figures. The commits after f092265 change the
+Makefile's handling of inherited settings and the view script, and were not part of that run. The RTL is frozen at
+commit 40dcf9c.
 
-The rebuilt partition was built with the scripts of commit 0cbab35, and the top on it in a clone of that commit; the
-top with moved scan pins on the scripts of commit 2d721fa with the routing change of commit b309a8c; the top with
-stream 1's pins in the channel on commit ff7c27e with the ECO stage of commit 16dce42. Every miss stands in
-`signoff/pending`. **The design is not signed off.** The RTL is frozen at commit 40dcf9c. The table
-below gives the figures of the last recorded runs.
-
-| target | specification | measured | run |
+| target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
-| core clock, partition | 900 MHz (1111 ps) at SS | setup +37.9 ps at SS, hold +4.6 ps at FF (extracted) | rebuilt partition, full sign-off run |
-| core clock, top | 900 MHz (1111 ps) at SS | setup +22.3 ps, hold +7.1 ps at sign-off (moved scan pins); flat through both levels +21.8 ps, hold +4.6 ps (rebuilt partition) | top with moved scan pins; top on the rebuilt partition |
-| ingress throughput | 1 beat per cycle per partition (goal 0.99) | 1.0000 | partition bench, run workload |
-| egress throughput | 1 beat per cycle (goal 0.99) | 1.0 | top bench, run workload |
-| cells | about 112,000 estimated, 145,200 planned after the routed runs (ceilings 48,000 partition, 32,000 top) | 146,740 final: 4 x 29,552 + 28,532 (26,619 and 21,209 after synthesis) | targets script |
-| partition outline | 1:3.5 at 54% | 232.4 x 66.4 um (3.499), core 14,165 um2, 55.0% final | targets script |
-| top outline | square, at most 12 um between partitions | 345.6 um square, core 116,472 um2, 61.7% final; gaps 12.00, 11.98 and 12.00 um | targets script |
-| SLVT share | at most 35% per level and in total | 6.7% partition, 4.2% top, 6.2% in all | targets script |
-| clock insertion through the hierarchy | at most 600 ps | 381.4 to 489.6 ps at SS, 234.5 to 321.9 ps at FF | clock tree script, top on the rebuilt partition |
-| clock skew through the hierarchy | at most 100 ps | 94.0 ps at SS, 78.5 ps at FF | clock tree script, top on the rebuilt partition |
-| clock slew | at most 60 ps | 68.7 ps at 5 pins of the top's ring tree at SS; partition 51.8 ps | clock tree script, top on the rebuilt partition |
-| port skew | 5% of the period around the mean | 39.3 ps at SS (limit 55.6) | sign-off |
-| IR drop | 1.5% per rail per level, 3% in all | partition 0.22% (rebuilt partition); top 1.17% and 1.17% with the chip's M8 straps as feed points; 1.38% and 1.35% in all (top on the final scripts) | sign-off runs, IR shares script |
-| DRC, LVS | no class of error beyond a stock block's; clean | clean at both levels; no short | sign-off runs |
-| scan | chains per clock within 10%, every chain flushed | partition chains 930 and 931, top core chains 892, ring chains 271 and 272; all 9 partition and 42 top chains flushed | scan flush |
-| four-state | no control output unknown after reset | none at either level | four-state simulation |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 28 of 30 and 18 of 20; top 27 of 30 and 20 of 20 | sign-off runs |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs |
+| core clock, partition | 900 MHz (1111 ps) at SS | partition: setup +70.2 ps at SS, hold +5.7 ps at FF (sign-off) | same partition |
+| core clock, top | 900 MHz (1111 ps) at SS | setup +55.1 ps at SS, hold +3.0 ps at FF (sign-off); flat through both levels setup +55.1 ps at SS, hold +4.3 ps at FF | setup +55.1 ps at SS, hold +6.6 ps at FF (sign-off) |
+| ingress throughput | 1 beat per cycle per partition (goal 0.99) | 1.0 (partition bench) | same partition |
+| egress throughput | 1 beat per cycle (goal 0.99) | 1.0 (top bench) | 1.0 (top bench on the ECO netlist) |
+| cells | about 112,000 estimated, 145,200 planned (ceilings 48,000 partition, 32,000 top) | 145,634: 4 x 29,226 + 28,730 | 612 cells touched of 2,500 (241 added, 114 resized, 257 moved) |
+| partition outline | 1:3.5 at 54% | 232.4 x 66.4 um (3.499), 54.9% | same |
+| top outline | square, at most 12 um between partitions | 345.6 um square; gaps 12.00, 11.98, 12.00 um | same outline, egress and credit pins on the north edge's east half |
+| SLVT share | at most 35% per level and in total | 6.8% partition, 4.1% top, 6.3% in all | not measured |
+| clock insertion through the hierarchy | at most 600 ps | 382.1 to 500.5 ps at SS, 239.7 to 321.9 ps at FF | clock tree cells unchanged (eco-frozen); not measured by the clock tree script |
+| clock skew through the hierarchy | at most 100 ps | 99.2 ps at SS, 71.7 ps at FF | not measured by the clock tree script |
+| partition's own tree | insertion 300 ps, spread 40 ps at SS | 292.2 ps, 36.5 ps | same partition |
+| clock slew | at most 60 ps | 55.0 ps at SS, 47.3 ps at FF | not measured by the clock tree script |
+| port skew | 5% of the period around the mean | 36.3 ps at SS (limit 55.6; sign-off) | 36.1 ps at SS (sign-off) |
+| IR drop | 1.5% per rail per level, 3% in all | partition 0.21%; top 1.16%; in all 1.38% VDD and 1.36% VSS (IR shares script) | top 1.16% (sign-off) |
+| DRC, LVS | clean | 0 violations beyond a stock block's, LVS clean, at both levels (sign-off) | 0 violations beyond a stock block's, LVS clean (sign-off) |
+| scan | chains per clock within 10%, every chain flushed | all 9 partition and 42 top chains flushed | not flushed on the ECO netlist |
+| four-state | no control output unknown after reset | none at either level | not run |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 93.3% and 90%; top 90% and 100% | 90% and 100% |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% |
 
-The runs are recorded in `runs/`: the rebuilt partition in `runs/txs_stream_clock_tree.rst`, the top with moved scan
-pins in `runs/txs_top_scan_pins.rst`, the top on the rebuilt partition in `runs/txs_top_clock_hierarchy.rst`, and the
-clean-checkout run and the top on the scripts of commit 2174612 in `runs/make_signoff.rst`, which the rows on cells,
-outlines, SLVT share, port skew, scan, mutants and coverage still come from. `runs/signoff.csv` holds the clean run's
-partition figures.
+Records: `runs/make_signoff.rst` (the run), `runs/txs_top_clock_hierarchy.rst` (clock trees), `runs/view_correlation.rst`
+and `runs/handoff_views.rst` (views), `runs/txs_top_eco.rst` (ECO revision).
 
 ## Open items and known weaknesses
 
@@ -70,20 +62,28 @@ partition figures.
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
-- The top's trees are aligned to the partitions by comparing trees timed with the late derate against the views'
-  insertion, which carries none; flat timing put the west band's tree 28 ps early where the ECO read 11 ps. Timing both
-  without derates made the ECO delay the strip's tree, and the port-register step then hung leaves on distant ancestors
-  whose nets reached 150 ps of slew: that step does not check the slew of the net it hangs a leaf on
+- Skew through the hierarchy passes by 0.8 ps at SS (99.2 ps). The ECO's second round gave three nets of the strip's
+  tree repeaters on the routed wires (59.5 to 61.8 ps of slew against its threshold of 57 ps), which made the bulk
+  SRAM's write registers and some egress registers later, and nothing aligns the strip's tree again after that round
   (`runs/txs_top_clock_hierarchy.rst`).
-- The ring tree's repeater halfway to spread loads does not bring their slew under 60 ps (76.7 ps at SS on the last
-  top); the ring tree's upper level needs rebuilding in the tree stage. The ECO's second round (hold and clock slew
-  on the routed wires) was run on that top from the first round's database by a script cut from the stage, not yet
-  within one run of the stage.
+- The ring runs from partition to partition on top wires with no repeater; through the views the receiving pin sees
+  276.5 ps of transition and flat timing 327.7 ps, and the views read those paths 17.8 ps optimistic
+  (`runs/view_correlation.rst`).
+- The `at_mean_arrival` reference of the top's port delays is the mean over the top's registers when the partitions
+  are views, and over the partitions' registers too in flat timing (6.1 ps apart at `scan_in[15]` in that run).
+- `make signoff` runs at the partition's level and passed the partition's `CTS_WORD_LEVELS` to the top's make in the
+  environment, where the top's tree stage keyed it: the top's stages were up to date under `make signoff` and stale
+  when made on their own. The Makefile now empties a stage setting that the level leaves unset (after the run).
+- The ECO revision's stage and the hand-off views are made by rules that go by file dates, not content keys, so a
+  fresh clone rebuilds them.
+- The hand-off views write the top's reset arcs as setup checks with the register's clock arrival taken off, 312 to 329
+  ps optimistic against the constraints' bound, which ignores clock latency. `flow/views.tcl` now keeps the arrival on
+  a path under a maximum delay (after the run); its effect was measured on that run's top (`runs/handoff_views.rst`).
 - The partition's views are written in mode `func` only and read by the top in both modes; the typical view is written
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
-- The top drives the partitions' reset inputs with transitions of 233 to 350 ps, and some ring inputs with up to 257 ps,
-  at SS. The views follow this, but it was not improved at the top.
+- The top drives the partitions' reset inputs with transitions of 233 to 350 ps at SS. The views follow this, but it
+  was not improved at the top.
 - The incremental ECO route costs nearly as much router time as a whole-level route, since pin access and the first
   passes visit the whole level; a pin without access point on an untouched net (DRT-1231) costs a second router run.
   Its partition run was not taken to its end; its top run was (`runs/eco_incremental.rst`).
