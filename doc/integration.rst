@@ -165,25 +165,25 @@ Each revision is handed off as:
    * - SDC
      - the constraints of each mode (``func`` and ``shift``, or ``func_eco`` and ``shift_eco``)
 
-The views of each revision are written by ``make handoff`` from that revision's routed database, netlist and
-extraction and from the partition it was built on. Each revision's folder holds a manifest that lists every file with
-its size, checksum and content. The abstract is written with every routing layer taken as occupied. The pin order
-gives each signal pin's edge, order, direction, layer and place as read from the same database. Each Liberty model is
-written in a session with the libraries of its corner alone, from the revision's functional constraints without their
-driving cells, loads and port delays, and it carries the clock insertion inside every arc. Its setup and hold checks
-are measured again with the constraints' derates and written as tables over the input transition. The fast model's
-clock-to-output arcs take the earliest arrival. The kit has one set of RC rules, so the SS and FF parasitics are the
-same extraction under two names. ``make handoff-correlation`` times each model in a harness against flat timing of the
-revision's netlists and extractions, with each port delay counted from the register that flat timing counts it from,
-and compares the worst setup slack at SS and hold slack at FF of each port group in each mode within the limits of the
-specification (Balancing across levels). The reset pins are bounded by the constraints to one period without clock
-latency. A model can only carry them as clocked checks, so the view script writes each reset arc as the data path to
-the register plus its setup, with the register's clock arrival left on: timed against a clock edge at the pin with
-the latency ignored, as the constraints bound them, the arc gives the block's own figure (within 0.1 ps of flat
-timing on the base top of the make signoff run in the record of the hand-off views); timed as an ordinary clocked check with latency, it is
-pessimistic by the clock insertion. Models written before that change carry the arrival taken off and are 312 to 329
-ps optimistic there. The handed-off constraints source the sign-off command's helper for the mean
-clock arrival (``/opt/signoff/sdc.tcl``), which the chip's tools must be given or replace.
+The views of each revision are written by ``make handoff`` from that revision's routed database, netlist and extraction
+and from the partition it was built on. Each revision's folder holds a manifest that lists every file with its size,
+checksum and content. The abstract is written with every routing layer taken as occupied. The pin order gives each
+signal pin's edge, order, direction, layer and place as read from the same database. Each Liberty model is written in a
+session with the libraries of its corner alone, from the revision's functional constraints without their driving cells,
+loads and port delays, and it carries the clock insertion inside every arc. Its setup and hold checks are measured again
+with the constraints' derates and written as tables over the input transition. The fast model's clock-to-output arcs
+take the earliest arrival. The kit has one set of RC rules, so the SS and FF parasitics are the same extraction under
+two names. ``make handoff-correlation`` times each model in a harness against flat timing of the revision's netlists and
+extractions, with each port delay counted from the register that flat timing counts it from, and compares the worst
+setup slack at SS and hold slack at FF of each port group in each mode within the limits of the specification (Balancing
+across levels). The reset pins are bounded by the constraints to one period without clock latency. A model can only
+carry them as clocked checks, so the view script writes each reset arc as the data path to the register plus its setup,
+with the register's clock arrival left on: timed against a clock edge at the pin with the latency ignored, as the
+constraints bound them, the arc gives the block's own figure (within 0.1 ps of flat timing on the base top of the make
+signoff run in the record of the hand-off views); timed as an ordinary clocked check with latency, it is pessimistic by
+the clock insertion. Models written before that change carry the arrival taken off and are 312 to 329 ps optimistic
+there. The handed-off constraints source the sign-off command's helper for the mean clock arrival
+(``/opt/signoff/sdc.tcl``), which the chip's tools must be given or replace.
 
 Revisions
 ---------
