@@ -8,6 +8,9 @@ for eight queues, the scheduler (streams first, then deficit round robin over th
 
 ![routed top](runs/txs_top_routed.png)
 
+The routed top, four partitions in the west column and the strip to the east, from the build of `make signoff` at
+commits 1c6d907 and f092265 (`runs/make_signoff.rst`).
+
 The design is described in `doc/spec.rst` (the plan), `doc/interface.rst` (ports and registers), `doc/integration.rst`
 and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
