@@ -273,7 +273,8 @@ egress register that the second round's repeaters made later; aligning the strip
 would take most of the margin back. The partition's own spread (36.5 ps) is 5.3 ps above the figure of the partition
 built on the scripts of commit 0cbab35; the difference was not traced. It stays under 40.
 
-The routed layouts of the last run in the table, the rebuilt partition and the top on it:
+The routed layouts of the partition and the top of ``make signoff`` at commits 1c6d907 and f092265, the last run
+above:
 
 .. image:: txs_stream_routed.png
    :width: 600
