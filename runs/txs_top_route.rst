@@ -105,3 +105,6 @@ hierarchy.
 
 .. image:: txs_top_routed.png
    :width: 450
+
+The picture is replaced by each recorded final run; it now shows the build of ``make signoff`` at commits 1c6d907
+and f092265 (:doc:`make_signoff`), not the runs of this record.
