@@ -128,8 +128,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 `make signoff` runs its steps side by side (`SIGNOFF_JOBS`, 3 by default), each when the steps whose results it reads
 have ended: the builds one stage at a time on the cores `CORES` (0-7) with `THREADS` (8), the sign-off command on
-`SIGNOFF_CORES` (8-11), the proofs and simulations on 12-14. It was run on a machine of 15 cores and 47 GB. Each step's verdict
-stands in `build/own_checks/results/`, and the summary in `build/own_checks/signoff.txt`.
+`SIGNOFF_CORES` (8-11), the proofs and simulations on 12-14. It was run on a machine of 15 cores and 47 GB. Each step's
+verdict stands in `build/own_checks/results/`, and the summary in `build/own_checks/signoff.txt`.
 
 `build/` holds every generated file and is not part of the repository. A stage runs again when the content of its inputs
 changes (scripts and the flow files they source, settings, named files, the stages before it), not their dates.
