@@ -81,3 +81,28 @@ Not run with the new Makefile: the stages from the tree onwards, ``make ci`` and
 a recipe is not part of a key, and kit files are keyed by path, not content. Build folders made before the change
 have no key files and are rebuilt once in full. With ``make -j``, two partition files asked for at once still start
 two partition makes.
+
+Keys in make signoff, and a setting inherited from the partition
+----------------------------------------------------------------
+
+``make signoff`` at commits 1c6d907 and f092265 (``runs/make_signoff.rst``) ran with the keyed Makefile. In the second
+run, in a fresh clone whose ``build/`` held hard links to the first run's level folders, every stage of both levels
+was up to date (``Nothing to be done for 'gds'``, ``'timing'``, ``'views'``).
+
+The same top folder was stale when the top was made on its own, from its tree stage on. ``make -s LEVEL=txs_top
+stage-table`` in that clone listed ``stale:build/txs_top/cts.odb`` and every stage after it, and the tree stage's key
+items, compared with its recorded key inside make, differed in one line::
+
+   setting CTS_WORD_LEVELS 
+   	setting CTS_WORD_LEVELS 2
+
+``make signoff`` runs at the partition's level, whose file exports ``CTS_WORD_LEVELS = 2``, and the top's make, started
+from it, found the value in its environment and keyed it (the top's level file leaves it unset; the top's scripts do
+not read it). Run from the same parent make, the stage table listed only never-built outputs as stale. Commit 7fd9630
+empties every stage setting whose origin is the environment. Checked with a make that printed the setting's origin and
+value: ``CTS_WORD_LEVELS=2 make LEVEL=txs_top`` gave ``file []``, and ``LEVEL=txs_stream`` gave ``file [2]``. With that
+change, a top built under ``make signoff`` before it keys differently and is made again once; a fresh build folder is
+not affected. No full build was made with the change.
+
+The ECO revision's stage and the hand-off views are still made by rules that go by file dates: the second run made
+the ECO revision again (1,450 s), because the fresh clone's scripts were newer than the linked database.
