@@ -49,6 +49,12 @@ files, and the abstract of each revision carries it.
      - north, west half
      - north, west half
 
+Each output port is driven by its own port buffer (``BUFx4_ASAP7_75t_R``), which stands in the core row or column
+beside its pin in both revisions, so the wire between the buffer and the pin is a few micrometres long. The chip's load
+on an output is the ``set_load`` of the constraints (5 fF); the timing models characterise the output arcs over the
+load at the pin, and a short wire there keeps them close to flat timing (Hand-off views). Inputs enter a port buffer
+too, which stands where placement put it.
+
 Power
 -----
 

@@ -35,6 +35,44 @@ foreach clock {core_clk ring_clk} {
   set roots($clock) $root
 }
 
+# each output port's buffer beside its pin: placement left some 100 um or more from their pins, and
+# the top's timing model lumps the wire that a port's driver sees into a load, where flat timing reads
+# its resistance too (the model read bulk_ready and egress up to 10.1 ps early at SS). The wires of
+# the inputs stay inside the model's arcs and read the same in both, so input buffers stay put.
+set port_buffers 0
+set port_skipped {}
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  set terms [[$bterm getNet] getITerms]
+  set buffer [expr {[llength $terms] == 1 ? [[lindex $terms 0] getInst] : "NULL"}]
+  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $::env(PORT_BUFFER) || ![regexp {^(output\d+|scan_out_\d+_buffer)$} [$buffer getName]]} {
+    lappend port_skipped [$bterm getName]
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+  set distances [dict create west [expr {[$pin xMin] - [$die xMin]}] east [expr {[$die xMax] - [$pin xMax]}] \
+    south [expr {[$pin yMin] - [$die yMin]}] north [expr {[$die yMax] - [$pin yMax]}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  switch $side {
+    west  { set x [$core xMin] }
+    east  { set x [expr {[$core xMax] - $width}] }
+    south { set y [$core yMin] }
+    north { set y [expr {[$core yMax] - $height}] }
+  }
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - $width, $x))}] \
+    [expr {max([$core yMin], min([$core yMax] - $height, $y))}]
+  incr port_buffers
+}
+if {[llength $port_skipped]} {
+  utl::error FLW 720 "Output ports without a single $::env(PORT_BUFFER) as their port buffer: [lrange $port_skipped 0 9]"
+}
+utl::report "Output port buffers moved beside their pins: $port_buffers"
+
 # scan feed-throughs between the south pins and the partitions' east pins: the global router takes
 # no wire over the partitions (on any layer), so these nets run along the south band and up the
 # strip's west edge; the buffers that placement put on the straight line go, and repeaters that
@@ -152,9 +190,48 @@ foreach inst $partitions {
     incr nets
   }
 }
+
+# partition-to-partition nets (the ring from stream 1 to stream 2 runs 136 um up the column's east
+# edge, undriven on the way) get repeaters every HOP_SPACING um on the same path: each partition's view
+# lumps the wire that its output drives into a load, and the long wire read 17.8 ps slower in flat
+# timing than through the views
+set hop_master [$db findMaster $::env(PORT_BUFFER)]
+set hop_spacing [ord::microns_to_dbu $::env(HOP_SPACING)]
+set hops 0
+set hop_nets 0
+foreach net [$block getNets] {
+  set terms [$net getITerms]
+  if {[llength $terms] != 2 || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+  if {[llength [lmap term $terms {if {![[[$term getInst] getMaster] isBlock]} continue; set term}]] != 2} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set load [lindex [lmap term $terms {if {$term eq $driver} continue; set term}] 0]
+  set path [feed_path [load_location $driver] [load_location $load]]
+  set points [points_along $path $hop_spacing]
+  if {![llength $points]} continue
+  $load disconnect
+  set source $net
+  foreach point $points {
+    lassign [clear_of_macros {*}$point] x y
+    set buffer [odb::dbInst_create $block $hop_master partition_hop_$hops]
+    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$hop_master getWidth], $x))}] \
+      [expr {max([$core yMin], min([$core yMax] - [$hop_master getHeight], $y))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block partition_hop_${hops}_out]
+    [$buffer findITerm Y] connect $source
+    incr hops
+  }
+  $load connect $source
+  incr hop_nets
+}
 global_connect
 set_dont_touch [get_cells scan_feed_*]
+if {$hops} {
+  set_dont_touch [get_cells partition_hop_*]
+}
 utl::report "Scan feed-throughs: $feeds repeaters on $nets nets"
+utl::report "Partition-to-partition repeaters: $hops on $hop_nets nets"
 detailed_placement
 estimate_parasitics -placement
 

@@ -7,27 +7,41 @@ ECO_BASE_DIR ?= build/txs_top
 ECO_CELL_LIMIT = 2500
 export ECO_SETUP_MARGIN ?= 20
 
-eco-revision: $(ECO_DIR)/final.gds
-
 # the stage and the GDS log to the revision's own folder, never to the base's
-$(addprefix $(ECO_DIR)/,final.odb final.def final.v final.spef eco_cells.txt final.gds): private BUILD_DIR = $(ECO_DIR)
+eco_revision_OUTPUTS = $(addprefix $(ECO_DIR)/,final.odb final.def final.v final.spef eco_cells.txt final.gds)
+$(eco_revision_OUTPUTS): private BUILD_DIR = $(ECO_DIR)
 
-# the stage runs again when one of its settings changes
-eco_revision_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS PORT_BUFFER PIN_LAYER_SIDES PIN_LAYER_ENDS \
-  FILL_CELLS
-$(ECO_DIR)/eco_revision.settings: FORCE
+# The revision is made again when its key changes, as a stage of a level is: the content of its
+# scripts, pin order and constraints, its settings, and the content of the base's routed database
+# and extraction (file dates are not looked at). The key is worked out only for a goal that needs it,
+# since it reads the base's database.
+eco_revision_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS PORT_BUFFER PIN_LAYER_SIDES \
+  PIN_LAYER_ENDS FILL_CELLS DONT_USE
+eco_revision_ITEMS = script:eco/txs_top_eco.tcl script:flow/gds.py $(call quote,set:ECO_SDC=constraints/txs_top.func_eco.sdc) \
+  $(call quote,set:ECO_PINS=flow/pins/txs_top_eco.pins) \
+  $(foreach name,$(eco_revision_SETTINGS),$(call quote,set:$(name)=$($(name)))) \
+  input:$(ECO_BASE_DIR)/final.odb input:$(ECO_BASE_DIR)/final.spef $(partition_keys)
+ifneq ($(filter eco-revision $(ECO_DIR)/%,$(MAKECMDGOALS)),)
+eco_revision_STATE := $(shell $(STAGE_KEY) eco_revision $(ECO_DIR)/eco_revision.key check $(eco_revision_OUTPUTS) -- \
+  $(eco_revision_ITEMS))
+$(if $(eco_revision_STATE),,$(error key of the ECO revision failed))
+endif
+
+eco-revision: $(eco_revision_OUTPUTS)
+
+$(eco_revision_OUTPUTS) &: $(if $(filter stale,$(word 2,$(eco_revision_STATE))),FORCE)
+	@[ -f $(ECO_BASE_DIR)/final.odb ] && [ -f $(ECO_BASE_DIR)/final.spef ] || \
+	  { echo "the base top's routed database is missing in $(ECO_BASE_DIR): make LEVEL=txs_top finish"; exit 1; }
 	@mkdir -p $(ECO_DIR)
-	@printf '%s\n' $(foreach name,$(eco_revision_SETTINGS),'$(name) = $($(name))') > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/eco_cells.txt &: \
-  $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.spef eco/txs_top_eco.tcl flow/eco_route.tcl flow/corners.tcl \
-  flow/open.tcl flow/pin_order.tcl flow/pins/txs_top_eco.pins constraints/txs_top.func_eco.sdc $(ECO_DIR)/eco_revision.settings
+	@echo "txs_top_eco: ECO revision runs, $$($(STAGE_KEY) eco_revision $(ECO_DIR)/eco_revision.key changes -- \
+	  $(eco_revision_ITEMS))"
+	@rm -f $(ECO_DIR)/eco_revision.key
 	$(call run,eco_revision,env BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE_DIR)/final.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/final.spef \
 	  ECO_SDC=constraints/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins $(OPENROAD) eco/txs_top_eco.tcl)
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
-	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $@)
+	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $(ECO_DIR)/final.gds)
+	@$(STAGE_KEY) eco_revision $(ECO_DIR)/eco_revision.key record $(word 1,$(eco_revision_STATE)) -- $(eco_revision_ITEMS)
+	@printf '%s\n' $(foreach name,$(eco_revision_SETTINGS),$(call quote,$(name) = $($(name)))) \
+	  > $(ECO_DIR)/eco_revision.settings
 
 # cells added, resized, moved or removed against the base, with their list
 eco_touched = mkdir -p $(OWN_CHECKS); \

@@ -19,14 +19,26 @@ handoff_modes_txs_top_eco = func_eco shift_eco
 # kit, SRAM and partition views of one corner, for a session with that corner alone
 handoff_libs = $(call cell_libs,$(2)) $(LIB_DIR)/fakeram7_256x256.lib $(handoff_partition_$(1))/txs_stream_$(2).lib
 
+# Each view is written again when its key changes: the content of the scripts, the constraints and
+# the partition's view, the corner's libraries, and the content of the revision's routed database and
+# extraction; file dates are not looked at. Keys are worked out only for a goal that needs them.
+handoff_goals = $(filter handoff handoff-correlation $(HANDOFF_DIR)/%,$(MAKECMDGOALS))
+handoff_key = $(if $(handoff_goals),$(shell $(STAGE_KEY) $(1) $(2) check $(3) -- $(4)))
+handoff_stale = $(if $(filter stale,$(word 2,$(1))),FORCE)
+
 # timing view of one revision at one corner, written by the partition's own view script from the
 # revision's functional constraints; its folder holds links to the database and extraction
 define handoff_view
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(handoff_source_$(1))/final.odb $(handoff_source_$(1))/final.spef \
-  $(handoff_partition_$(1))/txs_stream_$(2).lib constraints/txs_top.$(firstword $(handoff_modes_$(1))).sdc \
-  flow/views.tcl flow/open.tcl
+handoff_items_$(1)_$(2) = script:flow/views.tcl file:constraints/txs_top.$(firstword $(handoff_modes_$(1))).sdc \
+  $$(call quote,set:CORNER_LIBS=$$(call cell_libs,$(2)) $(LIB_DIR)/fakeram7_256x256.lib) \
+  input:$(handoff_partition_$(1))/txs_stream_$(2).lib input:$(handoff_source_$(1))/final.odb \
+  input:$(handoff_source_$(1))/final.spef
+handoff_state_$(1)_$(2) := $$(call handoff_key,$(1)_$(2),$(HANDOFF_DIR)/work/$(1)_$(2).key,$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib,\
+  $$(handoff_items_$(1)_$(2)))
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $$(call handoff_stale,$$(handoff_state_$(1)_$(2)))
 	@echo "handoff: $(1) timing view at $(2)"
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)_$(2)
+	@rm -f $(HANDOFF_DIR)/work/$(1)_$(2).key
 	@ln -sf $(abspath $(handoff_source_$(1)))/final.odb $(HANDOFF_DIR)/work/$(1)_$(2)/final.odb
 	@ln -sf $(abspath $(handoff_source_$(1)))/final.spef $(HANDOFF_DIR)/work/$(1)_$(2)/final.spef
 	@env DESIGN=txs_top VIEW_SOURCE=final BUILD_DIR=$(HANDOFF_DIR)/work/$(1)_$(2) CORNER=$(2) \
@@ -34,18 +46,26 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(handoff_source_$(1))/final.odb $(handoff_so
 	  $(OPENROAD) flow/views.tcl > $(HANDOFF_DIR)/work/$(1)_$(2)/views.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/work/$(1)_$(2)/views.log; exit 1; }
 	@cp $(HANDOFF_DIR)/work/$(1)_$(2)/txs_top_$(2).lib $$@
+	@$(STAGE_KEY) $(1)_$(2) $(HANDOFF_DIR)/work/$(1)_$(2).key record $$(word 1,$$(handoff_state_$(1)_$(2))) -- \
+	  $$(handoff_items_$(1)_$(2))
 endef
 
 # the other views of one revision, and the list of them
 define handoff_revision
 $(foreach corner,SS FF,$(eval $(call handoff_view,$(1),$(corner))))
 
-$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).pins &: $(handoff_source_$(1))/final.odb flow/handoff_abstract.tcl
+handoff_items_$(1)_abstract = script:flow/handoff_abstract.tcl input:$(handoff_source_$(1))/final.odb
+handoff_state_$(1)_abstract := $$(call handoff_key,$(1)_abstract,$(HANDOFF_DIR)/work/$(1)_abstract.key,\
+  $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).pins,$$(handoff_items_$(1)_abstract))
+$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).pins &: $$(call handoff_stale,$$(handoff_state_$(1)_abstract))
 	@echo "handoff: $(1) abstract and pin order"
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work
+	@rm -f $(HANDOFF_DIR)/work/$(1)_abstract.key
 	@env DB=$(handoff_source_$(1))/final.odb LEF=$(HANDOFF_DIR)/$(1)/$(1).lef PINS=$(HANDOFF_DIR)/$(1)/$(1).pins \
 	  $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/work/$(1)_abstract.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/work/$(1)_abstract.log; exit 1; }
+	@$(STAGE_KEY) $(1)_abstract $(HANDOFF_DIR)/work/$(1)_abstract.key record $$(word 1,$$(handoff_state_$(1)_abstract)) -- \
+	  $$(handoff_items_$(1)_abstract)
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(handoff_source_$(1))/final.gds
 $(HANDOFF_DIR)/$(1)/$(1).v: $(handoff_source_$(1))/final.v
@@ -56,9 +76,10 @@ $(foreach mode,$(handoff_modes_$(1)),$(HANDOFF_DIR)/$(1)/txs_top.$(mode).sdc): $
 
 handoff_copies_$(1) = $(1).gds $(1).v txs_stream.v $(1)_SS.spef $(1)_FF.spef txs_stream_SS.spef txs_stream_FF.spef \
   $(foreach mode,$(handoff_modes_$(1)),txs_top.$(mode).sdc)
-$$(addprefix $(HANDOFF_DIR)/$(1)/,$$(handoff_copies_$(1))):
+# copies are made whenever their content differs from the source's, whatever the dates
+$$(addprefix $(HANDOFF_DIR)/$(1)/,$$(handoff_copies_$(1))): FORCE
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@source=$$(firstword $$(filter-out FORCE,$$^)); cmp -s $$$$source $$@ || { echo "cp $$$$source $$@"; cp $$$$source $$@; }
 
 $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).lef $(1).pins $(1)_SS.lib $(1)_FF.lib) \
   $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(handoff_copies_$(1)))

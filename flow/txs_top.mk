@@ -72,7 +72,9 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # repeaters on the scan feed-throughs between the south pins and the partitions
 export FEED_BUFFER = BUFx12f_ASAP7_75t_L
 export FEED_SPACING = 100
-CTS_EXTRA_SETTINGS = FEED_BUFFER FEED_SPACING
+# and on the nets from one partition to another (the ring), a repeater every 50 um
+export HOP_SPACING = 50
+CTS_EXTRA_SETTINGS = FEED_BUFFER FEED_SPACING HOP_SPACING PORT_BUFFER
 
 # repair and routing
 export SETUP_MARGIN = 10

@@ -32,6 +32,31 @@ if {[info exists ::env(SIDE)]} {
   }
 
   if {$side eq "flat"} {
+    # port delays counted from the register that the views' session chose: the mean clock arrival
+    # of the top's sign-off runs over the top's registers alone, since the partitions are cells of
+    # their views there, and flat timing's over the partitions' registers too moved the scan inputs'
+    # reference by 6.1 ps; the table compares the arcs, so both sides count from one register
+    if {[info exists ::env(REFERENCE_PINS)]} {
+      proc ::install_reference {args} {
+        if {[info commands ::at_mean_arrival] eq "" || [info commands ::at_mean_arrival_measured] ne ""} {
+          return
+        }
+        rename ::at_mean_arrival ::at_mean_arrival_measured
+        proc ::at_mean_arrival {clock} {
+          if {![dict exists $::env(REFERENCE_PINS) $clock]} {
+            error "the views' session chose no reference register for $clock"
+          }
+          set name [dict get $::env(REFERENCE_PINS) $clock]
+          set pin [get_pins -quiet $name]
+          if {[llength $pin] != 1} {
+            error "the views' reference pin $name of $clock is not in the flat design"
+          }
+          set ::clock_arrival::chosen($clock,$name) $pin
+          return [list -clock $clock -reference_pin $pin]
+        }
+      }
+      trace add execution source leave ::install_reference
+    }
     source scripts/flat_design.tcl
   } elseif {$side eq "views"} {
     set view $partition_build/txs_stream_$corner.lib
@@ -70,6 +95,11 @@ if {[info exists ::env(SIDE)]} {
     }
     set_propagated_clock [all_clocks]
 
+    # the register that each clock's port delays count from, for the flat session
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      puts "REFERENCE [lindex [split $key ,] 0] [lindex [split $key ,] 1]"
+    }
+
     # clock gates follow their enables in shift too, as in flat timing
     suppress_msg 1521
     set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
@@ -81,6 +111,11 @@ if {[info exists ::env(SIDE)]} {
     exit 1
   }
 
+  if {$side eq "flat"} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      puts "REFERENCE [lindex [split $key ,] 0] [lindex [split $key ,] 1]"
+    }
+  }
   foreach {key name patterns} $groups {
     set pins {}
     foreach copy $copies {
@@ -114,8 +149,19 @@ set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : {func shift}}]
 set failures 0
 foreach mode $modes {
   foreach corner {SS FF} {
+    set references {}
     foreach side {views flat} {
       set log $out/${side}_${mode}_$corner.log
+      if {$side eq "flat"} {
+        if {![dict size $references]} {
+          puts "FAIL  flat $mode $corner: no reference registers from the views' session"
+          incr failures [llength [lmap {key name patterns} $groups {set key}]]
+          continue
+        }
+        set ::env(REFERENCE_PINS) $references
+      } else {
+        unset -nocomplain ::env(REFERENCE_PINS)
+      }
       set ::env(SIDE) $side
       set ::env(CORNER) $corner
       set ::env(CORNER_LIBS) $::env(${corner}_LIBS)
@@ -128,6 +174,17 @@ foreach mode $modes {
       set handle [open $log]
       set text [read $handle]
       close $handle
+
+      set chosen {}
+      foreach {-> clock pin} [regexp -all -inline -line {^REFERENCE (\S+) (\S+)$} $text] {
+        dict set chosen $clock $pin
+      }
+      if {$side eq "views"} {
+        set references $chosen
+      } elseif {$chosen ne $references} {
+        puts "FAIL  flat $mode $corner: counted from '$chosen', not from the views' '$references'"
+        incr failures
+      }
 
       foreach {key name patterns} $groups {
         if {![regexp -line "^SLACK $key (\\S+)( .*)?$" $text -> value detail]} {
