@@ -68,8 +68,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 export VIEW_SOURCE ?= final
 
 # hold repair on the extracted routed database, the new buffers' nets routed again
-export ECO_HOLD_MARGIN ?= 5
-export ECO_SLEW_MARGIN ?= 10
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 10
 
 # a stage logs to its own file and adds its run time to times.txt
 define run
