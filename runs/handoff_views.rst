@@ -604,3 +604,46 @@ The output rows stay open. They read 3.1 to 3.3 ps optimistic at ``DP ready`` an
 outputs, 8.8 ps at the egress outputs and 10.1 ps at ``bulk_ready``, while every input group reads 0 to 2.3 ps
 pessimistic; the two causes suspected earlier (the 10 ps clock transition and the output load at the pin instead of
 at the end of the port wire) were not measured.
+
+Cause of the output rows, and port buffers beside their pins (commit 1ab3c70)
+------------------------------------------------------------------------------
+
+The worst output of the run at f092265, ``bulk_ready[2]`` in mode ``func`` at SS, was taken apart from that run's path
+reports (``build/own_checks/handoff_correlation/txs_top/*_func_SS.paths``). Both sides have the same required time
+(1100.6 ps: the same reference register, ``u_stream2/u_append.rotated_data[225]_reg``, at its late arrival of 467.6
+ps). The arrivals differ: flat timing reads 746.3 ps, and the model 736.2 ps::
+
+   flat    460.1 ^ bulk_ready[2]_reg/CLK
+           526.7 v bulk_ready[2]_reg/QN (SDFHx1_ASAP7_75t_L)
+           602.9 ^ _23317_/Y (INVx1_ASAP7_75t_R)
+           698.9 ^ output901/Y (BUFx4_ASAP7_75t_R)
+           746.3 ^ bulk_ready[2] (out)
+   model     5.3 ^ u_top/core_clk (txs_top)
+           736.2 ^ u_top/bulk_ready[2] (txs_top)
+
+The port buffer ``output901`` drives the pin through 47.3 ps of wire: placement had left the port buffers where their
+loads pulled them, and 199 of the 330 outputs' buffers stood more than 10 um from their pins, ``bulk_ready[1]``'s
+147.7 um. The model's arc is a table over the load at the pin (``total_output_net_capacitance``), with the pin's wire
+written as the pin's capacitance (14.26 fF at ``bulk_ready[2]``): the harness read the table at 19.26 fF (5 fF of
+load and the pin's 14.26) to 696.0 ps, which the late derate makes 730.8 ps. A lumped capacitance has no resistance,
+so the model leaves out the resistive delay of the long wire that flat timing reads. The rows followed the wire: 10.1
+ps at ``bulk_ready``, whose buffers stood farthest, 8.8 at the egress outputs, 3.1 to 3.3 at ``dp_ready`` and the ring
+outputs.
+
+The top's tree stage (``flow/cts_top.tcl``) now moves each output's port buffer into the core row or column beside its
+pin before the scan feed-throughs are laid, as the ECO revision already did for its moved pins; the inputs' buffers
+stay where placement put them, since their rows were within tolerance. In the test build of the top described in
+``runs/view_correlation.rst`` (the scripts of commit 1ab3c70 from the tree stage on, on the placed top and partition
+of the run at f092265), all 330 output buffers stood within 8.9 um of their pins, and ``make handoff-correlation``
+(base only, in a scratch folder, one core) passed every row::
+
+   PASS  DP ready out    func      setup      507.5     504.4     3.1
+   PASS  bulk ready out  func      setup      359.4     355.8     3.6
+   PASS  egress out      func      setup      288.9     285.8     3.1
+   PASS  ring out        func      setup     5504.6    5501.5     3.1
+   PASS  scan out        func      setup      227.7     222.9     4.8
+   PASS  resets in       func      setup      922.6     922.7    -0.1
+   PASS  txs_top view correlation: every group within 5.0 ps above and 10.0 ps below flat timing
+
+The outputs still read 3.1 to 4.8 ps optimistic, the scan outputs 0.2 ps under the limit; that remainder was not
+taken apart. The ECO revision was not built in the test.

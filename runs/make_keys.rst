@@ -106,3 +106,42 @@ not affected. No full build was made with the change.
 
 The ECO revision's stage and the hand-off views are still made by rules that go by file dates: the second run made
 the ECO revision again (1,450 s), because the fresh clone's scripts were newer than the linked database.
+
+A default that the emptying cleared, and content keys for the ECO revision and the hand-off
+------------------------------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS="--record --release"`` at commit 1ab3c70, from an empty build folder, stopped in the
+partition's repair ECO, at its first use of a margin::
+
+   [WARNING RSZ-0067] -slew_margin must be  between 0 and 100 percent.
+   Error: eco.tcl, 165 TypeError in method 'repair_design_cmd', argument 2 of type 'double'
+
+The Makefile gave the repair ECO's margins with ``export ECO_HOLD_MARGIN ?= 5`` and ``export ECO_SLEW_MARGIN ?= 10``.
+The make that ``make signoff`` starts for each level inherits them from its parent's environment, so their origin
+there is the environment, and the rule of commit 7fd9630 emptied them as it empties the partition's settings at the
+top. Commit 3f93c13 sets both with ``=``: a value from the level's own files has the origin ``file`` and is kept, and
+one on make's command line still wins. A two-level make (a parent running the Makefile and starting a child for each
+level, which printed the values) read, before and after the change::
+
+   before  txs_stream: ECO_SLEW_MARGIN=[] ECO_HOLD_MARGIN=[] CTS_WORD_LEVELS=[2]
+           txs_top: ECO_SLEW_MARGIN=[] ECO_HOLD_MARGIN=[] CTS_WORD_LEVELS=[]
+   after   txs_stream: ECO_SLEW_MARGIN=[10] ECO_HOLD_MARGIN=[5] CTS_WORD_LEVELS=[2]
+           txs_top: ECO_SLEW_MARGIN=[10] ECO_HOLD_MARGIN=[5] CTS_WORD_LEVELS=[]
+
+No other stage setting was given with ``?=``. That run was stopped and ``make signoff`` started again at 3f93c13 from
+an empty build folder.
+
+The ECO revision (``flow/eco_revision.mk``) and each hand-off view and abstract (``flow/handoff.mk``) now have keys
+of the same kind as a level's stages, from commit 1ab3c70: the content of the script and the flow files that it
+sources, its settings and the checkout files that they name (the revision's constraints and pin order), the content
+of the base's ``final.odb`` and ``final.spef`` (for a view, of the revision's, and of the partition's view of that
+corner), and, for the ECO revision, the partition's stage keys that its libraries and abstracts come from. The keys
+are worked out only when the goal needs them, since hashing the 400 MB database takes about a second. The copied
+hand-off files (GDS, netlists, parasitics, constraints) are compared by content and copied only when they differ, and
+``MANIFEST.txt`` is then written only when a file changed. Checked on a copy of the working tree whose build folder
+linked to the top and partition of the run at f092265, with ``make handoff``: the first run wrote both revisions'
+abstracts and the base's views and copies; after ``touch`` of the base's constraints and of ``flow/views.tcl``, a second
+run (``HANDOFF_REVISIONS=txs_top``) did nothing in 4.6 s; after a comment was added to the base's functional
+constraints, the third started the SS view again and kept the abstract. The ECO revision's rule was checked by
+``make -n LEVEL=txs_top eco-revision``, which worked out the key (after a first version that left out the partition's
+keys failed to, on ``LEFS names build/txs_stream/txs_stream.lef``); it was not run to the end outside ``make signoff``.

@@ -288,3 +288,33 @@ run):
 .. image:: txs_top_routed_scan_channel.png
    :width: 450
 
+
+The top with port buffers at the pins and ring repeaters (commit 1ab3c70 onwards)
+--------------------------------------------------------------------------------
+
+The tree stage of the top now moves the output port buffers beside their pins and puts repeaters on the ring hops
+(``runs/handoff_views.rst``, ``runs/view_correlation.rst``). A test build with those scripts, started from the placed
+top of the run at f092265 on that run's partition (a scratch folder, each stage run by hand with the make's
+environment; not a ``make`` build), kept the tree and timing of that run at the tree stage (setup +80.1 ps, hold
++9.1 ps, skew through the hierarchy 75.1 ps by the tree script's estimate) and routed clean, but its repair ECO's second
+round gave the same three repeaters for slew on the strip's tree as before, and the clock tree script then read::
+
+   FAIL  skew core_clk SS func        101.5 ps from u_stream3/u_staging.g_word[13].word[30]_reg/CLK to u_egress.side_data[122]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+   PASS  skew core_clk FF func        71.7 ps from u_bulk_buffer.g_packets[1].u_packets.entry[0][26]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 8.9 ps of shared path credited (at most 100 ps)
+
+``u_egress.side_data[122]_reg`` is the latest register at SS (502.7 ps). Its clock comes down the strip's tree
+through two of the second round's repeaters, one on ``clock_core_strip_top`` (58.2 ps of slew on the routed wire) and
+one on ``clock_core_strip_branch2_0`` (60.8 ps)::
+
+   clock_core_strip_top (BUFx16f) -> clock_core_strip_top_slew11155 (BUFx12f) -> branch4_0 -> branch3_1
+     -> clock_core_strip_branch2_0 (BUFx24) -> clock_core_strip_branch2_0_slew11153 (BUFx12f) -> branch1_0 -> leaf_3
+
+The second round's threshold of 57 ps was then raised to 59 ps in a copy of ``flow/eco.tcl`` and the ECO stage run
+again on the same routed top (cores 12 to 14): the round added two repeaters instead of four (none on the strip's
+top net, one on ``clock_core_strip_branch2_0`` for its one load over 59 ps), and the clock tree script read 101.6 ps
+from the same pair, the register at 502.9 ps, with the worst clock slew 58.2 ps. The strip's top repeater was not the
+cause; the repeater under ``clock_core_strip_branch2_0``, which is already the largest branch buffer (``BUFx24``), is.
+That change was not kept. The pair is a late top register against an early partition register, so aligning the
+strip's tree again after the round, which can only add delay, would not help; what would is a strip tree whose
+farthest branch needs no repeater after routing, or a trunk that shares more of its path with the partitions' legs
+(14.2 ps of shared path is credited today, against some 400 ps of insertion under the 5% derates).

@@ -516,3 +516,33 @@ the two references is 6.1 of the 6.6 ps; the view's own share is 0.5 ps. The scr
 top's sign-off and flat timing read them, so it counts the reference too.
 
 Both misses stay in the pending list with these causes.
+
+Repeaters on the ring hops, and one reference register (commit 1ab3c70)
+-------------------------------------------------------------------------
+
+Two changes follow from the causes above.
+
+- The top's tree stage (``flow/cts_top.tcl``) puts a repeater (``BUFx4_ASAP7_75t_R``) every ``HOP_SPACING`` (50 um)
+  on each net that runs from one partition to another with no other pin, along the same path as the scan
+  feed-throughs (east of the column, then along the edge). The ring pins stand on the partitions' east edges, so the
+  hops from stream 0 to 1 and from 2 to 3 are 18 to 25 um long and get none; the 17 nets from stream 1 to stream 2
+  (132 to 139 um of pin-to-pin distance) get two each, 34 in all. They are kept from repair (``set_dont_touch``).
+- ``scripts/view_correlation.tcl`` counts the port delays of flat timing from the register that the views' session
+  chose for each clock: the views' session prints it (``REFERENCE``), the flat session's ``at_mean_arrival`` returns
+  that register, and the script fails a mode and corner whose flat session counted from another register, or whose
+  views' session gave none. The top's sign-off counts from the mean over the top's own registers, since the
+  partitions are views there; the table compares the arcs, so both sides now count from that register.
+
+The reference was checked on the build of ``make signoff`` at f092265, mode ``func`` (``MODES=func``): every row as
+before except the scan inputs at SS, 171.9 ps through the views and 171.3 ps flat (0.6 ps, against 6.6 ps before), and
+the ring rows, still 17.8 ps apart on that build. A flat session given a register that is not in the design
+(``REFERENCE_PINS="core_clk nosuch_reg/CLK ..."``) stopped with exit code 1::
+
+   FAIL  read                         read_sdc $::env(MODE_SDC): Error: txs_top.func.sdc, 28 the views' reference pin nosuch_reg/CLK of core_clk is not in the flat design
+
+A test build of the top with both changes (the scripts of commit 1ab3c70 from the tree stage on, started from the
+placed top of the run at f092265 on that run's partition, in a scratch folder; not a ``make`` build) read, in mode
+``func``, every row within 2.2 ps above and 0.2 ps below flat timing. The ring rows read 9381.5 ps through the views and
+9379.3 ps flat, 2.2 ps apart (17.8 ps before). The same build with the script of commit f092265 (references apart)
+read the scan inputs 10.7 ps high in ``func``, all of it reference: 158.8 ps through the views against 148.1 ps flat,
+and 158.0 ps flat from the views' register.
