@@ -318,3 +318,16 @@ That change was not kept. The pair is a late top register against an early parti
 strip's tree again after the round, which can only add delay, would not help; what would is a strip tree whose
 farthest branch needs no repeater after routing, or a trunk that shares more of its path with the partitions' legs
 (14.2 ps of shared path is credited today, against some 400 ps of insertion under the 5% derates).
+
+A third try kept the wires and dropped the repeaters: the second round gave each clock net over 57 ps a non-default
+rule of double width and double spacing on M4 to M7 (``create_ndr -name clock_wide -width {M4:M7 *2} -spacing {M4:M7
+*2}``) and routed the three nets again, with no repeater (a copy of ``flow/eco.tcl``, same routed top, cores 12 to 14).
+They routed with no violation, the arrivals moved by at most +28.3 ps (+42.8 ps with the repeaters), and the skew
+through the hierarchy passed, but the slew did not::
+
+   PASS  skew core_clk SS func        93.6 ps from u_egress.side_data[69]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+   FAIL  clock slew SS func           worst 61.6 ps, 2 of 46511 clock pins over 60 ps: clock_core_strip_branch1_0/A 61.6, clock_core_strip_leaf_5/A 61.2
+
+The wider wire's added capacitance outweighed its lower resistance at the far load (60.8 ps before, 61.6 after). That
+change was not kept either. Of the three tries, none meets both limits; the best skew (93.6 ps) fails the slew, and
+the best that meets the slew is the run's 101.5 ps.
