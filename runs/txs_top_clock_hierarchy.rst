@@ -273,8 +273,8 @@ egress register that the second round's repeaters made later; aligning the strip
 would take most of the margin back. The partition's own spread (36.5 ps) is 5.3 ps above the figure of the partition
 built on the scripts of commit 0cbab35; the difference was not traced. It stays under 40.
 
-The routed layouts of the partition and the top of ``make signoff`` at commits 1c6d907 and f092265, the last run
-above:
+The routed layouts of the partition and the top of ``make signoff`` at commit 3f93c13 (``runs/make_signoff.rst``; the
+partition's picture is byte for byte that of the run at f092265):
 
 .. image:: txs_stream_routed.png
    :width: 600

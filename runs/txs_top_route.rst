@@ -106,5 +106,5 @@ hierarchy.
 .. image:: txs_top_routed.png
    :width: 450
 
-The picture is replaced by each recorded final run; it now shows the build of ``make signoff`` at commits 1c6d907
-and f092265 (:doc:`make_signoff`), not the runs of this record.
+The picture is replaced by each recorded final run; it now shows the build of ``make signoff`` at commit 3f93c13
+(:doc:`make_signoff`), not the runs of this record.
