@@ -215,3 +215,31 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - core 116,472 um2
+   * - :doc:`make_signoff` (commit 3f93c13)
+     - ``txs_stream``
+     - make signoff from an empty build folder: GDS and full sign-off, SIGNOFF PASS
+     - +70.2
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 14,165 um2 at 54.9%
+   * - :doc:`make_signoff` (commit 3f93c13)
+     - ``txs_top``
+     - make signoff from an empty build folder: GDS and full sign-off, SIGNOFF PASS; flat timing +53.3 / +5.5; skew
+       through the hierarchy 101.5 ps at SS (open)
+     - +53.3
+     - 0
+     - +2.5 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2
+   * - :doc:`make_signoff` (commit 3f93c13)
+     - ``txs_top_eco``
+     - make signoff: ECO revision and full sign-off, SIGNOFF PASS; 487 cells touched
+     - +53.3
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2

@@ -1,6 +1,86 @@
 make signoff from a clean checkout
 ==================================
 
+make signoff at commit 3f93c13
+------------------------------
+
+A fresh clone of commit 1ab3c70 with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS="--record --release"
+CORES=0-7 THREADS=8`` from 05:36 by the machine's clock. It stopped in the partition's repair ECO, whose margins the
+Makefile had emptied in the make that ``make signoff`` starts for each level (``runs/make_keys.rst``). Commit 3f93c13
+sets them, and a fresh clone of 3f93c13 with an empty ``build/`` ran the same command from 06:10. It built the
+partition and the top (stage times below), and the own checks that need no sign-off began, but the three sign-off
+steps failed at once::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+That make was stopped at 08:34, while the ECO revision was being made, and ``make signoff SIGNOFF_FLAGS=--record
+CORES=0-7 THREADS=8`` ran in the same clone from 08:34. Both levels were up to date by their keys (``Nothing to be done
+for 'gds'``, ``'timing'``, ``'views'``), so every figure below comes from the build that the first make made from the
+empty folder; the ECO revision was made in full (1,180 s, GDS 27 s), then the hand-off views, and every check ran.
+Its summary (``build/own_checks/signoff.txt``), at 11:31::
+
+   PASS  build txs_stream
+   PASS  build txs_top
+   PASS  build txs_top_eco
+   PASS  handoff
+   PASS  signoff txs_stream
+   PASS  signoff txs_top
+   PASS  signoff txs_top_eco
+   PASS  scan-flush
+   PASS  four-state
+   PASS  formal
+   PASS  flat-timing
+   PASS  view-correlation
+   PASS  handoff-correlation
+   FAIL  clock-tree
+   PASS  targets
+   PASS  ir-shares
+   PASS  feed-points
+   PASS  eco-touched
+   PASS  eco-frozen
+   PASS  eco-feed-points
+   make signoff: not signed off, misses above
+
+``clock-tree`` fails on one item of eight at each scope, the skew through the hierarchy at SS in both modes::
+
+   FAIL  skew core_clk SS func        101.5 ps from u_stream3/u_staging.g_word[13].word[30]_reg/CLK to u_egress.side_data[122]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+
+Its cause and three tries are in ``runs/txs_top_clock_hierarchy.rst``; it stands in the pending list from commit
+ad8249b, after the run. The sign-off command's verdicts::
+
+   SIGNOFF PASS txs_stream: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS txs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's sign-off took 8,464 s and the ECO revision's 8,314 s, side by side on cores 8 to 11 with the own checks on
+0 to 7 and 12 to 14; the whole second make ran from 08:34 to 11:31.
+
+Stage times (s) of the build, partition then top: synthesis 27 and 38, floorplan 11 and 11, grid 11 and 11, scan 8
+and 10, global placement 79 and 114, stitch 15 and 15, detailed placement 69 and 215, clock tree 392 and 920, routing
+958 and 1,836, repair ECO 388 and 2,044, finish 48 and 82, GDS 5 and 26; the partition's views 132, 129 and 132.
+
+The partition came out as in the run at f092265 (29,226 cells, the same tree figures and sign-off slack). The top has
+169 more cells (28,899): the 34 ring repeaters and the repair of the moved output buffers' nets. Figures:
+
+- Flat timing through both levels: setup +53.3 ps at SS (func), hold +5.5 ps at FF (func), +5.7 ps (shift).
+- Clock trees: the partition's own insertion 292.2 ps and spread 36.5 ps at SS (182.7 and 33.1 ps at FF); through the
+  hierarchy 382.9 to 502.7 ps of insertion and 101.5 ps of skew at SS (fail), 239.6 to 323.4 ps and 71.7 ps at FF;
+  clock slew 55.0 ps at SS and 47.3 ps at FF.
+- View correlation: every row of both modes within 2.2 ps above and 0.2 ps below flat timing; the ring rows 2.2 ps.
+- Hand-off correlation: every row of both revisions within 4.8 ps above and 3.6 ps below flat timing; the reset pins
+  -0.1 ps; the outputs 3.1 to 4.8 ps optimistic at SS.
+- ECO revision: 487 cells touched (150 added, 80 resized, 257 moved) of 2,500; 931 clock-tree cells and ports and the
+  36,429 untouched cells as in the base.
+- Cells 145,803 in all (4 x 29,226 + 28,899), 0.4% above the planned 145,200; SLVT 6.3%.
+- Sign-off: the partition setup +70.2 ps at SS and hold +5.7 ps at FF, IR drop 0.21%; the top setup +53.3 ps and
+  hold +2.5 ps, port skew 38.0 ps (limit 55.6), IR drop 1.16%, no DRC violation beyond a stock block's, LVS clean; the
+  ECO revision setup +53.3 ps, hold +6.6 ps, port skew 36.7 ps. IR shares in all 1.375% on VDD and 1.357% on VSS.
+- Release: ``signoff run signoff/txs_stream.toml --release --out build/release/txs_stream`` in the same clone, on cores
+  12 to 14, after the partition's record was written, read ``SIGNOFF PASS txs_stream: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults``. The tops' release runs were not started: each would have taken about two
+  hours on this machine, past the end of the session.
+
+
 make signoff at commits 1c6d907 and f092265
 -------------------------------------------
 

@@ -9,46 +9,49 @@ for eight queues, the scheduler (streams first, then deficit round robin over th
 ![routed top](runs/txs_top_routed.png)
 
 The routed top, four partitions in the west column and the strip to the east, from the build of `make signoff` at
-commits 1c6d907 and f092265 (`runs/make_signoff.rst`).
+commit 3f93c13 (`runs/make_signoff.rst`).
 
 The design is described in `doc/spec.rst` (the plan), `doc/interface.rst` (ports and registers), `doc/integration.rst`
 and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-**The design is not signed off**, though the sign-off command passes it. `make signoff` at commit f092265
-(`runs/make_signoff.rst`) gave SIGNOFF PASS for the partition `txs_stream`, the base top `txs_top` and the ECO revision
-`txs_top_eco`, and every own check passed but two, which stand open in `signoff/pending`: `view-correlation` (5 of 40
-rows: an unbuffered ring wire between partitions, and the input delay reference) and `handoff-correlation` (the top's
-reset arcs 317.9 ps optimistic, since changed in the view script; the outputs `bulk_ready`, egress and scan 5.4 to
-10.1 ps optimistic at SS, cause not measured). Release 1.0 has not been made.
+The figures below come from `make signoff` at commit 3f93c13 (`runs/make_signoff.rst`), run from an empty build
+folder; `runs/signoff.csv` is that run's record. The commits after it change no input of any stage, only records, the
+pending list and documents. Release 1.0 has not been made: `signoff run signoff/txs_stream.toml --release` passed on that build (SIGNOFF PASS, its
+record check among the 29 passed), and the release runs of `txs_top` and `txs_top_eco`, which take about two hours each
+here, were not run.
 
-How that run was made: a fresh clone of commit e9c977f, with an empty build folder, made the partition's stages up to
-routing; at commit 1c6d907, whose keys for those stages are the same, `make signoff SIGNOFF_FLAGS=--record` made every
-other stage of both levels and the ECO revision and ran every check. Its top failed the sign-off command only because
-three pending rows named port-skew misses that no longer failed, and its `clock-tree` step only because the pending
-list still named it. Commit f092265 removes those rows and changes no input of any stage. `make signoff` at f092265,
-in a fresh clone whose build folder held hard links to the first run's level folders, found every stage of both levels
-up to date, made the ECO revision again (its rule goes by file dates, and the clone's scripts were newer) and the
-hand-off views, and ran every check again; `runs/signoff.csv` holds its figures. The commits after f092265 change the
-Makefile's handling of inherited settings and the view script, and were not part of that run. The RTL is frozen at
-commit 40dcf9c.
+**The design is not signed off.** The sign-off command gives SIGNOFF PASS for the partition `txs_stream`, the base
+top `txs_top` and the ECO revision `txs_top_eco`, and every own check of `make signoff` passes but one, which stands
+open in `signoff/pending`: `clock-tree`, whose skew through the hierarchy reads 101.5 ps at SS against the
+specification's 100 ps (71.7 ps at FF passes). Its worst pair is a staging register of stream 3 against an egress
+register that a slew repeater of the top's repair ECO, added on the routed wires under the strip's largest branch
+buffer, made the latest of the top (`runs/txs_top_clock_hierarchy.rst`).
+
+How the run was made: a fresh clone of commit 3f93c13 with an empty build folder ran `make signoff
+SIGNOFF_FLAGS="--record --release" CORES=0-7 THREADS=8`, which built both levels and began the own checks, but the
+sign-off command refuses to record and apply the release bars in one run (`SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own`), so its three sign-off steps failed at once. That make was
+stopped and `make signoff SIGNOFF_FLAGS=--record CORES=0-7 THREADS=8` ran in the same clone: both levels were up to
+date by their keys (`Nothing to be done`), the ECO revision and the hand-off views were made, and every check ran.
+The RTL is frozen at commit 40dcf9c.
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
 | core clock, partition | 900 MHz (1111 ps) at SS | partition: setup +70.2 ps at SS, hold +5.7 ps at FF (sign-off) | same partition |
-| core clock, top | 900 MHz (1111 ps) at SS | setup +55.1 ps at SS, hold +3.0 ps at FF (sign-off); flat through both levels setup +55.1 ps at SS, hold +4.3 ps at FF | setup +55.1 ps at SS, hold +6.6 ps at FF (sign-off) |
+| core clock, top | 900 MHz (1111 ps) at SS | setup +53.3 ps at SS, hold +2.5 ps at FF (sign-off); flat through both levels setup +53.3 ps at SS, hold +5.5 ps at FF | setup +53.3 ps at SS, hold +6.6 ps at FF (sign-off) |
 | ingress throughput | 1 beat per cycle per partition (goal 0.99) | 1.0 (partition bench) | same partition |
 | egress throughput | 1 beat per cycle (goal 0.99) | 1.0 (top bench) | 1.0 (top bench on the ECO netlist) |
-| cells | about 112,000 estimated, 145,200 planned (ceilings 48,000 partition, 32,000 top) | 145,634: 4 x 29,226 + 28,730 | 612 cells touched of 2,500 (241 added, 114 resized, 257 moved) |
+| cells | about 112,000 estimated, 145,200 planned (ceilings 48,000 partition, 32,000 top) | 145,803: 4 x 29,226 + 28,899 | 487 cells touched of 2,500 (150 added, 80 resized, 257 moved) |
 | partition outline | 1:3.5 at 54% | 232.4 x 66.4 um (3.499), 54.9% | same |
 | top outline | square, at most 12 um between partitions | 345.6 um square; gaps 12.00, 11.98, 12.00 um | same outline, egress and credit pins on the north edge's east half |
-| SLVT share | at most 35% per level and in total | 6.8% partition, 4.1% top, 6.3% in all | not measured |
-| clock insertion through the hierarchy | at most 600 ps | 382.1 to 500.5 ps at SS, 239.7 to 321.9 ps at FF | clock tree cells unchanged (eco-frozen); not measured by the clock tree script |
-| clock skew through the hierarchy | at most 100 ps | 99.2 ps at SS, 71.7 ps at FF | not measured by the clock tree script |
+| SLVT share | at most 35% per level and in total | 6.8% partition, 4.2% top, 6.3% in all | not measured |
+| clock insertion through the hierarchy | at most 600 ps | 382.9 to 502.7 ps at SS, 239.6 to 323.4 ps at FF | clock tree cells unchanged (eco-frozen); not measured by the clock tree script |
+| clock skew through the hierarchy | at most 100 ps | **101.5 ps at SS (open)**, 71.7 ps at FF | not measured by the clock tree script |
 | partition's own tree | insertion 300 ps, spread 40 ps at SS | 292.2 ps, 36.5 ps | same partition |
 | clock slew | at most 60 ps | 55.0 ps at SS, 47.3 ps at FF | not measured by the clock tree script |
-| port skew | 5% of the period around the mean | 36.3 ps at SS (limit 55.6; sign-off) | 36.1 ps at SS (sign-off) |
+| port skew | 5% of the period around the mean | 38.0 ps at SS (limit 55.6; sign-off) | 36.7 ps at SS (sign-off) |
 | IR drop | 1.5% per rail per level, 3% in all | partition 0.21%; top 1.16%; in all 1.38% VDD and 1.36% VSS (IR shares script) | top 1.16% (sign-off) |
 | DRC, LVS | clean | 0 violations beyond a stock block's, LVS clean, at both levels (sign-off) | 0 violations beyond a stock block's, LVS clean (sign-off) |
 | scan | chains per clock within 10%, every chain flushed | all 9 partition and 42 top chains flushed | not flushed on the ECO netlist |
@@ -57,7 +60,7 @@ commit 40dcf9c.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% |
 
 Records: `runs/make_signoff.rst` (the run), `runs/txs_top_clock_hierarchy.rst` (clock trees), `runs/view_correlation.rst`
-and `runs/handoff_views.rst` (views), `runs/txs_top_eco.rst` (ECO revision).
+and `runs/handoff_views.rst` (views: every row within tolerance in that run), `runs/txs_top_eco.rst` (ECO revision).
 
 ## Open items and known weaknesses
 
@@ -65,23 +68,18 @@ and `runs/handoff_views.rst` (views), `runs/txs_top_eco.rst` (ECO revision).
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
-- Skew through the hierarchy passes by 0.8 ps at SS (99.2 ps). The ECO's second round gave three nets of the strip's
-  tree repeaters on the routed wires (59.5 to 61.8 ps of slew against its threshold of 57 ps), which made the bulk
-  SRAM's write registers and some egress registers later, and nothing aligns the strip's tree again after that round
-  (`runs/txs_top_clock_hierarchy.rst`).
-- The ring runs from partition to partition on top wires with no repeater; through the views the receiving pin sees
-  276.5 ps of transition and flat timing 327.7 ps, and the views read those paths 17.8 ps optimistic
-  (`runs/view_correlation.rst`).
+- Skew through the hierarchy misses by 1.5 ps at SS (101.5 ps), the one open item. The repair ECO's second round gives
+  three nets of the strip's tree repeaters on the routed wires (58.2 to 60.8 ps of slew against its threshold of 57
+  ps); the one under `clock_core_strip_branch2_0`, already the largest branch buffer, makes an egress register the
+  latest of the top. A threshold of 59 ps read 101.6 ps, and double-width wires in place of the repeaters 93.6 ps with
+  61.6 ps of clock slew (`runs/txs_top_clock_hierarchy.rst`).
 - The `at_mean_arrival` reference of the top's port delays is the mean over the top's registers when the partitions
-  are views, and over the partitions' registers too in flat timing (6.1 ps apart at `scan_in[15]` in that run).
-- `make signoff` runs at the partition's level and passed the partition's `CTS_WORD_LEVELS` to the top's make in the
-  environment, where the top's tree stage keyed it: the top's stages were up to date under `make signoff` and stale
-  when made on their own. The Makefile now empties a stage setting that the level leaves unset (after the run).
-- The ECO revision's stage and the hand-off views are made by rules that go by file dates, not content keys, so a
-  fresh clone rebuilds them.
-- The hand-off views write the top's reset arcs as setup checks with the register's clock arrival taken off, 312 to 329
-  ps optimistic against the constraints' bound, which ignores clock latency. `flow/views.tcl` now keeps the arrival on
-  a path under a maximum delay (after the run); its effect was measured on that run's top (`runs/handoff_views.rst`).
+  are views, and over the partitions' registers too in flat timing (6.1 ps apart at `scan_in[15]` in an earlier run).
+  The view correlation counts both sides from the views' register; the flat timing check keeps its own.
+- The hand-off models read the outputs 3.1 to 4.8 ps optimistic at SS (the scan outputs 0.2 ps under the limit of 5),
+  now that the port buffers stand beside their pins; that remainder was not taken apart (`runs/handoff_views.rst`).
+- The sign-off command will not record figures and apply the release bars in one run, so a release takes a second
+  run of each configuration after `make signoff SIGNOFF_FLAGS=--record`.
 - The partition's views are written in mode `func` only and read by the top in both modes; the typical view is written
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
@@ -119,6 +117,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     make ci                                  # the test command: model, benches with mutants and coverage, flow through global placement, early sign-off, floorplan check
     make signoff                             # both levels and the ECO revision to GDS, the sign-off command at each, and the project's own checks
     make signoff SIGNOFF_FLAGS=--record      # the same, writing the sign-off figures to runs/signoff.csv (the reference run)
+    signoff run signoff/txs_top.toml --release --out build/release/txs_top   # a release run, after the reference run
     make formal                              # proofs on the units of the surviving mutants
     make view-correlation                    # the partition's views against flat timing, per port group
     make flow-place                          # both levels through placement
