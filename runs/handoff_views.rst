@@ -573,7 +573,7 @@ Not run or not checked
   layouts of one ``make signoff``.
 
 The run of make signoff at f092265, and the reset arcs
------------------------------------------------------
+------------------------------------------------------
 
 ``make signoff`` at commit f092265 (``runs/make_signoff.rst``) wrote both revisions' views from its own base top and
 ECO revision and correlated them: 8 misses in the base and 6 in the revision, all setup at SS::

@@ -108,7 +108,7 @@ The ECO revision's stage and the hand-off views are still made by rules that go 
 the ECO revision again (1,450 s), because the fresh clone's scripts were newer than the linked database.
 
 A default that the emptying cleared, and content keys for the ECO revision and the hand-off
-------------------------------------------------------------------------------------------
+-------------------------------------------------------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS="--record --release"`` at commit 1ab3c70, from an empty build folder, stopped in the
 partition's repair ECO, at its first use of a margin::

@@ -15,8 +15,8 @@ steps failed at once::
 
 That make was stopped at 08:34, while the ECO revision was being made, and ``make signoff SIGNOFF_FLAGS=--record
 CORES=0-7 THREADS=8`` ran in the same clone from 08:34. Both levels were up to date by their keys (``Nothing to be done
-for 'gds'``, ``'timing'``, ``'views'``), so every figure below comes from the build that the first make made from the
-empty folder; the ECO revision was made in full (1,180 s, GDS 27 s), then the hand-off views, and every check ran.
+for 'gds'``, ``'timing'``, ``'views'``), so every figure below comes from the build that the first make at 3f93c13 made
+from the empty folder; the ECO revision was made in full (1,180 s, GDS 27 s), then the hand-off views, and every check ran.
 Its summary (``build/own_checks/signoff.txt``), at 11:31::
 
    PASS  build txs_stream

@@ -290,7 +290,7 @@ run):
 
 
 The top with port buffers at the pins and ring repeaters (commit 1ab3c70 onwards)
---------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 The tree stage of the top now moves the output port buffers beside their pins and puts repeaters on the ring hops
 (``runs/handoff_views.rst``, ``runs/view_correlation.rst``). A test build with those scripts, started from the placed
