@@ -647,3 +647,109 @@ of the run at f092265), all 330 output buffers stood within 8.9 um of their pins
 
 The outputs still read 3.1 to 4.8 ps optimistic, the scan outputs 0.2 ps under the limit; that remainder was not
 taken apart. The ECO revision was not built in the test.
+
+The run of make signoff at commit 3f93c13
+-----------------------------------------
+
+``make signoff`` at commit 3f93c13 (``runs/make_signoff.rst``) built both revisions from an empty build folder, with
+the output port buffers beside their pins, wrote their views and correlated them (``PASS  handoff-correlation`` in
+the run's summary). The tables of that run (``build/own_checks/handoff_correlation/*/table.txt``), in full.
+
+Base revision::
+
+         group           mode      check       view      flat    diff
+   PASS  DP ingress in   func      setup      444.1     445.0    -0.9
+   PASS  DP ingress in   func      hold        11.2      11.1     0.1
+   PASS  DP ingress in   shift     setup     5730.2    5731.1    -0.9
+   PASS  DP ingress in   shift     hold        11.9      11.9     0.0
+   PASS  DP ready out    func      setup      507.5     504.4     3.1
+   PASS  DP ready out    func      hold        49.4      48.9     0.5
+   PASS  DP ready out    shift     setup     5779.4    5776.3     3.1
+   PASS  DP ready out    shift     hold        48.7      48.1     0.6
+   PASS  bulk in         func      setup      218.3     221.9    -3.6
+   PASS  bulk in         func      hold        16.3      16.0     0.3
+   PASS  bulk in         shift     setup     5559.4    5563.0    -3.6
+   PASS  bulk in         shift     hold        17.0      16.8     0.2
+   PASS  bulk ready out  func      setup      359.4     355.8     3.6
+   PASS  bulk ready out  func      hold       113.6     113.2     0.4
+   PASS  bulk ready out  shift     setup     5686.3    5682.8     3.5
+   PASS  bulk ready out  shift     hold       112.8     112.4     0.4
+   PASS  egress out      func      setup      288.9     285.8     3.1
+   PASS  egress out      func      hold        62.3      61.7     0.6
+   PASS  egress out      shift     setup     5615.8    5612.7     3.1
+   PASS  egress out      shift     hold        61.5      60.9     0.6
+   PASS  credit in       func      setup      375.8     376.7    -0.9
+   PASS  credit in       func      hold        30.2      30.1     0.1
+   PASS  credit in       shift     setup     5716.9    5717.8    -0.9
+   PASS  credit in       shift     hold        31.0      30.9     0.1
+   PASS  ring in         func      setup     5533.4    5534.3    -0.9
+   PASS  ring in         func      hold        37.0      37.0     0.0
+   PASS  ring in         shift     setup     5533.4    5534.3    -0.9
+   PASS  ring in         shift     hold        37.0      37.0     0.0
+   PASS  ring out        func      setup     5504.6    5501.5     3.1
+   PASS  ring out        func      hold       152.3     151.8     0.5
+   PASS  ring out        shift     setup     5504.6    5501.5     3.1
+   PASS  ring out        shift     hold       152.3     151.8     0.5
+   PASS  scan in         func      setup      148.0     148.1    -0.1
+   PASS  scan in         func      hold         5.6       5.5     0.1
+   PASS  scan in         shift     setup     5489.1    5489.2    -0.1
+   PASS  scan in         shift     hold         6.3       6.3     0.0
+   PASS  scan out        func      setup      227.7     222.9     4.8
+   PASS  scan out        func      hold        81.5      80.9     0.6
+   PASS  scan out        shift     setup     5554.6    5549.8     4.8
+   PASS  scan out        shift     hold        80.8      80.2     0.6
+   PASS  resets in       func      setup      922.6     922.7    -0.1
+         resets in       func      hold           -         - not timed
+   PASS  resets in       shift     setup     9811.6    9811.7    -0.1
+         resets in       shift     hold           -         - not timed
+
+ECO revision::
+
+         group           mode      check       view      flat    diff
+   PASS  DP ingress in   func_eco  setup      444.4     445.3    -0.9
+   PASS  DP ingress in   func_eco  hold        11.8      11.8     0.0
+   PASS  DP ingress in   shift_eco setup     5730.2    5731.1    -0.9
+   PASS  DP ingress in   shift_eco hold        11.0      10.9     0.1
+   PASS  DP ready out    func_eco  setup      507.2     504.1     3.1
+   PASS  DP ready out    func_eco  hold        48.8      48.3     0.5
+   PASS  DP ready out    shift_eco setup     5779.4    5776.3     3.1
+   PASS  DP ready out    shift_eco hold        49.7      49.1     0.6
+   PASS  bulk in         func_eco  setup      108.6     112.2    -3.6
+   PASS  bulk in         func_eco  hold        16.1      15.8     0.3
+   PASS  bulk in         shift_eco setup     5559.4    5563.0    -3.6
+   PASS  bulk in         shift_eco hold        15.2      15.0     0.2
+   PASS  bulk ready out  func_eco  setup      359.0     355.5     3.5
+   PASS  bulk ready out  func_eco  hold       112.9     112.6     0.3
+   PASS  bulk ready out  shift_eco setup     5686.3    5682.8     3.5
+   PASS  bulk ready out  shift_eco hold       113.8     113.4     0.4
+   PASS  egress out      func_eco  setup       85.0      81.9     3.1
+   PASS  egress out      func_eco  hold        70.6      70.0     0.6
+   PASS  egress out      shift_eco setup     5578.3    5575.1     3.2
+   PASS  egress out      shift_eco hold        71.5      70.9     0.6
+   PASS  credit in       func_eco  setup      101.3     102.2    -0.9
+   PASS  credit in       func_eco  hold       134.5     134.4     0.1
+   PASS  credit in       shift_eco setup     5552.1    5552.9    -0.8
+   PASS  credit in       shift_eco hold       133.6     133.6     0.0
+   PASS  ring in         func_eco  setup     5533.6    5534.5    -0.9
+   PASS  ring in         func_eco  hold        37.0      37.0     0.0
+   PASS  ring in         shift_eco setup     5533.6    5534.5    -0.9
+   PASS  ring in         shift_eco hold        37.0      37.0     0.0
+   PASS  ring out        func_eco  setup     5504.6    5501.5     3.1
+   PASS  ring out        func_eco  hold       152.3     151.8     0.5
+   PASS  ring out        shift_eco setup     5504.6    5501.5     3.1
+   PASS  ring out        shift_eco hold       152.3     151.8     0.5
+   PASS  scan in         func_eco  setup      148.3     148.5    -0.2
+   PASS  scan in         func_eco  hold        14.0      13.9     0.1
+   PASS  scan in         shift_eco setup     5489.1    5489.2    -0.1
+   PASS  scan in         shift_eco hold        13.1      13.1     0.0
+   PASS  scan out        func_eco  setup      227.4     222.6     4.8
+   PASS  scan out        func_eco  hold        80.9      80.3     0.6
+   PASS  scan out        shift_eco setup     5554.6    5549.8     4.8
+   PASS  scan out        shift_eco hold        81.7      81.2     0.5
+   PASS  resets in       func_eco  setup      922.6     922.7    -0.1
+         resets in       func_eco  hold           -         - not timed
+   PASS  resets in       shift_eco setup     9811.6    9811.7    -0.1
+         resets in       shift_eco hold           -         - not timed
+
+Every row of both revisions lies within 4.8 ps above and 3.6 ps below flat timing; the outputs read 3.1 to 4.8 ps
+optimistic at SS, and the reset pins -0.1 ps.

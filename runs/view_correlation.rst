@@ -546,3 +546,54 @@ placed top of the run at f092265 on that run's partition, in a scratch folder; n
 9379.3 ps flat, 2.2 ps apart (17.8 ps before). The same build with the script of commit f092265 (references apart)
 read the scan inputs 10.7 ps high in ``func``, all of it reference: 158.8 ps through the views against 148.1 ps flat,
 and 158.0 ps flat from the views' register.
+
+The run of make signoff at commit 3f93c13
+-----------------------------------------
+
+``make signoff`` at commit 3f93c13 (``runs/make_signoff.rst``) built the top with both changes from an empty build
+folder and ran the script on it (``build/own_checks/view_correlation/table.txt`` of that run, in full)::
+
+         group           mode   check      views      flat    diff
+   PASS  DP ingress in   func   setup      696.0     695.4     0.6
+   PASS  DP ingress in   func   hold        33.5      33.4     0.1
+   PASS  DP ingress in   shift  setup     9585.0    9584.4     0.6
+   PASS  DP ingress in   shift  hold        33.5      33.4     0.1
+   PASS  DP ingress out  func   setup      600.3     598.8     1.5
+   PASS  DP ingress out  func   hold        93.6      92.6     1.0
+   PASS  DP ingress out  shift  setup     9489.3    9487.8     1.5
+   PASS  DP ingress out  shift  hold        93.6      92.6     1.0
+   PASS  slot in         func   setup      647.5     647.2     0.3
+   PASS  slot in         func   hold        35.5      35.5     0.0
+   PASS  slot in         shift  setup     9536.5    9536.2     0.3
+   PASS  slot in         shift  hold        35.5      35.5     0.0
+   PASS  slot out        func   setup      671.1     670.2     0.9
+   PASS  slot out        func   hold        43.9      42.8     1.1
+   PASS  slot out        shift  setup     9560.0    9559.2     0.8
+   PASS  slot out        shift  hold        43.9      42.8     1.1
+   PASS  packet out      func   setup      650.2     649.5     0.7
+   PASS  packet out      func   hold        25.4      24.4     1.0
+   PASS  packet out      shift  setup     9539.2    9538.5     0.7
+   PASS  packet out      shift  hold        25.4      24.4     1.0
+   PASS  ring in         func   setup     9381.5    9379.3     2.2
+   PASS  ring in         func   hold        45.4      45.2     0.2
+   PASS  ring in         shift  setup     9381.5    9379.3     2.2
+   PASS  ring in         shift  hold        45.4      45.2     0.2
+   PASS  ring out        func   setup     9381.5    9379.3     2.2
+   PASS  ring out        func   hold        36.6      35.2     1.4
+   PASS  ring out        shift  setup     9381.5    9379.3     2.2
+   PASS  ring out        shift  hold        36.6      35.2     1.4
+   PASS  scan in         func   setup      158.8     158.0     0.8
+   PASS  scan in         func   hold        39.5      39.7    -0.2
+   PASS  scan in         shift  setup     5492.8    5492.0     0.8
+   PASS  scan in         shift  hold        39.5      39.7    -0.2
+   PASS  scan out        func   setup      214.7     213.1     1.6
+   PASS  scan out        func   hold        81.2      80.9     0.3
+   PASS  scan out        shift  setup     5548.7    5547.1     1.6
+   PASS  scan out        shift  hold        81.2      80.9     0.3
+   PASS  resets in       func   setup      554.8     554.5     0.3
+   PASS  resets in       func   hold        96.4      96.6    -0.2
+   PASS  resets in       shift  setup     9428.5    9428.2     0.3
+   PASS  resets in       shift  hold        96.4      96.6    -0.2
+
+Every row lies within 2.2 ps above and 0.2 ps below flat timing, and the step passed (``PASS  view-correlation`` in
+the run's summary).

@@ -35,7 +35,8 @@ sign-off command refuses to record and apply the release bars in one run (`SIGNO
 figures with the record; write it in a run of your own`), so its three sign-off steps failed at once. That make was
 stopped and `make signoff SIGNOFF_FLAGS=--record CORES=0-7 THREADS=8` ran in the same clone: both levels were up to
 date by their keys (`Nothing to be done`), the ECO revision and the hand-off views were made, and every check ran.
-The RTL is frozen at commit 40dcf9c.
+The RTL is frozen at commit 40dcf9c. `.ci/run` passed from a clean clone of 3f93c13 with an empty HOME in 1,818 s on 3
+cores (12 to 14) while the sign-off runs went on; it was not timed on an idle machine in that session.
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
