@@ -355,6 +355,28 @@ foreach level $levels {
 balance_level clock_core_*_leaf_* $::env(CTS_LEAF_SIZES) $trees -placement
 balance_level clock_ring_leaf_* $::env(CTS_LEAF_SIZES) {clock_ring} -placement
 
+# the balancing sizes the branches for arrival, not slew: in make signoff at commit 3f93c13 three nets
+# of the strip's tree read 61.5 to 72.3 ps here (their far loads 76 to 90 um away, two behind the
+# largest buffer) and 58 to 61 ps on the routed wires, and the repair ECO's second round gave them
+# repeaters after every balancing, which made the strip's farthest branch the latest of the top (skew
+# through the hierarchy 101.5 ps). Far loads over CTS_CLOCK_SLEW get their repeaters here, and the levels
+# are balanced again with them.
+source flow/clock_slew.tcl
+set slew_repeaters 0
+foreach tree $trees {
+  estimate_parasitics -placement
+  incr slew_repeaters [repair_clock_slew ${tree}_* $::env(CTS_CLOCK_SLEW)]
+}
+utl::report "Clock repeaters added for slew in the core trees: $slew_repeaters"
+if {$slew_repeaters} {
+  foreach level $levels {
+    balance_level clock_core_*_branch${level}_* $::env(CTS_BRANCH_SIZES) $trees -placement
+  }
+  balance_level clock_core_*_leaf_* $::env(CTS_LEAF_SIZES) $trees -placement
+}
+estimate_parasitics -placement
+utl::report "Core tree loads over $::env(CTS_CLOCK_SLEW) ps of slew after balancing: [tcl::mathop::+ {*}[lmap tree $trees {clock_loads_over ${tree}_* $::env(CTS_CLOCK_SLEW)}]]"
+
 # every tree and the partitions arrive together
 align core_clk $trees {clock_core_leg_0 clock_core_leg_1} placement
 align ring_clk {clock_ring} {clock_ring_leg_0 clock_ring_leg_1} placement

@@ -67,6 +67,9 @@ export CTS_RING_LEVELS = 3
 export CTS_TOLERANCE = 4
 export CTS_SLEW_LIMIT = 40
 export CTS_REPEATER_DISTANCE = 90
+# the tree stage's own limit on its trees' clock slew at SS, on placement estimates: the routed wires of
+# the strip's upper nets read 1 to 7 ps under the estimate, and the repair ECO adds repeaters above 57
+export CTS_CLOCK_SLEW = 50
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # repeaters on the scan feed-throughs between the south pins and the partitions
@@ -74,7 +77,7 @@ export FEED_BUFFER = BUFx12f_ASAP7_75t_L
 export FEED_SPACING = 100
 # and on the nets from one partition to another (the ring), a repeater every 50 um
 export HOP_SPACING = 50
-CTS_EXTRA_SETTINGS = FEED_BUFFER FEED_SPACING HOP_SPACING PORT_BUFFER
+CTS_EXTRA_SETTINGS = FEED_BUFFER FEED_SPACING HOP_SPACING PORT_BUFFER CTS_CLOCK_SLEW
 
 # repair and routing
 export SETUP_MARGIN = 10
