@@ -97,6 +97,7 @@ proc align {clock trees legs parasitics} {
         insert_buffer -load_pins $load -buffer_cell $::env(CTS_DELAY_BUFFER) \
           -buffer_name clock_delay -net_name clock_delay_out
         lappend added [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+        dict lappend ::aligned [list $clock $name] [[lindex $added end] getName]
         incr inserted
       }
       set best ""
@@ -124,4 +125,52 @@ proc align {clock trees legs parasitics} {
     }
   }
   return $inserted
+}
+
+# the delay buffers that align added, sized again on the routed wires: insert_buffer leaves the net
+# that it splits without its extracted wire, so on extracted parasitics align reads each new buffer
+# without the wire ahead of it (two buffers ahead of the strip's tree, estimated at 34.2 ps, gave
+# 43.5 ps once routed, and its far egress registers came 8 ps after the partitions' latest). On the
+# extracted wires of the routed buffers, each group's buffers take the size, all alike, that brings
+# its mean nearest the latest of the other groups; returns the changes as a list of instance and
+# master names, the buffers left at their present size
+proc realign {clock trees} {
+  if {![info exists ::aligned]} {
+    return {}
+  }
+  set changes {}
+  dict for {key insts} $::aligned {
+    lassign $key aligned_clock name
+    if {$aligned_clock ne $clock} continue
+    set others [lmap group [concat partitions $trees] {
+      if {$group eq $name} continue
+      group_mean $clock $group
+    }]
+    set target [tcl::mathfunc::max {*}$others]
+    set before [group_mean $clock $name]
+    set present [lmap inst $insts {[[[ord::get_db_block] findInst $inst] getMaster] getName}]
+    set best ""
+    set best_error [expr {abs($before - $target)}]
+    foreach size $::env(CTS_LEAF_SIZES) {
+      foreach inst $insts {
+        replace_cell $inst $size
+      }
+      set error [expr {abs([group_mean $clock $name] - $target)}]
+      if {$error < $best_error - 0.5} {
+        set best $size
+        set best_error $error
+      }
+    }
+    foreach inst $insts size $present {
+      replace_cell $inst $size
+    }
+    utl::report [format "%s: %s on the routed wires %.1f ps against %.1f, its %d delay buffers %s" $clock $name \
+      $before $target [llength $insts] [expr {$best eq "" ? "kept" : "to be $best, [format %.1f $best_error] ps off"}]]
+    if {$best ne ""} {
+      foreach inst $insts {
+        lappend changes $inst $best
+      }
+    }
+  }
+  return $changes
 }

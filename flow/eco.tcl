@@ -179,11 +179,20 @@ report_slack "After the ECO"
 # had wires, so a register behind them can come out later than it saw (-13.3 ps of hold on one scan
 # input of the top), and a port leaf hung on a distant ancestor reached 150 ps of slew
 set clock_misses [expr {$::env(PARTITION) ne "" ? [clock_loads_over clock_* 57.0] : 0}]
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0 || $clock_misses > 0} {
+set realigned {}
+if {$::env(PARTITION) ne ""} {
+  set realigned [realign core_clk $trees]
+  lappend realigned {*}[realign ring_clk {clock_ring}]
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0 || $clock_misses > 0 || [llength $realigned] > 0} {
   set routed [lock_placed $block]
   set pins_before [net_pins $block]
   set places_before [cell_places $block]
   global_route -start_incremental
+  foreach {inst size} $realigned {
+    replace_cell $inst $size
+    [$block findInst $inst] setPlacementStatus PLACED
+  }
   if {$clock_misses > 0} {
     utl::report "Clock repeaters added for slew on the routed wires: [repair_clock_slew clock_* 57.0]"
   }
