@@ -243,3 +243,41 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - core 116,472 um2
+   * - :doc:`make_signoff` (commit c0f482f)
+     - ``txs_stream``
+     - make signoff from an empty build folder: GDS and full sign-off, SIGNOFF PASS; release run PASS
+     - +70.2
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 14,165 um2 at 54.9%
+   * - :doc:`make_signoff` (commit c0f482f)
+     - ``txs_top``
+     - make signoff from an empty build folder: GDS and full sign-off, SIGNOFF PASS; flat timing +51.2 / +5.7; skew
+       through the hierarchy 100.8 ps at SS (fail)
+     - +51.2
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2
+   * - :doc:`make_signoff` (commit c0f482f)
+     - ``txs_top_eco``
+     - make signoff: ECO revision and full sign-off, SIGNOFF PASS; 480 cells touched
+     - +51.2
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2
+   * - :doc:`txs_top_clock_hierarchy` (commit 52a8162, scratch)
+     - ``txs_top``
+     - c0f482f's routed top, repair ECO with the alignment's buffers sized on the routed wires: skew through the
+       hierarchy 93.2 ps at SS, 69.0 ps at FF
+     - +51.2
+     - 0
+     - +5.7 (ECO's own timing)
+     - 0
+     - not run
+     - core 116,472 um2

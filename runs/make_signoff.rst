@@ -1,6 +1,69 @@
 make signoff from a clean checkout
 ==================================
 
+make signoff at commit c0f482f
+------------------------------
+
+A fresh clone of commit c0f482f (the tree stage's slew repair, ``runs/txs_top_clock_hierarchy.rst``) with an empty
+``build/`` ran ``make signoff SIGNOFF_FLAGS=--record CORES=0-7 THREADS=8 SIGNOFF_CORES=8-14 SIGNOFF_JOBS=4`` from 12:33
+to 15:43 by the machine's clock, beside scratch builds on cores 8 to 13 for the first hour and a half. Its summary::
+
+   PASS  build txs_stream
+   PASS  build txs_top
+   PASS  build txs_top_eco
+   PASS  handoff
+   PASS  signoff txs_stream
+   PASS  signoff txs_top
+   PASS  signoff txs_top_eco
+   PASS  scan-flush
+   PASS  four-state
+   PASS  formal
+   PASS  flat-timing
+   PASS  view-correlation
+   PASS  handoff-correlation
+   FAIL  clock-tree
+   PASS  targets
+   PASS  ir-shares
+   PASS  feed-points
+   PASS  eco-touched
+   PASS  eco-frozen
+   PASS  eco-feed-points
+   make signoff: not signed off, misses above
+
+``clock-tree`` fails on the skew through the hierarchy at SS, in both modes::
+
+   FAIL  skew core_clk SS func        100.8 ps from u_stream3/u_staging.g_word[13].word[30]_reg/CLK to u_egress.side_data[61]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+
+The commit's pending list was empty, so the miss is a FAIL, not an open item; its cause (the alignment's delay buffers
+timed without the wire of the net that they split) and the fix of commit 52a8162 are in
+``runs/txs_top_clock_hierarchy.rst``. The sign-off command's verdicts::
+
+   SIGNOFF PASS txs_stream: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS txs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Stage times (s), partition then top: synthesis 25 and 31, floorplan 11 and 12, grid 9 and 10, scan 10 and 11, global
+placement 69 and 107, stitch 13 and 15, detailed placement 56 and 186, clock tree 306 and 1,021, routing 945 and 1,570,
+repair ECO 396 and 1,034, finish 55 and 74, GDS 8 and 26; the partition's views 139, 130 and 129. The top's sign-off
+ran from 13:56 to about 15:30 and the ECO revision's from 14:18 to 15:43, side by side on cores 8 to 14.
+
+The partition came out as at 3f93c13 (its rows of ``runs/signoff.csv`` unchanged). Figures:
+
+- Flat timing through both levels: setup +51.2 ps at SS, hold +5.7 ps at FF in both modes.
+- Clock trees: the partition's own insertion 292.2 ps and spread 36.5 ps at SS; through the hierarchy 387.0 to 502.1 ps
+  and 100.8 ps of skew at SS (fail), 242.9 to 320.2 ps and 68.4 ps at FF; clock slew 55.0 ps at SS, 47.3 ps at FF.
+- View correlation: every row within 2.6 ps above and 0.5 ps below flat timing. Hand-off correlation: every row of both
+  revisions within 4.8 ps above and 4.2 ps below.
+- ECO revision: 480 cells touched (146 added, 75 resized, 259 moved) of 2,500; 977 clock-tree cells and ports and the
+  36,472 untouched cells as in the base.
+- Cells 145,843 (4 x 29,226 + 28,939), 0.4% above the planned 145,200; SLVT 6.3%.
+- Sign-off: the top setup +51.2 ps at SS, hold +5.7 ps at FF, port skew 20.5 ps at SS (limit 55.6; 38.0 ps at
+  3f93c13, whose second-round repeaters had made the bulk SRAM's write registers late), IR drop 1.16%; the ECO revision
+  setup +51.2 ps, hold +5.7 ps, port skew 20.4 ps. IR shares in all 1.375% on VDD and 1.357% on VSS.
+- Release: ``signoff run -j 4 signoff/txs_stream.toml --release --out build/release/txs_stream`` in the same clone on
+  cores 11 to 14, after the partition's record: ``SIGNOFF PASS txs_stream: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``. The tops' release runs were not started, since the run missed an own check.
+
 make signoff at commit 3f93c13
 ------------------------------
 

@@ -273,7 +273,7 @@ egress register that the second round's repeaters made later; aligning the strip
 would take most of the margin back. The partition's own spread (36.5 ps) is 5.3 ps above the figure of the partition
 built on the scripts of commit 0cbab35; the difference was not traced. It stays under 40.
 
-The routed layouts of the partition and the top of ``make signoff`` at commit 3f93c13 (``runs/make_signoff.rst``; the
+The routed layouts of the partition and the top of ``make signoff`` at commit c0f482f (``runs/make_signoff.rst``; the
 partition's picture is byte for byte that of the run at f092265):
 
 .. image:: txs_stream_routed.png
@@ -331,3 +331,165 @@ through the hierarchy passed, but the slew did not::
 The wider wire's added capacitance outweighed its lower resistance at the far load (60.8 ps before, 61.6 after). That
 change was not kept either. Of the three tries, none meets both limits; the best skew (93.6 ps) fails the slew, and
 the best that meets the slew is the run's 101.5 ps.
+
+The strip's slew repaired in the tree stage (commit c0f482f)
+-------------------------------------------------------------
+
+The three nets that the repair ECO's second round gave repeaters were already over the limit in the tree stage. A
+one-off script (not in the repository) read the tree's nets of the run at 3f93c13 in three of its databases: the
+tree stage's (placement estimates), global route's (``estimate_parasitics -global_routing``) and the routed one with
+the ECO's first extraction. Worst slew at a load, SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net's driver
+     - master
+     - farthest load (um)
+     - tree stage
+     - global route
+     - routed
+   * - ``clock_core_strip_branch2_0``
+     - BUFx24
+     - 90.1
+     - 72.3
+     - 86.6
+     - 69.2
+   * - ``clock_core_strip_top``
+     - BUFx16f
+     - 80.5
+     - 70.4
+     - 91.7
+     - 63.5
+   * - ``clock_core_strip_branch1_4``
+     - BUFx24
+     - 75.8
+     - 61.5
+     - 75.6
+     - 60.6
+   * - ``clock_core_trunk``
+     - BUFx16f
+     - 79.0
+     - 58.1
+     - 67.8
+     - 43.9
+   * - ``clock_core_west_top``
+     - BUFx16f
+     - 81.1
+     - 47.0
+     - 56.6
+     - 38.0
+
+The balancing sizes the branches for arrival and never looks at slew beyond keeping a buffer from shrinking, so the
+tree stage left these nets as they were, and the routed wires read 1 to 7 ps under its estimates. Commit c0f482f gives
+each tree's loads over ``CTS_CLOCK_SLEW`` (50 ps, on placement estimates) repeaters in the tree stage, by the ECO's own
+procedure (``flow/clock_slew.tcl``), and then balances every level again with them in place. In ``make signoff`` at
+c0f482f (``runs/make_signoff.rst``) the tree stage read::
+
+   Clock slew: 61.1 ps at 4 loads of clock_core_strip_branch1_4, 3 repeaters halfway
+   Clock slew: 71.9 ps at 4 loads of clock_core_strip_branch2_0, 2 repeaters halfway
+   Clock slew: 70.9 ps at 4 loads of clock_core_strip_top, 3 repeaters halfway
+   Clock repeaters added for slew in the core trees: 8
+   Core tree loads over 50 ps of slew after balancing: 0
+   core_clk: partition pins 237.0 236.9 237.2 237.1 ps, partition registers 464.7 to 516.4, top leaves 487.2 to 529.1,  skew through the hierarchy 64.3 ps
+
+(75.1 ps in the same line of the run at 3f93c13), and the repair ECO found no clock load over 57 ps, so it ran no
+second round. The clock tree script still read::
+
+   FAIL  skew core_clk SS func        100.8 ps from u_stream3/u_staging.g_word[13].word[30]_reg/CLK to u_egress.side_data[61]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+   PASS  clock slew SS func           worst 55.0 ps, 0 of 46611 clock pins over 60 ps
+   PASS  skew core_clk FF func        68.4 ps from u_stream3/u_staging.g_word[3].word[53]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 8.9 ps of shared path credited (at most 100 ps)
+
+The far egress registers were still the latest of the top. A scratch folder took the placed top of the run at 3f93c13
+(whose stages up to placement have the same inputs at c0f482f) and ran c0f482f's tree, route and ECO stages with 6
+threads; its ECO log (alignment, port register and slack lines) and its clock tree script's lines at SS match the
+run's. A second one-off script read that routed top and took each group's registers' late arrivals at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - earliest
+     - mean
+     - latest
+   * - strip's tree (4,770 registers)
+     - 458.5
+     - 474.7
+     - 502.1
+   * - west band's tree (586)
+     - 459.3
+     - 461.7
+     - 464.8
+   * - partitions (each pin's arrival with the slow view's own insertion, late-derated)
+     - 437.1
+     - 465.5
+     - 493.9
+
+So the strip's tree stood 9 ps after the partitions, by its mean and by its latest register. The ECO had aligned it
+on the extracted wires with two delay buffers, which it timed at::
+
+   core_clk: partitions 465.5, clock_core_west 461.9, clock_core_strip 431.6 ps
+   core_clk: partitions 465.5, clock_core_west 461.9, clock_core_strip 449.6 ps
+   core_clk: partitions 465.5, clock_core_west 461.9, clock_core_strip 465.8 ps
+
+and the registers behind them moved by up to +43.5 ps once routed, against the 34.2 ps that the alignment counted.
+The cause: ``insert_buffer`` splits the net that it buffers, and the part that keeps the driver loses its extracted
+wire, so the alignment timed the long net from the trunk's last repeater to the new buffer without its wire.
+
+A try on the same routed top aligned the middles of the groups' arrival windows in place of their means
+(``flow/clock_align.tcl`` changed in the scratch folder; ECO stage only). It read the strip at 436.8, 454.8 and 469.7 ps
+and added the same two buffers, since its estimate had the same fault; it was stopped in its first route and not
+kept.
+
+Commit 52a8162 measures again on the routed wires: after the first round's route and extraction, the delay buffers
+that the alignment added are sized, all alike, to bring their group's mean nearest the latest other group, and the
+second round routes them. On the same routed top (ECO stage, finish and clock tree script in the scratch folder, 5
+threads)::
+
+   core_clk: clock_core_strip on the routed wires 475.1 ps against 465.5, its 2 delay buffers to be BUFx12f_ASAP7_75t_L, 0.4 ps off
+   ECO: 0 cells added, 1 resized or moved, 0 removed; 2 nets touched
+   PASS  skew core_clk SS func        93.2 ps from u_stream3/u_staging.g_word[13].word[30]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+   PASS  clock slew SS func           worst 55.0 ps, 0 of 46611 clock pins over 60 ps
+   PASS  skew core_clk FF func        69.0 ps from u_bulk_buffer.g_packets[1].u_packets.entry[0][26]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 8.9 ps of shared path credited (at most 100 ps)
+
+The latest register is now the partition's own (``u_packetizer.tail[3]_reg`` of stream 0, 494.5 ps), and the ECO's hold
+after the second round read +5.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make signoff at 3f93c13
+     - make signoff at c0f482f
+     - c0f482f's routed top, ECO of 52a8162 (scratch)
+     - limit
+   * - skew through the hierarchy at the tree stage (estimate)
+     - 75.1
+     - 64.3
+     - 64.3
+     -
+   * - clock repeaters of the ECO's second round
+     - 4
+     - 0 (no second round)
+     - 0 (a second round for the sizing)
+     -
+   * - skew through the hierarchy, SS
+     - 101.5
+     - 100.8
+     - 93.2
+     - 100
+   * - skew through the hierarchy, FF
+     - 71.7
+     - 68.4
+     - 69.0
+     - 100
+   * - latest register at SS
+     - 502.7, egress
+     - 502.1, egress
+     - 494.5, partition
+     - 600
+   * - clock slew, SS / FF
+     - 55.0 / 47.3
+     - 55.0 / 47.3
+     - 55.0 / 47.3
+     - 60

@@ -9,50 +9,44 @@ for eight queues, the scheduler (streams first, then deficit round robin over th
 ![routed top](runs/txs_top_routed.png)
 
 The routed top, four partitions in the west column and the strip to the east, from the build of `make signoff` at
-commit 3f93c13 (`runs/make_signoff.rst`).
+commit c0f482f (`runs/make_signoff.rst`).
 
 The design is described in `doc/spec.rst` (the plan), `doc/interface.rst` (ports and registers), `doc/integration.rst`
 and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The figures below come from `make signoff` at commit 3f93c13 (`runs/make_signoff.rst`), run from an empty build
-folder; `runs/signoff.csv` is that run's record. The commits after it change no input of any stage, only records, the
-pending list and documents. Release 1.0 has not been made: `signoff run signoff/txs_stream.toml --release` passed on that build (SIGNOFF PASS, its
-record check among the 29 passed), and the release runs of `txs_top` and `txs_top_eco`, which take about two hours each
-here, were not run.
+The figures below come from `make signoff` at commit c0f482f (`runs/make_signoff.rst`), run from an empty build folder;
+`runs/signoff.csv` is that run's record. Release 1.0 has not been made.
 
-**The design is not signed off.** The sign-off command gives SIGNOFF PASS for the partition `txs_stream`, the base
-top `txs_top` and the ECO revision `txs_top_eco`, and every own check of `make signoff` passes but one, which stands
-open in `signoff/pending`: `clock-tree`, whose skew through the hierarchy reads 101.5 ps at SS against the
-specification's 100 ps (71.7 ps at FF passes). Its worst pair is a staging register of stream 3 against an egress
-register that a slew repeater of the top's repair ECO, added on the routed wires under the strip's largest branch
-buffer, made the latest of the top (`runs/txs_top_clock_hierarchy.rst`).
+**The design is not signed off.** That run gives SIGNOFF PASS for the partition `txs_stream`, the base top `txs_top`
+and the ECO revision `txs_top_eco`, and every own check passes but `clock-tree`: the skew through the hierarchy reads
+100.8 ps at SS against the specification's 100 ps (68.4 ps at FF passes). Its latest register is a far egress register
+of the strip's tree, which the repair ECO's alignment put 9 ps after the partitions, since it timed its two new delay
+buffers without the wire of the net that they split (`runs/txs_top_clock_hierarchy.rst`).
 
-How the run was made: a fresh clone of commit 3f93c13 with an empty build folder ran `make signoff
-SIGNOFF_FLAGS="--record --release" CORES=0-7 THREADS=8`, which built both levels and began the own checks, but the
-sign-off command refuses to record and apply the release bars in one run (`SIGNOFF ERROR: CI and releases compare
-figures with the record; write it in a run of your own`), so its three sign-off steps failed at once. That make was
-stopped and `make signoff SIGNOFF_FLAGS=--record CORES=0-7 THREADS=8` ran in the same clone: both levels were up to
-date by their keys (`Nothing to be done`), the ECO revision and the hand-off views were made, and every check ran.
-The RTL is frozen at commit 40dcf9c. `.ci/run` passed from a clean clone of 3f93c13 with an empty HOME in 1,818 s on 3
-cores (12 to 14) while the sign-off runs went on; it was not timed on an idle machine in that session.
+Commit 52a8162 sizes those buffers again on the routed wires. On c0f482f's routed top, rebuilt in a scratch folder from
+the same placed top, its repair ECO and the clock tree script read 93.2 ps at SS and 69.0 ps at FF, clock slew 55.0 ps;
+that is not a `make signoff` run. `make signoff` at 52a8162 from an empty build folder was started at 15:38 by the
+machine's clock and had not ended when this status was written; until a run at a commit carrying the fix passes,
+`clock-tree` stands open in `signoff/pending`. The partition's `signoff run --release` passed on the build of c0f482f
+(29 passed); the tops' release runs were not started. The RTL is frozen at commit 40dcf9c.
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
 | core clock, partition | 900 MHz (1111 ps) at SS | partition: setup +70.2 ps at SS, hold +5.7 ps at FF (sign-off) | same partition |
-| core clock, top | 900 MHz (1111 ps) at SS | setup +53.3 ps at SS, hold +2.5 ps at FF (sign-off); flat through both levels setup +53.3 ps at SS, hold +5.5 ps at FF | setup +53.3 ps at SS, hold +6.6 ps at FF (sign-off) |
+| core clock, top | 900 MHz (1111 ps) at SS | setup +51.2 ps at SS, hold +5.7 ps at FF (sign-off); flat through both levels setup +51.2 ps at SS, hold +5.7 ps at FF | setup +51.2 ps at SS, hold +5.7 ps at FF (sign-off) |
 | ingress throughput | 1 beat per cycle per partition (goal 0.99) | 1.0 (partition bench) | same partition |
 | egress throughput | 1 beat per cycle (goal 0.99) | 1.0 (top bench) | 1.0 (top bench on the ECO netlist) |
-| cells | about 112,000 estimated, 145,200 planned (ceilings 48,000 partition, 32,000 top) | 145,803: 4 x 29,226 + 28,899 | 487 cells touched of 2,500 (150 added, 80 resized, 257 moved) |
+| cells | about 112,000 estimated, 145,200 planned (ceilings 48,000 partition, 32,000 top) | 145,843: 4 x 29,226 + 28,939 | 480 cells touched of 2,500 (146 added, 75 resized, 259 moved) |
 | partition outline | 1:3.5 at 54% | 232.4 x 66.4 um (3.499), 54.9% | same |
 | top outline | square, at most 12 um between partitions | 345.6 um square; gaps 12.00, 11.98, 12.00 um | same outline, egress and credit pins on the north edge's east half |
 | SLVT share | at most 35% per level and in total | 6.8% partition, 4.2% top, 6.3% in all | not measured |
-| clock insertion through the hierarchy | at most 600 ps | 382.9 to 502.7 ps at SS, 239.6 to 323.4 ps at FF | clock tree cells unchanged (eco-frozen); not measured by the clock tree script |
-| clock skew through the hierarchy | at most 100 ps | **101.5 ps at SS (open)**, 71.7 ps at FF | not measured by the clock tree script |
+| clock insertion through the hierarchy | at most 600 ps | 387.0 to 502.1 ps at SS, 242.9 to 320.2 ps at FF | clock tree cells unchanged (eco-frozen); not measured by the clock tree script |
+| clock skew through the hierarchy | at most 100 ps | **100.8 ps at SS (open)**, 68.4 ps at FF | not measured by the clock tree script |
 | partition's own tree | insertion 300 ps, spread 40 ps at SS | 292.2 ps, 36.5 ps | same partition |
 | clock slew | at most 60 ps | 55.0 ps at SS, 47.3 ps at FF | not measured by the clock tree script |
-| port skew | 5% of the period around the mean | 38.0 ps at SS (limit 55.6; sign-off) | 36.7 ps at SS (sign-off) |
+| port skew | 5% of the period around the mean | 20.5 ps at SS (limit 55.6; sign-off) | 20.4 ps at SS (sign-off) |
 | IR drop | 1.5% per rail per level, 3% in all | partition 0.21%; top 1.16%; in all 1.38% VDD and 1.36% VSS (IR shares script) | top 1.16% (sign-off) |
 | DRC, LVS | clean | 0 violations beyond a stock block's, LVS clean, at both levels (sign-off) | 0 violations beyond a stock block's, LVS clean (sign-off) |
 | scan | chains per clock within 10%, every chain flushed | all 9 partition and 42 top chains flushed | not flushed on the ECO netlist |
@@ -69,11 +63,9 @@ and `runs/handoff_views.rst` (views: every row within tolerance in that run), `r
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
-- Skew through the hierarchy misses by 1.5 ps at SS (101.5 ps), the one open item. The repair ECO's second round gives
-  three nets of the strip's tree repeaters on the routed wires (58.2 to 60.8 ps of slew against its threshold of 57
-  ps); the one under `clock_core_strip_branch2_0`, already the largest branch buffer, makes an egress register the
-  latest of the top. A threshold of 59 ps read 101.6 ps, and double-width wires in place of the repeaters 93.6 ps with
-  61.6 ps of clock slew (`runs/txs_top_clock_hierarchy.rst`).
+- Skew through the hierarchy misses by 0.8 ps at SS (100.8 ps) in the last complete run, the one open item. The fix
+  of commit 52a8162 (the alignment's delay buffers sized again on the routed wires) read 93.2 ps on that run's routed
+  top in a scratch folder, not yet in a `make signoff` run (`runs/txs_top_clock_hierarchy.rst`).
 - The `at_mean_arrival` reference of the top's port delays is the mean over the top's registers when the partitions
   are views, and over the partitions' registers too in flat timing (6.1 ps apart at `scan_in[15]` in an earlier run).
   The view correlation counts both sides from the views' register; the flat timing check keeps its own.
