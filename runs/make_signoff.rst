@@ -1,6 +1,54 @@
 make signoff from a clean checkout
 ==================================
 
+make signoff at commit 52a8162
+------------------------------
+
+A fresh clone of commit 52a8162 (the alignment's delay buffers sized again on the routed wires,
+``runs/txs_top_clock_hierarchy.rst``) with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record CORES=0-7
+THREADS=8 SIGNOFF_CORES=0-14 SIGNOFF_JOBS=4`` from 15:38 by the machine's clock. By 17:27 both levels and the ECO
+revision were built, and these steps had ended::
+
+   PASS  build txs_stream
+   PASS  build txs_top
+   PASS  build txs_top_eco
+   PASS  signoff txs_stream
+   PASS  scan-flush
+   PASS  four-state
+   PASS  formal
+   PASS  flat-timing
+   PASS  view-correlation
+   PASS  clock-tree
+   PASS  targets
+   PASS  feed-points
+   PASS  eco-touched
+   PASS  eco-frozen
+   PASS  eco-feed-points
+
+The sign-off runs of both tops, the hand-off views and their correlation, and the IR shares were still running. The
+repair ECO's log::
+
+   core_clk: partitions 465.5, clock_core_west 461.9, clock_core_strip 465.8 ps
+   Clock delay buffers added on extracted wires: 2
+   core_clk: clock_core_strip on the routed wires 475.1 ps against 465.5, its 2 delay buffers to be BUFx12f_ASAP7_75t_L, 0.4 ps off
+   ECO: 0 cells added, 1 resized or moved, 0 removed; 2 nets touched
+
+and the clock tree script::
+
+   PASS  skew core_clk SS func        93.2 ps from u_stream3/u_staging.g_word[13].word[30]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
+   PASS  clock slew SS func           worst 55.0 ps, 0 of 46611 clock pins over 60 ps
+   PASS  skew core_clk FF func        69.0 ps from u_bulk_buffer.g_packets[1].u_packets.entry[0][26]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 8.9 ps of shared path credited (at most 100 ps)
+
+as on the scratch build of the same scripts. Flat timing: setup +51.2 ps at SS, hold +5.7 ps at FF. ECO revision: 485
+cells touched (149 added, 78 resized, 258 moved), clock tree and untouched cells as in the base. Cells 145,843.
+``signoff run -j 4 signoff/txs_stream.toml --release --out build/release/txs_stream`` in the same clone on cores 8 to
+14, after the partition's record: ``SIGNOFF PASS txs_stream: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``.
+
+Stage times (s), partition then top: synthesis 18 and 21, floorplan 8 and 7, grid 6 and 8, scan 7 and 7, global
+placement 49 and 106, stitch 10 and 9, detailed placement 43 and 118, clock tree 263 and 693, routing 612 and 1,099,
+repair ECO 269 and 1,434 (two rounds of routing), finish 34 and 51, GDS 4 and 18.
+
 make signoff at commit c0f482f
 ------------------------------
 

@@ -25,12 +25,12 @@ and the ECO revision `txs_top_eco`, and every own check passes but `clock-tree`:
 of the strip's tree, which the repair ECO's alignment put 9 ps after the partitions, since it timed its two new delay
 buffers without the wire of the net that they split (`runs/txs_top_clock_hierarchy.rst`).
 
-Commit 52a8162 sizes those buffers again on the routed wires. On c0f482f's routed top, rebuilt in a scratch folder from
-the same placed top, its repair ECO and the clock tree script read 93.2 ps at SS and 69.0 ps at FF, clock slew 55.0 ps;
-that is not a `make signoff` run. `make signoff` at 52a8162 from an empty build folder was started at 15:38 by the
-machine's clock and had not ended when this status was written; until a run at a commit carrying the fix passes,
-`clock-tree` stands open in `signoff/pending`. The partition's `signoff run --release` passed on the build of c0f482f
-(29 passed); the tops' release runs were not started. The RTL is frozen at commit 40dcf9c.
+Commit 52a8162 sizes those buffers again on the routed wires. `make signoff` at 52a8162, from an empty build folder
+and started at 15:38 by the machine's clock, had by 17:27 built both levels and the ECO revision, and every step that
+had ended passed: the partition's sign-off (SIGNOFF PASS, and its `--release` run), scan flush, four-state, formal,
+flat timing, view correlation, targets, feed points, the ECO revision's checks, and `clock-tree` with 93.2 ps of skew
+through the hierarchy at SS and 69.0 ps at FF. The sign-off runs of both tops, the hand-off correlation and the IR
+shares were still running when this status was written (`runs/make_signoff.rst`). The RTL is frozen at commit 40dcf9c.
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
@@ -63,9 +63,9 @@ and `runs/handoff_views.rst` (views: every row within tolerance in that run), `r
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
-- Skew through the hierarchy misses by 0.8 ps at SS (100.8 ps) in the last complete run, the one open item. The fix
-  of commit 52a8162 (the alignment's delay buffers sized again on the routed wires) read 93.2 ps on that run's routed
-  top in a scratch folder, not yet in a `make signoff` run (`runs/txs_top_clock_hierarchy.rst`).
+- Skew through the hierarchy missed by 0.8 ps at SS (100.8 ps) in the last complete run (c0f482f). With the fix of
+  commit 52a8162 (the alignment's delay buffers sized again on the routed wires) its `make signoff` read 93.2 ps
+  (`runs/txs_top_clock_hierarchy.rst`); that run had not ended when this was written.
 - The `at_mean_arrival` reference of the top's port delays is the mean over the top's registers when the partitions
   are views, and over the partitions' registers too in flat timing (6.1 ps apart at `scan_in[15]` in an earlier run).
   The view correlation counts both sides from the views' register; the flat timing check keeps its own.
