@@ -281,3 +281,31 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - not run
      - core 116,472 um2
+   * - :doc:`make_signoff` (commit 52a8162)
+     - ``txs_stream``
+     - make signoff from an empty build folder: GDS and full sign-off, SIGNOFF PASS; release run PASS
+     - +70.2
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 14,165 um2 at 54.9%
+   * - :doc:`make_signoff` (commit 52a8162)
+     - ``txs_top``
+     - make signoff from an empty build folder: GDS and full sign-off, SIGNOFF PASS; every own check passes; flat
+       timing +51.2 / +5.7; skew through the hierarchy 93.2 ps at SS
+     - +51.2
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2
+   * - :doc:`make_signoff` (commit 52a8162)
+     - ``txs_top_eco``
+     - make signoff: ECO revision and full sign-off, SIGNOFF PASS; 485 cells touched
+     - +51.2
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2

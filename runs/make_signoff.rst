@@ -6,48 +6,75 @@ make signoff at commit 52a8162
 
 A fresh clone of commit 52a8162 (the alignment's delay buffers sized again on the routed wires,
 ``runs/txs_top_clock_hierarchy.rst``) with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record CORES=0-7
-THREADS=8 SIGNOFF_CORES=0-14 SIGNOFF_JOBS=4`` from 15:38 by the machine's clock. By 17:27 both levels and the ECO
-revision were built, and these steps had ended::
+THREADS=8 SIGNOFF_CORES=0-14 SIGNOFF_JOBS=4`` from 15:38 to 18:12 by the machine's clock. Its summary
+(``build/own_checks/signoff.txt``)::
 
    PASS  build txs_stream
    PASS  build txs_top
    PASS  build txs_top_eco
+   PASS  handoff
    PASS  signoff txs_stream
+   PASS  signoff txs_top
+   PASS  signoff txs_top_eco
    PASS  scan-flush
    PASS  four-state
    PASS  formal
    PASS  flat-timing
    PASS  view-correlation
+   PASS  handoff-correlation
    PASS  clock-tree
    PASS  targets
+   PASS  ir-shares
    PASS  feed-points
    PASS  eco-touched
    PASS  eco-frozen
    PASS  eco-feed-points
+   make signoff: signed off
 
-The sign-off runs of both tops, the hand-off views and their correlation, and the IR shares were still running. The
-repair ECO's log::
+The sign-off command's verdicts::
+
+   SIGNOFF PASS txs_stream: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS txs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The repair ECO's log::
 
    core_clk: partitions 465.5, clock_core_west 461.9, clock_core_strip 465.8 ps
    Clock delay buffers added on extracted wires: 2
    core_clk: clock_core_strip on the routed wires 475.1 ps against 465.5, its 2 delay buffers to be BUFx12f_ASAP7_75t_L, 0.4 ps off
    ECO: 0 cells added, 1 resized or moved, 0 removed; 2 nets touched
 
-and the clock tree script::
+and the clock tree script, as on the scratch build of the same scripts::
 
    PASS  skew core_clk SS func        93.2 ps from u_stream3/u_staging.g_word[13].word[30]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 14.2 ps of shared path credited (at most 100 ps)
    PASS  clock slew SS func           worst 55.0 ps, 0 of 46611 clock pins over 60 ps
    PASS  skew core_clk FF func        69.0 ps from u_bulk_buffer.g_packets[1].u_packets.entry[0][26]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 8.9 ps of shared path credited (at most 100 ps)
 
-as on the scratch build of the same scripts. Flat timing: setup +51.2 ps at SS, hold +5.7 ps at FF. ECO revision: 485
-cells touched (149 added, 78 resized, 258 moved), clock tree and untouched cells as in the base. Cells 145,843.
-``signoff run -j 4 signoff/txs_stream.toml --release --out build/release/txs_stream`` in the same clone on cores 8 to
-14, after the partition's record: ``SIGNOFF PASS txs_stream: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults``.
-
 Stage times (s), partition then top: synthesis 18 and 21, floorplan 8 and 7, grid 6 and 8, scan 7 and 7, global
 placement 49 and 106, stitch 10 and 9, detailed placement 43 and 118, clock tree 263 and 693, routing 612 and 1,099,
-repair ECO 269 and 1,434 (two rounds of routing), finish 34 and 51, GDS 4 and 18.
+repair ECO 269 and 1,434 (two rounds of routing at the top), finish 34 and 51, GDS 4 and 18; the partition's views 97,
+97 and 92. The partition's sign-off ended at 16:20, the top's at about 18:08 and the ECO revision's at 18:12, on cores
+0 to 14 beside the builds.
+
+The partition came out as at 3f93c13 and c0f482f (its rows of ``runs/signoff.csv`` unchanged, its routed picture byte
+for byte the same). Figures:
+
+- Flat timing through both levels: setup +51.2 ps at SS, hold +5.7 ps at FF in both modes.
+- Clock trees: the partition's own insertion 292.2 ps and spread 36.5 ps at SS (182.7 and 33.1 ps at FF); through the
+  hierarchy 387.0 to 494.5 ps and 93.2 ps of skew at SS, 242.4 to 320.2 ps and 69.0 ps at FF; clock slew 55.0 ps at SS
+  and 47.3 ps at FF.
+- View correlation: every row within 2.6 ps above and 0.5 ps below flat timing. Hand-off correlation: every row of
+  both revisions within 4.8 ps above and 4.2 ps below.
+- ECO revision: 485 cells touched (149 added, 78 resized, 258 moved) of 2,500; 977 clock-tree cells and ports and the
+  36,470 untouched cells as in the base.
+- Cells 145,843 (4 x 29,226 + 28,939), 0.4% above the planned 145,200; SLVT 6.3%.
+- Sign-off: the partition setup +70.2 ps at SS and hold +5.7 ps at FF, IR drop 0.21%; the top setup +51.2 ps and hold
+  +5.7 ps, port skew 19.5 ps at SS (limit 55.6), IR drop 1.16%, no DRC violation beyond a stock block's, LVS clean; the
+  ECO revision setup +51.2 ps, hold +5.7 ps, port skew 19.4 ps. IR shares in all 1.375% on VDD and 1.357% on VSS.
+- Release: ``signoff run -j 4 signoff/txs_stream.toml --release --out build/release/txs_stream`` in the same clone on
+  cores 8 to 14, after the partition's record: ``SIGNOFF PASS txs_stream: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``. The release runs of ``txs_top`` and ``txs_top_eco`` were started in the same clone at
+  18:12, side by side on cores 0 to 14.
 
 make signoff at commit c0f482f
 ------------------------------

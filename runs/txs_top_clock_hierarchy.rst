@@ -273,7 +273,7 @@ egress register that the second round's repeaters made later; aligning the strip
 would take most of the margin back. The partition's own spread (36.5 ps) is 5.3 ps above the figure of the partition
 built on the scripts of commit 0cbab35; the difference was not traced. It stays under 40.
 
-The routed layouts of the partition and the top of ``make signoff`` at commit c0f482f (``runs/make_signoff.rst``; the
+The routed layouts of the partition and the top of ``make signoff`` at commit 52a8162 (``runs/make_signoff.rst``; the
 partition's picture is byte for byte that of the run at f092265):
 
 .. image:: txs_stream_routed.png
@@ -453,7 +453,8 @@ threads)::
    PASS  skew core_clk FF func        69.0 ps from u_bulk_buffer.g_packets[1].u_packets.entry[0][26]_reg/CLK to u_stream0/u_packetizer.tail[3]_reg/CLK, 8.9 ps of shared path credited (at most 100 ps)
 
 The latest register is now the partition's own (``u_packetizer.tail[3]_reg`` of stream 0, 494.5 ps), and the ECO's hold
-after the second round read +5.7 ps.
+after the second round read +5.7 ps. ``make signoff`` at 52a8162, from an empty build folder, gave the same ECO lines
+and the same clock tree figures, and every check of that run passed (``runs/make_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +462,7 @@ after the second round read +5.7 ps.
    * - figure
      - make signoff at 3f93c13
      - make signoff at c0f482f
-     - c0f482f's routed top, ECO of 52a8162 (scratch)
+     - c0f482f's routed top, ECO of 52a8162 (scratch); make signoff at 52a8162 read the same
      - limit
    * - skew through the hierarchy at the tree stage (estimate)
      - 75.1

@@ -9,28 +9,25 @@ for eight queues, the scheduler (streams first, then deficit round robin over th
 ![routed top](runs/txs_top_routed.png)
 
 The routed top, four partitions in the west column and the strip to the east, from the build of `make signoff` at
-commit c0f482f (`runs/make_signoff.rst`).
+commit 52a8162 (`runs/make_signoff.rst`).
 
 The design is described in `doc/spec.rst` (the plan), `doc/interface.rst` (ports and registers), `doc/integration.rst`
 and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The figures below come from `make signoff` at commit c0f482f (`runs/make_signoff.rst`), run from an empty build folder;
-`runs/signoff.csv` is that run's record. Release 1.0 has not been made.
+The figures below come from `make signoff` at commit 52a8162 (`runs/make_signoff.rst`), run from an empty build
+folder from 15:38 to 18:12 by the machine's clock; `runs/signoff.csv` is that run's record. The commits after it change
+no input of any stage, only records and documents.
 
-**The design is not signed off.** That run gives SIGNOFF PASS for the partition `txs_stream`, the base top `txs_top`
-and the ECO revision `txs_top_eco`, and every own check passes but `clock-tree`: the skew through the hierarchy reads
-100.8 ps at SS against the specification's 100 ps (68.4 ps at FF passes). Its latest register is a far egress register
-of the strip's tree, which the repair ECO's alignment put 9 ps after the partitions, since it timed its two new delay
-buffers without the wire of the net that they split (`runs/txs_top_clock_hierarchy.rst`).
+**`make signoff` at 52a8162 signs the design off:** the sign-off command gives SIGNOFF PASS for the partition
+`txs_stream`, the base top `txs_top` and the ECO revision `txs_top_eco`, every own check passes (scan flush,
+four-state, formal, flat timing, view and hand-off correlation, clock trees, targets, IR shares, feed points, the ECO
+revision's cells touched and frozen parts), and `signoff/pending` is empty. The skew through the hierarchy, the last
+miss (100.8 ps at c0f482f), reads 93.2 ps at SS and 69.0 ps at FF (`runs/txs_top_clock_hierarchy.rst`).
 
-Commit 52a8162 sizes those buffers again on the routed wires. `make signoff` at 52a8162, from an empty build folder
-and started at 15:38 by the machine's clock, had by 17:27 built both levels and the ECO revision, and every step that
-had ended passed: the partition's sign-off (SIGNOFF PASS, and its `--release` run), scan flush, four-state, formal,
-flat timing, view correlation, targets, feed points, the ECO revision's checks, and `clock-tree` with 93.2 ps of skew
-through the hierarchy at SS and 69.0 ps at FF. The sign-off runs of both tops, the hand-off correlation and the IR
-shares were still running when this status was written (`runs/make_signoff.rst`). The RTL is frozen at commit 40dcf9c.
+Release 1.0 has not been made yet: `signoff run signoff/txs_stream.toml --release` passed on that build (29 passed);
+the release runs of `txs_top` and `txs_top_eco` were started on it at 18:12. The RTL is frozen at commit 40dcf9c.
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
@@ -38,15 +35,15 @@ shares were still running when this status was written (`runs/make_signoff.rst`)
 | core clock, top | 900 MHz (1111 ps) at SS | setup +51.2 ps at SS, hold +5.7 ps at FF (sign-off); flat through both levels setup +51.2 ps at SS, hold +5.7 ps at FF | setup +51.2 ps at SS, hold +5.7 ps at FF (sign-off) |
 | ingress throughput | 1 beat per cycle per partition (goal 0.99) | 1.0 (partition bench) | same partition |
 | egress throughput | 1 beat per cycle (goal 0.99) | 1.0 (top bench) | 1.0 (top bench on the ECO netlist) |
-| cells | about 112,000 estimated, 145,200 planned (ceilings 48,000 partition, 32,000 top) | 145,843: 4 x 29,226 + 28,939 | 480 cells touched of 2,500 (146 added, 75 resized, 259 moved) |
+| cells | about 112,000 estimated, 145,200 planned (ceilings 48,000 partition, 32,000 top) | 145,843: 4 x 29,226 + 28,939 | 485 cells touched of 2,500 (149 added, 78 resized, 258 moved) |
 | partition outline | 1:3.5 at 54% | 232.4 x 66.4 um (3.499), 54.9% | same |
 | top outline | square, at most 12 um between partitions | 345.6 um square; gaps 12.00, 11.98, 12.00 um | same outline, egress and credit pins on the north edge's east half |
 | SLVT share | at most 35% per level and in total | 6.8% partition, 4.2% top, 6.3% in all | not measured |
-| clock insertion through the hierarchy | at most 600 ps | 387.0 to 502.1 ps at SS, 242.9 to 320.2 ps at FF | clock tree cells unchanged (eco-frozen); not measured by the clock tree script |
-| clock skew through the hierarchy | at most 100 ps | **100.8 ps at SS (open)**, 68.4 ps at FF | not measured by the clock tree script |
+| clock insertion through the hierarchy | at most 600 ps | 387.0 to 494.5 ps at SS, 242.4 to 320.2 ps at FF | clock tree cells unchanged (eco-frozen); not measured by the clock tree script |
+| clock skew through the hierarchy | at most 100 ps | 93.2 ps at SS, 69.0 ps at FF | not measured by the clock tree script |
 | partition's own tree | insertion 300 ps, spread 40 ps at SS | 292.2 ps, 36.5 ps | same partition |
 | clock slew | at most 60 ps | 55.0 ps at SS, 47.3 ps at FF | not measured by the clock tree script |
-| port skew | 5% of the period around the mean | 20.5 ps at SS (limit 55.6; sign-off) | 20.4 ps at SS (sign-off) |
+| port skew | 5% of the period around the mean | 19.5 ps at SS (limit 55.6; sign-off) | 19.4 ps at SS (sign-off) |
 | IR drop | 1.5% per rail per level, 3% in all | partition 0.21%; top 1.16%; in all 1.38% VDD and 1.36% VSS (IR shares script) | top 1.16% (sign-off) |
 | DRC, LVS | clean | 0 violations beyond a stock block's, LVS clean, at both levels (sign-off) | 0 violations beyond a stock block's, LVS clean (sign-off) |
 | scan | chains per clock within 10%, every chain flushed | all 9 partition and 42 top chains flushed | not flushed on the ECO netlist |
@@ -59,13 +56,10 @@ and `runs/handoff_views.rst` (views: every row within tolerance in that run), `r
 
 ## Open items and known weaknesses
 
-- `signoff/pending` lists every miss of the sign-off runs and of the own checks with its figure.
+- `signoff/pending` is empty: `make signoff` at 52a8162 left no miss of the sign-off runs or of the own checks.
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
-- Skew through the hierarchy missed by 0.8 ps at SS (100.8 ps) in the last complete run (c0f482f). With the fix of
-  commit 52a8162 (the alignment's delay buffers sized again on the routed wires) its `make signoff` read 93.2 ps
-  (`runs/txs_top_clock_hierarchy.rst`); that run had not ended when this was written.
 - The `at_mean_arrival` reference of the top's port delays is the mean over the top's registers when the partitions
   are views, and over the partitions' registers too in flat timing (6.1 ps apart at `scan_in[15]` in an earlier run).
   The view correlation counts both sides from the views' register; the flat timing check keeps its own.
