@@ -319,20 +319,20 @@ revision's own cases, written with its scripts, and the checks that cover them.
      - No register is added or removed. The egress and credit registers stay where the base placed them, in the
        north-east of the strip, and only the port nets are rerouted, re-buffered and resized.
      - sign-off of ``signoff/txs_top_eco.toml`` (equiv, rtl, frozen and the top bench on the revision's netlist;
-       SIGNOFF PASS in ``make signoff`` at commit 3f93c13); ``make eco-frozen``; ``runs/txs_top_eco.rst``
+       SIGNOFF PASS in ``make signoff`` at commits 3f93c13 and 52a8162); ``make eco-frozen``; ``runs/txs_top_eco.rst``
    * - E2
      - The 260 egress and credit pins move to the north edge's east half while their registers stay put, so the port
        nets run up to 110 um from register to pin, and egress missed by 364.2 ps at SS before repair.
      - serious
      - The pins follow ``flow/pins/txs_top_eco.pins`` (248.8 to 342.1 um), each port buffer follows its pin, and the
        moved nets are repaired with a 20 ps setup margin. Every other pin and cell keeps its place.
-     - ``make eco-touched`` (487 cells of 2,500 in ``make signoff`` at commit 3f93c13); ``make eco-frozen``; sign-off
+     - ``make eco-touched`` (485 cells of 2,500 in ``make signoff`` at commit 52a8162); ``make eco-frozen``; sign-off
        frozen check (ports, logic, clock tree, outline); the revision's hand-off pin order
    * - E3
      - The ECO budgets leave 523 ps inside on bulk and credit and 467 ps on egress, against 633 ps in the base.
      - serious
      - Modes ``func_eco`` and ``shift_eco`` with the revision's own budgets, and ``[[timing.port]]`` entries of the
        same limits in ``signoff/txs_top_eco.toml``. ``bulk_ready`` and the scan ports keep the base budgets.
-     - sign-off slack check of ``signoff/txs_top_eco.toml`` (SIGNOFF PASS in ``make signoff`` at commit 3f93c13);
+     - sign-off slack check of ``signoff/txs_top_eco.toml`` (SIGNOFF PASS in ``make signoff`` at commits 3f93c13 and 52a8162);
        flat port slack in mode ``func_eco``: egress +84.8 ps, credit +98.8 ps, bulk in +115.6 ps at SS
        (``runs/txs_top_eco.rst``); ``make handoff-correlation`` (``runs/handoff_views.rst``)

@@ -309,3 +309,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - core 116,472 um2
+   * - :doc:`make_signoff` (commit 52a8162, release runs)
+     - all three
+     - ``signoff run --release`` on the build of make signoff at 52a8162: SIGNOFF PASS for txs_stream (29 passed),
+       txs_top (30) and txs_top_eco (31); release 1.0
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0 beyond a stock block's
+     - as above

@@ -73,8 +73,15 @@ for byte the same). Figures:
   ECO revision setup +51.2 ps, hold +5.7 ps, port skew 19.4 ps. IR shares in all 1.375% on VDD and 1.357% on VSS.
 - Release: ``signoff run -j 4 signoff/txs_stream.toml --release --out build/release/txs_stream`` in the same clone on
   cores 8 to 14, after the partition's record: ``SIGNOFF PASS txs_stream: 29 passed; not applicable: frozen, antenna,
-  rebuilt, levels, faults``. The release runs of ``txs_top`` and ``txs_top_eco`` were started in the same clone at
-  18:12, side by side on cores 0 to 14.
+  rebuilt, levels, faults``. The release runs of ``txs_top`` and ``txs_top_eco`` (``signoff run -j 4
+  signoff/NAME.toml --release --out build/release/NAME``) ran in the same clone from 18:12, side by side on cores 0 to
+  14, and ended at 18:55 and 18:57::
+
+     SIGNOFF PASS txs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     SIGNOFF PASS txs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+  Their ``record`` checks compared 24 and 25 figures with ``runs/signoff.csv`` of the run (the partition's 19), all
+  passed. Release 1.0 is made from this build.
 
 make signoff at commit c0f482f
 ------------------------------

@@ -26,8 +26,12 @@ four-state, formal, flat timing, view and hand-off correlation, clock trees, tar
 revision's cells touched and frozen parts), and `signoff/pending` is empty. The skew through the hierarchy, the last
 miss (100.8 ps at c0f482f), reads 93.2 ps at SS and 69.0 ps at FF (`runs/txs_top_clock_hierarchy.rst`).
 
-Release 1.0 has not been made yet: `signoff run signoff/txs_stream.toml --release` passed on that build (29 passed);
-the release runs of `txs_top` and `txs_top_eco` were started on it at 18:12. The RTL is frozen at commit 40dcf9c.
+**Release 1.0** (tag `release-1.0`) is this state: its figures are those of `make signoff` at 52a8162, and
+`signoff run signoff/NAME.toml --release` passed on that run's build for each configuration: `txs_stream` (29 passed),
+`txs_top` (30 passed) and `txs_top_eco` (31 passed), each with its record check against `runs/signoff.csv`
+(`runs/make_signoff.rst`). Both revisions ship with their hand-off views (`make handoff`, `doc/integration.rst`).
+What stays open is listed under open items and known weaknesses below; none of it is a miss of a check. The RTL is
+frozen at commit 40dcf9c.
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
