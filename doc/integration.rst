@@ -74,6 +74,12 @@ Port budgets count from the mean clock arrival at the block's port registers. Th
 insertion inside every arc, and the chip times its paths to the block with those views rather than by adding an
 insertion figure of its own.
 
+For reference, in ``make signoff`` at commit 52a8162 (release 1.0) the clock tree script read the insertion of
+``core_clk`` from its pin to the registers of both levels as 387.0 to 494.5 ps at SS and 242.4 to 320.2 ps at FF,
+with the 5% derates of the constraints, and the sign-off command read the mean arrival at the 1,126 port registers of
+``core_clk`` as 433.9 ps at SS, 332.0 ps at TT and 274.1 ps at FF, alike in both revisions (274.2 ps at FF in the ECO
+revision), every port register within 21 ps of it.
+
 Resets
 ------
 
