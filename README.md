@@ -32,6 +32,8 @@ miss (100.8 ps at c0f482f), reads 93.2 ps at SS and 69.0 ps at FF (`runs/txs_top
 (`runs/make_signoff.rst`). Both revisions ship with their hand-off views (`make handoff`, `doc/integration.rst`).
 What stays open is listed under open items and known weaknesses below; none of it is a miss of a check. The RTL is
 frozen at commit 40dcf9c.
+`.ci/run` (the test command `make ci`) passed from a clean clone of 5bf98e8 with an empty HOME in 725 s on 8 cores
+(0 to 7) of an otherwise idle machine.
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
