@@ -6,7 +6,9 @@ R13 come from the first review and S1 to S5 from the second. The plan as fixed t
 physical design and timing (P1 to P12) and one of its function (F1 to F11). Each finding gives its failing case, its
 severity, the fix in the plan or the reason for none, and the test or run that covers it. Bench runs are those of the
 specification (Verification). A run marked planned does not yet check the finding. Rows E1 to E3 give the ECO
-revision's own cases, written with its scripts, and the checks that cover them.
+revision's own cases, written with its scripts, and the checks that cover them. Findings F12 to F14 come from a review
+of the status snapshot's fix for release 1.1, in which the handshake was worked through cycle by cycle, in both
+directions, with each reset alone and both together, before the fix was built.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +314,36 @@ revision's own cases, written with its scripts, and the checks that cover them.
        registers keep their values during a core reset and show core values within 16 ring cycles after it.
      - partition bench, runs registers (unmapped addresses read as 0) and backpressure (status through a core reset of
        400 cycles). Top bench, runs ring and bulk. Reads of the top node's unmapped addresses are planned.
+   * - F12
+     - After power-up, a second core reset that falls in the 2 to 3 core cycles between the ring's first acknowledge
+       and the core seeing it drops the request before the core has loaded its status snapshot, which has no reset.
+       The ring's next handshake takes the snapshot that was never loaded, and software reads it as a status value.
+     - serious
+     - Fixed in release 1.1 as a functional ECO. A flag set with each load of the snapshot and cleared by a core
+       reset reaches the ring through a synchronizer of its own, and the ring takes a snapshot only while it is set
+       (specification, A reset of one domain alone). A first fix, which loaded the snapshot whenever the core saw the
+       acknowledge, was rejected (F14).
+     - partition bench, runs reset_both and reset_ring; top bench, runs reset_crossing and reset_ring (a second core
+       reset 11 core cycles into the first handshake after power-up from a random start state, then core, ring and
+       both resets stepped through each cycle of the status handshake); reset_both and reset_crossing fail on the
+       1.0 RTL (``runs/status_snapshot_fault.rst``)
+   * - F13
+     - With both resets released together at their minimum length at power-up, the core leaves reset about 40 ns
+       before the ring node's logic is reset, completes a handshake with it and takes its unknown hold bank with an
+       unknown valid bit, so a stream can run enabled at an arbitrary rate.
+     - serious
+     - No logic change. The interface document requires ``core_rst_n`` to be released no earlier than
+       ``ring_rst_n`` at power-up, and the integration notes repeat it.
+     - interface document (Reset pins); both benches release the ring reset first. No run releases the core first.
+   * - F14
+     - The rejected first fix of F12 loaded the snapshot in a core reset while the core saw the acknowledge. A core
+       reset of 7 to 17 cycles can leave two requests in flight, after which the ring samples every 2 ring cycles. A
+       later core reset then has the snapshot loaded with the counters' reset values, and the ring shows them while
+       the core is still in reset, against the interface document (Reset timing).
+     - minor
+     - The fix of F12 keeps the load enable of release 1.0, so nothing is loaded in reset.
+     - the review's simulations of the crossing alone only. The benches' reads during a core reset accept the
+       cleared values as well as the last ones, so no bench run would fail on the rejected fix.
    * - E1
      - The ECO revision must meet its tighter budgets without a pipeline stage, since it must stay equivalent to the
        frozen RTL, and an added egress stage would also take grant to egress past its bound of 9 cycles.

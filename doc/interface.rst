@@ -22,7 +22,9 @@ Clocks and resets
    * - ``ring_rst_n``
      - Ring reset, active low. At the top it is asynchronous to every clock.
 
-Both clocks must run while either reset is asserted. At power-up both resets are asserted together.
+Both clocks must run while either reset is asserted. At power-up both resets are asserted together, and
+``core_rst_n`` is released no earlier than ``ring_rst_n``. A core that left reset first could take a configuration
+from a ring node whose logic has not yet been reset.
 
 Reset timing at the top pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -70,7 +72,9 @@ A core reset alone clears every core-domain state: the line FIFOs, staging, toke
 queues, the scheduler and the credit counter. The ring, its registers and their values are untouched, and the core takes the
 ring's configuration again within 16 ``ring_clk`` cycles of leaving reset. Until then each stream is disabled and every
 bulk queue is disabled, so a queue that software disabled never sends in that window. Status registers keep their last
-values during a core reset and show core values again within 16 ``ring_clk`` cycles after it.
+values during a core reset and show core values again within 16 ``ring_clk`` cycles after it. A status register never
+shows a value that the core did not hold. After power-up it reads its reset value until the core has passed its first
+status to the ring, whatever resets come in between.
 
 A ring reset alone returns every ring register to its reset value and drops any frame on the ring. Traffic goes on with the
 last configuration that reached the core, which keeps it until a new configuration is written over the ring. After a ring reset

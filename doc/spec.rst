@@ -463,6 +463,17 @@ valid bit is set and drops its request, and the ring side then drops the acknowl
 core reset clears the core side. A ring reset clears the ring side and the valid bit, but not the hold bank's data, so
 a ring reset alone leaves the core on its last configuration.
 
+The status snapshot has no reset, because a request that a core reset drops can still reach the ring, which must then
+find the snapshot unchanged. A flag beside it is set when the snapshot is loaded and cleared by a core reset, and
+reaches the ring through a synchronizer of its own. The ring takes a snapshot only while the synchronized flag is set.
+Without the flag, a core reset that drops the first request after power-up after the ring has acknowledged it, but
+before the core has seen the acknowledge, leaves the ring to take a snapshot that was never loaded (design review F12).
+A core reset leaves the snapshot as it was, so a snapshot that the ring takes in the flag's two synchronizer cycles
+after the reset is the last one loaded before it. The flag is set on the edge on which the core drops its request. A
+request can still reach the ring ahead of the flag while two requests are in flight after a short core reset. The ring
+then skips that snapshot and takes the next, so the status is one handshake older but never a value that the core did
+not hold. This does not depend on the ratio of the two clocks.
+
 The valid bit is set only by a write to the node's register 0x00 (``CONTROL`` or ``QUEUE_ENABLE``). If any write set
 it, the first write after a ring reset would carry the reset values of every other register of the node, a rate of 0
 and a disabled stream among them, into running traffic for about 180 core cycles until software had written the rest,
@@ -901,11 +912,15 @@ behind it is in reset (design review F5).
      - R7, S2, F5
    * - ``reset_ring``
      - ring resets alone in mid-traffic, a frame in the first cycle after each, writes before ``CONTROL`` kept on the
-       ring, and a ring reset in each ring cycle of a configuration transfer
-     - R7, F8
+       ring, and a ring reset in each ring cycle of a configuration transfer, then a ring reset, and both resets, at
+       each half ring cycle after a core reset, with status reads checked back to back through each
+     - R7, F8, F12
    * - ``reset_both``
-     - both resets at the minimum length from random start states, and in each ring cycle of a transfer
-     - R7, S2
+     - from a random start state, a power-up with the configuration written before the core leaves reset and a
+       second core reset 11 core cycles into the first handshake, then a second core reset in each core cycle after a
+       core reset with status reads checked back to back, then both resets at the minimum length from random start
+       states, and in each ring cycle of a transfer
+     - R7, S2, F12
    * - ``random``
      - random traffic, configurations, grants and ring frames
      -
@@ -951,14 +966,19 @@ behind it is in reset (design review F5).
      - core resets alone in mid-traffic, credit pulses around both edges, bulk packets cut by the reset
      - R4, R7, S2, S3, S4, F3, F5, F6
    * - ``reset_ring``
-     - ring resets alone in mid-traffic with frames on the ring, the first frame after each reset
-     - R7, F8
+     - ring resets alone in mid-traffic with frames on the ring, the first frame after each reset, then a ring reset,
+       and both resets, at each half ring cycle after a core reset, with status reads of the top node and stream 0
+       checked back to back
+     - R7, F8, F12
    * - ``reset_both``
      - both resets at the minimum length, alone and together, from random traffic states
      - R4, R7, S2, S3, F3
    * - ``reset_crossing``
-     - each reset asserted in each ring cycle of a configuration transfer to the core
-     - F8, F9
+     - from a random start state, a power-up with stream 0 and ``QUEUE_ENABLE`` written before the core leaves reset
+       and a second core reset 11 core cycles into the first handshake, then a second core reset in each core cycle
+       after a core reset with status reads of the top node and stream 0, then each reset asserted in each ring cycle
+       of a configuration transfer to the core
+     - F8, F9, F12
 
 Assertions in the RTL check the grant spacing and that a grant comes only with a request outstanding in the partition,
 and in the top a single source at the OR tree, one grant per cycle, a stream grant only with a request, the uncontended
@@ -978,3 +998,52 @@ The RTL is frozen at commit 40dcf9c. From then on an RTL change needs a reason f
 test, written in its commit, and coverage (90% of lines and branches) runs in CI. The outlines are locked with it: the
 partition's die is 232.4 x 66.4 um with a core of 14,165 um\ :sup:`2`, and the top's die is 345.6 um square with a
 core of 116,472 um\ :sup:`2`.
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 fixes the status snapshot of every ring node (design review F12) as a functional ECO on the routed
+databases of release 1.0. The chip's floorplan revision still awaits package approval, so both revisions ship again.
+The RTL, testbench and scripts of release 1.0 stay as they are, so that make still builds its databases, which are
+the ECO's start. The RTL, constraint and testbench changes are patches (``eco/rtl.patch``, ``eco/constraints.patch``,
+``eco/tb.patch``) that make applies to copies under ``build/fix``. No pipeline stage is added, so every latency of
+the latency budget stays.
+
+The fix adds three flip-flops to each node. The flag that marks the snapshot as loaded stands beside the core's
+request register, on its ``core_clk`` leaf and ahead of it in its scan chain. The two stages of the flag's synchronizer
+stand beside the request's synchronizer, on its ``ring_clk`` leaf, and stay out of the scan chains, as every
+synchronizer does. The ring's status registers take an enable with one more term.
+
+Three scripted stages follow one another, each on the routed database that the one before it wrote:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - stage
+     - change
+     - start
+     - cells touched, at most
+   * - partition
+     - the fix; one database serves the four instances
+     - routed partition of 1.0
+     - 500
+   * - base top
+     - the fix in the top's node, the partitions' new views and GDS, and buffers on the partitions' reset inputs
+     - routed base top of 1.0
+     - 500
+   * - ECO revision
+     - the pin move of release 1.0, run again on the fixed base top
+     - fixed base top
+     - 2,500
+
+A cell counts as touched when it is added, resized, moved or removed. A stage places its new cells with every other
+cell held, routes only the nets whose pins changed, and keeps the clock tree's buffers, the outline and the pins of
+its start. The ceiling of the functional stages is a fifth of the revision's, since each changes about 50 registers'
+enables and adds three flip-flops.
+
+The top drives the partitions' reset inputs, which each partition registers once. The partition's views give each
+input's check arcs as tables over its transition from 5 to 400 ps, and the cells behind the pin are characterised up to
+320 ps. The base top's stage buffers each partition's ``core_rst_n`` and ``ring_rst_n`` beside the pin, so that every
+partition reset pin sees at most 100 ps of transition at SS, well inside both ranges. In release 1.0 they saw 233 to
+350 ps.
