@@ -50,9 +50,8 @@ export CLOCK_PERIOD = 1111
 export TAP_DISTANCE = 25
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
 
-# eight threads on pinned cores, since the machine is shared
-THREADS ?= 8
-CORES ?= 0-7
+# threads and pinned cores, since the machine is shared, and the folders of the own checks
+include flow/setup.mk
 YOSYS = TMPDIR=/tmp taskset -c $(CORES) yosys
 PYTHON_EXE ?= python3
 OPENROAD = taskset -c $(CORES) openroad -no_init -no_splash -exit -threads $(THREADS)

@@ -1,11 +1,24 @@
 .PHONY: eco-revision eco-touched eco-frozen eco-feed-points eco-feed-points-write
 
 # ECO revision of the top, a stage on the base top's signed-off routed database; its own targets
-# run with LEVEL=txs_top, which sets the top's libraries, cells and partition views
-ECO_DIR = build/txs_top_eco
+# run with LEVEL=txs_top, which sets the top's libraries, cells and partition views. It is written
+# to ECO_DIR (flow/setup.mk).
 ECO_BASE_DIR ?= build/txs_top
 ECO_CELL_LIMIT = 2500
 export ECO_SETUP_MARGIN ?= 20
+
+# The partition views come from the level's own partition build unless ECO_PARTITION_DIR names
+# another folder, such as the partition's functional ECO. Such a folder has no stage keys, so the
+# revision is keyed by the content of its views.
+ECO_PARTITION_DIR ?= build/txs_stream
+eco_partition = $(subst build/txs_stream/,$(ECO_PARTITION_DIR)/,$(1))
+eco_partition_env = LEFS="$(call eco_partition,$(LEFS))" LIBS_SLOW="$(call eco_partition,$(LIBS_SLOW))" \
+  LIBS_FAST="$(call eco_partition,$(LIBS_FAST))" PARTITION_GDS=$(call eco_partition,$(PARTITION_GDS))
+eco_partition_views = $(addprefix $(ECO_PARTITION_DIR)/,txs_stream.lef txs_stream_SS.lib txs_stream_FF.lib final.gds)
+ifneq ($(ECO_PARTITION_DIR),build/txs_stream)
+eco_partition_items = $(foreach view,$(eco_partition_views),made:$(view)=$(firstword $(shell sha256sum $(view) 2>/dev/null))) \
+  $(foreach name,LEFS LIBS_SLOW LIBS_FAST PARTITION_GDS,$(call quote,set:$(name)=$(call eco_partition,$($(name)))))
+endif
 
 # the stage and the GDS log to the revision's own folder, never to the base's
 eco_revision_OUTPUTS = $(addprefix $(ECO_DIR)/,final.odb final.def final.v final.spef eco_cells.txt final.gds)
@@ -20,7 +33,7 @@ eco_revision_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_I
 eco_revision_ITEMS = script:eco/txs_top_eco.tcl script:flow/gds.py $(call quote,set:ECO_SDC=constraints/txs_top.func_eco.sdc) \
   $(call quote,set:ECO_PINS=flow/pins/txs_top_eco.pins) \
   $(foreach name,$(eco_revision_SETTINGS),$(call quote,set:$(name)=$($(name)))) \
-  input:$(ECO_BASE_DIR)/final.odb input:$(ECO_BASE_DIR)/final.spef $(partition_keys)
+  input:$(ECO_BASE_DIR)/final.odb input:$(ECO_BASE_DIR)/final.spef $(partition_keys) $(eco_partition_items)
 ifneq ($(filter eco-revision $(ECO_DIR)/%,$(MAKECMDGOALS)),)
 eco_revision_STATE := $(shell $(STAGE_KEY) eco_revision $(ECO_DIR)/eco_revision.key check $(eco_revision_OUTPUTS) -- \
   $(eco_revision_ITEMS))
@@ -32,13 +45,17 @@ eco-revision: $(eco_revision_OUTPUTS)
 $(eco_revision_OUTPUTS) &: $(if $(filter stale,$(word 2,$(eco_revision_STATE))),FORCE)
 	@[ -f $(ECO_BASE_DIR)/final.odb ] && [ -f $(ECO_BASE_DIR)/final.spef ] || \
 	  { echo "the base top's routed database is missing in $(ECO_BASE_DIR): make LEVEL=txs_top finish"; exit 1; }
+	@for view in $(eco_partition_views); do \
+	  [ -f $$view ] || { echo "the partition's view $$view is missing"; exit 1; }; \
+	done
 	@mkdir -p $(ECO_DIR)
 	@echo "txs_top_eco: ECO revision runs, $$($(STAGE_KEY) eco_revision $(ECO_DIR)/eco_revision.key changes -- \
 	  $(eco_revision_ITEMS))"
 	@rm -f $(ECO_DIR)/eco_revision.key
 	$(call run,eco_revision,env BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE_DIR)/final.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/final.spef \
-	  ECO_SDC=constraints/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins $(OPENROAD) eco/txs_top_eco.tcl)
-	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $(ECO_DIR)/final.gds)
+	  ECO_SDC=constraints/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins $(eco_partition_env) \
+	  $(OPENROAD) eco/txs_top_eco.tcl)
+	$(call run,gds,env $(eco_partition_env) $(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $(ECO_DIR)/final.gds)
 	@$(STAGE_KEY) eco_revision $(ECO_DIR)/eco_revision.key record $(word 1,$(eco_revision_STATE)) -- $(eco_revision_ITEMS)
 	@printf '%s\n' $(foreach name,$(eco_revision_SETTINGS),$(call quote,$(name) = $($(name)))) \
 	  > $(ECO_DIR)/eco_revision.settings

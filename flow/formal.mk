@@ -1,5 +1,4 @@
 FORMAL_DIR ?= build/formal
-FORMAL_CORES ?= 13-14
 FORMAL_UNITS = txs_packetizer txs_append txs_stream txs_request
 
 .PHONY: formal

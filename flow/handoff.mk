@@ -3,9 +3,9 @@
 # hand-off views of both revisions of the top, each from its own routed database and the partition
 # that it was built on
 HANDOFF_DIR ?= build/handoff
-HANDOFF_BASE_DIR ?= build/txs_top
-HANDOFF_ECO_DIR ?= build/txs_top_eco
-HANDOFF_PARTITION_DIR ?= build/txs_stream
+HANDOFF_BASE_DIR ?= $(BASE_DIR)
+HANDOFF_ECO_DIR ?= $(ECO_DIR)
+HANDOFF_PARTITION_DIR ?= $(PARTITION_DIR)
 HANDOFF_ECO_PARTITION_DIR ?= $(HANDOFF_PARTITION_DIR)
 HANDOFF_REVISIONS ?= txs_top txs_top_eco
 

@@ -1,7 +1,7 @@
 .PHONY: signoff flat-timing clock-tree targets ir-shares feed-points feed-points-write view-correlation
 
 OWN_CHECKS = build/own_checks
-STA = taskset -c $(CORES) sta -no_init -no_splash -exit -threads $(THREADS)
+STA = taskset -c $(SIGNOFF_CORES) sta -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 PENDING ?= signoff/pending
@@ -10,42 +10,66 @@ PENDING ?= signoff/pending
 # it pass, as the command's OPEN verdict does
 OPEN_PASSES ?= 0
 
+# revisions of the top, each with its folder and modes; txs_stream stands for the partition alone
+REVISIONS = txs_top txs_top_eco
+revision_dir_txs_stream = $(PARTITION_DIR)
+revision_dir_txs_top = $(BASE_DIR)
+revision_dir_txs_top_eco = $(ECO_DIR)
+revision_modes_txs_stream = func shift
+revision_modes_txs_top = func shift
+revision_modes_txs_top_eco = func_eco shift_eco
+folders_txs_stream = $(PARTITION_DIR)
+folders_txs_top = $(BASE_DIR) on $(PARTITION_DIR)
+folders_txs_top_eco = $(ECO_DIR) on $(PARTITION_DIR)
+
 # kit and SRAM views of one corner, for sessions that hold both levels
 flat_libs = $(call cell_libs,$(1)) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x256.lib
 
-# one sta session: script, corner, mode, and the hierarchy or the partition alone
+# one sta session: script, revision, corner and mode
 define flat_session
-( log=$(OWN_CHECKS)/$(1)_$(4)_$(2)_$(3).log; \
-  env CORNER=$(2) CORNER_LIBS="$(call flat_libs,$(2))" SCOPE=$(4) \
-    MODE_SDC=constraints/$(if $(filter hierarchy,$(4)),txs_top,txs_stream).$(3).sdc \
-    REPORT=$(OWN_CHECKS)/$(1)_$(4)_$(2)_$(3).rpt $(STA) scripts/$(1).tcl > $$log 2>&1; code=$$?; \
+( log=$(OWN_CHECKS)/$(1)_$(2)_$(3)_$(4).log; \
+  env REVISION=$(2) CORNER=$(3) CORNER_LIBS="$(call flat_libs,$(3))" \
+    SCOPE=$(if $(filter txs_stream,$(2)),partition,hierarchy) PARTITION_BUILD=$(PARTITION_DIR) \
+    TOP_BUILD=$(revision_dir_$(2)) MODE_SDC=$(CONSTRAINTS_DIR)/$(if $(filter txs_stream,$(2)),txs_stream,txs_top).$(4).sdc \
+    REPORT=$(OWN_CHECKS)/$(1)_$(2)_$(3)_$(4).rpt $(STA) scripts/$(1).tcl > $$log 2>&1; code=$$?; \
   grep -E '^(PASS|FAIL|INFO) ' $$log; \
   if [ $$code -ne 0 ] && ! grep -q '^FAIL' $$log; then tail -5 $$log; fi; \
   [ $$code -eq 0 ] )
 endef
 
-# setup at the slow corner and hold at the fast one, both netlists with each copy's parasitics
+# setup at the slow corner and hold at the fast one in the revision's modes, both netlists with
+# each copy's parasitics
 flat_timing = mkdir -p $(OWN_CHECKS); status=0; \
-  $(foreach corner,SS FF,$(foreach mode,func shift,$(call flat_session,flat_timing,$(corner),$(mode),hierarchy) || status=1;)) \
+  $(foreach corner,SS FF,$(foreach mode,$(revision_modes_$(1)), \
+    $(call flat_session,flat_timing,$(1),$(corner),$(mode)) || status=1;)) \
   [ $$status -eq 0 ]
 
-# insertion, skew and slew of the clock trees through the hierarchy, and of the partition alone
-CLOCK_SCOPES ?= hierarchy partition
+# insertion, skew and slew of the clock trees through the hierarchy of a revision, or of the
+# partition alone
 clock_tree = mkdir -p $(OWN_CHECKS); status=0; \
-  $(foreach scope,$(CLOCK_SCOPES),$(foreach corner,SS FF,$(foreach mode,func shift, \
-    $(call flat_session,clock_tree,$(corner),$(mode),$(scope)) || status=1;))) \
+  $(foreach corner,SS FF,$(foreach mode,$(revision_modes_$(1)), \
+    $(call flat_session,clock_tree,$(1),$(corner),$(mode)) || status=1;)) \
   [ $$status -eq 0 ]
 
-targets = mkdir -p $(OWN_CHECKS); $(OPENROAD) scripts/targets.tcl > $(OWN_CHECKS)/targets.log 2>&1; code=$$?; \
-  grep -E '^(PASS|FAIL|INFO) ' $(OWN_CHECKS)/targets.log; \
-  if [ $$code -ne 0 ] && ! grep -q '^FAIL' $(OWN_CHECKS)/targets.log; then tail -5 $(OWN_CHECKS)/targets.log; fi; \
+# utilization, outlines, gaps, SLVT share and cells of a revision with its partition
+targets = mkdir -p $(OWN_CHECKS); log=$(OWN_CHECKS)/targets_$(1).log; \
+  env REVISION=$(1) PARTITION_ODB=$(PARTITION_DIR)/final.odb TOP_ODB=$(revision_dir_$(1))/final.odb \
+    $(OPENROAD) scripts/targets.tcl > $$log 2>&1; code=$$?; \
+  grep -E '^(PASS|FAIL|INFO) ' $$log; \
+  if [ $$code -ne 0 ] && ! grep -q '^FAIL' $$log; then tail -5 $$log; fi; \
   [ $$code -eq 0 ]
 
-ir_shares = $(PYTHON_EXE) scripts/ir_shares.py $(foreach level,txs_stream txs_top,$(level)=$(SIGNOFF_OUT)/$(level)/report.json)
+# each rail's drop of a revision and of the partition, from their sign-off reports, which must have
+# judged the databases now in their folders
+ir_shares = $(PYTHON_EXE) scripts/ir_shares.py txs_stream=$(SIGNOFF_OUT)/txs_stream/report.json \
+  $(1)=$(SIGNOFF_OUT)/$(1)/report.json --build txs_stream=$(PARTITION_DIR) --build $(1)=$(revision_dir_$(1))
+
+# every revision in turn, failing at the end if one failed
+each_revision = status=0; $(foreach revision,$(2),( $(call $(1),$(revision)) ) || status=1;) [ $$status -eq 0 ]
 
 # the top's feed points in its sign-off configuration, below a marker line, drawn from its power grid
 FEED_POINTS_TOML = signoff/txs_top.toml
-FEED_POINTS_DB ?= build/txs_top/final.odb
+FEED_POINTS_DB ?= $(BASE_DIR)/final.odb
 FEED_POINTS_MARKER = ^\# feed points:
 feed_points_new = mkdir -p $(OWN_CHECKS); \
   env DB=$(FEED_POINTS_DB) FEED_LAYER=M7 FEED_PITCH=10.8 OUTPUT=$(OWN_CHECKS)/feed_points.toml \
@@ -54,8 +78,8 @@ feed_points = $(feed_points_new); \
   sed -n '/$(FEED_POINTS_MARKER)/,$$p' $(FEED_POINTS_TOML) | tail -n +2 > $(OWN_CHECKS)/feed_points.committed; \
   if [ ! -s $(OWN_CHECKS)/feed_points.committed ]; then echo "FAIL  no feed points in $(FEED_POINTS_TOML)"; exit 1; fi; \
   if cmp -s $(OWN_CHECKS)/feed_points.toml $(OWN_CHECKS)/feed_points.committed; then \
-    echo "PASS  feed points in $(FEED_POINTS_TOML) match the power grid"; \
-  else echo "FAIL  feed points in $(FEED_POINTS_TOML) differ from the power grid (make feed-points-write)"; exit 1; fi
+    echo "PASS  feed points in $(FEED_POINTS_TOML) match the power grid of $(FEED_POINTS_DB)"; \
+  else echo "FAIL  feed points in $(FEED_POINTS_TOML) differ from the power grid of $(FEED_POINTS_DB) (make feed-points-write)"; exit 1; fi
 
 feed-points:
 	@$(feed_points)
@@ -65,47 +89,66 @@ feed-points-write:
 	sed -n '1,/$(FEED_POINTS_MARKER)/p' $(FEED_POINTS_TOML) > $(OWN_CHECKS)/feed_points.head; \
 	cat $(OWN_CHECKS)/feed_points.head $(OWN_CHECKS)/feed_points.toml > $(FEED_POINTS_TOML)
 
-flat-timing:
-	@$(flat_timing)
-
-# the partition's views against flat timing, port group by port group, at both corners in both modes
-view_correlation = mkdir -p $(OWN_CHECKS); env SS_LIBS="$(call flat_libs,SS)" FF_LIBS="$(call flat_libs,FF)" \
-  OUT=$(OWN_CHECKS)/view_correlation $(STA) scripts/view_correlation.tcl
+# the partition's views against flat timing of the base top, port group by port group, at both
+# corners in both modes
+view_correlation = mkdir -p $(OWN_CHECKS); env PARTITION_BUILD=$(PARTITION_DIR) TOP_BUILD=$(BASE_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
+  SS_LIBS="$(call flat_libs,SS)" FF_LIBS="$(call flat_libs,FF)" OUT=$(OWN_CHECKS)/view_correlation \
+  $(STA) scripts/view_correlation.tcl
 
 view-correlation:
 	@$(view_correlation)
 
+# each check for every revision, or for one (flat-timing-txs_top_eco); the clock trees also for
+# the partition alone (clock-tree-txs_stream)
+.PHONY: $(foreach check,flat-timing targets ir-shares,$(addprefix $(check)-,$(REVISIONS))) \
+  $(addprefix clock-tree-,txs_stream $(REVISIONS))
+
+flat-timing:
+	@$(call each_revision,flat_timing,$(REVISIONS))
+
 clock-tree:
-	@$(clock_tree)
+	@$(call each_revision,clock_tree,txs_stream $(REVISIONS))
 
 targets:
-	@$(targets)
+	@$(call each_revision,targets,$(REVISIONS))
 
 ir-shares:
-	@$(ir_shares)
+	@$(call each_revision,ir_shares,$(REVISIONS))
+
+$(addprefix flat-timing-,$(REVISIONS)): flat-timing-%:
+	@$(call flat_timing,$*)
+
+$(addprefix clock-tree-,txs_stream $(REVISIONS)): clock-tree-%:
+	@$(call clock_tree,$*)
+
+$(addprefix targets-,$(REVISIONS)): targets-%:
+	@$(call targets,$*)
+
+$(addprefix ir-shares-,$(REVISIONS)): ir-shares-%:
+	@$(call ir_shares,$*)
 
 # make signoff: each step leaves its verdict in a file of its own under $(RESULTS), and a step waits only
 # for the steps whose results it reads, so that make -j runs independent steps side by side: the
-# partition's sign-off beside the top's build, the top's beside the ECO revision's, the proofs and
-# simulations beside both. A step runs whatever failed before it; the summary decides at the end.
-# Builds keep the cores $(CORES), sign-off runs $(SIGNOFF_CORES), proofs and simulations their own.
+# partition's fix and sign-off beside the 1.0 top's build, the base top's sign-off and checks beside the
+# ECO revision's build, the proofs and simulations beside them all. A step runs whatever failed before
+# it; the summary decides at the end. Builds keep the cores $(CORES), sign-off runs and the timing checks
+# take $(SIGNOFF_CORES), proofs and simulations their own.
 RESULTS = $(OWN_CHECKS)/results
 SUMMARY = $(OWN_CHECKS)/signoff.txt
-SIGNOFF_JOBS ?= 3
-SIGNOFF_CORES ?= 8-11
 
 define step
 @echo "make signoff: $(1)"; if ( $(2) ); then echo "PASS  $(1)" > $@; else echo "FAIL  $(1)" > $@; fi; \
   echo "make signoff: $$(cat $@)"
 endef
 
-# an own check that fails is open while the pending list names its target
+# an own check that fails is open while the pending list names its step; the verdict names the
+# folders that the check read
 define own_step
 @echo "make signoff: $(1)"; if ( $(2) ); then result=PASS; else result=FAIL; fi; \
   listed=$$(grep -s -c -E '^$(1)[[:space:]]' $(PENDING)); \
   if [ $$result = FAIL ] && [ "$${listed:-0}" -gt 0 ]; then result=OPEN; fi; \
   if [ $$result = PASS ] && [ "$${listed:-0}" -gt 0 ]; then result=FAIL; echo "$(PENDING) lists $(1), which passed"; fi; \
-  echo "$$result  $(1)" > $@; echo "make signoff: $$result  $(1)"
+  echo "$$result  $(1)$(if $(3),  $(3))" > $@; echo "make signoff: $$(cat $@)"
 endef
 
 define signoff_level
@@ -119,56 +162,83 @@ define signoff_level
 endef
 
 # the steps in the summary's order
-SIGNOFF_STEPS = build-txs_stream build-txs_top build-txs_top_eco handoff \
-  signoff-txs_stream signoff-txs_top signoff-txs_top_eco \
-  scan-flush four-state formal flat-timing view-correlation handoff-correlation clock-tree targets \
-  ir-shares feed-points eco-touched eco-frozen eco-feed-points
+revision_checks = scan-flush four-state flat-timing clock-tree targets ir-shares
+SIGNOFF_STEPS = build-txs_stream build-txs_top build-txs_stream_fix build-txs_top_fix build-txs_top_eco handoff \
+  signoff-txs_stream signoff-txs_top signoff-txs_top_eco fix-touched fix-frozen formal \
+  scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream \
+  $(addsuffix -txs_top,$(revision_checks)) view-correlation feed-points \
+  $(addsuffix -txs_top_eco,$(revision_checks)) eco-touched eco-frozen eco-feed-points handoff-correlation
 SIGNOFF_RESULTS = $(addprefix $(RESULTS)/,$(SIGNOFF_STEPS))
 
-# builds run one stage at a time (-j1): each stage takes the cores $(CORES)
+# Builds run one stage at a time (-j1), each stage on the cores $(CORES): the 1.0 partition and top,
+# the functional ECO of each, and the ECO revision on the fixed base with the fixed partition's views.
+# The partition's ECO runs beside the 1.0 top's build, so it may take every core.
 $(RESULTS)/build-txs_stream:
 	$(call step,build txs_stream,$(MAKE) -j1 LEVEL=txs_stream gds timing views)
 $(RESULTS)/build-txs_top: $(RESULTS)/build-txs_stream
 	$(call step,build txs_top,$(MAKE) -j1 LEVEL=txs_top gds timing)
-$(RESULTS)/build-txs_top_eco: $(RESULTS)/build-txs_top
-	$(call step,build txs_top_eco,$(MAKE) -j1 LEVEL=txs_top eco-revision)
+$(RESULTS)/build-txs_stream_fix: $(RESULTS)/build-txs_stream
+	$(call step,build txs_stream_fix,$(MAKE) -j1 LEVEL=txs_stream fix-partition CORES=$(SIDE_CORES) THREADS=$(SIDE_THREADS))
+$(RESULTS)/build-txs_top_fix: $(RESULTS)/build-txs_top $(RESULTS)/build-txs_stream_fix
+	$(call step,build txs_top_fix,$(MAKE) -j1 LEVEL=txs_top fix-top)
+$(RESULTS)/build-txs_top_eco: $(RESULTS)/build-txs_top_fix
+	$(call step,build txs_top_eco,$(MAKE) -j1 LEVEL=txs_top eco-revision ECO_BASE_DIR=$(BASE_DIR) \
+	  ECO_PARTITION_DIR=$(PARTITION_DIR))
 $(RESULTS)/handoff: $(RESULTS)/build-txs_top_eco
 	$(call step,handoff,$(MAKE) -j1 handoff)
 
-# the top's and the ECO revision's `levels` read the partition's report
-$(RESULTS)/signoff-txs_stream: $(RESULTS)/build-txs_stream
+# the tops' `levels` read the partition's report
+$(RESULTS)/signoff-txs_stream: $(RESULTS)/build-txs_stream_fix
 	$(call signoff_level,txs_stream)
-$(RESULTS)/signoff-txs_top: $(RESULTS)/build-txs_top $(RESULTS)/signoff-txs_stream
+$(RESULTS)/signoff-txs_top: $(RESULTS)/build-txs_top_fix $(RESULTS)/signoff-txs_stream
 	$(call signoff_level,txs_top)
 $(RESULTS)/signoff-txs_top_eco: $(RESULTS)/build-txs_top_eco $(RESULTS)/signoff-txs_stream
 	$(call signoff_level,txs_top_eco)
 
-$(RESULTS)/scan-flush: $(RESULTS)/build-txs_top
-	$(call own_step,scan-flush,$(MAKE) -j1 scan-flush)
-$(RESULTS)/four-state: $(RESULTS)/build-txs_top
-	$(call own_step,four-state,$(MAKE) -j1 four-state)
+# each check waits for the build of what it reads
+$(addprefix $(RESULTS)/,scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream): $(RESULTS)/build-txs_stream_fix
+$(addprefix $(RESULTS)/,$(addsuffix -txs_top,$(filter-out ir-shares,$(revision_checks))) view-correlation feed-points \
+  fix-touched fix-frozen): $(RESULTS)/build-txs_top_fix
+$(addprefix $(RESULTS)/,$(addsuffix -txs_top_eco,$(filter-out ir-shares,$(revision_checks))) eco-touched eco-frozen \
+  eco-feed-points): $(RESULTS)/build-txs_top_eco
+$(RESULTS)/ir-shares-txs_top: $(RESULTS)/signoff-txs_stream $(RESULTS)/signoff-txs_top
+$(RESULTS)/ir-shares-txs_top_eco: $(RESULTS)/signoff-txs_stream $(RESULTS)/signoff-txs_top_eco
+$(RESULTS)/handoff-correlation: $(RESULTS)/handoff
+
+$(addprefix $(RESULTS)/scan-flush-,txs_stream $(REVISIONS)): $(RESULTS)/scan-flush-%:
+	$(call own_step,scan-flush-$*,$(MAKE) -j1 --no-print-directory -f flow/sim.mk scan-flush-$*,$(folders_$*))
+$(addprefix $(RESULTS)/four-state-,txs_stream $(REVISIONS)): $(RESULTS)/four-state-%:
+	$(call own_step,four-state-$*,$(MAKE) -j1 --no-print-directory -f flow/sim.mk four-state-$*,$(folders_$*))
+$(addprefix $(RESULTS)/flat-timing-,$(REVISIONS)): $(RESULTS)/flat-timing-%:
+	$(call own_step,flat-timing-$*,$(call flat_timing,$*),$(folders_$*))
+$(addprefix $(RESULTS)/clock-tree-,txs_stream $(REVISIONS)): $(RESULTS)/clock-tree-%:
+	$(call own_step,clock-tree-$*,$(call clock_tree,$*),$(folders_$*))
+$(addprefix $(RESULTS)/targets-,$(REVISIONS)): $(RESULTS)/targets-%:
+	$(call own_step,targets-$*,$(call targets,$*),$(folders_$*))
+$(addprefix $(RESULTS)/ir-shares-,$(REVISIONS)): $(RESULTS)/ir-shares-%:
+	$(call own_step,ir-shares-$*,$(call ir_shares,$*),$(SIGNOFF_OUT)/$* and $(SIGNOFF_OUT)/txs_stream)
+
+$(RESULTS)/fix-touched:
+	$(call own_step,fix-touched,$(MAKE) -j1 fix-touched,$(folders_txs_top))
+$(RESULTS)/fix-frozen:
+	$(call own_step,fix-frozen,$(MAKE) -j1 fix-frozen,$(folders_txs_top))
 $(RESULTS)/formal:
 	$(call own_step,formal,$(MAKE) -j1 formal)
-$(RESULTS)/flat-timing: $(RESULTS)/build-txs_top
-	$(call own_step,flat-timing,$(flat_timing))
-$(RESULTS)/view-correlation: $(RESULTS)/build-txs_top
-	$(call own_step,view-correlation,$(view_correlation))
-$(RESULTS)/handoff-correlation: $(RESULTS)/handoff
-	$(call own_step,handoff-correlation,$(handoff_correlation))
-$(RESULTS)/clock-tree: $(RESULTS)/build-txs_top
-	$(call own_step,clock-tree,$(clock_tree))
-$(RESULTS)/targets: $(RESULTS)/build-txs_top
-	$(call own_step,targets,$(targets))
-$(RESULTS)/ir-shares: $(RESULTS)/signoff-txs_stream $(RESULTS)/signoff-txs_top
-	$(call own_step,ir-shares,$(ir_shares))
-$(RESULTS)/feed-points: $(RESULTS)/build-txs_top
-	$(call own_step,feed-points,$(feed_points))
-$(RESULTS)/eco-touched: $(RESULTS)/build-txs_top_eco
-	$(call own_step,eco-touched,$(eco_touched))
-$(RESULTS)/eco-frozen: $(RESULTS)/build-txs_top_eco
-	$(call own_step,eco-frozen,$(eco_frozen))
-$(RESULTS)/eco-feed-points: $(RESULTS)/build-txs_top_eco
-	$(call own_step,eco-feed-points,$(MAKE) -j1 --no-print-directory eco-feed-points)
+$(RESULTS)/view-correlation:
+	$(call own_step,view-correlation,$(view_correlation),$(folders_txs_top))
+$(RESULTS)/handoff-correlation:
+	$(call own_step,handoff-correlation,$(handoff_correlation),$(HANDOFF_DIR))
+$(RESULTS)/feed-points:
+	$(call own_step,feed-points,$(feed_points),$(FEED_POINTS_DB))
+
+# the revision's own checks against the base that it was made from
+$(RESULTS)/eco-touched $(RESULTS)/eco-frozen: private ECO_BASE_DIR = $(BASE_DIR)
+$(RESULTS)/eco-touched:
+	$(call own_step,eco-touched,$(eco_touched),$(ECO_DIR) against $(BASE_DIR))
+$(RESULTS)/eco-frozen:
+	$(call own_step,eco-frozen,$(eco_frozen),$(ECO_DIR) against $(BASE_DIR))
+$(RESULTS)/eco-feed-points:
+	$(call own_step,eco-feed-points,$(MAKE) -j1 --no-print-directory eco-feed-points,$(ECO_DIR))
 
 # a step's file missing after the run is a step that did not end, and fails
 signoff:

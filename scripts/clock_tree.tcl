@@ -142,7 +142,7 @@ foreach clock {core_clk ring_clk} {
     report_item [expr {$insertion <= $insertion_limit}] "insertion $clock $session" \
       "$text (at most $insertion_limit ps)"
   } else {
-    puts [format "%-5s %-28s %s" INFO "insertion $clock $session" $text]
+    puts [format "%-5s %-11s %-28s %s" INFO $revision "insertion $clock $session" $text]
   }
 
   if {[info exists worst($clock)]} {
@@ -157,7 +157,7 @@ foreach clock {core_clk ring_clk} {
   if {$clock eq "core_clk"} {
     report_item [expr {$skew <= $skew_limit}] "skew $clock $session" "$text (at most $skew_limit ps)"
   } else {
-    puts [format "%-5s %-28s %s" INFO "skew $clock $session" $text]
+    puts [format "%-5s %-11s %-28s %s" INFO $revision "skew $clock $session" $text]
   }
 }
 

@@ -1,6 +1,8 @@
 set misses 0
+set scope [expr {[info exists ::env(SCOPE)] ? $::env(SCOPE) : "hierarchy"}]
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : ($scope eq "hierarchy" ? "txs_top" : "txs_stream")}]
 proc report_item {passed name text} {
-  puts [format "%-5s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
+  puts [format "%-5s %-11s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $::revision $name $text]
   if {!$passed} {
     incr ::misses
   }
@@ -32,7 +34,6 @@ proc limit {name planned} {
 
 set corner $::env(CORNER)
 set mode [string range [file extension [file rootname $::env(MODE_SDC)]] 1 end]
-set scope [expr {[info exists ::env(SCOPE)] ? $::env(SCOPE) : "hierarchy"}]
 set partition_build [expr {[info exists ::env(PARTITION_BUILD)] ? $::env(PARTITION_BUILD) : "build/txs_stream"}]
 set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/txs_top"}]
 set copies {u_stream0 u_stream1 u_stream2 u_stream3}
@@ -46,6 +47,7 @@ foreach file [concat $inputs $::env(CORNER_LIBS)] {
     stop "$file is missing"
   }
 }
+puts [format "%-5s %-11s %-28s %s" INFO $revision read [join [lrange $inputs 1 end] {, }]]
 
 # kit and SRAM views of one corner
 suppress_msg 1212
@@ -101,7 +103,7 @@ if {[llength $loaded]} {
   stop "[llength $loaded] drivers with loads and without all their parasitics: [join [lrange $loaded 0 4] {, }]"
 }
 if {$unloaded} {
-  puts [format "%-5s %-28s %s" INFO read "$unloaded drivers without a load and without parasitics"]
+  puts [format "%-5s %-11s %-28s %s" INFO $revision read "$unloaded drivers without a load and without parasitics"]
 }
 
 source scripts/escaped_names.tcl
@@ -122,7 +124,8 @@ set core_period [get_property [get_clocks core_clk] period]
 if {$scope eq "hierarchy"} {
   foreach copy $copies {
     captured {current_instance $copy}
-    set request_sync [get_cells {u_stream_regs.u_config_crossing.u_request_sync.stage?0?*}]
+    set request_sync [concat [get_cells {u_stream_regs.u_config_crossing.u_request_sync.stage?0?*}] \
+      [get_cells -quiet {u_stream_regs.u_config_crossing.u_loaded_sync.stage?0?*}]]
     set acknowledge_sync [get_cells {u_stream_regs.u_config_crossing.u_acknowledge_sync.stage?0?*}]
     set ring_hold [get_cells {u_stream_regs.u_config_crossing.hold_config* u_stream_regs.u_config_crossing.hold_valid_reg}]
     set core_hold [get_cells u_stream_regs.u_config_crossing.core_status_hold*]

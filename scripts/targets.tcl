@@ -1,6 +1,7 @@
 set misses 0
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "txs_top"}]
 proc report_item {passed name text} {
-  puts [format "%-5s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
+  puts [format "%-5s %-11s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $::revision $name $text]
   if {!$passed} {
     incr ::misses
   }
@@ -56,8 +57,11 @@ proc census {block} {
   return $counts
 }
 
-set partition [open_level [expr {[info exists ::env(PARTITION_ODB)] ? $::env(PARTITION_ODB) : "build/txs_stream/final.odb"}]]
-set top [open_level [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "build/txs_top/final.odb"}]]
+set partition_odb [expr {[info exists ::env(PARTITION_ODB)] ? $::env(PARTITION_ODB) : "build/txs_stream/final.odb"}]
+set top_odb [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "build/txs_top/final.odb"}]
+puts [format "%-5s %-11s %-24s %s" INFO $revision read "$top_odb, $partition_odb"]
+set partition [open_level $partition_odb]
+set top [open_level $top_odb]
 set counts {}
 if {$partition ne ""} {
   dict set counts txs_stream [census $partition]

@@ -1,5 +1,6 @@
 set partition_build [expr {[info exists ::env(PARTITION_BUILD)] ? $::env(PARTITION_BUILD) : "build/txs_stream"}]
 set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/txs_top"}]
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 set copies {u_stream0 u_stream1 u_stream2 u_stream3}
 
 # port groups of the partition, each with its direction
@@ -165,7 +166,7 @@ foreach mode $modes {
       set ::env(SIDE) $side
       set ::env(CORNER) $corner
       set ::env(CORNER_LIBS) $::env(${corner}_LIBS)
-      set ::env(MODE_SDC) constraints/txs_top.$mode.sdc
+      set ::env(MODE_SDC) $constraints/txs_top.$mode.sdc
       set ::env(SCOPE) hierarchy
       set ::env(PARTITION_BUILD) $partition_build
       set ::env(TOP_BUILD) $top_build
