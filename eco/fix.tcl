@@ -155,10 +155,11 @@ foreach object $held {
 }
 report_fix_timing "After repair of the new cells' nets" [concat $register_names $added_names]
 
-# new cells legalized, every other cell locked where it is; the new registers are legalized with them
+# new and resized cells legalized, every other cell locked where it is
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $base [$inst getName]]} continue
+  if {[lindex [dict get $base [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }

@@ -148,3 +148,21 @@ fix-frozen:
 	$(call fix_frozen,txs_stream,$(FIX_PARTITION_BASE),$(FIX_PARTITION_DIR)) \
 	$(call fix_frozen,txs_top,$(FIX_TOP_BASE),$(FIX_TOP_DIR)) \
 	exit $$status
+
+# worst slack of each port group before and after each fix stage, setup at SS and hold at FF in mode
+# func, each database with its own constraints; the top reads the partition views it was built with
+define fix_ports
+  env DESIGN=$(1) LABEL=$(5) NETLIST=$(2)/final.v SPEF=$(2)/final.spef MODE_SDC=$(3)/$(1).func.sdc CORNER=$(6) \
+    CORNER_LIBS="$(call flat_libs,$(6)) $(if $(filter txs_top,$(1)),$(4)/txs_stream_$(6).lib)" \
+    $(STA) scripts/port_groups.tcl > $(OWN_CHECKS)/fix_ports_$(5)_$(6).log 2>&1 || status=1; \
+  grep -E '^(INFO|FAIL) ' $(OWN_CHECKS)/fix_ports_$(5)_$(6).log;
+endef
+
+.PHONY: fix-ports
+fix-ports:
+	@mkdir -p $(OWN_CHECKS); status=0; \
+	$(foreach corner,SS FF,$(call fix_ports,txs_stream,$(FIX_PARTITION_BASE),constraints,,partition_1.0,$(corner)) \
+	  $(call fix_ports,txs_stream,$(FIX_PARTITION_DIR),$(FIX_DIR)/constraints,,partition_1.1,$(corner)) \
+	  $(call fix_ports,txs_top,$(FIX_TOP_BASE),constraints,$(FIX_PARTITION_BASE),top_1.0,$(corner)) \
+	  $(call fix_ports,txs_top,$(FIX_TOP_DIR),$(FIX_DIR)/constraints,$(FIX_PARTITION_DIR),top_1.1,$(corner))) \
+	exit $$status

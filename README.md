@@ -107,10 +107,13 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
-    make ci                                  # the test command: model, benches with mutants and coverage, flow through global placement, early sign-off, floorplan check
-    make signoff                             # both levels and the ECO revision to GDS, the sign-off command at each, and the project's own checks
+    make ci                                  # the test command: model, benches with mutants and coverage on the patched copies, flow through global placement, early sign-off, floorplan check
+    make signoff                             # the 1.0 levels to GDS, the fix stages, the ECO revision, hand-off views, the sign-off command at each level and the own checks
     make signoff SIGNOFF_FLAGS=--record      # the same, writing the sign-off figures to runs/signoff.csv (the reference run)
     signoff run signoff/txs_top.toml --release --out build/release/txs_top   # a release run, after the reference run
+    make eco-sources                         # the patches of eco/ applied to copies of rtl/, constraints/ and tb/ in build/fix
+    make LEVEL=txs_stream fix-partition      # the partition's fix stage on its routed 1.0 database, with its views
+    make LEVEL=txs_top fix-top               # the base top's fix stage on its routed 1.0 database
     make formal                              # proofs on the units of the surviving mutants
     make view-correlation                    # the partition's views against flat timing, per port group
     make flow-place                          # both levels through placement
@@ -118,10 +121,14 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     make LEVEL=txs_stream place              # one level, one stage
     signoff run signoff/txs_stream.toml      # sign-off of a level (after the layout exists)
 
-`make signoff` runs its steps side by side (`SIGNOFF_JOBS`, 3 by default), each when the steps whose results it reads
-have ended: the builds one stage at a time on the cores `CORES` (0-7) with `THREADS` (8), the sign-off command on
-`SIGNOFF_CORES` (8-11), the proofs and simulations on 12-14. It was run on a machine of 15 cores and 47 GB. Each step's
-verdict stands in `build/own_checks/results/`, and the summary in `build/own_checks/signoff.txt`.
+`make signoff` runs its steps side by side, each when the steps whose results it reads have ended. Its defaults follow
+the cores that make may use (`flow/setup.mk`): the builds one stage at a time on the first eight (`CORES`, `THREADS`),
+the partition's fix beside the top's build on the rest (`SIDE_CORES`), the sign-off command and the own timing checks
+on all of them (`SIGNOFF_CORES`), one step for every four cores (`SIGNOFF_JOBS`), simulations on the last three and
+proofs on the last two. Each can be set on the command line. On a machine of 15 cores and 47 GB that is 0 to 7 for the
+builds, 8 to 14 beside them, 0 to 14 for sign-off and 4 steps; the stage times of the 1.0 build and of the fix stages
+put the run at about 3 to 4 hours, which no run has yet measured. Each step's verdict stands in
+`build/own_checks/results/`, and the summary in `build/own_checks/signoff.txt`.
 
 `build/` holds every generated file and is not part of the repository. A stage runs again when the content of its inputs
 changes (scripts and the flow files they source, settings, named files, the stages before it), not their dates.
