@@ -130,7 +130,7 @@ define fix_touched
 endef
 define fix_frozen
   env BASE_DB=$(2)/final.odb ECO_DB=$(3)/final.odb ECO_CELLS=$(3)/eco_cells.txt CLOCK_PORTS="core_clk ring_clk" \
-    $(OPENROAD) scripts/eco_frozen.tcl > $(OWN_CHECKS)/fix_frozen_$(1).log 2>&1; \
+    ADDED_REGISTERS=eco/$(1)_fix.new $(OPENROAD) scripts/eco_frozen.tcl > $(OWN_CHECKS)/fix_frozen_$(1).log 2>&1; \
   code=$$?; grep -E '^(PASS|FAIL|INFO) ' $(OWN_CHECKS)/fix_frozen_$(1).log | sed 's/^/$(1): /'; \
   if [ $$code -ne 0 ] && ! grep -q '^FAIL' $(OWN_CHECKS)/fix_frozen_$(1).log; then \
     tail -5 $(OWN_CHECKS)/fix_frozen_$(1).log; fi; \

@@ -68,6 +68,34 @@ set clock_ports $::env(CLOCK_PORTS)
 # clock trees, compared item by item
 set base_tree [clock_tree $base_block $clock_ports]
 set revision_tree [clock_tree $revision_block $clock_ports]
+
+# a stage that adds registers on existing leaves names them in a file (register, cell, neighbour);
+# their clock pins are taken out of the revision's tree before the comparison, and each must be there
+if {[info exists ::env(ADDED_REGISTERS)] && $::env(ADDED_REGISTERS) ne ""} {
+  set added {}
+  set handle [open $::env(ADDED_REGISTERS)]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+    lappend added [lindex $line 0]/CLK
+  }
+  close $handle
+  set found {}
+  dict for {name state} $revision_tree {
+    set kept {}
+    foreach pin [lindex $state end] {
+      if {[string map {\\ ""} $pin] in $added} {
+        lappend found [string map {\\ ""} $pin]
+      } else {
+        lappend kept $pin
+      }
+    }
+    dict set revision_tree $name [lreplace $state end end $kept]
+  }
+  set missing [lmap pin $added {expr {$pin in $found ? [continue] : $pin}}]
+  report_item [expr {[llength $added] > 0 && [llength $missing] == 0 && [llength $found] == [llength $added]}] \
+    new-sinks [format "%d of the %d added registers' clock pins on a leaf of the tree%s" [llength $found] \
+    [llength $added] [expr {[llength $missing] ? ", missing: [join $missing {, }]" : ""}]]
+}
 set changed {}
 foreach name [lsort -unique [concat [dict keys $base_tree] [dict keys $revision_tree]]] {
   if {![dict exists $base_tree $name]} {
