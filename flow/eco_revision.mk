@@ -4,6 +4,8 @@
 # run with LEVEL=txs_top, which sets the top's libraries, cells and partition views. It is written
 # to ECO_DIR (flow/setup.mk).
 ECO_BASE_DIR ?= build/txs_top
+# the constraints of the base: release 1.1's fixed base takes the patched copies
+ECO_CONSTRAINTS ?= constraints
 ECO_CELL_LIMIT = 2500
 export ECO_SETUP_MARGIN ?= 20
 
@@ -30,7 +32,7 @@ $(eco_revision_OUTPUTS): private BUILD_DIR = $(ECO_DIR)
 # since it reads the base's database.
 eco_revision_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS PORT_BUFFER PIN_LAYER_SIDES \
   PIN_LAYER_ENDS FILL_CELLS DONT_USE
-eco_revision_ITEMS = script:eco/txs_top_eco.tcl script:flow/gds.py $(call quote,set:ECO_SDC=constraints/txs_top.func_eco.sdc) \
+eco_revision_ITEMS = script:eco/txs_top_eco.tcl script:flow/gds.py input:$(ECO_CONSTRAINTS)/txs_top.func_eco.sdc \
   $(call quote,set:ECO_PINS=flow/pins/txs_top_eco.pins) \
   $(foreach name,$(eco_revision_SETTINGS),$(call quote,set:$(name)=$($(name)))) \
   input:$(ECO_BASE_DIR)/final.odb input:$(ECO_BASE_DIR)/final.spef $(partition_keys) $(eco_partition_items)
@@ -53,7 +55,7 @@ $(eco_revision_OUTPUTS) &: $(if $(filter stale,$(word 2,$(eco_revision_STATE))),
 	  $(eco_revision_ITEMS))"
 	@rm -f $(ECO_DIR)/eco_revision.key
 	$(call run,eco_revision,env BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE_DIR)/final.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/final.spef \
-	  ECO_SDC=constraints/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins $(eco_partition_env) \
+	  ECO_SDC=$(ECO_CONSTRAINTS)/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins $(eco_partition_env) \
 	  $(OPENROAD) eco/txs_top_eco.tcl)
 	$(call run,gds,env $(eco_partition_env) $(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $(ECO_DIR)/final.gds)
 	@$(STAGE_KEY) eco_revision $(ECO_DIR)/eco_revision.key record $(word 1,$(eco_revision_STATE)) -- $(eco_revision_ITEMS)

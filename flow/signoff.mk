@@ -183,7 +183,7 @@ $(RESULTS)/build-txs_top_fix: $(RESULTS)/build-txs_top $(RESULTS)/build-txs_stre
 	$(call step,build txs_top_fix,$(MAKE) -j1 LEVEL=txs_top fix-top)
 $(RESULTS)/build-txs_top_eco: $(RESULTS)/build-txs_top_fix
 	$(call step,build txs_top_eco,$(MAKE) -j1 LEVEL=txs_top eco-revision ECO_BASE_DIR=$(BASE_DIR) \
-	  ECO_PARTITION_DIR=$(PARTITION_DIR))
+	  ECO_PARTITION_DIR=$(PARTITION_DIR) ECO_CONSTRAINTS=$(CONSTRAINTS_DIR))
 $(RESULTS)/handoff: $(RESULTS)/build-txs_top_eco
 	$(call step,handoff,$(MAKE) -j1 handoff)
 
