@@ -84,7 +84,7 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized inside the block. Both are asserted
-together at power-up. Each must be held low for at least the minimum given in the interface document (Reset timing),
+together at power-up, and ``core_rst_n`` is released no earlier than ``ring_rst_n`` (design review F13). Each must be held low for at least the minimum given in the interface document (Reset timing),
 counted in its own clock, and either may be asserted alone at any time. A core reset alone clears all traffic and
 leaves the register ring running. A ring reset alone clears the ring and leaves traffic running on its last
 configuration. No ready output is high until the logic behind it has left reset, so after the release of
@@ -175,7 +175,7 @@ Each revision is handed off as:
    * - SPEF
      - extracted parasitics for each corner
    * - SDC
-     - the constraints of each mode (``func`` and ``shift``, or ``func_eco`` and ``shift_eco``)
+     - the constraints of each mode (``func`` and ``shift``, or ``func_eco`` and ``shift_eco``) at each corner
 
 The views of each revision are written by ``make handoff`` from that revision's routed database, netlist and extraction
 and from the partition it was built on. Each revision's folder holds a manifest that lists every file with its size,
@@ -185,17 +185,31 @@ session with the libraries of its corner alone, from the revision's functional c
 loads and port delays, and it carries the clock insertion inside every arc. Its setup and hold checks are measured again
 with the constraints' derates and written as tables over the input transition. The fast model's clock-to-output arcs
 take the earliest arrival. The kit has one set of RC rules, so the SS and FF parasitics are the same extraction under
-two names. ``make handoff-correlation`` times each model in a harness against flat timing of the revision's netlists and
-extractions, with each port delay counted from the register that flat timing counts it from, and compares the worst
-setup slack at SS and hold slack at FF of each port group in each mode within the limits of the specification (Balancing
-across levels). The reset pins are bounded by the constraints to one period without clock latency. A model can only
+two names.
+
+A model's clock arcs have no index for the transition at the clock pin, so they hold for one transition only: the one
+that the constraints' driving cell (``BUFx4_ASAP7_75t_R``) gives at ``core_clk`` and ``ring_clk``, 19.3 ps at SS and
+9.9 ps at FF on the late side (17.2 and 8.9 ps on the early side). A slower edge at the pins delays every arc, by about
+0.3 ps for each picosecond of transition at SS.
+
+The constraints count every port delay from the mean clock arrival at the block's port registers, as the sign-off
+command resolves it: the clock arrival at the register nearest the mean, late for the ``-max`` delays and early for the
+``-min`` delays. The arrival differs between corners, so each mode is handed off as one file for each corner, with the
+arrivals written in as figures (``core_clk_late`` and ``core_clk_early`` in ``txs_top_SS.func.sdc``, for example) and
+a comment naming the register and the mean. The files need no other file. ``flow/handoff_sdc.tcl`` writes them from the
+revision's routed database and extraction and the partition's views, and checks that each one gives every signal port
+the setup and hold slack of the sign-off constraints to 0.01 ps.
+
+``make handoff-correlation`` times each model in a harness against flat timing of the revision's netlists and
+extractions, both with the delivered constraints of the mode and corner as they are, and compares the worst setup slack
+at SS and hold slack at FF of each port group in each mode within the limits of the specification (Balancing across
+levels). The reset pins are bounded by the constraints to one period without clock latency. A model can only
 carry them as clocked checks, so the view script writes each reset arc as the data path to the register plus its setup,
 with the register's clock arrival left on: timed against a clock edge at the pin with the latency ignored, as the
 constraints bound them, the arc gives the block's own figure (within 0.1 ps of flat timing on the base top of the make
 signoff run in the record of the hand-off views); timed as an ordinary clocked check with latency, it is pessimistic by
 the clock insertion. Models written before that change carry the arrival taken off and are 312 to 329 ps optimistic
-there. The handed-off constraints source the sign-off command's helper for the mean clock arrival
-(``/opt/signoff/sdc.tcl``), which the chip's tools must be given or replace.
+there.
 
 Revisions
 ---------
@@ -238,3 +252,23 @@ the mean clock arrival at the port registers:
      - 4 ns
 
 Scan ports keep the base's budgets in both revisions.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes both revisions as a functional ECO on the routed databases of release 1.0. Outline, pins, pin
+order, port budgets, clocks, power pins and scan ports are unchanged, and no latency at the ports moves. For the chip:
+
+- Status registers of the ring no longer show a snapshot that the core never loaded when a second core reset falls
+  into the first handshake after power-up (design review F12). Each ring node holds three more flip-flops: a flag that
+  marks the snapshot as loaded, on ``core_clk`` and in a scan chain of ``core_clk``, and its two-stage synchronizer on
+  ``ring_clk``, which stays out of the scan chains. Chains of ``core_clk`` that pass a ring node are one flip-flop
+  longer, so the scan pattern lengths change.
+- At power-up ``core_rst_n`` must be released no earlier than ``ring_rst_n`` (design review F13). Release 1.0 needed
+  the same order, but its documents did not say so.
+- Each partition's ``core_rst_n`` and ``ring_rst_n`` now have a buffer beside the pin, so that they see at most 100 ps
+  of transition at SS instead of 233 to 350 ps.
+- The delivered constraints give the port delays as figures for each corner and no longer source the sign-off
+  command's helper, and the crossing of the new flag has the same exceptions as the handshake's request.
+- The timing models, abstracts, netlists, extractions and GDS of both revisions are written again from the 1.1
+  databases.

@@ -26,11 +26,12 @@ handoff_goals = $(filter handoff handoff-correlation $(HANDOFF_DIR)/%,$(MAKECMDG
 handoff_key = $(if $(handoff_goals),$(shell $(STAGE_KEY) $(1) $(2) check $(3) -- $(4)))
 handoff_stale = $(if $(filter stale,$(word 2,$(1))),FORCE)
 
-# timing view of one revision at one corner, written by the partition's own view script from the
-# revision's functional constraints; its folder holds links to the database and extraction
+# timing view of one revision at one corner, written from the revision's functional constraints by
+# the top's own view script, which counts the clock arcs from the transition of the constraints'
+# driving cell at the clock pins
 define handoff_view
-handoff_items_$(1)_$(2) = script:flow/views.tcl file:constraints/txs_top.$(firstword $(handoff_modes_$(1))).sdc \
-  $$(call quote,set:CORNER_LIBS=$$(call cell_libs,$(2)) $(LIB_DIR)/fakeram7_256x256.lib) \
+handoff_items_$(1)_$(2) = script:flow/handoff_views.tcl file:$(CONSTRAINTS_DIR)/txs_top.$(firstword $(handoff_modes_$(1))).sdc \
+  input:/opt/signoff/sdc.tcl $$(call quote,set:CORNER_LIBS=$$(call cell_libs,$(2)) $(LIB_DIR)/fakeram7_256x256.lib) \
   input:$(handoff_partition_$(1))/txs_stream_$(2).lib input:$(handoff_source_$(1))/final.odb \
   input:$(handoff_source_$(1))/final.spef
 handoff_state_$(1)_$(2) := $$(call handoff_key,$(1)_$(2),$(HANDOFF_DIR)/work/$(1)_$(2).key,$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib,\
@@ -39,20 +40,41 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $$(call handoff_stale,$$(handoff_state_$(1)_$
 	@echo "handoff: $(1) timing view at $(2)"
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)_$(2)
 	@rm -f $(HANDOFF_DIR)/work/$(1)_$(2).key
-	@ln -sf $(abspath $(handoff_source_$(1)))/final.odb $(HANDOFF_DIR)/work/$(1)_$(2)/final.odb
-	@ln -sf $(abspath $(handoff_source_$(1)))/final.spef $(HANDOFF_DIR)/work/$(1)_$(2)/final.spef
-	@env DESIGN=txs_top VIEW_SOURCE=final BUILD_DIR=$(HANDOFF_DIR)/work/$(1)_$(2) CORNER=$(2) \
-	  SDC=constraints/txs_top.$(firstword $(handoff_modes_$(1))).sdc CORNER_LIBS="$(call handoff_libs,$(1),$(2))" \
-	  $(OPENROAD) flow/views.tcl > $(HANDOFF_DIR)/work/$(1)_$(2)/views.log 2>&1 || \
+	@env DESIGN=txs_top DB=$(handoff_source_$(1))/final.odb SPEF=$(handoff_source_$(1))/final.spef \
+	  WORK_DIR=$(HANDOFF_DIR)/work/$(1)_$(2) CORNER=$(2) SDC=$(CONSTRAINTS_DIR)/txs_top.$(firstword $(handoff_modes_$(1))).sdc \
+	  CORNER_LIBS="$(call handoff_libs,$(1),$(2))" $(OPENROAD) flow/handoff_views.tcl > $(HANDOFF_DIR)/work/$(1)_$(2)/views.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/work/$(1)_$(2)/views.log; exit 1; }
 	@cp $(HANDOFF_DIR)/work/$(1)_$(2)/txs_top_$(2).lib $$@
 	@$(STAGE_KEY) $(1)_$(2) $(HANDOFF_DIR)/work/$(1)_$(2).key record $$(word 1,$$(handoff_state_$(1)_$(2))) -- \
 	  $$(handoff_items_$(1)_$(2))
 endef
 
+# constraints of one revision in one mode at one corner, for tools without the sign-off helper: the
+# clock arrivals that the port budgets count from are resolved as sign-off resolves them, from the
+# revision's routed database and extraction with the partition's views, and written in as figures
+define handoff_constraints
+handoff_items_$(1)_$(2)_$(3) = script:flow/handoff_sdc.tcl file:$(CONSTRAINTS_DIR)/txs_top.$(3).sdc input:/opt/signoff/sdc.tcl \
+  $$(call quote,set:CORNER_LIBS=$$(call cell_libs,$(2)) $(LIB_DIR)/fakeram7_256x256.lib) \
+  input:$(handoff_partition_$(1))/txs_stream_$(2).lib input:$(handoff_source_$(1))/final.odb \
+  input:$(handoff_source_$(1))/final.spef
+handoff_state_$(1)_$(2)_$(3) := $$(call handoff_key,$(1)_$(2)_$(3),$(HANDOFF_DIR)/work/$(1)_$(2)_$(3).key,\
+  $(HANDOFF_DIR)/$(1)/txs_top_$(2).$(3).sdc,$$(handoff_items_$(1)_$(2)_$(3)))
+$(HANDOFF_DIR)/$(1)/txs_top_$(2).$(3).sdc: $$(call handoff_stale,$$(handoff_state_$(1)_$(2)_$(3)))
+	@echo "handoff: $(1) constraints of $(3) at $(2)"
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work
+	@rm -f $(HANDOFF_DIR)/work/$(1)_$(2)_$(3).key $(HANDOFF_DIR)/$(1)/txs_top.$(3).sdc
+	@env REVISION=$(1) TOP_BUILD=$(handoff_source_$(1)) PARTITION_BUILD=$(handoff_partition_$(1)) CORNER=$(2) \
+	  CORNER_LIBS="$(call handoff_libs,$(1),$(2))" MODE_SDC=$(CONSTRAINTS_DIR)/txs_top.$(3).sdc OUTPUT=$$@ \
+	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/work/$(1)_$(2)_$(3)_sdc.log 2>&1 || \
+	  { tail -20 $(HANDOFF_DIR)/work/$(1)_$(2)_$(3)_sdc.log; exit 1; }
+	@$(STAGE_KEY) $(1)_$(2)_$(3) $(HANDOFF_DIR)/work/$(1)_$(2)_$(3).key record $$(word 1,$$(handoff_state_$(1)_$(2)_$(3))) -- \
+	  $$(handoff_items_$(1)_$(2)_$(3))
+endef
+
 # the other views of one revision, and the list of them
 define handoff_revision
 $(foreach corner,SS FF,$(eval $(call handoff_view,$(1),$(corner))))
+$(foreach corner,SS FF,$(foreach mode,$(handoff_modes_$(1)),$(eval $(call handoff_constraints,$(1),$(corner),$(mode)))))
 
 handoff_items_$(1)_abstract = script:flow/handoff_abstract.tcl input:$(handoff_source_$(1))/final.odb
 handoff_state_$(1)_abstract := $$(call handoff_key,$(1)_abstract,$(HANDOFF_DIR)/work/$(1)_abstract.key,\
@@ -72,17 +94,16 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(handoff_source_$(1))/final.v
 $(HANDOFF_DIR)/$(1)/txs_stream.v: $(handoff_partition_$(1))/final.v
 $(foreach corner,SS FF,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef): $(handoff_source_$(1))/final.spef
 $(foreach corner,SS FF,$(HANDOFF_DIR)/$(1)/txs_stream_$(corner).spef): $(handoff_partition_$(1))/final.spef
-$(foreach mode,$(handoff_modes_$(1)),$(HANDOFF_DIR)/$(1)/txs_top.$(mode).sdc): $(HANDOFF_DIR)/$(1)/%: constraints/%
 
-handoff_copies_$(1) = $(1).gds $(1).v txs_stream.v $(1)_SS.spef $(1)_FF.spef txs_stream_SS.spef txs_stream_FF.spef \
-  $(foreach mode,$(handoff_modes_$(1)),txs_top.$(mode).sdc)
+handoff_copies_$(1) = $(1).gds $(1).v txs_stream.v $(1)_SS.spef $(1)_FF.spef txs_stream_SS.spef txs_stream_FF.spef
+handoff_constraints_$(1) = $(foreach corner,SS FF,$(foreach mode,$(handoff_modes_$(1)),txs_top_$(corner).$(mode).sdc))
 # copies are made whenever their content differs from the source's, whatever the dates
 $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(handoff_copies_$(1))): FORCE
 	@mkdir -p $$(@D)
 	@source=$$(firstword $$(filter-out FORCE,$$^)); cmp -s $$$$source $$@ || { echo "cp $$$$source $$@"; cp $$$$source $$@; }
 
 $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).lef $(1).pins $(1)_SS.lib $(1)_FF.lib) \
-  $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(handoff_copies_$(1)))
+  $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(handoff_copies_$(1)) $$(handoff_constraints_$(1)))
 	@{ echo "hand-off views of $(1) (module txs_top), written by make handoff from $(handoff_source_$(1)) and the"; \
 	  echo "partition in $(handoff_partition_$(1)); file, bytes, MD5 and content"; echo; \
 	  entry() { printf '%-26s %11s  %s  %s\n' "$$$$1" "$$$$(stat -c %s $$(@D)/$$$$1)" \
@@ -98,7 +119,8 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).lef $(1)
 	  entry $(1)_FF.spef "parasitics of the top for FF: the same extraction as for SS, since the kit has no RC corners"; \
 	  entry txs_stream_SS.spef "parasitics of txs_stream for SS, one copy serving all four instances"; \
 	  entry txs_stream_FF.spef "parasitics of txs_stream for FF: the same extraction as for SS"; \
-	  $(foreach mode,$(handoff_modes_$(1)),entry txs_top.$(mode).sdc "constraints of mode $(mode)";) \
+	  $(foreach corner,SS FF,$(foreach mode,$(handoff_modes_$(1)),entry txs_top_$(corner).$(mode).sdc \
+	    "constraints of mode $(mode) at $(corner), the port budgets' clock arrivals written in (flow/handoff_sdc.tcl)";)) \
 	} > $$@.new && mv $$@.new $$@
 	@echo "handoff: $$@"
 endef

@@ -753,3 +753,189 @@ ECO revision::
 
 Every row of both revisions lies within 4.8 ps above and 3.6 ps below flat timing; the outputs read 3.1 to 4.8 ps
 optimistic at SS, and the reset pins -0.1 ps.
+
+Stand-alone constraints and the clock pins' transition
+------------------------------------------------------
+
+The runs below used the base top and the partition of the 1.0 build in the shared build folder (``build/txs_top``,
+``build/txs_stream``), with ``HANDOFF_DIR`` pointed at a scratch folder and three cores.
+
+Constraints
+~~~~~~~~~~~
+
+The handed-off constraints used to source the sign-off command's helper for ``at_mean_arrival``, which the chip's
+tools do not have. ``flow/handoff_sdc.tcl`` now writes one file for each mode and corner (``txs_top_SS.func.sdc``,
+``txs_top_FF.func.sdc`` and so on, ``func_eco`` and ``shift_eco`` for the ECO revision). It reads the revision's routed
+database and extraction with the partition's views of the corner, as the sign-off command times the revision, reads the
+sign-off constraints with the helper, and writes a copy without the helper in which every port delay counts from
+figures: the late arrival at the register that ``at_mean_arrival`` picks for the ``-max`` delays, the early one for the
+``-min`` delays, added at inputs and subtracted at outputs::
+
+   # late and early arrival of core_clk at SS at stream_dp_ctrl[61]_reg/CLK, the register nearest the mean
+   # arrival (433.9 ps over 5356 registers) that the port budgets count from
+   set core_clk_late 463.17
+   set core_clk_early 404.71
+
+   set_input_delay -clock core_clk -max [expr {390 + $core_clk_late}] [get_ports {dp*_valid dp*_data* dp*_ctrl*}]
+   set_output_delay -clock core_clk -max [expr {390 - $core_clk_late}] [get_ports dp*_ready]
+
+The script then reads the written file in a session of its own and fails unless the setup and hold slack at each of
+the 1,237 signal ports is within 0.01 ps of the session with the helper. The figures of the base, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - reference register
+     - late
+     - early
+     - mean over the registers
+   * - SS
+     - ``core_clk``
+     - ``stream_dp_ctrl[61]_reg``
+     - 463.17
+     - 404.71
+     - 433.9 (5,356)
+   * - SS
+     - ``ring_clk``
+     - ``u_top_regs.ring_quantum[62]_reg``
+     - 369.62
+     - 319.07
+     - 344.4 (249)
+   * - FF
+     - ``core_clk``
+     - ``u_egress.side_data[485]_reg``
+     - 293.63
+     - 254.66
+     - 274.1 (5,356)
+   * - FF
+     - ``ring_clk``
+     - ``u_top_regs.u_crossing.hold_config[9]_reg``
+     - 242.49
+     - 209.97
+     - 225.9 (249)
+
+Modes ``func`` and ``shift`` resolve to the same registers and figures. The 1.0 ECO revision resolved to 464.63 and
+403.40 ps at SS (``bulk_read_valid_reg``) and 293.43 and 254.93 ps at FF (``head_length[31]_reg``), with the base's
+``ring_clk`` figures.
+
+Flat timing of both levels (``scripts/flat_design.tcl``) resolves ``at_mean_arrival`` over the partitions' registers
+too (35,146 of ``core_clk``, mean 436.6 ps at SS) and picks ``u_stream1/u_staging.g_word[1].word[23]_reg`` at 472.6
+and 400.7 ps. That is 9.4 ps later for setup than sign-off counts from. The generated files carry sign-off's figures,
+and ``scripts/handoff_correlation.tcl`` now reads them as delivered on both sides: flat timing reads them in place of
+the sign-off constraints, and the harness reads them unchanged. At the harness the commands that name cells inside the block find nothing, and
+OpenSTA drops them with 13 warnings (349, 471 and 473). Any other warning fails the session, and so does a file that
+sources another file or names the helper.
+
+Cause of the output rows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst egress output of the base, ``egress_data[5]`` in mode ``func`` at SS, was taken apart stage by stage. Flat
+timing reads the port at 812.99 ps and the model 809.83 ps, 3.16 ps early, against the same required time. The model's
+arc counts from the clock pin at the transition that ``flow/views.tcl`` sets there, 10 ps, which suits a partition fed
+by the top's taps. The constraints drive ``core_clk`` with a ``BUFx4_ASAP7_75t_R``, which gives 19.3 ps across the
+pin's 2.46 fF, and the first tree buffer is slower for it::
+
+   flat, driving cell     19.28  22.85 ^ clock_core_root/Y (BUFx16f_ASAP7_75t_L)   (slew in, delay underated)
+   model session          10.00  20.40 ^ clock_core_root/Y (BUFx16f_ASAP7_75t_L)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``egress_data[5]``, setup at SS
+     - flat timing
+     - model before
+     - model after
+   * - clock pin transition
+     - 19.3
+     - 10.0
+     - 19.3
+   * - driving cell at ``core_clk`` (derated)
+     - 5.53
+     - 5.30
+     - 5.30
+   * - pin to port, underated (model: table at 5.155 fF)
+     - 769.02
+     - 766.22
+     - 769.05
+   * - pin to port with the 5% late derate
+     - 807.46
+     - 804.53
+     - 807.50
+   * - arrival at the port
+     - 812.99
+     - 809.83
+     - 812.80
+   * - view less flat timing (slack)
+     -
+     - +3.16
+     - +0.19
+
+Of the 3.16 ps, 2.97 ps is the clock pin's transition. The rest is the driving cell at the clock pin, which the harness
+reads against the model pin's lumped 2.46 fF (5.30 ps) and flat timing against the pin's extracted wire (5.53 ps). The
+output stage agrees to 0.03 ps: the model's arc is the port buffer's own table read at the 5 fF load and the pin's
+0.16 fF, and flat timing reads the buffer at the wire's effective capacitance plus 0.56 ps of wire. The output load,
+the port buffer's arc and the pin's wire are therefore not the cause.
+
+The same term made every input read too low. The check arcs count the capture clock from the same 10 ps edge, where
+flat timing has 17.2 ps on the early side, which made every input's setup arc 2.1 ps too long and hid 1.2 ps of
+optimism. That remainder is the driving cell at the clock pin. Flat timing reads it at 3.8 ps on the capture clock and
+5.5 ps on the launch clock, against the pin's extracted wire, and the harness at 4.8 and 5.3 ps, against the model
+pin's lumped 2.46 fF. A Liberty pin has a capacitance only, so the 1.0 ps on the capture clock stays in the model.
+
+Fix
+~~~
+
+``flow/handoff_views.tcl``, the top's own view script, now writes the hand-off models; ``flow/views.tcl`` stays the
+partition's. It is the partition's script without the abstract and the placed views, and it sets each clock pin to the
+transition that the constraints' driving cell gives there: 19.28 ps rising and 19.25 ps falling (17.19 and 17.67 ps
+early) at SS, and 9.86 and 9.42 ps (8.86 and 8.52 ps early) at FF for ``core_clk``, ``ring_clk`` alike to 0.03 ps.
+OpenSTA cannot take a driving cell off again, so the transition is read in a short session of its own, which the
+script starts. The two base models took 17 minutes (SS) and about 23 minutes (FF) on two threads of a shared core set.
+
+Base revision, ``make handoff-correlation`` with the delivered constraints on both sides, view less flat timing in ps
+(setup at SS, hold at FF; modes ``func`` and ``shift`` alike to 0.1 ps, resets only setup)::
+
+   group            setup before  setup after  hold before  hold after
+   DP ingress in        -0.9          1.2          0.0          0.0
+   DP ready out          3.1          0.1          0.6          0.3
+   bulk in              -4.2         -2.1          1.7          1.7
+   bulk ready out        3.5          0.5          0.4          0.2
+   egress out            3.1          0.2          0.6          0.4
+   credit in            -0.9          1.2          0.1          0.1
+   ring in              -0.9          1.2          0.1          0.1
+   ring out              3.2          0.2          0.5          0.3
+   scan in              -0.2          1.9          0.1          0.1
+   scan out              4.7          1.8          0.5          0.3
+   resets in            -0.1         -0.1            -            -
+
+Both runs passed. The scan outputs keep 1.8 ps and the scan inputs 1.9 ps because their paths cross a partition, whose
+own view the top's model is written through. In a session of the top with the partitions by their views the scan
+outputs read 212.40 ps against 210.77 ps flat, 1.63 ps of it. The run after the change, in full, is in
+``table.txt`` of the run's folder.
+
+A failing run
+~~~~~~~~~~~~~
+
+With a copy of the new slow model whose ``dp*_ready`` arcs were made 10 ps short, ``MODES=func``, the correlation
+ended with exit code 1::
+
+   FAIL  DP ready out    func      setup      508.4     497.8    10.6
+   FAIL  txs_top view correlation: 1 misses (view at most 5.0 ps above flat, 10.0 ps below)
+
+A copy of ``flow/handoff_sdc.tcl`` that added the arrival to the output delays instead of subtracting it stopped with
+``330 ports timed otherwise with flipped.sdc`` and wrote no file.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO revision's models were not written with the new script and not correlated. Its folder in the shared build
+  was rebuilt on the fixed base while the run was under way, and the slow model was stopped.
+- ``make handoff`` ran for the base alone (``HANDOFF_REVISIONS=txs_top``), and the correlation through the make file's
+  ``handoff_correlation`` in a scratch folder, not within ``make signoff``.
+- No typical constraints or model are written. The generated files keep the sign-off constraints' Tcl (``lmap`` for
+  the scan ports, ``expr`` for the budgets). They were read by OpenSTA and OpenROAD only, not by another vendor's
+  timer.
+- The correlation no longer compares the figures with the sign-off constraints, since both sides read the delivered
+  files. That comparison is made by the generator on every file it writes, at every port.

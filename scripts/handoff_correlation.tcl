@@ -34,28 +34,19 @@ if {[info exists ::env(SIDE)]} {
     default { puts "ERROR corner $corner is neither SS nor FF"; exit 1 }
   }
 
+  # the delivered constraints must stand alone, without the sign-off command's helper
+  if {[file readable $::env(MODE_SDC)]} {
+    set handle [open $::env(MODE_SDC)]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line {^\s*source\s.*$|^.*(at_mean_arrival|mean_clock_arrival).*$} $text line]} {
+      puts "ERROR [file tail $::env(MODE_SDC)] does not stand alone: [string trim $line]"
+      exit 1
+    }
+  }
+
   if {$side eq "flat"} {
     source scripts/flat_design.tcl
-
-    # the register that each clock's port delays count from, with its early and late arrival
-    sta::worst_slack_cmd max
-    foreach key [lsort [array names ::clock_arrival::chosen]] {
-      set clock [lindex [split $key ,] 0]
-      set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
-      set arrival {}
-      foreach {name extreme} {early min late max} {
-        dict for {edge time} [::clock_arrival::edges $vertex rise $extreme] {
-          if {[lindex $edge 0] eq $clock && [lindex $edge 2] eq "rise"} {
-            dict set arrival $name [format %.3f [sta::time_sta_ui $time]]
-          }
-        }
-      }
-      if {[dict size $arrival] != 2} {
-        puts "ERROR no early and late arrival at the reference of $clock"
-        exit 1
-      }
-      puts "REFERENCE $clock [dict get $arrival early] [dict get $arrival late] [lindex [split $key ,] 1]"
-    }
   } elseif {$side eq "views"} {
     set view $views/${revision}_$corner.lib
     set netlist $top_build/final.v
@@ -107,71 +98,26 @@ if {[info exists ::env(SIDE)]} {
       exit 1
     }
 
-    # the mode's constraints at the harness, without the sign-off helper and the block's own cells;
-    # each port delay is moved by the arrival at the register that flat timing counts it from; OpenSTA
-    # takes that register's late arrival for a setup check and its early one for hold, at inputs and
-    # outputs alike
-    set handle [open $::env(MODE_SDC)]
-    set text [read $handle]
-    close $handle
-    set cell_variables [lmap {-> name} [regexp -all -inline -line {^\s*set\s+(\S+)\s+\[get_cells\s} $text] {set name}]
-    set kept {}
-    foreach line [split $text "\n"] {
-      if {[regexp {^\s*source\s|get_cells} $line]} {
-        continue
-      }
-      if {[llength [lmap name $cell_variables {if {[string first "\$$name" $line] < 0} continue; set name}]]} {
-        continue
-      }
-      lappend kept $line
-    }
-    set sdc [file join [file dirname $::env(LOG)] harness_[pid].sdc]
-    set handle [open $sdc w]
-    puts $handle [join $kept "\n"]
-    close $handle
-
-    set references $::env(REFERENCES)
-    proc at_mean_arrival {clock} {
-      return [list -clock $clock]
-    }
-    proc moved_delay {command offsets arguments} {
-      set clock ""
-      set extreme ""
-      set position -1
-      for {set index 0} {$index < [llength $arguments]} {incr index} {
-        set word [lindex $arguments $index]
-        if {$word eq "-clock"} {
-          set clock [lindex $arguments [incr index]]
-        } elseif {$word in {-max -min}} {
-          set extreme $word
-        } elseif {![string match -* $word] && $position < 0} {
-          set position $index
-        }
-      }
-      if {$clock eq "" || $extreme eq "" || $position < 0 || ![dict exists $::references $clock]} {
-        error "$command $arguments: no clock, extreme or reference to move it by"
-      }
-      set offset [dict get $::references $clock [dict get $offsets $extreme]]
-      set value [expr {[lindex $arguments $position] + [dict get $offsets sign] * $offset}]
-      uplevel 1 [list ${command}_at_clock {*}[lreplace $arguments $position $position $value]]
-    }
-    rename set_input_delay set_input_delay_at_clock
-    rename set_output_delay set_output_delay_at_clock
-    proc set_input_delay {args} {
-      moved_delay set_input_delay {-max late -min early sign 1} $args
-    }
-    proc set_output_delay {args} {
-      moved_delay set_output_delay {-max late -min early sign -1} $args
-    }
-
+    # the delivered constraints of the mode and corner, read as delivered; only the commands that
+    # name cells inside the block find nothing at the harness, and OpenSTA drops them
     sta::redirect_string_begin
-    set code [catch {read_sdc $sdc} result]
+    set code [catch {read_sdc $::env(MODE_SDC)} result]
     set text [sta::redirect_string_end]
-    file delete $sdc
-    if {$code || [regexp -line {^(Warning|Error).*$} $text line]} {
-      puts "ERROR [file tail $::env(MODE_SDC)] at the harness: [expr {$code ? $result : $line}]"
+    if {$code} {
+      puts "ERROR [file tail $::env(MODE_SDC)] at the harness: $result"
       exit 1
     }
+    set inner 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^Warning \d+: .*(instance '.*' not found|no valid objects specified for -(from|to))\.$} $line]} {
+        incr inner
+      } elseif {[regexp {^(Warning|Error)} $line]} {
+        puts "ERROR [file tail $::env(MODE_SDC)] at the harness: $line"
+        exit 1
+      }
+    }
+    puts "INFO  [file tail $::env(MODE_SDC)]: $inner warnings at the harness, all of them on commands that name cells\
+      inside the block"
     set_propagated_clock [all_clocks]
   } else {
     puts "ERROR side $side is neither views nor flat"
@@ -194,7 +140,7 @@ if {[info exists ::env(SIDE)]} {
     if {$worst eq "none"} {
       puts "SLACK $key none [llength $ports] ports"
     } else {
-      puts [format "SLACK %s %.1f %d ports, worst at %s" $key $worst [llength $ports] $where]
+      puts [format "SLACK %s %.3f %d ports, worst at %s" $key $worst [llength $ports] $where]
       if {[info exists ::env(PATHS)]} {
         report_checks $ends $ports -path_delay $delay -format full_clock_expanded -digits 1 >> $::env(PATHS)
       }
@@ -203,7 +149,7 @@ if {[info exists ::env(SIDE)]} {
   exit 0
 }
 
-# flat timing first in each mode and corner, since the harness takes its references from it
+# flat timing and the view in each mode and corner, both with the constraints as delivered
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/own_checks/handoff_correlation/$revision"}]
 file mkdir $out
 set default_modes [expr {$revision eq "txs_top_eco" ? {func_eco shift_eco} : {func shift}}]
@@ -211,41 +157,24 @@ set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : $default_modes}]
 set failures 0
 foreach mode $modes {
   foreach corner {SS FF} {
-    set references {}
     foreach side {flat views} {
       set log $out/${side}_${mode}_$corner.log
       set ::env(SIDE) $side
       set ::env(CORNER) $corner
       set ::env(CORNER_LIBS) $::env(${corner}_LIBS)
-      set ::env(MODE_SDC) constraints/txs_top.$mode.sdc
+      set ::env(MODE_SDC) $views/txs_top_$corner.$mode.sdc
       set ::env(SCOPE) hierarchy
       set ::env(PARTITION_BUILD) $partition_build
       set ::env(TOP_BUILD) $top_build
       set ::env(LOG) $log
       set ::env(PATHS) $out/${side}_${mode}_$corner.paths
       file delete $::env(PATHS)
-      set ::env(REFERENCES) $references
-      if {$side eq "views" && ![dict size $references]} {
-        puts "FAIL  views $mode $corner: no reference arrivals from flat timing"
-        incr failures [llength [lmap {key name direction patterns checks} $groups {set key}]]
-        continue
-      }
       set sta [info nameofexecutable]
       set code [catch {exec $sta -no_init -no_splash -exit -threads [sta::thread_count] [info script] >& $log}]
       set handle [open $log]
       set text [read $handle]
       close $handle
 
-      if {$side eq "flat"} {
-        foreach {-> clock early late} [regexp -all -inline -line {^REFERENCE (\S+) (\S+) (\S+) \S+$} $text] {
-          if {![string is double -strict $early] || ![string is double -strict $late]} {
-            puts "FAIL  flat $mode $corner: reference of $clock reads '$early $late'"
-            incr failures
-            continue
-          }
-          dict set references $clock [dict create early $early late $late]
-        }
-      }
       foreach {key name direction patterns checks} $groups {
         if {![regexp -line "^SLACK $key (\\S+)( .*)?$" $text -> value detail]} {
           puts "FAIL  $side $mode $corner: no line for $name (log $log)"
