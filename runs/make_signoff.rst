@@ -1,6 +1,77 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.1, stage by stage
+---------------------------
+
+Release 1.1 was not run as one ``make signoff``. In one session on this machine, a build of release 1.0 was made
+from an empty build folder (``make LEVEL=txs_stream gds timing views``, ``make LEVEL=txs_top gds timing``, cores 0 to
+7; partition 32 minutes, top 76 minutes), and the steps that ``make signoff`` runs for release 1.1 were then run one
+by one on it, with their own make targets and the sign-off command, as the commits landed that session. The
+partition's fix stage ran with the scripts of commit 91be3b4, every later step with those of commits 19a8ad1 to
+39fe644. Its figures are therefore not a release record: the reference run is one ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout, which rebuilds every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - figures
+   * - fix stage, partition
+     - done
+     - 252 cells touched of 500 (``runs/fix_stages.rst``)
+   * - fix stage, base top
+     - done
+     - 214 cells touched of 500; partition reset pins at most 28.0 ps
+   * - ECO revision on the fixed base
+     - done
+     - 485 cells touched of 2,500 (149 added, 78 resized, 258 moved), as on the 1.0 base
+   * - ``signoff run signoff/txs_stream.toml``
+     - SIGNOFF FAIL, then SIGNOFF PASS with ``--record``
+     - the first run failed only ``record`` (excepted endpoints 420 against 416 recorded, the new synchronizer's
+       crossing); the second recorded the partition's figures in ``runs/signoff.csv`` and passed 29 checks: setup
+       +65.4 ps at SS, hold +5.5 ps at FF, port skew 21.3 ps, IR 0.21%
+   * - ``signoff run signoff/txs_top.toml``
+     - SIGNOFF FAIL, ``record`` only
+     - 30 checks passed; excepted endpoints 456 against 452 recorded. Setup +51.3 ps at SS, hold +5.8 ps at FF, port
+       skew 21.0 ps, IR 1.16%, DRC 0 beyond a stock block's, LVS clean, equiv, rtl and frozen passed
+   * - ``signoff run signoff/txs_top_eco.toml``
+     - see below
+     -
+   * - fix-touched, fix-frozen, eco-touched, eco-frozen
+     - PASS
+     - 252 and 214 of 500; 485 of 2,500; no clock-tree cell and no unlisted cell differs from each start
+   * - flat timing, base (``func``, ``shift``)
+     - PASS
+     - setup +51.3 ps at SS, hold +5.5 ps at FF, both modes
+   * - flat timing, ECO revision (``func_eco``, ``shift_eco``)
+     - PASS
+     - setup +51.3 ps at SS, hold +5.5 ps at FF, both modes
+   * - clock trees, base
+     - PASS
+     - insertion 387.0 to 494.6 ps at SS, 242.4 to 320.3 ps at FF; skew 93.3 ps at SS, 69.0 ps at FF; slew 55.1 and
+       47.3 ps
+   * - clock tree, partition alone
+     - PASS
+     - insertion 292.3 ps, spread 36.4 ps at SS
+   * - targets, base
+     - PASS
+     - SLVT 6.8% partition, 4.2% top, 6.3% in all; 146,169 cells (+0.7% on the plan)
+   * - scan flush and four-state, partition and base
+     - PASS
+     - 9 partition chains (7,652 flip-flops) and 42 top chains (36,206) flushed; no control output unknown after
+       reset at either level
+   * - view correlation
+     - PASS
+     - every group within 5 ps above and 10 ps below flat timing
+   * - IR shares, base
+     - PASS
+     - 1.376% VDD, 1.357% VSS in all
+   * - feed points, both revisions
+     - PASS
+     -
+
 make signoff at commit 52a8162
 ------------------------------
 

@@ -16,24 +16,38 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The figures below come from `make signoff` at commit 52a8162 (`runs/make_signoff.rst`), run from an empty build
-folder from 15:38 to 18:12 by the machine's clock; `runs/signoff.csv` is that run's record. The commits after it change
-no input of any stage, only records and documents.
+**Release 1.1 is not signed off yet.** It fixes the status snapshot of every ring node (a second core reset in the
+first handshake after power-up let software read a snapshot that was never loaded; `runs/status_snapshot_fault.rst`)
+as a functional ECO on the routed databases of release 1.0, and the findings of the review of release 1.0. What it
+asks for has been built and judged stage by stage in one session, on a build of release 1.0 made afresh from an empty
+folder, but not in one `make signoff` from a clean checkout, which is what signs a release off. That run is the next
+step: it builds every stage again, and its figures will replace the ones below.
 
-**`make signoff` at 52a8162 signs the design off:** the sign-off command gives SIGNOFF PASS for the partition
-`txs_stream`, the base top `txs_top` and the ECO revision `txs_top_eco`, every own check passes (scan flush,
-four-state, formal, flat timing, view and hand-off correlation, clock trees, targets, IR shares, feed points, the ECO
-revision's cells touched and frozen parts), and `signoff/pending` is empty. The skew through the hierarchy, the last
-miss (100.8 ps at c0f482f), reads 93.2 ps at SS and 69.0 ps at FF (`runs/txs_top_clock_hierarchy.rst`).
+In that session (`runs/fix_stages.rst`, `runs/make_signoff.rst`, section Release 1.1 stage by stage):
 
-**Release 1.0** (tag `release-1.0`) is this state: its figures are those of `make signoff` at 52a8162, and
-`signoff run signoff/NAME.toml --release` passed on that run's build for each configuration: `txs_stream` (29 passed),
-`txs_top` (30 passed) and `txs_top_eco` (31 passed), each with its record check against `runs/signoff.csv`
-(`runs/make_signoff.rst`). Both revisions ship with their hand-off views (`make handoff`, `doc/integration.rst`).
-What stays open is listed under open items and known weaknesses below; none of it is a miss of a check. The RTL is
-frozen at commit 40dcf9c.
-`.ci/run` (the test command `make ci`) passed from a clean clone of 5bf98e8 with an empty HOME in 725 s on 8 cores
-(0 to 7) of an otherwise idle machine.
+- The fix's stages touched 252 cells of the partition and 214 of the base top (ceiling 500 each); the ECO revision,
+  run again on the fixed base top, touched 485 of 2,500. Clock arrivals at the changed registers moved by at most
+  1.25 ps, and no clock-tree cell or unlisted cell moved.
+- The sign-off command gave SIGNOFF PASS for `txs_stream` (29 passed, with the figures recorded in
+  `runs/signoff.csv`); the results of `txs_top` and `txs_top_eco` are in the record.
+- The benches fail on the RTL of release 1.0 with the bench patch and pass on the patched RTL, in both levels.
+- Each partition reset pin now sees at most 28.0 ps of transition at SS (233 to 350 ps in release 1.0).
+
+**Release 1.0 is signed off:** `make signoff` at commit 52a8162, run from an empty build folder, gave SIGNOFF PASS for
+the partition `txs_stream`, the base top `txs_top` and the ECO revision `txs_top_eco`, with every own check passing
+and `signoff/pending` empty (`runs/make_signoff.rst`). The table below gives its figures. The review of release 1.0
+found that its ECO revision was not measured at every target, that its hand-off constraints did not stand alone, and
+that its hand-off models read outputs 3.1 to 4.8 ps optimistic; release 1.1 answers each (design review F12 to F14,
+`runs/handoff_views.rst`).
+
+### Releases
+
+| release | commit | figures from |
+|---|---|---|
+| 1.0 | 03d5a59 | `make signoff` at commit 52a8162 from an empty build folder, and `signoff run --release` on that build (29, 30 and 31 passed) |
+| 1.1 | not released | stage by stage in one session (above); `make signoff` from a clean checkout not yet run |
+
+### Release 1.0
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
@@ -62,22 +76,26 @@ and `runs/handoff_views.rst` (views: every row within tolerance in that run), `r
 
 ## Open items and known weaknesses
 
-- `signoff/pending` is empty: `make signoff` at 52a8162 left no miss of the sign-off runs or of the own checks.
+- Release 1.1 is not signed off until one `make signoff` from a clean checkout has run (see Status). `signoff/pending`
+  lists what its stage-by-stage run left open.
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
 - The `at_mean_arrival` reference of the top's port delays is the mean over the top's registers when the partitions
   are views, and over the partitions' registers too in flat timing (6.1 ps apart at `scan_in[15]` in an earlier run).
   The view correlation counts both sides from the views' register; the flat timing check keeps its own.
-- The hand-off models read the outputs 3.1 to 4.8 ps optimistic at SS (the scan outputs 0.2 ps under the limit of 5),
-  now that the port buffers stand beside their pins; that remainder was not taken apart (`runs/handoff_views.rst`).
+- The hand-off models of release 1.0 read the outputs 3.1 to 4.8 ps optimistic at SS. The cause was the 10 ps
+  transition at the clock pins, against the 19.3 ps that the constraints' driving cell gives; written at the latter,
+  the base's models read every row within 0.1 to 1.8 ps of flat timing. About 1.2 ps of input optimism is the driving
+  cell's delay read against a Liberty pin's lumped capacitance, and stays (`runs/handoff_views.rst`).
 - The sign-off command will not record figures and apply the release bars in one run, so a release takes a second
   run of each configuration after `make signoff SIGNOFF_FLAGS=--record`.
 - The partition's views are written in mode `func` only and read by the top in both modes; the typical view is written
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
-- The top drives the partitions' reset inputs with transitions of 233 to 350 ps at SS. The views follow this, but it
-  was not improved at the top.
+- In release 1.1 each partition reset pin has a buffer beside it and sees at most 28.0 ps at SS, but the distribution
+  wire along the channel still brings the far buffers' inputs to 249.3 ps, with its drivers at the largest inverter; a
+  repeater halfway would bring that down (`runs/fix_stages.rst`).
 - The incremental ECO route costs nearly as much router time as a whole-level route, since pin access and the first
   passes visit the whole level; a pin without access point on an untouched net (DRT-1231) costs a second router run.
   Its partition run was not taken to its end; its top run was (`runs/eco_incremental.rst`).
@@ -94,8 +112,11 @@ and `runs/handoff_views.rst` (views: every row within tolerance in that run), `r
   request, which rests on a hand trace, not a proof.
 - The clamp of the pacing loop's upper rate to 2^24 - 1 is reached by the top bench but never chosen: at base rates that
   set it, the clamp span is wider than the largest gain correction.
-- A second core reset within the 2 to 3 core cycles between the ring's first acknowledge after power-up and the core
-  seeing it would show one unloaded status snapshot. No bench reaches that timing.
+- The status snapshot fault of release 1.0 is fixed in release 1.1. Its bench case runs in sign-off at one offset of
+  the second reset (11 core cycles into the first handshake); the sweep over offsets 0 to 24 ran outside sign-off, and
+  the ring and both-resets kinds at power-up only against a rejected first fix (`runs/status_snapshot_fault.rst`).
+- At power-up `core_rst_n` must be released no earlier than `ring_rst_n` (design review F13); no bench releases the
+  core first.
 - A queue's turn can start one cycle late when the queue it must look at was granted in the cycle before; the order is
   kept and no run fails on it.
 
