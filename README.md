@@ -74,6 +74,28 @@ that its hand-off models read outputs 3.1 to 4.8 ps optimistic; release 1.1 answ
 Records: `runs/make_signoff.rst` (the run), `runs/txs_top_clock_hierarchy.rst` (clock trees), `runs/view_correlation.rst`
 and `runs/handoff_views.rst` (views: every row within tolerance in that run), `runs/txs_top_eco.rst` (ECO revision).
 
+### Release 1.1, stage by stage
+
+Figures of the session's stage-by-stage run (`runs/make_signoff.rst`), not of a `make signoff`; the sign-off command's
+figures are marked.
+
+| target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
+|---|---|---|---|
+| core clock, partition | 900 MHz (1111 ps) at SS | setup +65.4 ps at SS, hold +5.5 ps at FF (sign-off, SIGNOFF PASS) | same partition |
+| core clock, top | 900 MHz (1111 ps) at SS | setup +51.3 ps, hold +5.8 ps (sign-off); flat setup +51.3 ps, hold +5.5 ps | flat setup +51.3 ps at SS, hold +5.5 ps at FF; sign-off in the record |
+| fix stage, cells touched | at most 500 per level (specification) | partition 252, top 214 | as the base |
+| ECO revision, cells touched | at most 2,500 | | 485 against the fixed base |
+| cells | about 112,000 estimated, 145,200 planned | 146,169 | 146,318 |
+| SLVT share | at most 35% | 6.8% partition, 4.2% top, 6.3% in all | 6.8%, 4.3%, 6.3% |
+| clock insertion through the hierarchy | at most 600 ps | 387.0 to 494.6 ps at SS, 242.4 to 320.3 ps at FF | the same |
+| clock skew through the hierarchy | at most 100 ps | 93.3 ps at SS, 69.0 ps at FF | 93.3 ps at SS, 69.0 ps at FF |
+| partition's own tree | insertion 300 ps, spread 40 ps at SS | 292.3 ps, 36.4 ps | same partition |
+| clock slew | at most 60 ps | 55.1 ps at SS, 47.3 ps at FF | 55.1 ps at SS, 47.3 ps at FF |
+| port skew | 5% of the period | 21.0 ps (sign-off) | in the record |
+| IR drop | 3% in all | 1.376% VDD, 1.357% VSS (IR shares) | in the record |
+| partition reset pins | at most 100 ps at SS (specification) | at most 28.0 ps | as the base |
+| scan, four-state | every chain flushed, no control output unknown | 9 and 42 chains flushed; none unknown | in the record |
+
 ## Open items and known weaknesses
 
 - Release 1.1 is not signed off until one `make signoff` from a clean checkout has run (see Status). `signoff/pending`
