@@ -37,8 +37,14 @@ SIGNOFF_FLAGS=--record`` from a clean checkout, which rebuilds every stage.
      - 30 checks passed; excepted endpoints 456 against 452 recorded. Setup +51.3 ps at SS, hold +5.8 ps at FF, port
        skew 21.0 ps, IR 1.16%, DRC 0 beyond a stock block's, LVS clean, equiv, rtl and frozen passed
    * - ``signoff run signoff/txs_top_eco.toml``
-     - see below
-     -
+     - SIGNOFF FAIL, ``record`` only
+     - 30 checks passed; excepted endpoints 456 against 452 recorded, as for the base. Setup +51.3 ps at SS, hold
+       +5.8 ps at FF, port skew 21.0 ps, IR 1.16%, DRC 0 beyond a stock block's, LVS clean, equiv, rtl and frozen
+       (against the fixed base) passed, cells touched 488 in the command's count (it counts 261 moved)
+   * - own checks, ECO revision
+     - PASS
+     - scan flush (42 chains) and four-state; clock trees as the base (93.3 ps and 69.0 ps of skew, slew 55.1 and
+       47.3 ps); SLVT 4.3% top, 6.3% in all; 146,318 cells; IR shares 1.376% VDD, 1.357% VSS
    * - fix-touched, fix-frozen, eco-touched, eco-frozen
      - PASS
      - 252 and 214 of 500; 485 of 2,500; no clock-tree cell and no unlisted cell differs from each start

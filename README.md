@@ -28,8 +28,12 @@ In that session (`runs/fix_stages.rst`, `runs/make_signoff.rst`, section Release
 - The fix's stages touched 252 cells of the partition and 214 of the base top (ceiling 500 each); the ECO revision,
   run again on the fixed base top, touched 485 of 2,500. Clock arrivals at the changed registers moved by at most
   1.25 ps, and no clock-tree cell or unlisted cell moved.
-- The sign-off command gave SIGNOFF PASS for `txs_stream` (29 passed, with the figures recorded in
-  `runs/signoff.csv`); the results of `txs_top` and `txs_top_eco` are in the record.
+- The sign-off command gave SIGNOFF PASS for `txs_stream` (29 passed, with its figures recorded in `runs/signoff.csv`).
+  `txs_top` and `txs_top_eco` passed 30 checks each and failed only `record`: the new synchronizer adds 4 excepted
+  endpoints against release 1.0's recorded 452. Both rows stand in `signoff/pending` until the reference run records
+  them again.
+- Every own check passed on both revisions: flat timing, clock trees, targets, IR shares, scan flush, four-state,
+  view correlation, feed points, and the cells touched and frozen parts of the three stages.
 - The benches fail on the RTL of release 1.0 with the bench patch and pass on the patched RTL, in both levels.
 - Each partition reset pin now sees at most 28.0 ps of transition at SS (233 to 350 ps in release 1.0).
 
@@ -82,7 +86,7 @@ figures are marked.
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
 | core clock, partition | 900 MHz (1111 ps) at SS | setup +65.4 ps at SS, hold +5.5 ps at FF (sign-off, SIGNOFF PASS) | same partition |
-| core clock, top | 900 MHz (1111 ps) at SS | setup +51.3 ps, hold +5.8 ps (sign-off); flat setup +51.3 ps, hold +5.5 ps | flat setup +51.3 ps at SS, hold +5.5 ps at FF; sign-off in the record |
+| core clock, top | 900 MHz (1111 ps) at SS | setup +51.3 ps, hold +5.8 ps (sign-off); flat setup +51.3 ps, hold +5.5 ps | setup +51.3 ps, hold +5.8 ps (sign-off); flat +51.3 ps, +5.5 ps |
 | fix stage, cells touched | at most 500 per level (specification) | partition 252, top 214 | as the base |
 | ECO revision, cells touched | at most 2,500 | | 485 against the fixed base |
 | cells | about 112,000 estimated, 145,200 planned | 146,169 | 146,318 |
@@ -91,10 +95,10 @@ figures are marked.
 | clock skew through the hierarchy | at most 100 ps | 93.3 ps at SS, 69.0 ps at FF | 93.3 ps at SS, 69.0 ps at FF |
 | partition's own tree | insertion 300 ps, spread 40 ps at SS | 292.3 ps, 36.4 ps | same partition |
 | clock slew | at most 60 ps | 55.1 ps at SS, 47.3 ps at FF | 55.1 ps at SS, 47.3 ps at FF |
-| port skew | 5% of the period | 21.0 ps (sign-off) | in the record |
-| IR drop | 3% in all | 1.376% VDD, 1.357% VSS (IR shares) | in the record |
+| port skew | 5% of the period | 21.0 ps (sign-off) | 21.0 ps (sign-off) |
+| IR drop | 3% in all | 1.376% VDD, 1.357% VSS (IR shares) | 1.376% VDD, 1.357% VSS (IR shares) |
 | partition reset pins | at most 100 ps at SS (specification) | at most 28.0 ps | as the base |
-| scan, four-state | every chain flushed, no control output unknown | 9 and 42 chains flushed; none unknown | in the record |
+| scan, four-state | every chain flushed, no control output unknown | 9 and 42 chains flushed; none unknown | 42 chains flushed; none unknown |
 
 ## Open items and known weaknesses
 
