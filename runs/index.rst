@@ -319,3 +319,22 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - as above
+   * - :doc:`fix_stages` (release 1.1, stage by stage)
+     - all three
+     - the fix stages on the routed 1.0 databases, the ECO revision on the fixed base, routed and extracted;
+       SIGNOFF PASS for txs_stream, txs_top and txs_top_eco passing every check but record
+     - +65.4 partition, +51.3 both top revisions
+     - 0
+     - +5.5 partition, +5.8 top (FF)
+     - 0
+     - 0 beyond a stock block's
+     - 252, 214 and 485 cells touched
+   * - :doc:`status_snapshot_fault`
+     - both
+     - bench on RTL: the fault's case fails on the 1.0 RTL and passes on the patched RTL
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
