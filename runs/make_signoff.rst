@@ -9,7 +9,7 @@ from an empty build folder (``make LEVEL=txs_stream gds timing views``, ``make L
 7; partition 32 minutes, top 76 minutes), and the steps that ``make signoff`` runs for release 1.1 were then run one
 by one on it, with their own make targets and the sign-off command, as the commits landed that session. The
 partition's fix stage ran with the scripts of commit 91be3b4, every later step with those of commits 19a8ad1 to
-39fe644. Its figures are therefore not a release record: the reference run is one ``make signoff
+109e4ef. Its figures are therefore not a release record: the reference run is one ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout, which rebuilds every stage.
 
 .. list-table::
@@ -77,6 +77,15 @@ SIGNOFF_FLAGS=--record`` from a clean checkout, which rebuilds every stage.
    * - feed points, both revisions
      - PASS
      -
+   * - hand-off views and hand-off correlation, both revisions
+     - PASS
+     - models at the constraints' clock transition and constraints with the port-register arrivals written in
+       (SS late 465.23 ps for the base, 465.02 ps for the revision); every group of both revisions within 1.9 ps
+       above and 2.1 ps below flat timing
+   * - not run in the session
+     -
+     - ``make formal`` (its units are unchanged by the patch; the mutants on the patched RTL left the same survivors
+       as release 1.0), and the release runs
 
 make signoff at commit 52a8162
 ------------------------------

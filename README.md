@@ -33,7 +33,11 @@ In that session (`runs/fix_stages.rst`, `runs/make_signoff.rst`, section Release
   endpoints against release 1.0's recorded 452. Both rows stand in `signoff/pending` until the reference run records
   them again.
 - Every own check passed on both revisions: flat timing, clock trees, targets, IR shares, scan flush, four-state,
-  view correlation, feed points, and the cells touched and frozen parts of the three stages.
+  view and hand-off correlation (every hand-off row of both revisions within 1.9 ps above and 2.1 ps below flat
+  timing), feed points, and the cells touched and frozen parts of the three stages. `make formal` was not run; its
+  units are unchanged, and the mutants on the patched RTL left release 1.0's survivors.
+- `.ci/run` passed from a clean clone of commit 109e4ef with an empty HOME in 1,131 s on cores 0 to 7, while other
+  runs held cores 8 to 14.
 - The benches fail on the RTL of release 1.0 with the bench patch and pass on the patched RTL, in both levels.
 - Each partition reset pin now sees at most 28.0 ps of transition at SS (233 to 350 ps in release 1.0).
 
