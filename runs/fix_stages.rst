@@ -11,6 +11,12 @@ The partition's stage ran with the scripts of commit 91be3b4, the top's with tho
 only in that resized cells are legalized too (the top's first run stopped at fill on a resized inverter that
 overlapped a register, DPL-0033).
 
+.. image:: txs_top_fix_routed.png
+   :width: 400
+
+The fixed base top after its stage, drawn by ``flow/routed_picture.py`` from ``build/txs_top_fix/final.gds``; the
+change is a few hundred cells and does not show at this scale.
+
 Cells touched and timing
 ------------------------
 

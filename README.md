@@ -23,7 +23,9 @@ asks for has been built and judged stage by stage in one session, on a build of 
 folder, but not in one `make signoff` from a clean checkout, which is what signs a release off. That run is the next
 step: it builds every stage again, and its figures will replace the ones below.
 
-In that session (`runs/fix_stages.rst`, `runs/make_signoff.rst`, section Release 1.1 stage by stage):
+In that session (`runs/fix_stages.rst`, `runs/make_signoff.rst`, section Release 1.1 stage by stage; the partition's
+fix stage ran with the scripts of commit 91be3b4, every later step with those of commits 19a8ad1 to 109e4ef, and the
+commits after 109e4ef change only records; the routed fixed top is `runs/txs_top_fix_routed.png`):
 
 - The fix's stages touched 252 cells of the partition and 214 of the base top (ceiling 500 each); the ECO revision,
   run again on the fixed base top, touched 485 of 2,500. Clock arrivals at the changed registers moved by at most
