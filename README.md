@@ -32,8 +32,8 @@ commits after 109e4ef change only records; the routed fixed top is `runs/txs_top
   1.25 ps, and no clock-tree cell or unlisted cell moved.
 - The sign-off command gave SIGNOFF PASS for `txs_stream` (29 passed, with its figures recorded in `runs/signoff.csv`).
   `txs_top` and `txs_top_eco` passed 30 checks each and failed only `record`: the new synchronizer adds 4 excepted
-  endpoints against release 1.0's recorded 452. Both rows stand in `signoff/pending` until the reference run records
-  them again.
+  endpoints against release 1.0's recorded 452. The reference run (`make signoff SIGNOFF_FLAGS=--record`) records
+  their rows again, so `signoff/pending` was emptied for it; it lists again whatever that run leaves open.
 - Every own check passed on both revisions: flat timing, clock trees, targets, IR shares, scan flush, four-state,
   view and hand-off correlation (every hand-off row of both revisions within 1.9 ps above and 2.1 ps below flat
   timing), feed points, and the cells touched and frozen parts of the three stages. `make formal` was not run; its
@@ -109,7 +109,7 @@ figures are marked.
 ## Open items and known weaknesses
 
 - Release 1.1 is not signed off until one `make signoff` from a clean checkout has run (see Status). `signoff/pending`
-  lists what its stage-by-stage run left open.
+  was emptied for that run, which records the figures; it lists again whatever the run leaves open.
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
