@@ -338,3 +338,14 @@ Every run that decided something has a record beside this table. Timing is at th
      - none
      - none
      - none
+   * - :doc:`make_signoff` (commit ed404f1, release 1.1)
+     - all three
+     - make signoff from a clean checkout: the 1.0 levels, both fix stages, the ECO revision on the fixed base and the
+       hand-off views; SIGNOFF PASS for txs_stream, txs_top and txs_top_eco, every own check passing; release runs
+       30, 31 and 31 passed
+     - +65.4 partition, +51.3 both top revisions
+     - 0
+     - +5.5 partition, +5.8 top (FF)
+     - 0
+     - 0 beyond a stock block's
+     - 252, 214 and 485 cells touched

@@ -1,10 +1,101 @@
 make signoff from a clean checkout
 ==================================
 
+make signoff at commit ed404f1 (release 1.1)
+--------------------------------------------
+
+A fresh clone of commit ed404f1, with ``build/`` linked to an empty folder, ran ``make signoff SIGNOFF_FLAGS=--record``
+with the Makefile's defaults (builds on cores 0 to 7, the partition's fix stage on cores 8 to 14, sign-off on all 15
+cores, four jobs) from 07:54 to 11:15 by the machine's clock, 12,126 s. It built release 1.0's partition and top from
+the empty folder, the two fix stages, the ECO revision on the fixed base and both revisions' hand-off views, and ran the
+sign-off command and every own check. Its summary (``build/own_checks/signoff.txt``)::
+
+   PASS  build txs_stream
+   PASS  build txs_top
+   PASS  build txs_stream_fix
+   PASS  build txs_top_fix
+   PASS  build txs_top_eco
+   PASS  handoff
+   PASS  signoff txs_stream
+   PASS  signoff txs_top
+   PASS  signoff txs_top_eco
+   PASS  fix-touched  build/txs_top_fix on build/txs_stream_fix
+   PASS  fix-frozen  build/txs_top_fix on build/txs_stream_fix
+   PASS  formal
+   PASS  scan-flush-txs_stream  build/txs_stream_fix
+   PASS  four-state-txs_stream  build/txs_stream_fix
+   PASS  clock-tree-txs_stream  build/txs_stream_fix
+   PASS  scan-flush-txs_top  build/txs_top_fix on build/txs_stream_fix
+   PASS  four-state-txs_top  build/txs_top_fix on build/txs_stream_fix
+   PASS  flat-timing-txs_top  build/txs_top_fix on build/txs_stream_fix
+   PASS  clock-tree-txs_top  build/txs_top_fix on build/txs_stream_fix
+   PASS  targets-txs_top  build/txs_top_fix on build/txs_stream_fix
+   PASS  ir-shares-txs_top  build/signoff/txs_top and build/signoff/txs_stream
+   PASS  view-correlation  build/txs_top_fix on build/txs_stream_fix
+   PASS  feed-points  build/txs_top_fix/final.odb
+   PASS  scan-flush-txs_top_eco  build/txs_top_eco on build/txs_stream_fix
+   PASS  four-state-txs_top_eco  build/txs_top_eco on build/txs_stream_fix
+   PASS  flat-timing-txs_top_eco  build/txs_top_eco on build/txs_stream_fix
+   PASS  clock-tree-txs_top_eco  build/txs_top_eco on build/txs_stream_fix
+   PASS  targets-txs_top_eco  build/txs_top_eco on build/txs_stream_fix
+   PASS  ir-shares-txs_top_eco  build/signoff/txs_top_eco and build/signoff/txs_stream
+   PASS  eco-touched  build/txs_top_eco against build/txs_top_fix
+   PASS  eco-frozen  build/txs_top_eco against build/txs_top_fix
+   PASS  eco-feed-points  build/txs_top_eco
+   PASS  handoff-correlation  build/handoff
+   make signoff: signed off
+
+The sign-off command's verdicts::
+
+   SIGNOFF PASS txs_stream: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txs_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS txs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``lock`` was not applicable in the partition's run because the clone's parent folder held no copy of the locked
+limits. A link to them was made there while the top was being built, so the tops' runs and the three release runs
+compared the limits (``LOCK PASS``, 0 of 2 locked files missing or changed).
+
+Figures of the run, all equal to those of the stage-by-stage run of the same scripts:
+
+- Fix stages: partition 252 cells touched of 500 (159 added, 93 removed), base top 214 (137 added, 2 resized, 75
+  removed); no clock-tree cell and no unlisted cell differs from either start; the 3 added registers of each level sit
+  on a leaf of the tree. Partition reset pins at most 28.0 ps at SS (limit 100 ps); the far buffers' inputs 243.8 to
+  249.3 ps. ECO revision on the fixed base: 485 cells touched of 2,500 (149 added, 78 resized, 258 moved), 488 in
+  the sign-off command's count.
+- Partition: setup +65.4 ps at SS, hold +5.5 ps at FF, port skew 21.3 ps, IR 0.21%, 29,292 cells; own tree 292.3 ps of
+  insertion, 36.4 ps of spread at SS; slew 55.1 ps.
+- Both top revisions (sign-off): setup +51.3 ps at SS, hold +5.8 ps at FF, port skew 21.0 ps (limit 55.6), IR 1.16%,
+  no DRC violation beyond a stock block's, LVS clean, equiv, rtl and frozen passed. Flat timing through both levels:
+  setup +51.3 ps, hold +5.5 ps in all four modes. Clock trees: insertion 387.0 to 494.6 ps at SS and 242.4 to 320.3 ps
+  at FF, skew 93.3 ps at SS and 69.0 ps at FF, slew 55.1 and 47.3 ps, on both revisions. SLVT 6.3% in all (4.2% and
+  4.3% of the two tops). Cells 146,169 and 146,318. IR shares 1.376% VDD and 1.357% VSS on both.
+- Hand-off correlation: every group of both revisions within 1.9 ps above and 2.1 ps below flat timing. View
+  correlation within 5 ps above and 10 ps below on both.
+- Mutants on the patched RTL: partition 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20. The top's control draw left
+  a survivor that release 1.0's draw did not have (``runs/mutant_survivors.rst``, release 1.1).
+- ``runs/signoff.csv`` was written by the run. The partition's rows came out unchanged; the tops' rows changed in
+  excepted endpoints (452 to 456, the new synchronizer), timed endpoints (+8), synthesised cells (+56), setup (+0.1 ps),
+  hold (+0.2 ps), wire length and power (within 0.2%).
+
+Sign-off check times of the tops (s): drc 3,659 and 3,708, routing 3,224 and 3,643, ir 3,452 and 2,602, mutants 1,297
+and 2,269, gatesim 703 and 822.
+
+Release runs, in the same clone after the run: ``signoff run -j 4 signoff/txs_stream.toml --release --out
+build/release/txs_stream`` on cores 8 to 14 from 08:59, after the partition's record (1,014 s), and the tops' (``signoff
+run -j 4 signoff/NAME.toml --release --out build/release/NAME``) side by side on cores 0 to 14 from 12:23, 4,514 and
+4,171 s::
+
+   SIGNOFF PASS txs_stream: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS txs_top: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS txs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.1 is made from this build. The routed picture ``runs/txs_top_routed.png`` was drawn from its
+``build/txs_top_fix/final.gds`` with ``flow/routed_picture.py``.
+
 Release 1.1, stage by stage
 ---------------------------
 
-Release 1.1 was not run as one ``make signoff``. In one session on this machine, a build of release 1.0 was made
+Before the run above, release 1.1 was judged stage by stage. In one session on this machine, a build of release 1.0 was made
 from an empty build folder (``make LEVEL=txs_stream gds timing views``, ``make LEVEL=txs_top gds timing``, cores 0 to
 7; partition 32 minutes, top 76 minutes), and the steps that ``make signoff`` runs for release 1.1 were then run one
 by one on it, with their own make targets and the sign-off command, as the commits landed that session. The

@@ -218,3 +218,40 @@ changed in this work, so the mutants check was not run again and its counts are 
 
 Not done: any check of the crossing mutants. The differential simulation and the partition bench run on the mutant used
 scratch copies of the RTL and bench that are not kept.
+
+Release 1.1
+-----------
+
+The mutants check of ``make signoff`` at commit ed404f1 ran on the patched RTL. Its draws differ from release 1.0's,
+since the patch changes the RTL that they are drawn from. The partition left the same four survivors as before (11,
+24, 100 and 109, the same faults). The top left 11, 23 and 21, the last being the one-stage synchronizer of stream 2's
+request (20 in release 1.0), and a new survivor in the control draw::
+
+   100,control,survived,,"../rel11_build/fix/rtl/common/txs_config_crossing.sv:111: 'ring_request && !ring_acknowledge' inverted in 'status_primed <= 1'b1;', in the logic of u_stream0.u_stream_regs.u_config_crossing.status_primed"
+
+``status_primed`` skips the first status snapshot after a ring reset. With the condition inverted it is set in the
+first ring cycle after the reset in which no new request is seen, so that first snapshot can be taken. Since release
+1.1 the ring takes a snapshot only while the synchronized "snapshot loaded" flag is set, so the snapshot it takes was
+loaded since the last core reset and is a value the core held. Traced by hand, the mutant therefore changes only how
+soon status shows core values after a ring reset, by one handshake, which the interface document bounds from above
+only. The mutant also survives the stricter status reads of a bench variant that was run outside the repository. It
+stays open, with the crossing mutants above, and no proof was written for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - survivors proved unreachable or equivalent
+     - survivors open
+   * - ``txs_stream``
+     - 28 of 30
+     - 18 of 20
+     - 2 (24, 100), by the proofs above
+     - 2 (11, 109)
+   * - ``txs_top``
+     - 27 of 30
+     - 19 of 20
+     - 2 (11, 23), by the proofs above
+     - 2 (21, 100)

@@ -25,19 +25,19 @@ txs_top,bench_egress_beats_per_cycle,1
 txs_top,bench_full_rate_egress_beats_per_cycle,1
 txs_top,bench_pool16_egress_beats_per_cycle,0.556
 txs_top,bench_stream0_ingress_beats_per_cycle,1
-txs_top,cell_area_um2,4289.98
+txs_top,cell_area_um2,4295.66
 txs_top,core_area_um2,116472
 txs_top,die_area_um2,119439
-txs_top,excepted_endpoints,452
+txs_top,excepted_endpoints,456
 txs_top,exceptions,22
-txs_top,hold_slack_ns,0.005661
+txs_top,hold_slack_ns,0.005821
 txs_top,max_delays_ns,11.111
 txs_top,period_ns,1.111
-txs_top,power_mw,144.989
-txs_top,setup_slack_ns,0.051209
-txs_top,synth_cells,21203
-txs_top,timed_endpoints,25520
-txs_top,wire_length_um,364408
+txs_top,power_mw,145.005
+txs_top,setup_slack_ns,0.051293
+txs_top,synth_cells,21259
+txs_top,timed_endpoints,25528
+txs_top,wire_length_um,365019
 txs_top_eco,bench_bulk_last_beat_to_egress_cycles,10
 txs_top_eco,bench_bulk_nine_beat_egress_beats_per_cycle,1
 txs_top_eco,bench_bulk_one_beat_egress_beats_per_cycle,1
@@ -47,17 +47,17 @@ txs_top_eco,bench_egress_beats_per_cycle,1
 txs_top_eco,bench_full_rate_egress_beats_per_cycle,1
 txs_top_eco,bench_pool16_egress_beats_per_cycle,0.556
 txs_top_eco,bench_stream0_ingress_beats_per_cycle,1
-txs_top_eco,cell_area_um2,4326.02
+txs_top_eco,cell_area_um2,4331.7
 txs_top_eco,core_area_um2,116472
 txs_top_eco,die_area_um2,119439
 txs_top_eco,eco_cells_touched,488
-txs_top_eco,excepted_endpoints,452
+txs_top_eco,excepted_endpoints,456
 txs_top_eco,exceptions,22
-txs_top_eco,hold_slack_ns,0.005661
+txs_top_eco,hold_slack_ns,0.005821
 txs_top_eco,max_delays_ns,11.111
 txs_top_eco,period_ns,1.111
-txs_top_eco,power_mw,145.189
-txs_top_eco,setup_slack_ns,0.051209
-txs_top_eco,synth_cells,21203
-txs_top_eco,timed_endpoints,25520
-txs_top_eco,wire_length_um,379555
+txs_top_eco,power_mw,145.207
+txs_top_eco,setup_slack_ns,0.051293
+txs_top_eco,synth_cells,21259
+txs_top_eco,timed_endpoints,25528
+txs_top_eco,wire_length_um,380179

@@ -8,40 +8,31 @@ for eight queues, the scheduler (streams first, then deficit round robin over th
 
 ![routed top](runs/txs_top_routed.png)
 
-The routed top, four partitions in the west column and the strip to the east, from the build of `make signoff` at
-commit 52a8162 (`runs/make_signoff.rst`).
+The routed fixed base top of release 1.1, four partitions in the west column and the strip to the east, from the build
+of `make signoff` at commit ed404f1 (`runs/make_signoff.rst`).
 
 The design is described in `doc/spec.rst` (the plan), `doc/interface.rst` (ports and registers), `doc/integration.rst`
 and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-**Release 1.1 is not signed off yet.** It fixes the status snapshot of every ring node (a second core reset in the
-first handshake after power-up let software read a snapshot that was never loaded; `runs/status_snapshot_fault.rst`)
-as a functional ECO on the routed databases of release 1.0, and the findings of the review of release 1.0. What it
-asks for has been built and judged stage by stage in one session, on a build of release 1.0 made afresh from an empty
-folder, but not in one `make signoff` from a clean checkout, which is what signs a release off. That run is the next
-step: it builds every stage again, and its figures will replace the ones below.
-
-In that session (`runs/fix_stages.rst`, `runs/make_signoff.rst`, section Release 1.1 stage by stage; the partition's
-fix stage ran with the scripts of commit 91be3b4, every later step with those of commits 19a8ad1 to 109e4ef, and the
-commits after 109e4ef change only records; the routed fixed top is `runs/txs_top_fix_routed.png`):
+**Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
+empty build folder and the Makefile's defaults in 3 h 22 min, gave SIGNOFF PASS for the partition `txs_stream`, the
+fixed base top `txs_top` and the ECO revision `txs_top_eco`, with every own check passing on both revisions, and the
+release runs (`signoff run --release`) passed 30, 31 and 31 checks (`runs/make_signoff.rst`). Release 1.1 fixes the
+status snapshot of every ring node (a second core reset in the first handshake after power-up let software read a
+snapshot that was never loaded; `runs/status_snapshot_fault.rst`) as a functional ECO on the routed databases of
+release 1.0, and answers the findings of the review of release 1.0 (design review F12 to F14, `runs/fix_stages.rst`,
+`runs/handoff_views.rst`).
 
 - The fix's stages touched 252 cells of the partition and 214 of the base top (ceiling 500 each); the ECO revision,
   run again on the fixed base top, touched 485 of 2,500. Clock arrivals at the changed registers moved by at most
   1.25 ps, and no clock-tree cell or unlisted cell moved.
-- The sign-off command gave SIGNOFF PASS for `txs_stream` (29 passed, with its figures recorded in `runs/signoff.csv`).
-  `txs_top` and `txs_top_eco` passed 30 checks each and failed only `record`: the new synchronizer adds 4 excepted
-  endpoints against release 1.0's recorded 452. The reference run (`make signoff SIGNOFF_FLAGS=--record`) records
-  their rows again, so `signoff/pending` was emptied for it; it lists again whatever that run leaves open.
-- Every own check passed on both revisions: flat timing, clock trees, targets, IR shares, scan flush, four-state,
-  view and hand-off correlation (every hand-off row of both revisions within 1.9 ps above and 2.1 ps below flat
-  timing), feed points, and the cells touched and frozen parts of the three stages. `make formal` was not run; its
-  units are unchanged, and the mutants on the patched RTL left release 1.0's survivors.
-- `.ci/run` passed from a clean clone of commit 109e4ef with an empty HOME in 1,131 s on cores 0 to 7, while other
-  runs held cores 8 to 14.
+- Each partition reset pin sees at most 28.0 ps of transition at SS (233 to 350 ps in release 1.0).
+- Every hand-off row of both revisions lies within 1.9 ps above and 2.1 ps below flat timing.
 - The benches fail on the RTL of release 1.0 with the bench patch and pass on the patched RTL, in both levels.
-- Each partition reset pin now sees at most 28.0 ps of transition at SS (233 to 350 ps in release 1.0).
+- `.ci/run` passed from a clean clone of commit 109e4ef with an empty HOME in 1,131 s on cores 0 to 7; the commits
+  after it change the pending list, records and documents only.
 
 **Release 1.0 is signed off:** `make signoff` at commit 52a8162, run from an empty build folder, gave SIGNOFF PASS for
 the partition `txs_stream`, the base top `txs_top` and the ECO revision `txs_top_eco`, with every own check passing
@@ -55,7 +46,7 @@ that its hand-off models read outputs 3.1 to 4.8 ps optimistic; release 1.1 answ
 | release | commit | figures from |
 |---|---|---|
 | 1.0 | 03d5a59 | `make signoff` at commit 52a8162 from an empty build folder, and `signoff run --release` on that build (29, 30 and 31 passed) |
-| 1.1 | not released | stage by stage in one session (above); `make signoff` from a clean checkout not yet run |
+| 1.1 | the commit that records the run (this README's first commit to list it) | `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1 from a clean clone, and `signoff run --release` on that build (30, 31 and 31 passed) |
 
 ### Release 1.0
 
@@ -84,10 +75,10 @@ that its hand-off models read outputs 3.1 to 4.8 ps optimistic; release 1.1 answ
 Records: `runs/make_signoff.rst` (the run), `runs/txs_top_clock_hierarchy.rst` (clock trees), `runs/view_correlation.rst`
 and `runs/handoff_views.rst` (views: every row within tolerance in that run), `runs/txs_top_eco.rst` (ECO revision).
 
-### Release 1.1, stage by stage
+### Release 1.1
 
-Figures of the session's stage-by-stage run (`runs/make_signoff.rst`), not of a `make signoff`; the sign-off command's
-figures are marked.
+Figures of `make signoff` at commit ed404f1 (`runs/make_signoff.rst`), equal to those of the earlier stage-by-stage
+run of the same scripts; the sign-off command's figures are marked.
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
 |---|---|---|---|
@@ -105,11 +96,14 @@ figures are marked.
 | IR drop | 3% in all | 1.376% VDD, 1.357% VSS (IR shares) | 1.376% VDD, 1.357% VSS (IR shares) |
 | partition reset pins | at most 100 ps at SS (specification) | at most 28.0 ps | as the base |
 | scan, four-state | every chain flushed, no control output unknown | 9 and 42 chains flushed; none unknown | 42 chains flushed; none unknown |
+| DRC, LVS | clean | 0 violations beyond a stock block's, LVS clean, at both levels (sign-off) | the same (sign-off) |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 93.3% and 90%; top 90% and 95% (sign-off) | 90% and 95% (sign-off) |
 
 ## Open items and known weaknesses
 
-- Release 1.1 is not signed off until one `make signoff` from a clean checkout has run (see Status). `signoff/pending`
-  was emptied for that run, which records the figures; it lists again whatever the run leaves open.
+- The top's mutants on the patched RTL left a survivor that release 1.0's draw did not have: `status_primed`'s
+  condition inverted in the configuration crossing, which changes only how soon status shows core values after a ring
+  reset. It stays open with the crossing's other timing-only survivors (`runs/mutant_survivors.rst`).
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
