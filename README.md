@@ -46,7 +46,7 @@ that its hand-off models read outputs 3.1 to 4.8 ps optimistic; release 1.1 answ
 | release | commit | figures from |
 |---|---|---|
 | 1.0 | 03d5a59 | `make signoff` at commit 52a8162 from an empty build folder, and `signoff run --release` on that build (29, 30 and 31 passed) |
-| 1.1 | the commit that records the run (this README's first commit to list it) | `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1 from a clean clone, and `signoff run --release` on that build (30, 31 and 31 passed) |
+| 1.1 | 6caadd2 | `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1 from a clean clone, and `signoff run --release` on that build (30, 31 and 31 passed) |
 
 ### Release 1.0
 
