@@ -89,8 +89,14 @@ run -j 4 signoff/NAME.toml --release --out build/release/NAME``) side by side on
    SIGNOFF PASS txs_top: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS txs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Release 1.1 is made from this build. The routed picture ``runs/txs_top_routed.png`` was drawn from its
-``build/txs_top_fix/final.gds`` with ``flow/routed_picture.py``.
+Release 1.1 is made from this build. Its routed pictures were drawn with ``flow/routed_picture.py`` from
+``build/txs_top_fix/final.gds`` (``txs_top_routed.png``, the fixed base top), ``build/txs_top_eco/final.gds`` (the ECO
+revision, egress and credit pins on the north edge's east half) and ``build/txs_stream_fix/final.gds`` (the fixed
+partition).
+
+.. image:: txs_top_eco_routed.png
+
+.. image:: txs_stream_fix_routed.png
 
 Release 1.1, stage by stage
 ---------------------------
