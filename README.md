@@ -31,8 +31,8 @@ release 1.0, and answers the findings of the review of release 1.0 (design revie
 - Each partition reset pin sees at most 28.0 ps of transition at SS (233 to 350 ps in release 1.0).
 - Every hand-off row of both revisions lies within 1.9 ps above and 2.1 ps below flat timing.
 - The benches fail on the RTL of release 1.0 with the bench patch and pass on the patched RTL, in both levels.
-- `.ci/run` passed from a clean clone of commit 109e4ef with an empty HOME in 1,131 s on cores 0 to 7; the commits
-  after it change the pending list, records and documents only.
+- `.ci/run` passed from a clean clone of commit 224761f with an empty HOME in 1,042 s on cores 0 to 14; the commits
+  after it add routed pictures and records only.
 
 **Release 1.0 is signed off:** `make signoff` at commit 52a8162, run from an empty build folder, gave SIGNOFF PASS for
 the partition `txs_stream`, the base top `txs_top` and the ECO revision `txs_top_eco`, with every own check passing
