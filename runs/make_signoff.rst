@@ -89,6 +89,10 @@ run -j 4 signoff/NAME.toml --release --out build/release/NAME``) side by side on
    SIGNOFF PASS txs_top: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS txs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+``.ci/run`` then passed from a clean clone of commit 224761f (this record's commit less the pictures and this
+paragraph) with an empty HOME in 1,042 s on cores 0 to 14 (``exit 0 after 1042 s``; benches 16 of 16 at both levels,
+mutants and coverage on the patched RTL, the early checks and the floorplan check).
+
 Release 1.1 is made from this build. Its routed pictures were drawn with ``flow/routed_picture.py`` from
 ``build/txs_top_fix/final.gds`` (``txs_top_routed.png``, the fixed base top), ``build/txs_top_eco/final.gds`` (the ECO
 revision, egress and credit pins on the north edge's east half) and ``build/txs_stream_fix/final.gds`` (the fixed

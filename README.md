@@ -143,6 +143,9 @@ run of the same scripts; the sign-off command's figures are marked.
   the ring and both-resets kinds at power-up only against a rejected first fix (`runs/status_snapshot_fault.rst`).
 - At power-up `core_rst_n` must be released no earlier than `ring_rst_n` (design review F13); no bench releases the
   core first.
+- The benches' status reads during a core reset accept the cleared values as well as the held ones, so no bench run
+  would fail on the rejected first fix of the status snapshot; that case (design review F14) is covered only by the
+  review's simulations of the crossing.
 - A queue's turn can start one cycle late when the queue it must look at was granted in the cycle before; the order is
   kept and no run fails on it.
 
