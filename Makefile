@@ -408,19 +408,15 @@ ci: test-model bench-ci flow-ci early-ci floorplan-check
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests
 
-# the benches, mutants and coverage run on the patched copies of release 1.1
-bench-ci: eco-sources
+bench-ci:
 	$(SIGNOFF) signoff/txs_stream.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/txs_stream
 	$(SIGNOFF) signoff/txs_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/txs_top
 
-# the placement and synthesis of release 1.0, which the fixes start from, with their own constraints
-early-ci: eco-sources
+early-ci:
 	$(MAKE) LEVEL=txs_stream place views VIEW_SOURCE=place
 	$(MAKE) LEVEL=txs_top synth
-	$(SIGNOFF) signoff/txs_stream.toml -D constraints=constraints --early build/txs_stream/place.odb \
-	  --out $(CI_OUT)/txs_stream.early
-	$(SIGNOFF) signoff/txs_top.toml -D constraints=constraints -D partition=build/txs_stream --early build/txs_top/synth.v \
-	  --out $(CI_OUT)/txs_top.early
+	$(SIGNOFF) signoff/txs_stream.toml --early build/txs_stream/place.odb --out $(CI_OUT)/txs_stream.early
+	$(SIGNOFF) signoff/txs_top.toml --early build/txs_top/synth.v --out $(CI_OUT)/txs_top.early
 
 floorplan-check:
 	ODB=build/txs_stream/place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -431,4 +427,3 @@ include flow/formal.mk
 include flow/signoff.mk
 include flow/eco_revision.mk
 include flow/handoff.mk
-include flow/eco_fix.mk

@@ -1,32 +1,32 @@
 {
   "top": "txs_top",
   "files": [
-    "build/fix/rtl/common/txs_clock_gate.sv",
-    "build/fix/rtl/common/txs_config_crossing.sv",
-    "build/fix/rtl/common/txs_ring_port.sv",
-    "build/fix/rtl/common/txs_sram_256x256.sv",
-    "build/fix/rtl/common/txs_sram_256x64.sv",
-    "build/fix/rtl/common/txs_sync.sv",
-    "build/fix/rtl/stream/txs_append.sv",
-    "build/fix/rtl/stream/txs_compact.sv",
-    "build/fix/rtl/stream/txs_ingress.sv",
-    "build/fix/rtl/stream/txs_line_fifo.sv",
-    "build/fix/rtl/stream/txs_pacing.sv",
-    "build/fix/rtl/stream/txs_packetizer.sv",
-    "build/fix/rtl/stream/txs_request.sv",
-    "build/fix/rtl/stream/txs_staging.sv",
-    "build/fix/rtl/stream/txs_stream.sv",
-    "build/fix/rtl/stream/txs_stream_regs.sv",
-    "build/fix/rtl/top/txs_bulk_buffer.sv",
-    "build/fix/rtl/top/txs_bulk_ingress.sv",
-    "build/fix/rtl/top/txs_dp_port.sv",
-    "build/fix/rtl/top/txs_drr.sv",
-    "build/fix/rtl/top/txs_egress.sv",
-    "build/fix/rtl/top/txs_packet_fifo.sv",
-    "build/fix/rtl/top/txs_reset_ctrl.sv",
-    "build/fix/rtl/top/txs_scheduler.sv",
-    "build/fix/rtl/top/txs_top.sv",
-    "build/fix/rtl/top/txs_top_regs.sv"
+    "rtl/common/txs_clock_gate.sv",
+    "rtl/common/txs_config_crossing.sv",
+    "rtl/common/txs_ring_port.sv",
+    "rtl/common/txs_sram_256x256.sv",
+    "rtl/common/txs_sram_256x64.sv",
+    "rtl/common/txs_sync.sv",
+    "rtl/stream/txs_append.sv",
+    "rtl/stream/txs_compact.sv",
+    "rtl/stream/txs_ingress.sv",
+    "rtl/stream/txs_line_fifo.sv",
+    "rtl/stream/txs_pacing.sv",
+    "rtl/stream/txs_packetizer.sv",
+    "rtl/stream/txs_request.sv",
+    "rtl/stream/txs_staging.sv",
+    "rtl/stream/txs_stream.sv",
+    "rtl/stream/txs_stream_regs.sv",
+    "rtl/top/txs_bulk_buffer.sv",
+    "rtl/top/txs_bulk_ingress.sv",
+    "rtl/top/txs_dp_port.sv",
+    "rtl/top/txs_drr.sv",
+    "rtl/top/txs_egress.sv",
+    "rtl/top/txs_packet_fifo.sv",
+    "rtl/top/txs_reset_ctrl.sv",
+    "rtl/top/txs_scheduler.sv",
+    "rtl/top/txs_top.sv",
+    "rtl/top/txs_top_regs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,10 +56,10 @@
   "bench": {
     "top": "txs_top_tb",
     "files": [
-      "build/fix/tb/txs_top_tb.sv"
+      "tb/txs_top_tb.sv"
     ],
     "inc": [
-      "build/fix/tb"
+      "tb"
     ],
     "seconds": 6,
     "plusargs": [

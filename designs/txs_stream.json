@@ -1,22 +1,22 @@
 {
   "top": "txs_stream",
   "files": [
-    "build/fix/rtl/common/txs_clock_gate.sv",
-    "build/fix/rtl/common/txs_config_crossing.sv",
-    "build/fix/rtl/common/txs_ring_port.sv",
-    "build/fix/rtl/common/txs_sram_256x256.sv",
-    "build/fix/rtl/common/txs_sram_256x64.sv",
-    "build/fix/rtl/common/txs_sync.sv",
-    "build/fix/rtl/stream/txs_append.sv",
-    "build/fix/rtl/stream/txs_compact.sv",
-    "build/fix/rtl/stream/txs_ingress.sv",
-    "build/fix/rtl/stream/txs_line_fifo.sv",
-    "build/fix/rtl/stream/txs_pacing.sv",
-    "build/fix/rtl/stream/txs_packetizer.sv",
-    "build/fix/rtl/stream/txs_request.sv",
-    "build/fix/rtl/stream/txs_staging.sv",
-    "build/fix/rtl/stream/txs_stream.sv",
-    "build/fix/rtl/stream/txs_stream_regs.sv"
+    "rtl/common/txs_clock_gate.sv",
+    "rtl/common/txs_config_crossing.sv",
+    "rtl/common/txs_ring_port.sv",
+    "rtl/common/txs_sram_256x256.sv",
+    "rtl/common/txs_sram_256x64.sv",
+    "rtl/common/txs_sync.sv",
+    "rtl/stream/txs_append.sv",
+    "rtl/stream/txs_compact.sv",
+    "rtl/stream/txs_ingress.sv",
+    "rtl/stream/txs_line_fifo.sv",
+    "rtl/stream/txs_pacing.sv",
+    "rtl/stream/txs_packetizer.sv",
+    "rtl/stream/txs_request.sv",
+    "rtl/stream/txs_staging.sv",
+    "rtl/stream/txs_stream.sv",
+    "rtl/stream/txs_stream_regs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,7 +46,7 @@
   "bench": {
     "top": "txs_stream_tb",
     "files": [
-      "build/fix/tb/txs_stream_tb.sv"
+      "tb/txs_stream_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -4,8 +4,8 @@
 # run with LEVEL=txs_top, which sets the top's libraries, cells and partition views. It is written
 # to ECO_DIR (flow/setup.mk).
 ECO_BASE_DIR ?= build/txs_top
-# the constraints of the base: release 1.1's fixed base takes the patched copies
-ECO_CONSTRAINTS ?= constraints
+# the constraints of the base
+ECO_CONSTRAINTS ?= $(CONSTRAINTS_DIR)
 ECO_CELL_LIMIT = 2500
 export ECO_SETUP_MARGIN ?= 20
 

@@ -1,12 +1,11 @@
 # folders of the partition, the base top and the ECO revision that hand-off, make signoff and the
 # own checks read
-PARTITION_DIR ?= build/txs_stream_fix
-BASE_DIR ?= build/txs_top_fix
+PARTITION_DIR ?= build/txs_stream
+BASE_DIR ?= build/txs_top
 ECO_DIR ?= build/txs_top_eco
 
-# the constraints of those folders, the copies that the patches of release 1.1 make; the folders of
-# release 1.0 take constraints
-CONSTRAINTS_DIR ?= build/fix/constraints
+# the constraints of those folders
+CONSTRAINTS_DIR ?= constraints
 
 # the cores that make may use, in order; under taskset these are the ones that it allows
 MACHINE_CORES := $(shell python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)))')
@@ -27,7 +26,7 @@ THREADS ?= $(words $(build_cores))
 CORES ?= $(call core_set,$(build_cores))
 SIGNOFF_CORES ?= $(call core_set,$(MACHINE_CORES))
 
-# the partition's fix runs beside the top's build, on the cores after the build's
+# cores after the build's, for work beside it
 side_cores := $(or $(wordlist 9,$(words $(MACHINE_CORES)),$(MACHINE_CORES)),$(MACHINE_CORES))
 SIDE_CORES ?= $(call core_set,$(side_cores))
 SIDE_THREADS ?= $(words $(side_cores))

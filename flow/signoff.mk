@@ -129,9 +129,9 @@ $(addprefix ir-shares-,$(REVISIONS)): ir-shares-%:
 
 # make signoff: each step leaves its verdict in a file of its own under $(RESULTS), and a step waits only
 # for the steps whose results it reads, so that make -j runs independent steps side by side: the
-# partition's fix and sign-off beside the 1.0 top's build, the base top's sign-off and checks beside the
-# ECO revision's build, the proofs and simulations beside them all. A step runs whatever failed before
-# it; the summary decides at the end. Builds keep the cores $(CORES), sign-off runs and the timing checks
+# partition's sign-off beside the top's build, the base top's sign-off and checks beside the ECO
+# revision's build, the proofs and simulations beside them all. A step runs whatever failed before it;
+# the summary decides at the end. Builds keep the cores $(CORES), sign-off runs and the timing checks
 # take $(SIGNOFF_CORES), proofs and simulations their own.
 RESULTS = $(OWN_CHECKS)/results
 SUMMARY = $(OWN_CHECKS)/signoff.txt
@@ -163,42 +163,37 @@ endef
 
 # the steps in the summary's order
 revision_checks = scan-flush four-state flat-timing clock-tree targets ir-shares
-SIGNOFF_STEPS = build-txs_stream build-txs_top build-txs_stream_fix build-txs_top_fix build-txs_top_eco handoff \
-  signoff-txs_stream signoff-txs_top signoff-txs_top_eco fix-touched fix-frozen formal \
+SIGNOFF_STEPS = build-txs_stream build-txs_top build-txs_top_eco handoff \
+  signoff-txs_stream signoff-txs_top signoff-txs_top_eco formal \
   scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream \
   $(addsuffix -txs_top,$(revision_checks)) view-correlation feed-points \
   $(addsuffix -txs_top_eco,$(revision_checks)) eco-touched eco-frozen eco-feed-points handoff-correlation
 SIGNOFF_RESULTS = $(addprefix $(RESULTS)/,$(SIGNOFF_STEPS))
 
-# Builds run one stage at a time (-j1), each stage on the cores $(CORES): the 1.0 partition and top,
-# the functional ECO of each, and the ECO revision on the fixed base with the fixed partition's views.
-# The partition's ECO runs beside the 1.0 top's build, so it may take every core.
+# Builds run one stage at a time (-j1), each stage on the cores $(CORES): the partition, the top on the
+# partition's views, and the ECO revision on the base top.
 $(RESULTS)/build-txs_stream:
 	$(call step,build txs_stream,$(MAKE) -j1 LEVEL=txs_stream gds timing views)
 $(RESULTS)/build-txs_top: $(RESULTS)/build-txs_stream
 	$(call step,build txs_top,$(MAKE) -j1 LEVEL=txs_top gds timing)
-$(RESULTS)/build-txs_stream_fix: $(RESULTS)/build-txs_stream
-	$(call step,build txs_stream_fix,$(MAKE) -j1 LEVEL=txs_stream fix-partition CORES=$(SIDE_CORES) THREADS=$(SIDE_THREADS))
-$(RESULTS)/build-txs_top_fix: $(RESULTS)/build-txs_top $(RESULTS)/build-txs_stream_fix
-	$(call step,build txs_top_fix,$(MAKE) -j1 LEVEL=txs_top fix-top)
-$(RESULTS)/build-txs_top_eco: $(RESULTS)/build-txs_top_fix
+$(RESULTS)/build-txs_top_eco: $(RESULTS)/build-txs_top
 	$(call step,build txs_top_eco,$(MAKE) -j1 LEVEL=txs_top eco-revision ECO_BASE_DIR=$(BASE_DIR) \
 	  ECO_PARTITION_DIR=$(PARTITION_DIR) ECO_CONSTRAINTS=$(CONSTRAINTS_DIR))
 $(RESULTS)/handoff: $(RESULTS)/build-txs_top_eco
 	$(call step,handoff,$(MAKE) -j1 handoff)
 
 # the tops' `levels` read the partition's report
-$(RESULTS)/signoff-txs_stream: $(RESULTS)/build-txs_stream_fix
+$(RESULTS)/signoff-txs_stream: $(RESULTS)/build-txs_stream
 	$(call signoff_level,txs_stream)
-$(RESULTS)/signoff-txs_top: $(RESULTS)/build-txs_top_fix $(RESULTS)/signoff-txs_stream
+$(RESULTS)/signoff-txs_top: $(RESULTS)/build-txs_top $(RESULTS)/signoff-txs_stream
 	$(call signoff_level,txs_top)
 $(RESULTS)/signoff-txs_top_eco: $(RESULTS)/build-txs_top_eco $(RESULTS)/signoff-txs_stream
 	$(call signoff_level,txs_top_eco)
 
 # each check waits for the build of what it reads
-$(addprefix $(RESULTS)/,scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream): $(RESULTS)/build-txs_stream_fix
-$(addprefix $(RESULTS)/,$(addsuffix -txs_top,$(filter-out ir-shares,$(revision_checks))) view-correlation feed-points \
-  fix-touched fix-frozen): $(RESULTS)/build-txs_top_fix
+$(addprefix $(RESULTS)/,scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream): $(RESULTS)/build-txs_stream
+$(addprefix $(RESULTS)/,$(addsuffix -txs_top,$(filter-out ir-shares,$(revision_checks))) view-correlation \
+  feed-points): $(RESULTS)/build-txs_top
 $(addprefix $(RESULTS)/,$(addsuffix -txs_top_eco,$(filter-out ir-shares,$(revision_checks))) eco-touched eco-frozen \
   eco-feed-points): $(RESULTS)/build-txs_top_eco
 $(RESULTS)/ir-shares-txs_top: $(RESULTS)/signoff-txs_stream $(RESULTS)/signoff-txs_top
@@ -218,10 +213,6 @@ $(addprefix $(RESULTS)/targets-,$(REVISIONS)): $(RESULTS)/targets-%:
 $(addprefix $(RESULTS)/ir-shares-,$(REVISIONS)): $(RESULTS)/ir-shares-%:
 	$(call own_step,ir-shares-$*,$(call ir_shares,$*),$(SIGNOFF_OUT)/$* and $(SIGNOFF_OUT)/txs_stream)
 
-$(RESULTS)/fix-touched:
-	$(call own_step,fix-touched,$(MAKE) -j1 fix-touched,$(folders_txs_top))
-$(RESULTS)/fix-frozen:
-	$(call own_step,fix-frozen,$(MAKE) -j1 fix-frozen,$(folders_txs_top))
 $(RESULTS)/formal:
 	$(call own_step,formal,$(MAKE) -j1 formal)
 $(RESULTS)/view-correlation:

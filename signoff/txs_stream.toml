@@ -1,16 +1,13 @@
 include = "signoff/txs_stream.limits.toml"
 design = "designs/txs_stream.json"
 
-# release 1.1: the fix's stage on the routed partition of release 1.0, and the patched RTL and
-# constraints that make copies to build/fix; CI's early check reads the placement of release 1.0 with
-# its own constraints (-D constraints=constraints)
 [vars]
-constraints = "build/fix/constraints"
+constraints = "constraints"
 
 [files]
-synth = "build/txs_stream_fix/synth.v"
-odb = "build/txs_stream_fix/final.odb"
-gds = "build/txs_stream_fix/final.gds"
+synth = "build/txs_stream/synth.v"
+odb = "build/txs_stream/final.odb"
+gds = "build/txs_stream/final.gds"
 
 [[mode]]
 name = "func"
@@ -69,13 +66,6 @@ reason = "core status snapshot, taken by the ring only after the synchronized re
 scheme = "static"
 from = ["stream_id"]
 reason = "stream number tied at the top, read as the ring node address"
-
-# the routed partition of release 1.0, as signed off; the fix adds three registers on existing leaves
-[frozen]
-start = "build/txs_stream/final.odb"
-keep = ["ports", "pins", "outline", "clock_tree"]
-except = ["u_stream_regs.u_config_crossing.status_loaded_reg", "u_stream_regs.u_config_crossing.u_loaded_sync*"]
-reason = "the status snapshot's flag and its two synchronizer stages, which the fix adds on existing clock leaves"
 
 [power]
 workload = "+test=workload +seed=1"

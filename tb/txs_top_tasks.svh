@@ -1273,6 +1273,302 @@
   endtask
 
   // ring reset alone in mid-traffic, with frames on the ring
+  // status reads kept back to back while resets are stepped through the handshake, at the top node and stream 0
+  bit reader_on = 0;
+  bit reader_busy = 0;
+  int reader_ids [$];
+  int reader_nodes [$];
+  int reader_addresses [$];
+  longint core_left_ring = 0;
+  int reads_checked = 0;
+  int steps_checked = 0;
+
+  // a core reset shorter than a ring cycle can fall between ring edges
+  always @(posedge core_clk) begin
+    if (core_resetting()) core_left_ring = ring_cycle + 1;
+  end
+
+  task automatic status_reader();
+    int nodes [7] = '{TOP_NODE, 1, TOP_NODE, 1, TOP_NODE, 1, 1};
+    int addresses [7] = '{CREDITS, FILL, QUEUE_STATUS, TOKENS, BULK_DISCARDED, DROPPED, READY_LOW};
+    int id;
+    int count;
+    reader_busy = 1;
+    count = 0;
+    while (reader_on) begin
+      if (tx_header.size() < 2) begin
+        ring_post(nodes[count % 7], 0, addresses[count % 7], 16'(random32()), 0, id);
+        reader_ids.push_back(id);
+        reader_nodes.push_back(nodes[count % 7]);
+        reader_addresses.push_back(addresses[count % 7]);
+        count++;
+      end else begin
+        @(posedge ring_clk);
+      end
+    end
+    reader_busy = 0;
+  endtask
+
+  task automatic reader_start();
+    reader_on = 1;
+    fork
+      status_reader();
+    join_none
+  endtask
+
+  // what the core holds at rest, from the bench's counts
+  function automatic logic [15:0] status_now(int node, int address, int tokens);
+    if (node == TOP_NODE) begin
+      if (address == CREDITS) return 16'(tp_pool);
+      if (address == QUEUE_STATUS) return 16'(expected_status());
+      return 16'(bulk_discarded > 65535 ? 65535 : bulk_discarded);
+    end
+    if (address == TOKENS) return 16'(tokens);
+    if (address == DROPPED) return 16'(dropped[0] > 65535 ? 65535 : dropped[0]);
+    if (address == READY_LOW) return 16'(dp_low_cycles[0]);
+    return 16'h0000;
+  endfunction
+
+  // the reads go out back to back, so the values are of one moment within a few ring cycles
+  task automatic handshake_settle(int tokens, output logic [15:0] settled [2][32]);
+    int nodes [7] = '{TOP_NODE, 1, TOP_NODE, 1, TOP_NODE, 1, 1};
+    int addresses [7] = '{CREDITS, FILL, QUEUE_STATUS, TOKENS, BULK_DISCARDED, DROPPED, READY_LOW};
+    int ids [7];
+    logic [15:0] value;
+    for (int i = 0; i < 7; i++) ring_post(nodes[i], 0, addresses[i], 16'(random32()), 0, ids[i]);
+    ring_wait(ids[6]);
+    for (int i = 0; i < 7; i++) begin
+      value = ring_result[ids[i]];
+      settled[nodes[i]][addresses[i]] = value;
+      if (ring_lost[ids[i]]) fail($sformatf("read of node %0d register %02h lost on the ring", nodes[i], addresses[i]));
+      else if (value !== status_now(nodes[i], addresses[i], tokens)) begin
+        fail($sformatf("node %0d register %02h reads %04h at rest, %04h expected", nodes[i], addresses[i], value,
+                       status_now(nodes[i], addresses[i], tokens)));
+      end
+    end
+  endtask
+
+  // each read holds the last value, the cleared one or the reset value, and from 16 ring cycles after both domains
+  // are out of reset only the new one. CREDITS and TOKENS may be anywhere up to the pool and the limit while the
+  // transport returns its pool and the core takes its configuration.
+  task automatic reader_check(logic [15:0] previous [2][32], int limit, bit ring_was_reset, string what);
+    longint bound;
+    longint sent;
+    int id;
+    int node;
+    int address;
+    int late;
+    logic [15:0] value;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    bit good;
+    reader_on = 0;
+    while (reader_busy) @(posedge ring_clk);
+    bound = (core_left_ring > ring_rise_edge + 5 ? core_left_ring : ring_rise_edge + 5) + 16;
+    late = 0;
+    while (reader_ids.size() > 0) begin
+      id = reader_ids.pop_front();
+      node = reader_nodes.pop_front();
+      address = reader_addresses.pop_front();
+      ring_wait(id);
+      if (ring_lost[id]) begin
+        if (!ring_was_reset) fail($sformatf("%s: status read of node %0d register %02h lost without a ring reset", what, node, address));
+        continue;
+      end
+      sent = ring_sent[id];
+      value = ring_result[id];
+      old_value = previous[node][address];
+      new_value = status_now(node, address, limit);
+      reads_checked++;
+      if (node != TOP_NODE && address == TOKENS) good = value <= 16'(limit);
+      else if (sent >= bound) good = value === new_value;
+      else if (node == TOP_NODE && address == CREDITS) good = value <= 16'(tp_pool);
+      else good = value === old_value || value === new_value || value === 16'h0000;
+      if (sent >= bound) late++;
+      if ($isunknown(value) || !good) begin
+        fail($sformatf("%s: node %0d register %02h reads %04h %0d ring cycles after the ring logic left reset (core logic %0d), %s expected",
+                       what, node, address, value, sent - ring_rise_edge - 4, core_left_ring - ring_rise_edge - 4,
+                       node != TOP_NODE && address == TOKENS ? $sformatf("0 to %0d", limit) :
+                       sent >= bound || old_value == 16'h0000 && new_value == 16'h0000 ? $sformatf("%04h", new_value) :
+                       node == TOP_NODE && address == CREDITS ? $sformatf("0 to %0d", tp_pool) :
+                       $sformatf("%04h, %04h or 0000", old_value, new_value)));
+      end
+    end
+    if (late < 4) fail($sformatf("%s: only %0d status reads 16 ring cycles after both domains left reset", what, late));
+    steps_checked++;
+  endtask
+
+  // tokens of stream 0 and a bulk packet on queue 0: the whole configuration or, where a ring reset may have come
+  // first, none of it
+  task automatic expect_taken(int limit, bit may_lose, string what);
+    logic [15:0] value;
+    wait_cycles(16 * limit);
+    ring_read(1, TOKENS, value);
+    if (value !== 16'(limit) && !(may_lose && value === 16'h0000)) begin
+      fail($sformatf("%s: stream 0 TOKENS %04h, %0d%s expected", what, value, limit, may_lose ? " or 0" : ""));
+    end
+    if (!may_lose) begin
+      script_packet(0, 1 + below(3));
+      script_wait(200);
+      for (int i = 0; i < 100 && bulk_expect_length[0].size() > 0; i++) wait_cycles(4);
+      if (bulk_expect_length[0].size() > 0) fail($sformatf("%s: a packet of queue 0 not sent, QUEUE_ENABLE not taken", what));
+    end
+  endtask
+
+  // all-stuffing DP beats and bulk beats without a first one, so DROPPED and BULK_DISCARDED are not 0
+  task automatic discarded_beats(int count);
+    for (int i = 0; i < count; i++) script_beat(1, 0, 0);
+    dp_source(0, 100, 100, count);
+    script_wait(200);
+    for (int i = 0; i < 200 && dp_budget[0] != 0; i++) wait_cycles(1);
+    dp_valid_percent[0] = 0;
+    wait_cycles(8);
+    wait_ring_cycles(20);
+  endtask
+
+  task automatic configure_handshake(int limit);
+    int id;
+    stream_setup(0, FULL_RATE, 0, 128, limit, 1);
+    ring_post(TOP_NODE, 1, QUEUE_ENABLE, 16'h0001, 0, id);
+    ring_wait(id);
+  endtask
+
+  // power-up with the ring first and both nodes configured before the core leaves reset, then a second reset
+  // stepped into the first handshake
+  task automatic power_up_handshake(string kind, int offset, int limit);
+    logic [15:0] zero [2][32];
+    real delay;
+    for (int node = 0; node < 2; node++) begin
+      for (int address = 0; address < 32; address++) zero[node][address] = 16'h0000;
+    end
+    repeat (12) @(posedge ring_clk);
+    #(ring_period * (0.15 + 0.6 * fraction()));
+    ring_rst_n = 1;
+    while (ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
+    reader_start();
+    configure_handshake(limit);
+    wait_cycles(below(20));
+    @(posedge core_clk);
+    #(core_period * (0.15 + 0.6 * fraction()));
+    core_rst_n = 1;
+    while (core_resetting()) @(posedge core_clk);
+    @(posedge ring_clk);
+    @(posedge core_clk);
+    delay = core_period * (0.15 + 0.6 * fraction());
+    fork
+      if (kind == "core" || kind == "both") begin
+        #(offset * core_period + delay);
+        core_rst_n = 0;
+        #(8 * core_period);
+        core_rst_n = 1;
+      end
+      if (kind == "ring" || kind == "both") begin
+        #(offset * (kind == "ring" ? ring_period : core_period) + delay);
+        ring_rst_n = 0;
+        #(8 * ring_period);
+        ring_rst_n = 1;
+      end
+    join
+    wait_cycles(8);
+    while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
+    wait_ring_cycles(26);
+    reader_check(zero, limit, kind == "ring" || kind == "both",
+                 $sformatf("power-up, %s reset %0d %s cycles into the first handshake", kind, offset, kind == "ring" ? "ring" : "core"));
+    expect_taken(limit, kind == "ring" || kind == "both", $sformatf("power-up, %s reset %0d cycles into the first handshake", kind, offset));
+  endtask
+
+  // power-up with a second reset in the first handshake, of the kind and at the offset that the plusargs give
+  task automatic handshake_power_up(int limit);
+    string kind;
+    int offset;
+    kind = "core";
+    offset = 11;
+    void'($value$plusargs("first_reset=%s", kind));
+    void'($value$plusargs("first_offset=%d", offset));
+    power_up_handshake(kind, offset, limit);
+    if (kind == "ring" || kind == "both") begin
+      configure_handshake(limit);
+      expect_taken(limit, 0, "configured again after the power-up");
+    end
+  endtask
+
+  // a second core reset in each core cycle after a first one, from rest with status held
+  task automatic core_reset_steps(int limit);
+    int core_steps;
+    real delay;
+    logic [15:0] previous [2][32];
+    core_steps = 60;
+    void'($value$plusargs("core_steps=%d", core_steps));
+    for (int step = 1; step <= core_steps; step++) begin
+      discarded_beats(1 + step % 3);
+      handshake_settle(limit, previous);
+      reader_start();
+      wait_ring_cycles(2);
+      @(posedge core_clk);
+      delay = core_period * (0.15 + 0.6 * fraction());
+      #(delay);
+      core_rst_n = 0;
+      #(8 * core_period);
+      core_rst_n = 1;
+      #(step * core_period);
+      core_rst_n = 0;
+      #(8 * core_period);
+      core_rst_n = 1;
+      wait_cycles(8);
+      wait_ring_cycles(26);
+      reader_check(previous, limit, 0, $sformatf("core reset %0d core cycles after a core reset", step));
+      expect_taken(limit, 0, $sformatf("core reset %0d core cycles after a core reset", step));
+    end
+    $display("handshake, power-up and core resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+  endtask
+
+  // a ring reset, then both resets, in each ring cycle and half cycle after a core reset
+  task automatic ring_reset_steps(int limit);
+    int ring_steps;
+    real delay;
+    logic [15:0] previous [2][32];
+    ring_steps = 12;
+    void'($value$plusargs("ring_steps=%d", ring_steps));
+    for (int both = 0; both < 2; both++) begin
+      for (int step = 0; step < 2 * ring_steps; step++) begin
+        string what;
+        what = $sformatf("%s %0d.%0d ring cycles after a core reset", both ? "both resets" : "ring reset", step % ring_steps,
+                         step >= ring_steps ? 5 : 0);
+        discarded_beats(1 + step % 3);
+        handshake_settle(limit, previous);
+        reader_start();
+        wait_ring_cycles(2);
+        @(posedge core_clk);
+        delay = core_period * (0.15 + 0.6 * fraction());
+        #(delay);
+        core_rst_n = 0;
+        #(8 * core_period);
+        core_rst_n = 1;
+        #((step % ring_steps) * ring_period + (step >= ring_steps ? ring_period / 2.0 : 0.0));
+        fork
+          begin
+            ring_rst_n = 0;
+            #(8 * ring_period);
+            ring_rst_n = 1;
+          end
+          if (both) begin
+            core_rst_n = 0;
+            #(8 * core_period);
+            core_rst_n = 1;
+          end
+        join
+        wait_cycles(8);
+        while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
+        wait_ring_cycles(26);
+        reader_check(previous, limit, 1, what);
+        expect_taken(limit, 1, what);
+        configure_handshake(limit);
+        expect_taken(limit, 0, $sformatf("configured again after the %s", what));
+      end
+    end
+    $display("handshake, ring and both resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+  endtask
+
   task automatic test_reset_ring();
     int id;
     int first_id;
@@ -1365,6 +1661,22 @@
     forbidden_queues = 0;
     queue_enable(8'hFF);
     drain(6000);
+    end_checks();
+
+    // from both resets, configured again, each ring cycle of the status handshake
+    bulk_mode = OFF;
+    tp_drain = 100;
+    tp_return = 100;
+    tp_store = 0;
+    tp_noise = 0;
+    tp_pool_next = 16;
+    both_reset(55 + below(8), 8 + below(4));
+    wait_cycles(8);
+    while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
+    configure_handshake(5);
+    expect_taken(5, 0, "configured for the stepped ring resets");
+    ring_reset_steps(5);
+    drain(2000);
     end_checks();
   endtask
 
@@ -1470,8 +1782,15 @@
     int mark;
     logic [7:0] seen [2];
     int kind_of [2];
-    tp_pool = 256;
-    start_up(10 + below(8), 8 + below(4));
+    tp_pool = 16;
+    handshake_power_up(5);
+    core_reset_steps(5);
+
+    // both resets, the core leaving reset after the ring logic has entered it, as at power-up
+    drain(2000);
+    tp_pool_next = 256;
+    both_reset(55 + below(8), 8 + below(4));
+    wait_cycles(8);
     bulk_setup(8'h0F);
     ring_settle();
     bulk_mode = RANDOM_LENGTH;
