@@ -16,6 +16,10 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
+The main branch holds the work toward release 1.2, which rebuilds the base layers of both levels from `rtl/` (which now
+holds the status snapshot fix of release 1.1) and is not yet signed off. The figures below are those of the released
+commits.
+
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
 empty build folder and the Makefile's defaults in 3 h 22 min, gave SIGNOFF PASS for the partition `txs_stream`, the
 fixed base top `txs_top` and the ECO revision `txs_top_eco`, with every own check passing on both revisions, and the
@@ -47,6 +51,9 @@ that its hand-off models read outputs 3.1 to 4.8 ps optimistic; release 1.1 answ
 |---|---|---|
 | 1.0 | 03d5a59 | `make signoff` at commit 52a8162 from an empty build folder, and `signoff run --release` on that build (29, 30 and 31 passed) |
 | 1.1 | 6caadd2 | `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1 from a clean clone, and `signoff run --release` on that build (30, 31 and 31 passed) |
+
+A release is rebuilt from its own commit: a clean clone checked out at the commit in the table, with an empty build
+folder, then `make signoff`. Release 1.1's commit builds the levels of release 1.0 and its fix stages on them.
 
 ### Release 1.0
 
@@ -157,13 +164,10 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
-    make ci                                  # the test command: model, benches with mutants and coverage on the patched copies, flow through global placement, early sign-off, floorplan check
-    make signoff                             # the 1.0 levels to GDS, the fix stages, the ECO revision, hand-off views, the sign-off command at each level and the own checks
+    make ci                                  # the test command: model, benches with mutants and coverage, flow through global placement, early sign-off, floorplan check
+    make signoff                             # both levels to GDS, the ECO revision, hand-off views, the sign-off command at each level and the own checks
     make signoff SIGNOFF_FLAGS=--record      # the same, writing the sign-off figures to runs/signoff.csv (the reference run)
     signoff run signoff/txs_top.toml --release --out build/release/txs_top   # a release run, after the reference run
-    make eco-sources                         # the patches of eco/ applied to copies of rtl/, constraints/ and tb/ in build/fix
-    make LEVEL=txs_stream fix-partition      # the partition's fix stage on its routed 1.0 database, with its views
-    make LEVEL=txs_top fix-top               # the base top's fix stage on its routed 1.0 database
     make formal                              # proofs on the units of the surviving mutants
     make view-correlation                    # the partition's views against flat timing, per port group
     make flow-place                          # both levels through placement
@@ -176,8 +180,8 @@ the cores that make may use (`flow/setup.mk`): the builds one stage at a time on
 the partition's fix beside the top's build on the rest (`SIDE_CORES`), the sign-off command and the own timing checks
 on all of them (`SIGNOFF_CORES`), one step for every four cores (`SIGNOFF_JOBS`), simulations on the last three and
 proofs on the last two. Each can be set on the command line. On a machine of 15 cores and 47 GB that is 0 to 7 for the
-builds, 8 to 14 beside them, 0 to 14 for sign-off and 4 steps; the stage times of the 1.0 build and of the fix stages
-put the run at about 3 to 4 hours, which no run has yet measured. Each step's verdict stands in
+builds, 8 to 14 beside them, 0 to 14 for sign-off and 4 steps. With these defaults the run of release 1.1 took 3 h 22
+min, with its fix stages (`runs/make_signoff.rst`). Each step's verdict stands in
 `build/own_checks/results/`, and the summary in `build/own_checks/signoff.txt`.
 
 `build/` holds every generated file and is not part of the repository. A stage runs again when the content of its inputs
