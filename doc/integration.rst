@@ -70,15 +70,15 @@ Clocks
 ``core_clk``. Both clocks must run while either reset is asserted. The block's clock insertion and skew limits and their
 budgets are given in the specification (Clocks).
 
-Port budgets count from the mean clock arrival at the block's port registers. The timing views therefore carry the clock
+Port budgets count from the mean clock arrival at the block's registers. The timing views therefore carry the clock
 insertion inside every arc, and the chip times its paths to the block with those views rather than by adding an
 insertion figure of its own.
 
 For reference, in ``make signoff`` at commit 52a8162 (release 1.0) the clock tree script read the insertion of
 ``core_clk`` from its pin to the registers of both levels as 387.0 to 494.5 ps at SS and 242.4 to 320.2 ps at FF,
-with the 5% derates of the constraints, and the sign-off command read the mean arrival at the 1,126 port registers of
+with the 5% derates of the constraints, and the sign-off command read the mean arrival over the registers of
 ``core_clk`` as 433.9 ps at SS, 332.0 ps at TT and 274.1 ps at FF, alike in both revisions (274.2 ps at FF in the ECO
-revision), every port register within 21 ps of it.
+revision), each of the 1,126 port registers within 21 ps of it.
 
 Resets
 ------
@@ -192,7 +192,7 @@ that the constraints' driving cell (``BUFx4_ASAP7_75t_R``) gives at ``core_clk``
 9.9 ps at FF on the late side (17.2 and 8.9 ps on the early side). A slower edge at the pins delays every arc, by about
 0.3 ps for each picosecond of transition at SS.
 
-The constraints count every port delay from the mean clock arrival at the block's port registers, as the sign-off
+The constraints count every port delay from the mean clock arrival at the block's registers, as the sign-off
 command resolves it: the clock arrival at the register nearest the mean, late for the ``-max`` delays and early for the
 ``-min`` delays. The arrival differs between corners, so each mode is handed off as one file for each corner, with the
 arrivals written in as figures (``core_clk_late`` and ``core_clk_early`` in ``txs_top_SS.func.sdc``, for example) and
@@ -252,6 +252,24 @@ the mean clock arrival at the port registers:
      - 4 ns
 
 Scan ports keep the base's budgets in both revisions.
+
+The register that the budgets count from is picked again in every timing session, at every level and corner. The
+sign-off command's helper averages the arrival of the clock over every register of the level that it reaches, macros
+left out, each taken midway between its early and late arrival, and picks the register nearest that mean. The
+``-max`` delays start at its late arrival and the ``-min`` delays at its early one. Registers stand dense around the
+mean, about a hundred within 0.1 ps of it in the partition and in the top, but registers of one midway arrival differ
+in the gap between early and late arrival (about 40 ps on the partition's core leaves against 49 ps on its gated
+staging leaves at SS). Among those hundred the late arrival spans 5.6 ps at SS and 2.6 ps at FF in the partition, and
+2.8 ps and 0.7 ps in the top. One register more moves the mean by a few thousandths of a picosecond, and any change to
+the tree's loads by some hundredths, so a small ECO can move the pick and, with it, every port budget of a level by up
+to that span, inputs one way and outputs the other, with nothing at the ports changed. In release 1.1 the snapshot
+fix moved the partition's mean by 0.02 ps, and the pick went from ``u_append.offset[1]_reg`` to
+``u_staging.g_word[4].word[34]_reg``, whose late arrival is 4.8 ps later at SS. The top's pick moved its late start
+by 2.1 ps, to the ``core_clk_late`` of 465.23 ps in the base's hand-off constraints (record of the port delay
+reference). The timing models
+carry the clock insertion inside every arc and do not depend on the pick, so the chip compares its budgets across
+releases on the models, and a move of the written arrival figures within that span is not a change at the pins.
+``make port-reference`` reports the pick, the mean and the span of a build.
 
 Changes in release 1.1
 ----------------------

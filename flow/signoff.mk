@@ -2,6 +2,7 @@
 
 OWN_CHECKS = build/own_checks
 STA = taskset -c $(SIGNOFF_CORES) sta -no_init -no_splash -exit -threads $(THREADS)
+SIGNOFF_OPENROAD = taskset -c $(SIGNOFF_CORES) openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 PENDING ?= signoff/pending
@@ -97,6 +98,40 @@ view_correlation = mkdir -p $(OWN_CHECKS); env PARTITION_BUILD=$(PARTITION_DIR) 
 
 view-correlation:
 	@$(view_correlation)
+
+# The register that a level's port delays count from at SS and FF in each mode, and the registers that
+# the pick could land among. Another build is named by PORT_REFERENCE_DIR and the commit of its
+# constraints by PORT_REFERENCE_COMMIT; PORT_REFERENCE_BEFORE names the label of an earlier run to
+# compare with. Reports only: a session fails only when it cannot run.
+.PHONY: port-reference
+PORT_REFERENCE_LEVEL ?= txs_stream
+PORT_REFERENCE_DIR ?= $(if $(filter txs_top,$(PORT_REFERENCE_LEVEL)),$(BASE_DIR),$(PARTITION_DIR))
+PORT_REFERENCE_PARTITION ?= $(PARTITION_DIR)
+PORT_REFERENCE_MODES ?= func shift
+PORT_REFERENCE_COMMIT ?=
+PORT_REFERENCE_LABEL ?= now
+PORT_REFERENCE_BEFORE ?=
+port_reference_out = $(OWN_CHECKS)/port_reference/$(1)
+
+define port_reference_session
+  name=$(call port_reference_out,$(PORT_REFERENCE_LABEL))/$(PORT_REFERENCE_LEVEL)_$(1)_$(2); \
+  env LABEL=$(PORT_REFERENCE_LABEL) ODB=$(PORT_REFERENCE_DIR)/final.odb SPEF=$(PORT_REFERENCE_DIR)/final.spef CORNER=$(1) \
+    MODE_SDC=$(if $(PORT_REFERENCE_COMMIT),$(call port_reference_out,$(PORT_REFERENCE_LABEL)),$(CONSTRAINTS_DIR))/$(PORT_REFERENCE_LEVEL).$(2).sdc \
+    CORNER_LIBS="$(call flat_libs,$(1)) $(if $(filter txs_top,$(PORT_REFERENCE_LEVEL)),$(PORT_REFERENCE_PARTITION)/txs_stream_$(1).lib)" \
+    REGISTERS=$$name.tsv $(if $(PORT_REFERENCE_BEFORE),BEFORE=$(call port_reference_out,$(PORT_REFERENCE_BEFORE))/$(PORT_REFERENCE_LEVEL)_$(1)_$(2).tsv) \
+    $(SIGNOFF_OPENROAD) scripts/port_reference.tcl > $$name.log 2>&1; code=$$?; \
+  grep -E '^(INFO|FAIL) ' $$name.log; \
+  if [ $$code -ne 0 ] && ! grep -q '^FAIL' $$name.log; then tail -5 $$name.log; fi; \
+  [ $$code -eq 0 ] || status=1;
+endef
+
+port-reference:
+	@mkdir -p $(call port_reference_out,$(PORT_REFERENCE_LABEL)); status=0; \
+	$(if $(PORT_REFERENCE_COMMIT),$(foreach mode,$(PORT_REFERENCE_MODES),git show \
+	  $(PORT_REFERENCE_COMMIT):constraints/$(PORT_REFERENCE_LEVEL).$(mode).sdc \
+	  > $(call port_reference_out,$(PORT_REFERENCE_LABEL))/$(PORT_REFERENCE_LEVEL).$(mode).sdc || exit 1;)) \
+	$(foreach corner,SS FF,$(foreach mode,$(PORT_REFERENCE_MODES),$(call port_reference_session,$(corner),$(mode)))) \
+	exit $$status
 
 # each check for every revision, or for one (flat-timing-txs_top_eco); the clock trees also for
 # the partition alone (clock-tree-txs_stream)

@@ -349,3 +349,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - 252, 214 and 485 cells touched
+   * - :doc:`port_reference`
+     - both
+     - timing sessions of the release 1.1 build: the register that the port delays count from, releases 1.0 and 1.1,
+       SS and FF
+     - not timed; the port delays start 4.8 ps later at SS in the partition, 2.1 ps in the top
+     - not timed
+     - early start 0.23 ps sooner at FF in the partition
+     - none
+     - none
+     - none
