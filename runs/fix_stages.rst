@@ -80,6 +80,36 @@ The new registers take the arrival of the register beside them: 279.4 ps against
 and 132.0 ps for both synchronizer stages, 465.1 ps against 465.0 ps for the top's flag and 372.0 ps for its
 synchronizer.
 
+The moved cell of the base top
+------------------------------
+
+In the release 1.1 run (``make signoff`` at commit ed404f1) the sign-off command's ``frozen`` check of ``txs_top``
+gives ``cells_moved`` 1, beside 137 added, 2 resized and 75 removed, where the table above has none moved. The
+check's own listings of the two databases (``frozen/start.txt`` from ``build/txs_top/final.odb`` and
+``frozen/final.txt`` from ``build/txs_top_fix/final.odb``), compared by instance name, master, place and orientation
+with fill left out, differ in one cell of the start besides the added, removed and resized ones, and it is one of the
+two resized cells::
+
+   _35505_   INVx4_ASAP7_75t_R    247.806  124.47  MX    build/txs_top
+   _35505_   INVx13_ASAP7_75t_R   247.806  124.20  R0    build/txs_top_fix
+
+``_35505_`` drives ``core_partition_reset_n``, the channel net to the partitions' core reset buffers. The stage
+resized it (``Reset driver _35505_: INVx4_ASAP7_75t_R, now INVx13_ASAP7_75t_R, 261.5 ps at its buffers' inputs``).
+An ``INVx13`` is 0.81 um wide against 0.324 um, and the register ``u_egress.side_data[393]_reg`` starts 0.486 um east
+of the inverter in its row, so the resized cell overlapped it, as a resized inverter did in the top's first run,
+which stopped at fill on DPL-0033. The stage has legalized resized cells with the new ones since commit 19a8ad1, and
+the legalizer put ``_35505_`` one row (0.27 um) lower at the same x, on fill, where the row is R0. The other
+resized driver, ``_35501_`` on ``ring_partition_reset_n``, had room and kept its place.
+
+The project's count (``scripts/eco_touched.tcl`` as ``make fix-touched`` ran it, and the stage's own count in
+``eco/fix.tcl``) puts each cell in one kind, and a cell whose master changed is resized whatever else changed, so
+``build/own_checks/fix_touched_txs_top.tsv`` lists ``_35505_`` as resized at its new place. The command counts each
+kind on its own, so the cell is in ``cells_resized`` and in ``cells_moved``. Both figures are right for what they
+count. The stage touched 214 cells, one of the two resized ones also moved, and the sum of the command's four figures
+(215) counts ``_35505_`` twice, as the ECO revision's 488 counts its three resized and moved port buffers twice
+against the script's 485. The ceiling of 500 holds either way. Whether the cell of the first run was ``_35505_`` was
+not established, since that run's logs are not kept.
+
 Port slack by group
 -------------------
 
