@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/txs_clock_gate.sv",
     "rtl/common/txs_config_crossing.sv",
+    "rtl/common/txs_reset_sync.sv",
     "rtl/common/txs_ring_port.sv",
     "rtl/common/txs_sram_256x256.sv",
     "rtl/common/txs_sram_256x64.sv",

@@ -91,15 +91,25 @@ module txs_config_crossing #(
     .q   (ring_status_loaded)
   );
 
+  // the acknowledge keeps a synchronous reset. It falls on a ring edge, so the hold bank, which loads on a later edge,
+  // stays still for the core cycles in which the core may still be taking it when a ring reset clears the valid bit.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       ring_acknowledge <= 1'b0;
-      hold_valid <= 1'b0;
     end else if (ring_request && !ring_acknowledge) begin
       ring_acknowledge <= 1'b1;
-      hold_valid <= ring_config_valid;
     end else if (!ring_request && ring_acknowledge) begin
       ring_acknowledge <= 1'b0;
+    end
+  end
+
+  // the valid bit clears as the ring reset asserts, without a ring edge, because the core reads it directly and may
+  // leave reset at power-up before the ring's first edge in reset
+  always_ff @(posedge ring_clk or posedge ring_reset) begin
+    if (ring_reset) begin
+      hold_valid <= 1'b0;
+    end else if (ring_request && !ring_acknowledge) begin
+      hold_valid <= ring_config_valid;
     end
   end
 

@@ -75,8 +75,13 @@ module txs_stream #(
     core_stream_id <= stream_id;
   end
 
-  always_ff @(posedge ring_clk) begin
-    ring_reset <= !ring_rst_n;
+  // asserted without a ring edge, as at the top, so that the configuration crossing is cleared from power-up on
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_reset <= 1'b1;
+    end else begin
+      ring_reset <= 1'b0;
+    end
   end
 
   // chains are stitched after placement

@@ -97,7 +97,9 @@ module txs_top (
     .logic_reset       (core_reset)
   );
 
-  txs_reset_ctrl u_ring_reset (
+  txs_reset_ctrl #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_ring_reset (
     .clk               (ring_clk),
     .reset_pin_n       (ring_rst_n),
     .port_reset        (ring_port_reset),
