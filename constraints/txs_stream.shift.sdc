@@ -59,7 +59,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] sca
 set ring_outside [at_mean_arrival ring_clk]
 set ring_budget 6000
 
-# ring reset
+# ring reset: the top asserts it without a clock edge and releases it on a ring edge, so recovery and removal at the
+# partition's reset register are timed from these delays
 set_input_delay {*}$ring_outside -max $ring_budget [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 

@@ -76,7 +76,9 @@ set_output_delay {*}$ring_outside -max 4000 $ring_scan_out
 set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
 # asynchronous resets (south)
-# both reset pins are asynchronous and enter two-stage synchronizers, so only a bound of one core period is kept
+# both reset pins are asynchronous. core_rst_n enters a two-stage synchronizer, and ring_rst_n clears both stages of
+# its reset synchronizer, whose second stage absorbs a release near an edge. Only a bound of one core period is kept,
+# on the data input and on the recovery check alike, and no hold or removal check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
