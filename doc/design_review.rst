@@ -8,7 +8,8 @@ severity, the fix in the plan or the reason for none, and the test or run that c
 specification (Verification). A run marked planned does not yet check the finding. Rows E1 to E3 give the ECO
 revision's own cases, written with its scripts, and the checks that cover them. Findings F12 to F14 come from a review
 of the status snapshot's fix for release 1.1, in which the handshake was worked through cycle by cycle, in both
-directions, with each reset alone and both together, before the fix was built.
+directions, with each reset alone and both together, before the fix was built. Finding T1 comes from the review of the
+release 1.2 plan.
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +333,9 @@ directions, with each reset alone and both together, before the fix was built.
        before the ring node's logic is reset, completes a handshake with it and takes its unknown hold bank with an
        unknown valid bit, so a stream can run enabled at an arbitrary rate.
      - serious
-     - No logic change. The interface document requires ``core_rst_n`` to be released no earlier than
-       ``ring_rst_n`` at power-up, and the integration notes repeat it.
-     - interface document (Reset pins); both benches release the ring reset first. No run releases the core first.
+     - Release 1.1 required ``core_rst_n`` to be released no earlier than ``ring_rst_n``. Fixed in release 1.2 by
+       the ring reset's asynchronous assertion (T1), and the rule is dropped.
+     - as T1
    * - F14
      - The rejected first fix of F12 loaded the snapshot in a core reset while the core saw the acknowledge. A core
        reset of 7 to 17 cycles can leave two requests in flight, after which the ring samples every 2 ring cycles. A
@@ -344,6 +345,19 @@ directions, with each reset alone and both together, before the fix was built.
      - The fix of F12 keeps the load enable of release 1.0, so nothing is loaded in reset.
      - the review's simulations of the crossing alone only. The benches' reads during a core reset accept the
        cleared values as well as the last ones, so no bench run would fail on the rejected fix.
+   * - T1
+     - F13 cannot be fixed by core-side logic alone. With both resets at their minimum lengths from a random state,
+       the core leaves reset at about 14 ns, while the ring-side registers, among them the top's ring reset registers
+       that drive the partitions' ``ring_rst_n``, stay unknown until ring edges 3 to 5. A core-side flag cleared by a
+       core reset would also block the take after a later core reset alone.
+     - serious
+     - The ring reset is asserted asynchronously and released synchronously at the top's ring reset synchronizer,
+       distribution register and ring logic reset register, at each partition's ring reset register and at the valid
+       bit of every configuration crossing, so the valid bit is clear from power-up before the core can leave reset.
+       The acknowledge keeps its synchronous reset, so that the hold bank cannot load while the core may still be
+       taking it after a ring reset. These registers stay off the scan chains (specification, Ring reset assertion).
+     - power-up runs of both benches releasing the core first, the ring first and both together at their minimum
+       lengths from a random start, which fail on the release 1.1 RTL; crossing proof, property (b)
    * - E1
      - The ECO revision must meet its tighter budgets without a pipeline stage, since it must stay equivalent to the
        frozen RTL, and an added egress stage would also take grant to egress past its bound of 9 cycles.

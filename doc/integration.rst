@@ -84,8 +84,10 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized inside the block. Both are asserted
-together at power-up, and ``core_rst_n`` is released no earlier than ``ring_rst_n`` (design review F13). Each must be held low for at least the minimum given in the interface document (Reset timing),
-counted in its own clock, and either may be asserted alone at any time. A core reset alone clears all traffic and
+together at power-up and may be released in either order. ``ring_rst_n`` clears the block's ring side as soon as it is
+low, without a ``ring_clk`` edge. Each must be held low for at least the minimum given in the interface document (Reset
+timing), counted in its own clock, and either may be asserted alone at any time. ``ring_rst_n`` must be held high in
+scan test, since the registers that it clears asynchronously are on no scan chain. A core reset alone clears all traffic and
 leaves the register ring running. A ring reset alone clears the ring and leaves traffic running on its last
 configuration. No ready output is high until the logic behind it has left reset, so after the release of
 ``core_rst_n`` the first bulk beat can be taken in cycle 6 and the first DP beat in cycle 7 (interface document, Reset
@@ -272,3 +274,22 @@ order, port budgets, clocks, power pins and scan ports are unchanged, and no lat
   command's helper, and the crossing of the new flag has the same exceptions as the handshake's request.
 - The timing models, abstracts, netlists, extractions and GDS of both revisions are written again from the 1.1
   databases.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 asserts the ring reset asynchronously along its path to every configuration crossing, so that the core
+can no longer take a configuration from a ring node that has not been reset, whatever the order in which the resets
+are released at power-up (design review F13 and T1). Outline, pins, pin order, port budgets, clocks and latencies are
+unchanged. For the chip:
+
+- ``core_rst_n`` may now be released before ``ring_rst_n`` at power-up. The rule of release 1.1 that it must not is
+  dropped.
+- ``ring_out_valid`` is low from edge 1 after the fall of ``ring_rst_n`` instead of edge 3, and the ring registers are
+  reset from that edge. The release timing of both resets is unchanged.
+- Each partition's ``ring_rst_n`` now drives an asynchronous set and is timed by recovery and removal checks.
+- Eleven more flip-flops have an asynchronous reset and stay off the scan chains: two in each partition (its ring
+  reset register and its node's valid bit) and three in the top (the ring distribution register, the ring logic reset
+  register and the top node's valid bit). The two stages of the ring reset synchronizer, now also asynchronously
+  cleared, were already off the chains. Each partition's ``ring_clk`` chain is two flip-flops shorter
+  and the top's ``ring_clk`` segments three shorter in all, so the scan pattern lengths change.

@@ -22,16 +22,18 @@ Clocks and resets
    * - ``ring_rst_n``
      - Ring reset, active low. At the top it is asynchronous to every clock.
 
-Both clocks must run while either reset is asserted. At power-up both resets are asserted together, and
-``core_rst_n`` is released no earlier than ``ring_rst_n``. A core that left reset first could take a configuration
-from a ring node whose logic has not yet been reset.
+Both clocks must run while either reset is asserted. At power-up both resets are asserted together and may be
+released in either order.
 
 Reset timing at the top pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset pin is synchronized in its own domain by two flip-flops, so both its assertion and its release act on clock edges
-only. Edges below are counted in the reset's own clock, edge 1 being the first rising edge after the pin changes. A change
-within the setup window of an edge may be taken one edge later, so each figure can be one edge later than stated.
+Each reset pin is synchronized in its own domain by two flip-flops. The core reset acts on ``core_clk`` edges only, when
+it is asserted and when it is released. The ring reset is asserted as soon as ``ring_rst_n`` is low, without a clock edge.
+It then clears the ring reset registers of both levels and the valid bit of every configuration crossing at once, and every
+other ring register at the first rising edge of ``ring_clk``. Its release acts on ``ring_clk`` edges only. Edges below are
+counted in the reset's own clock, edge 1 being the first rising edge after the pin changes. A change within the setup
+window of an edge may be taken one edge later, so each figure can be one edge later than stated.
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +46,10 @@ within the setup window of an edge may be taken one edge later, so each figure c
      - 8 cycles
    * - ready outputs and ``egress_valid`` (ring: ``ring_out_valid``) low from
      - edge 3 after the fall
-     - edge 3 after the fall
+     - edge 1 after the fall
    * - logic behind the ports in reset from
      - edge 5 after the fall
-     - edge 5 after the fall
+     - the fall (configuration crossings), edge 1 after the fall (every other ring register)
    * - logic leaves reset at
      - edge 5 after the rise
      - edge 5 after the rise
@@ -82,17 +84,24 @@ the core takes nothing from a node until that node's register 0x00 (``CONTROL`` 
 therefore writes the node's other configuration registers first and register 0x00 last, and the core then takes the whole
 set at once. From then on each write reaches the core.
 
-When both resets overlap, a stream ends disabled and every bulk queue disabled if the core leaves reset after the ring logic
-has entered reset. If the core leaves reset first, it may take the ring's configuration once more, and then keeps it as after
-a ring reset alone.
+A configuration transfer that is under way when ``ring_rst_n`` falls may complete or not. Either way the core keeps a
+whole configuration that the node held before the fall.
+
+When both resets overlap, the core leaves reset after ``ring_rst_n`` has fallen, and so after the ring reset has cleared
+every configuration crossing. Every stream and every bulk queue is then disabled until the node's register 0x00 has been
+written after the ring reset, whichever reset pin rises first. This holds from any state of the flip-flops at power-up.
 
 Resets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's ``core_rst_n`` and ``ring_rst_n`` come from registers of the top and are synchronous to their clocks. The
-partition registers each once more. Its logic is in reset from the second rising edge at which its reset input is sampled low,
-and leaves reset at the second rising edge at which it is sampled high. The top drives both partitions' and its own logic from
-copies of equal depth, so every level enters and leaves reset in the same cycle.
+The partition's ``core_rst_n`` and ``ring_rst_n`` come from registers of the top. ``core_rst_n`` is synchronous to
+``core_clk``. ``ring_rst_n`` falls without a clock edge when the top's ring reset pin falls, and rises on a ``ring_clk``
+edge. The partition registers each once more. Its core logic is in reset from the second rising edge at which
+``core_rst_n`` is sampled low. Its ring reset register is set as soon as ``ring_rst_n`` is low, which clears the
+configuration crossing's valid bit at once and every other ring register at the next rising edge of ``ring_clk``. Both
+logics leave reset at the second rising edge at which their reset input is sampled high. The top drives both partitions'
+and its own logic from copies of equal depth, so every level leaves reset in the same cycle, and enters it in the same
+cycle for the core reset.
 
 Top ports
 ---------
@@ -477,7 +486,7 @@ Stream partition ports
    * - ``core_rst_n``, ``ring_rst_n``
      - in
      - 1 each
-     - resets, synchronous, from the top
+     - resets from the top; ``core_rst_n`` synchronous, ``ring_rst_n`` asserted at any time and released synchronously
    * - ``stream_id``
      - in
      - 2

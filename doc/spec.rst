@@ -399,12 +399,13 @@ last beat is transferred at edge e leaves its first beat at the egress pins in c
 Resets
 ------
 
-Each reset pin enters a two-stage synchronizer in its own clock domain, so that both its assertion and its release act
-on clock edges. The synchronizer output gates the pin registers of every ready output and every egress output (and,
-for the ring reset, ``ring_out_valid``). A distribution register follows the synchronizer and drives the partitions'
-reset inputs and the top's own reset register. Each partition registers its reset input once, so the logic of every
-level is reset from registers of equal depth and enters and leaves reset in the same cycle. The edges at the pins are
-given in the interface document (Reset timing).
+Each reset pin enters a two-stage synchronizer in its own clock domain. The core reset is asserted and released on
+``core_clk`` edges. The ring reset is asserted asynchronously and released on ``ring_clk`` edges (Ring reset
+assertion). The synchronizer output gates the pin registers of every ready output and every egress output (and, for
+the ring reset, ``ring_out_valid``). A distribution register follows the synchronizer and drives the partitions' reset
+inputs and the top's own reset register. Each partition registers its reset input once, so the logic of every level is
+reset from registers of equal depth and leaves reset in the same cycle. The edges at the pins are given in the
+interface document (Reset timing).
 
 An earlier plan gated the ready outputs with an asynchronously asserting synchronizer output. A ready output could
 then fall at any time, inside the setup window of the neighbour's register that samples it, and the neighbour could
@@ -444,9 +445,105 @@ never reopen on logic that has not been reset, even from an arbitrary state afte
    * - minimum low time
      - 8
 
-The minimum also covers the egress data stages, which have no reset. The cut packet leaves them within the cycles in
-which the egress pin registers are held at zero. The configuration handshake needs no longer core reset. After its
-release the core side waits for the acknowledge to fall before it raises a new request, whatever state the reset left.
+The ring reset keeps the same minimum. Its assertion reaches every level without a clock edge, so its registers are
+reset from edge 1 after the fall, and the count above holds for its release. The minimum also covers the egress data
+stages, which have no reset. The cut packet leaves them within the cycles in which the egress pin registers are held
+at zero. The configuration handshake needs no longer core reset. After its release the core side waits for the
+acknowledge to fall before it raises a new request, whatever state the reset left.
+
+Ring reset assertion
+~~~~~~~~~~~~~~~~~~~~
+
+The core reads two ring registers of each node's configuration crossing: the acknowledge through its synchronizer, and
+the hold bank's valid bit directly when it decides to take the bank. At power-up every ring flip-flop is unknown until
+the ring reset acts on it. In release 1.1 the ring reset was asserted on clock edges and reached the crossings at ring
+edge 5 after the fall, while both resets held at their minimum lengths let the core leave reset about 14 ns after
+power-up. The core could then complete a handshake with an unknown acknowledge and valid bit and take an unknown hold
+bank, so a stream could run enabled at an arbitrary rate (design review F13). A core-side flag cleared by a core reset
+cannot tell whether the ring side has been reset, and would also block the take after a later core reset alone (design
+review T1).
+
+The ring reset is therefore asserted without a clock edge along its whole path to the crossings, and released
+synchronously:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - register
+     - level
+     - asynchronous reset
+   * - both stages of the ring reset synchronizer
+     - top
+     - cleared by ``ring_rst_n``
+   * - distribution register, which drives the partitions' ``ring_rst_n``
+     - top
+     - cleared by the synchronizer output
+   * - ring logic reset register
+     - top
+     - set by the distribution register
+   * - ring reset register
+     - partition
+     - set by the partition's ``ring_rst_n``
+   * - hold bank valid bit ``hold_valid`` of the configuration crossing
+     - every node
+     - cleared by the level's ring reset register
+
+The release keeps the depth of the core reset. The synchronizer output rises at edge 2 after the rise of ``ring_rst_n``,
+the distribution register at edge 3, the reset registers of both levels fall at edge 4, and the logic leaves reset at
+edge 5. Each clear below the synchronizer is released by a register of the same clock one edge earlier, so its recovery
+and removal are ordinary timing checks of ``ring_clk``. Only the synchronizer's own stages are released from the pin,
+and the second stage absorbs a release inside the first stage's recovery window. Every other ring register keeps its
+synchronous reset, which now acts from the first ring edge after the fall.
+
+The acknowledge also keeps its synchronous reset. The hold bank loads on a ring edge at which the synchronized request
+is high and the acknowledge low. An acknowledge cleared at the fall would let the bank load on the next ring edge, which
+can come while the core is still taking the bank after sampling the valid bit just before it cleared, up to two core
+cycles after the fall, and the core could take a mix of two configurations. Cleared on a ring edge, the acknowledge lets
+the bank load no earlier than the second ring edge after the fall, at least 10 ns after it. At power-up an acknowledge
+that is still unknown cannot cause a take, because the valid bit is already clear. It can only end a handshake without
+a take, loading the core's snapshot with core values. With both resets at their minimum lengths the acknowledge is
+cleared at the first ring edge, within 10 ns, and has passed the core's synchronizer before the core leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - case
+     - valid bit
+     - acknowledge
+     - core
+   * - power-up, core released first
+     - clear from power-up
+     - unknown until ring edge 1, then 0
+     - leaves reset at about 14 ns and raises its request. The ring answers once it has left reset, with the valid bit
+       clear until register 0x00 has been written, so nothing is taken before that.
+   * - power-up, ring released first
+     - clear, then set only by a handshake after register 0x00 is written
+     - 0 from ring edge 1
+     - takes the written configuration in its first handshake, or nothing if none was written
+   * - power-up, both released together
+     - clear from power-up
+     - 0 from ring edge 1
+     - as core first: the core leaves reset about 5.6 ns after the rise, the ring logic about 50 ns after it
+   * - core reset alone
+     - unchanged
+     - unchanged
+     - starts from its reset configuration and takes the ring's configuration within 16 ring cycles
+   * - ring reset alone
+     - clear from the fall
+     - 0 from ring edge 1 after the fall
+     - keeps its configuration. A take under way completes within two core cycles of the fall with the bank that the
+       node loaded before the fall, or does not happen.
+   * - both resets later
+     - clear from the fall of ``ring_rst_n``
+     - 0 from ring edge 1 after the fall
+     - as at power-up, in the order in which the pins rise
+
+The ring synchronizer output still gates the pin register of ``ring_out_valid``, which now takes the gate at edge 1
+after the fall. A fall inside that edge's setup window can leave the register metastable. It has the 6 ns of the ring
+cycle that the outside budget of 4 ns leaves to settle, and the frame that it cuts is dropped by the ring reset in any
+case. ``ring_out_valid`` still changes only on ``ring_clk`` edges.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,8 +557,9 @@ raises its request with a snapshot of its status. On the synchronized request, t
 into a hold bank, with a valid bit that says whether the configuration has been committed since the ring reset, takes
 the status snapshot and raises the acknowledge. On the synchronized acknowledge the core takes the hold bank if the
 valid bit is set and drops its request, and the ring side then drops the acknowledge. The cycle repeats without end. A
-core reset clears the core side. A ring reset clears the ring side and the valid bit, but not the hold bank's data, so
-a ring reset alone leaves the core on its last configuration.
+core reset clears the core side. A ring reset clears the ring side and the valid bit, the valid bit as soon as
+``ring_rst_n`` falls (Ring reset assertion), but not the hold bank's data, so a ring reset alone leaves the core on its
+last configuration.
 
 The status snapshot has no reset, because a request that a core reset drops can still reach the ring, which must then
 find the snapshot unchanged. A flag beside it is set when the snapshot is loaded and cleared by a core reset, and
@@ -812,9 +910,13 @@ Scan
 ----
 
 Flip-flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after global placement, one set
-of chains per clock domain. Resets are synchronous, so every flip-flop but those of the reset and crossing
-synchronizers is scannable. The staging clock gates take ``scan_en`` on their test enable. In mode ``shift``,
-``scan_en`` is 1 and both clocks run at 10 ns.
+of chains per clock domain. Every flip-flop but those of the reset and crossing synchronizers and those with an
+asynchronous reset is scannable. The kit has no scan flip-flop with an asynchronous set or reset, so the registers of
+the ring reset's asynchronous path (Ring reset assertion) are mapped to ``DFFASRHQNx1`` and stay off the chains: in
+each partition the ring reset register and the crossing's valid bit, in the top the two stages of the ring reset
+synchronizer, the distribution register, the ring logic reset register and the top node's valid bit. In scan test
+``ring_rst_n`` is held high, so that these registers stay released. The staging clock gates take ``scan_en`` on their
+test enable. In mode ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns.
 
 The partition has eight chains on ``core_clk`` and one on ``ring_clk``. In the first placed partition run they hold
 930 or 931 flip-flops each on ``core_clk`` and 209 on ``ring_clk``, 7,650 scan flip-flops with the 4 synchronizer
@@ -825,6 +927,9 @@ synthesis for that. The first top scan stitch run, still on four core chains, gi
 top's ``scan_in`` and ``scan_out``, changed: the top has six core chains of about 881 flip-flops (5,288 in all, 5% under
 the partition's 930), and its 244 ring flip-flops are split by location into four segments that follow the partitions'
 ring chains, which then hold about 271 each. ``scan_in`` and ``scan_out`` are 42 bits wide (interface document, Scan).
+The partition placed from the release 1.2 RTL (commit c92636a, ``make LEVEL=txs_stream place``) has chains of 930 or
+931 flip-flops on ``core_clk`` and 208 on ``ring_clk``, with 6 synchronizer stages and 2 asynchronously reset
+flip-flops off the chains.
 
 Power
 -----
