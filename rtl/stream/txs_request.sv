@@ -32,11 +32,14 @@ module txs_request (
     end
   end
 
-  // assertions wait for the first reset, since a simulation may start in any state
+  // assertions wait for a reset held at four edges, since a simulation may start in any state and the reset
+  // registers ahead of this one can show a shorter pulse before the reset pin has reached them
+  bit [3:0] reset_history = '0;
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end
