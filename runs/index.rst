@@ -349,3 +349,12 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - 252, 214 and 485 cells touched
+   * - :doc:`ring_reset_assertion` (release 1.2)
+     - both
+     - partition through detailed placement, top synthesis, early sign-off of both, benches on RTL
+     - +129.3 placed partition
+     - 0
+     - +13.7 placed partition (removal, ideal clocks, SS)
+     - not run
+     - not run
+     - 26,938 and 21,214 cells synthesized; partition core at 51.9%
