@@ -9,7 +9,11 @@ specification (Verification). A run marked planned does not yet check the findin
 revision's own cases, written with its scripts, and the checks that cover them. Findings F12 to F14 come from a review
 of the status snapshot's fix for release 1.1, in which the handshake was worked through cycle by cycle, in both
 directions, with each reset alone and both together, before the fix was built. Finding T1 comes from the review of the
-release 1.2 plan.
+release 1.2 plan. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
+it was routed. Power-up with the core released first, the ring first and both together, each reset alone in
+mid-traffic and in each cycle of the configuration handshake, and both resets later were worked through edge by edge
+from a random start state, at the minimum reset lengths and any clock phase. None of those cases gave a wrong or a lost
+take, and a simulation of the crossing with the top's reset registers gave none either (150 random starts and phases).
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +362,35 @@ release 1.2 plan.
        taking it after a ring reset. These registers stay off the scan chains (specification, Ring reset assertion).
      - power-up runs of both benches releasing the core first, the ring first and both together at their minimum
        lengths from a random start, which fail on the release 1.1 RTL; crossing proof, property (b)
+   * - F15
+     - The partition's ``ring_rst_n`` now reaches only the asynchronous set of its ring reset register, so
+       ``write_timing_model`` gives it a recovery and a removal arc (written as ``setup_rising`` and ``hold_rising``)
+       for the rising edge alone, and the top's ``ring_rst_n`` likewise. ``flow/views.tcl`` measures every check arc
+       again for both edges, so on a routed database it stops with ``no hold_rising path from a fall at ring_rst_n to
+       ring_clk at 5 ps``, and ``flow/handoff_views.tcl``, with the same loop, stops on the top's pin. ``make signoff``
+       then fails at the partition's routed views, before the top is built. Placed views leave before the loop, so CI
+       and the fix's run record did not meet it. Shown by ``flow/views.tcl`` from a routed source on a netlist of the
+       two flip-flops.
+     - serious
+     - Each check arc is measured again only for the edges that the written view holds, and the script still fails
+       where such an edge finds no path.
+     - routed views of the partition at SS, TT and FF and the top's hand-off views in ``make signoff``, with the
+       partition's ``ring_rst_n`` carrying rising-edge checks alone
+   * - F16
+     - The core reads the valid bit directly, and the acknowledge no longer qualifies it, since a ring reset clears it
+       at any time. A clear that reaches the valid bit inside the setup window of ``core_take`` while the core's request and
+       the synchronized acknowledge are high can leave ``core_take`` metastable. It then has to resolve within the
+       following core cycle, less its path to the load enables of ``core_config`` (54 flip-flops in a partition, 72 in
+       the top), or part of a bank is taken. The crossing entries still give the valid bit the reason of a qualified
+       crossing, and sign-off does not judge data stability, so no check gives this settle time. On the routed
+       partition of release 1.1, whose path is the same, the worst path from ``core_take`` to a load enable
+       (``gain[8]``) leaves 709 ps of setup slack at SS with propagated clocks and 5% OCV. The synchronous clear of
+       release 1.1 came at any time in ``core_clk`` as well.
+     - minor
+     - None needed in the RTL, since the clear must act without a ring edge for T1 and ``core_take`` is already a
+       register of its own. The reason of the hold bank's crossing entries names ``core_take`` as the one stage that
+       samples the clear, and the run record gives the settle time from the routed partition and top at SS.
+     - timing report of ``core_take`` to ``core_config`` on the routed partition and top at SS (planned)
    * - E1
      - The ECO revision must meet its tighter budgets without a pipeline stage, since it must stay equivalent to the
        frozen RTL, and an added egress stage would also take grant to egress past its bound of 9 cycles.
