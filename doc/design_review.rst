@@ -372,8 +372,9 @@ take, and a simulation of the crossing with the top's reset registers gave none 
        and the fix's run record did not meet it. Shown by ``flow/views.tcl`` from a routed source on a netlist of the
        two flip-flops.
      - serious
-     - Each check arc is measured again only for the edges that the written view holds, and the script still fails
-       where such an edge finds no path.
+     - Both scripts measure the ring reset pins' checks again for the rising edge alone and fail if the written view
+       holds a check on the falling edge there. Every other input keeps both edges and still fails where one finds no
+       path. On the same netlist the fixed ``flow/views.tcl`` writes the view, and the old one stops as above.
      - routed views of the partition at SS, TT and FF and the top's hand-off views in ``make signoff``, with the
        partition's ``ring_rst_n`` carrying rising-edge checks alone
    * - F16

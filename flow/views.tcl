@@ -79,6 +79,9 @@ foreach line $lines {
   }
 }
 
+# the ring reset is asserted asynchronously, so its recovery and removal checks are for its rise only
+set release_only {ring_rst_n}
+
 # each input launched at time 0 from the arc's clock; the margins are measured as write_timing_model
 # measures them, setup from data less clock latency and hold from clock latency less data, except
 # where a maximum delay that ignores clock latency binds the path
@@ -89,6 +92,12 @@ dict for {clock pins} $arcs {
     set_input_transition $transition $ports
     dict for {pin checks} $pins {
       foreach edge {rise fall} {
+        if {$pin in $release_only && $edge eq "fall"} {
+          if {[lsearch -exact [concat {*}[dict values $checks]] fall] >= 0} {
+            error "check arc on the fall at $pin, which only its rise may have"
+          }
+          continue
+        }
         set worst {}
         foreach end [find_timing_paths -${edge}_from [get_ports $pin] -path_delay min_max -group_path_count 100 \
           -endpoint_path_count 1] {

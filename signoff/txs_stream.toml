@@ -55,7 +55,7 @@ reason = "flag of a loaded status snapshot, core to ring, which qualifies the ri
 [[crossing]]
 scheme = "qualified"
 from = ["u_stream_regs.u_config_crossing.hold_config*", "u_stream_regs.u_config_crossing.hold_valid_reg"]
-reason = "ring hold bank and its valid bit, which a ring reset clears without a ring edge; taken by the core only after the synchronized acknowledge rises"
+reason = "ring hold bank, taken by the core only after the synchronized acknowledge rises; its valid bit, which a ring reset clears without a ring edge, is sampled only by the core take register, which has a whole cycle to settle before it enables the configuration registers"
 
 [[crossing]]
 scheme = "qualified"
