@@ -403,7 +403,7 @@ CI_OUT = build/ci
 
 .PHONY: ci test-model bench-ci early-ci floorplan-check
 
-ci: test-model bench-ci flow-ci early-ci floorplan-check
+ci: test-model bench-ci formal-ci flow-ci early-ci floorplan-check
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests

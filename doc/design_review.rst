@@ -8,8 +8,8 @@ severity, the fix in the plan or the reason for none, and the test or run that c
 specification (Verification). A run marked planned does not yet check the finding. Rows E1 to E3 give the ECO
 revision's own cases, written with its scripts, and the checks that cover them. Findings F12 to F14 come from a review
 of the status snapshot's fix for release 1.1, in which the handshake was worked through cycle by cycle, in both
-directions, with each reset alone and both together, before the fix was built. Finding T1 comes from the review of the
-release 1.2 plan.
+directions, with each reset alone and both together, before the fix was built. Findings T1 and T2 come from the review of
+the release 1.2 plan.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,22 @@ release 1.2 plan.
        The acknowledge keeps its synchronous reset, so that the hold bank cannot load while the core may still be
        taking it after a ring reset. These registers stay off the scan chains (specification, Ring reset assertion).
      - power-up runs of both benches releasing the core first, the ring first and both together at their minimum
-       lengths from a random start, which fail on the release 1.1 RTL; crossing proof, property (b)
+       lengths from a random start, which fail on the release 1.1 RTL; crossing proof, property (b), which fails on
+       the release 1.1 RTL and holds on release 1.2 (``runs/config_crossing_proof.rst``)
+   * - T2
+     - A proof of the crossing that starts from a random state with only a core reset must let the core take the
+       ring's configuration within its bound, although nothing was written since the ring was reset, so its bound
+       and its rule that nothing unwritten is taken contradict each other. The survivor of ``status_primed`` acts
+       only after a ring reset, which no bound covered.
+     - serious
+     - The proof starts at power-up with both reset pins low and includes the reset registers that feed the
+       crossing. The status bound covers a ring reset as well as a core reset.
+     - ``make formal`` and ``make formal-ci`` (``formal/txs_config_crossing*.sby``): on release 1.2, for the top's and
+       a partition's node, (a) status shows only held values, (b) the core takes only a configuration written since
+       the ring reset, (c) status within 16 ring edges after either reset (worst case 12) and the configuration
+       within 16 after a write or a core reset (worst case 7), all proved by PDR; (b) fails on release 1.1 and (a)
+       on release 1.0; mutant 100 of the top meets (a) to (c) and is proved equivalent to the crossing
+       (``runs/config_crossing_proof.rst``)
    * - E1
      - The ECO revision must meet its tighter budgets without a pipeline stage, since it must stay equivalent to the
        frozen RTL, and an added egress stage would also take grant to egress past its bound of 9 cycles.

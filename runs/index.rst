@@ -349,3 +349,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - 252, 214 and 485 cells touched
+   * - :doc:`config_crossing_proof`
+     - both
+     - proofs on RTL: the configuration crossing with its reset registers from power-up, release 1.2 proved, (b)
+       failing on release 1.1 and (a) on release 1.0, mutant 100 of the top equivalent
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none

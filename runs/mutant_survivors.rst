@@ -232,10 +232,18 @@ request (20 in release 1.0), and a new survivor in the control draw::
 ``status_primed`` skips the first status snapshot after a ring reset. With the condition inverted it is set in the
 first ring cycle after the reset in which no new request is seen, so that first snapshot can be taken. Since release
 1.1 the ring takes a snapshot only while the synchronized "snapshot loaded" flag is set, so the snapshot it takes was
-loaded since the last core reset and is a value the core held. Traced by hand, the mutant therefore changes only how
-soon status shows core values after a ring reset, by one handshake, which the interface document bounds from above
-only. The mutant also survives the stricter status reads of a bench variant that was run outside the repository. It
-stays open, with the crossing mutants above, and no proof was written for it.
+loaded since the last core reset and is a value the core held. The mutant also survives the stricter status reads of
+a bench variant that was run outside the repository.
+
+The crossing proof (``formal/txs_config_crossing_mutant.sby``, ``runs/config_crossing_proof.rst``) applies the mutant
+with ``mutate -mode inv`` to a partition's node of release 1.2 with its reset registers, from power-up with both reset
+pins low. The mutant meets every property of the crossing: status shows only values that the core held, the core takes only a
+configuration written since the ring reset, and both bounds of 16 ring edges hold. Compared with the crossing itself,
+with every input shared, it gives the same ``ring_status`` and ``core_config`` in every cycle once both reset pins have
+been released (``abc pdr``, ``Property proved``). It is therefore equivalent at the crossing's ports, and no bench can
+catch it. With the loaded flag tied high in both copies the comparison fails, so it is the flag that masks the
+mutant. A scratch copy of the same tasks on the top's node of release 1.1, not kept, proved the same for
+``ring_status``; ``core_config`` differs there between the copies from power-up (F13).
 
 .. list-table::
    :header-rows: 1
@@ -253,5 +261,5 @@ stays open, with the crossing mutants above, and no proof was written for it.
    * - ``txs_top``
      - 27 of 30
      - 19 of 20
-     - 2 (11, 23), by the proofs above
-     - 2 (21, 100)
+     - 3 (11, 23, 100), by the proofs above
+     - 1 (21)

@@ -1,0 +1,234 @@
+Configuration crossing proof
+============================
+
+The configuration crossing of every ring node (``rtl/common/txs_config_crossing.sv``) is proved with SymbiYosys on
+the crossing unit together with the reset registers that feed it, from power-up with both reset pins low and an
+arbitrary state in every flip-flop. The proof covers the top's node (``u_top_regs.u_crossing``, reset by the two
+``txs_reset_ctrl`` instances as the top instantiates them, the ring one with ``ASYNC_ASSERT``) and a partition's node
+(the same controllers followed by the partition's own core and ring reset registers of ``txs_stream``). It answers
+design review T2 and covers property (b) of T1. The RTL is release 1.2 at commit cf6f2e9.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - property
+     - statement
+     - check in ``formal/txs_config_crossing_harness.sv``
+   * - (a)
+     - Once ``ring_rst_n`` has been released, ``ring_status`` shows either its reset value or a status that the
+       core presented at a ``core_clk`` edge out of reset, after ``core_rst_n`` was first released.
+     - ``status_held_check``
+   * - (b)
+     - The core leaves its power-up reset on the reset configuration. Every later change of ``core_config`` that a
+       core reset does not cause takes a configuration that the node held with ``config_written`` set, after a write
+       of register 0x00 since the ring logic's last reset, at the core edge that decided the take.
+     - ``reset_config_check``, ``committed_check``
+   * - (c) status
+     - After the core logic or the ring logic leaves reset, with the other out of reset and both pins high,
+       ``ring_status`` shows a status that the core presented after that release by the 16th ring edge.
+     - ``status_bound_check``
+   * - (c) configuration
+     - While the node holds a committed configuration and no reset is asserted, the core takes it by the 16th ring
+       edge. The count may start at any step, which covers a write and the release of a core reset.
+     - ``config_bound_check``
+
+A bound is given up when either reset pin falls or either logic reset is asserted before it is reached, and the
+bound after the next release applies.
+
+Environment
+-----------
+
+Each solver step holds a rising edge of ``core_clk``, of ``ring_clk``, or of both. Every register samples the values
+of the step in which its clock has an edge, so edges in one step sample the same values. The stated assumptions are:
+
+- Clock ratio: every ring period holds 8 to 10 core edges. The specified clocks (1111 ps and 10 ns, asynchronous)
+  give 9 or 10 with any phase. The range adds about 11% for either clock's tolerance.
+- Resets: both pins are low in the first step. Each pin may fall in any step and rise only after 7 edges of its own
+  clock have sampled it low. A pin held low for the specification's minimum of 8 cycles (specification, Minimum
+  length) is sampled low by at least 7 edges, since the edge at the fall may see it high.
+- Synchronizers: the first stage of each synchronizer between the clocks (acknowledge, request and loaded flag) takes
+  either the new or the old value when its input changed in the step before the edge. Two signals launched by one
+  edge can therefore reach the other domain one edge apart, as metastable stages can resolve.
+- The node's register bank changes only after a ring edge. ``config_written`` is modelled as in the node: cleared by
+  the ring logic reset and set by a write of register 0x00, which may come in any ring cycle.
+- ``core_status`` is free. For the status bound the core presents one value from the release on and others before
+  it, which changes no control path (Data width).
+
+Data width
+----------
+
+The crossing never reads configuration or status. At the widths of both nodes (72 and 36 bits at the top, 54 and 45
+in a partition) each ``.sby`` first checks this on the elaborated netlist: the data wires reach no cell other than the
+data inputs of multiplexers and registers, and every wire that enters those multiplexers and registers is data or a
+constant. Every bit of a word therefore moves under one select, so a counterexample at the full width maps onto one
+at a width of one bit by mapping each word to whether it equals the value that the property watches. The proofs run
+at one bit of configuration and one of status, with a reset configuration of 0. The netlist check was seen to fail on
+four scratch edits of the crossing, none kept: a status bit in the take condition of ``ring_status``, an inverted
+hold bank, a snapshot loaded from ``core_request``, and ``ring_status`` reset to ``status_primed``.
+
+Engines and results
+-------------------
+
+Every task runs ``abc pdr``, which either proves the property for all depths or gives a trace. Times are sby's on
+core 14 in the run of ``make formal-ci FORMAL_CORES=14 FORMAL_JOBS=1`` at commit cf6f2e9 with this work; PDR's own
+time is given from ``Property proved.  Time =`` and ``was asserted in frame``. The machine's load average was near 17
+on its 15 cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 14 36
+
+   * - task (``formal/txs_config_crossing.sby``)
+     - property, node
+     - PDR time
+     - result
+   * - ``status_top``, ``status_stream``
+     - (a), top and partition
+     - 1.3 s, 0.6 s
+     - ``DONE (PASS, rc=0)``, proved
+   * - ``config_top``, ``config_stream``
+     - (b), top and partition
+     - 0.3 s, 0.3 s
+     - proved
+   * - ``status_bound_top``, ``status_bound_stream``
+     - (c) status, 16 ring edges
+     - 4.4 s, 4.4 s
+     - proved
+   * - ``config_bound_top``, ``config_bound_stream``
+     - (c) configuration, 16 ring edges
+     - 4.4 s, 4.5 s
+     - proved
+   * - ``status_bound_short``
+     - (c) status at 11 edges, top
+     - 4.5 s
+     - fails as expected, frame 187
+   * - ``config_bound_short``
+     - (c) configuration at 6 edges, top
+     - 2.7 s
+     - fails as expected, frame 118
+   * - ``no_valid_reset``
+     - (b) with ``config_written`` kept through a ring reset
+     - 0.2 s
+     - fails as expected, frame 70
+   * - ``short_reset``
+     - (a) with a pin released before any edge has sampled it low
+     - 0.02 s
+     - fails as expected, frame 2
+   * - ``status_shown``, ``config_taken``
+     - reachability of (a) and (b)
+     - 1.0 s, 1.5 s
+     - fail as expected, frames 93 and 89: the ring shows a held status and the core takes a committed configuration
+
+The whole unit takes 47 s, the mutant's 21 s and the earlier releases' 4 s, 72 s for ``make formal-ci`` in all.
+
+Bounds of 12 ring edges for status and 7 for configuration were also proved in a separate run of the same tasks, and
+11 and 6 fail, so the worst cases are 12 and 7 against the interface document's 16. In the status trace at 11, the
+core leaves reset while its acknowledge from before the reset is still high. It waits for the acknowledge to fall,
+completes one handshake that takes nothing, because the loaded flag was cleared by the core reset, and loads its
+snapshot at the end of it. The ring takes that snapshot at the next handshake, at ring edge 12. The specification
+counts 10 ring cycles for the take after a core reset (A reset of one domain alone). Status needs the second
+handshake, which the count does not include.
+
+Release 1.1: property (b) fails
+-------------------------------
+
+``formal/txs_config_crossing_releases.sby`` runs the top node's tasks on the crossing and reset controller of release
+1.1 (commit 373f762), which ``make release-rtl`` takes from the repository's history::
+
+   SBY 20:32:46 [build/formal/txs_config_crossing_releases_release_1_1] summary:   failed assertion txs_config_crossing_harness.committed_check at txs_config_crossing_harness.sv:227.7-227.58 step 14
+   SBY 20:32:46 [build/formal/txs_config_crossing_releases_release_1_1] DONE (FAIL, rc=0)
+
+The trace has a core edge in every step (1.11 ns) and ring edges at steps 1 and 9:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - step
+     - event
+   * - 0
+     - Both pins are low. At power-up the core logic reset register holds 0, the ring's distribution register 1
+       and its logic reset register 0, so the ring logic is out of reset. The first stage of the ring's request
+       synchronizer holds 1, and ``config_written`` holds 1.
+   * - 1
+     - The core logic is in reset from here on. At ring edge 1 the ring's distribution register takes 0 from its
+       synchronizer, and the request synchronizer passes the 1 on.
+   * - 7
+     - ``core_rst_n`` rises after 7 core edges have sampled it low. ``ring_rst_n`` stays low.
+   * - 9
+     - Ring edge 2, at which the ring logic reset register is set. The ring logic is still out of reset at this edge,
+       so the ring side answers the request that its synchronizer shows: ``ring_acknowledge`` rises,
+       ``hold_valid`` takes the power-up value 1 of ``config_written``, and the hold bank takes the node's registers.
+       Their synchronous resets act only at ring edge 3.
+   * - 11 to 13
+     - The core logic leaves reset after edge 4 from the rise, about 12 ns after power-up. It raises its request,
+       sees the acknowledge through its synchronizer and decides the take with ``hold_valid`` high.
+   * - 14
+     - ``core_config`` takes the hold bank, about 16 ns after power-up, although register 0x00 has never been
+       written.
+
+This is F13: the ring's four reset registers need ring edges to take the pin's level, and the core leaves reset
+first. With release 1.2's asynchronous assertion the valid bit is clear from the first step, and (b) holds. The same
+task on the release 1.2 crossing but with both reset controllers synchronous (``RELEASE_RTL="1.0:HEAD 1.1:HEAD"``,
+run once to see ``make formal-ci`` fail) also fails (b), so the crossing's asynchronous valid bit alone is not the fix.
+
+Property (a) fails in the same way on release 1.0 (commit 03d5a59), which has no loaded flag: the trace fails at step
+108, after core resets that drop a request that the ring has acknowledged before the core loaded its snapshot, and the
+ring then shows the snapshot's power-up value (F12). Both release tasks are marked ``expect fail``, so ``make formal``
+fails if either holds.
+
+Mutant 100 of the top
+---------------------
+
+The survivor inverts the condition that sets ``status_primed`` (``ring_request && !ring_acknowledge``, line 120 of
+the crossing), drawn in ``u_stream0.u_stream_regs.u_config_crossing``. ``formal/txs_config_crossing_mutant.sby``
+applies it with Yosys's ``mutate -mode inv`` on the partition's node and runs properties (a) to (c), which all hold.
+It also compares the mutant with the crossing: two copies with every input shared, the synchronizers of both copies
+resolved alike, and ``ring_status`` and ``core_config`` compared from the first release of both pins, before which the
+copies start from independent power-up states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - task
+     - check
+     - result
+   * - ``status``, ``config``
+     - (a), (b) on the mutant
+     - proved (1.3 s, 0.3 s)
+   * - ``status_bound``, ``config_bound``
+     - (c) on the mutant, 16 ring edges
+     - proved (3.9 s, 3.8 s)
+   * - ``equivalence``
+     - mutant against the crossing
+     - proved (6.3 s)
+   * - ``no_loaded_flag``
+     - the same comparison with the loaded flag of both copies tied high
+     - fails as expected, ``status_equal_check`` at step 79
+
+The mutant is therefore equivalent at the crossing's ports under the environment above, so no bench can catch it.
+A scratch copy of these tasks on the top's node of release 1.1 (``build/mutant_1_1.sby``, not kept) proved the
+comparison of ``ring_status`` too, and the comparison fails there with the flag tied high (step 108). Its
+``core_config`` comparison fails at step 55 on the copies' unknown hold banks at power-up, which is F13.
+
+It sets ``status_primed`` early only when the ring's first edge after its reset sees no request, which needs a core
+reset at that time, and that core reset also clears the loaded flag. The comparison with the flag tied high fails, so
+the flag is what masks the mutant.
+
+Not covered
+-----------
+
+- The proofs run at one data bit, on the netlist check above. A multi-bit word sampled while it changes is not
+  modelled, and the handshake is relied on to keep the hold bank and the snapshot still when they are sampled.
+- Metastability is modelled at the first stage of the three synchronizers between the clocks. The direct reads of
+  ``hold_valid`` by the core and of the hold bank and snapshot take the value of the step, and the reset
+  synchronizers take the pins as they are in the step.
+- The partition's node uses a copy of the two reset registers of ``txs_stream`` in the harness, not the partition's
+  own file.
+- The ring port and the register decode are not in the unit. A write of register 0x00 is a free input in every ring
+  cycle, and the register bank is free between writes.

@@ -102,8 +102,11 @@ run of the same scripts; the sign-off command's figures are marked.
 ## Open items and known weaknesses
 
 - The top's mutants on the patched RTL left a survivor that release 1.0's draw did not have: `status_primed`'s
-  condition inverted in the configuration crossing, which changes only how soon status shows core values after a ring
-  reset. It stays open with the crossing's other timing-only survivors (`runs/mutant_survivors.rst`).
+  condition inverted in the configuration crossing. The crossing proof shows it equivalent to the crossing at its
+  ports, since the loaded flag covers the case it acts in (`runs/config_crossing_proof.rst`).
+- The crossing proof runs at one bit of configuration and status, on a netlist check that the handshake never reads
+  them, and models metastability only at the first stage of the synchronizers between the clocks
+  (`runs/config_crossing_proof.rst`).
 - The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
   (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
   first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
@@ -157,14 +160,15 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
-    make ci                                  # the test command: model, benches with mutants and coverage on the patched copies, flow through global placement, early sign-off, floorplan check
+    make ci                                  # the test command: model, benches with mutants and coverage on the patched copies, crossing proofs, flow through global placement, early sign-off, floorplan check
     make signoff                             # the 1.0 levels to GDS, the fix stages, the ECO revision, hand-off views, the sign-off command at each level and the own checks
     make signoff SIGNOFF_FLAGS=--record      # the same, writing the sign-off figures to runs/signoff.csv (the reference run)
     signoff run signoff/txs_top.toml --release --out build/release/txs_top   # a release run, after the reference run
     make eco-sources                         # the patches of eco/ applied to copies of rtl/, constraints/ and tb/ in build/fix
     make LEVEL=txs_stream fix-partition      # the partition's fix stage on its routed 1.0 database, with its views
     make LEVEL=txs_top fix-top               # the base top's fix stage on its routed 1.0 database
-    make formal                              # proofs on the units of the surviving mutants
+    make formal                              # proofs on the units of the surviving mutants and of the configuration crossing
+    make formal-ci                           # the crossing's proofs alone, also run by make ci (about 75 s)
     make view-correlation                    # the partition's views against flat timing, per port group
     make flow-place                          # both levels through placement
     make LEVEL=txs_stream flow-route views   # the partition to GDS, its timing and its views for the top
