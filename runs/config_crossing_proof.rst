@@ -62,7 +62,7 @@ Data width
 ----------
 
 The crossing never reads configuration or status. At the widths of both nodes (72 and 36 bits at the top, 54 and 45
-in a partition) each ``.sby`` first checks this on the elaborated netlist: the data wires reach no cell other than the
+in a partition) ``formal/txs_config_crossing.sby`` first checks this on the elaborated netlist: the data wires reach no cell other than the
 data inputs of multiplexers and registers, and every wire that enters those multiplexers and registers is data or a
 constant. Every bit of a word therefore moves under one select, so a counterexample at the full width maps onto one
 at a width of one bit by mapping each word to whether it equals the value that the property watches. The proofs run
@@ -73,10 +73,10 @@ hold bank, a snapshot loaded from ``core_request``, and ``ring_status`` reset to
 Engines and results
 -------------------
 
-Every task runs ``abc pdr``, which either proves the property for all depths or gives a trace. Times are sby's on
-core 14 in the run of ``make formal-ci FORMAL_CORES=14 FORMAL_JOBS=1`` at commit cf6f2e9 with this work; PDR's own
-time is given from ``Property proved.  Time =`` and ``was asserted in frame``. The machine's load average was near 17
-on its 15 cores.
+Every task runs ``abc pdr``, which either proves the property for all depths or gives a trace. The figures are from
+``make formal-ci FORMAL_CORES=14 FORMAL_JOBS=1`` in a clean clone of commit 124cd1b, on core 14 with the machine's
+load average near 10 on its 15 cores. PDR's own time is given from ``Property proved.  Time =`` and ``was asserted in
+frame``.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ on its 15 cores.
      - result
    * - ``status_top``, ``status_stream``
      - (a), top and partition
-     - 1.3 s, 0.6 s
+     - 1.5 s, 0.8 s
      - ``DONE (PASS, rc=0)``, proved
    * - ``config_top``, ``config_stream``
      - (b), top and partition
@@ -96,23 +96,23 @@ on its 15 cores.
      - proved
    * - ``status_bound_top``, ``status_bound_stream``
      - (c) status, 16 ring edges
-     - 4.4 s, 4.4 s
+     - 4.2 s, 4.4 s
      - proved
    * - ``config_bound_top``, ``config_bound_stream``
      - (c) configuration, 16 ring edges
-     - 4.4 s, 4.5 s
+     - 4.2 s, 3.7 s
      - proved
    * - ``status_bound_short``
      - (c) status at 11 edges, top
-     - 4.5 s
-     - fails as expected, frame 187
+     - 3.3 s
+     - fails as expected, frame 183
    * - ``config_bound_short``
      - (c) configuration at 6 edges, top
-     - 2.7 s
+     - 4.2 s
      - fails as expected, frame 118
    * - ``no_valid_reset``
      - (b) with ``config_written`` kept through a ring reset
-     - 0.2 s
+     - 0.3 s
      - fails as expected, frame 70
    * - ``short_reset``
      - (a) with a pin released before any edge has sampled it low
@@ -120,13 +120,15 @@ on its 15 cores.
      - fails as expected, frame 2
    * - ``status_shown``, ``config_taken``
      - reachability of (a) and (b)
-     - 1.0 s, 1.5 s
-     - fail as expected, frames 93 and 89: the ring shows a held status and the core takes a committed configuration
+     - 0.7 s, 0.7 s
+     - fail as expected, frames 92 and 73: the ring shows a held status and the core takes a committed configuration
 
-The whole unit takes 47 s, the mutant's 21 s and the earlier releases' 4 s, 72 s for ``make formal-ci`` in all.
+The unit took 44 s, the mutant's 22 s and the earlier releases' 6 s, 74 s for ``make formal-ci`` in all, most of it
+Yosys and sby around the solver.
 
-Bounds of 12 ring edges for status and 7 for configuration were also proved in a separate run of the same tasks, and
-11 and 6 fail, so the worst cases are 12 and 7 against the interface document's 16. In the status trace at 11, the
+Bounds of 12 ring edges for status and 7 for configuration were also proved, with the two short tasks set to 12 and 7
+in a copy of the ``.sby`` in the same clone (``Property proved.  Time =     4.91 sec`` and ``2.40 sec``), and 11 and 6
+fail, so the worst cases are 12 and 7 against the interface document's 16. In the status trace at 11, the
 core leaves reset while its acknowledge from before the reset is still high. It waits for the acknowledge to fall,
 completes one handshake that takes nothing, because the loaded flag was cleared by the core reset, and loads its
 snapshot at the end of it. The ring takes that snapshot at the next handshake, at ring edge 12. The specification
@@ -139,8 +141,8 @@ Release 1.1: property (b) fails
 ``formal/txs_config_crossing_releases.sby`` runs the top node's tasks on the crossing and reset controller of release
 1.1 (commit 373f762), which ``make release-rtl`` takes from the repository's history::
 
-   SBY 20:32:46 [build/formal/txs_config_crossing_releases_release_1_1] summary:   failed assertion txs_config_crossing_harness.committed_check at txs_config_crossing_harness.sv:227.7-227.58 step 14
-   SBY 20:32:46 [build/formal/txs_config_crossing_releases_release_1_1] DONE (FAIL, rc=0)
+   SBY 20:36:40 [build/formal/txs_config_crossing_releases_release_1_1] summary:   failed assertion txs_config_crossing_harness.committed_check at txs_config_crossing_harness.sv:227.7-227.58 step 14
+   SBY 20:36:40 [build/formal/txs_config_crossing_releases_release_1_1] DONE (FAIL, rc=0)
 
 The trace has a core edge in every step (1.11 ns) and ring edges at steps 1 and 9:
 
@@ -173,12 +175,12 @@ The trace has a core edge in every step (1.11 ns) and ring edges at steps 1 and 
 
 This is F13: the ring's four reset registers need ring edges to take the pin's level, and the core leaves reset
 first. With release 1.2's asynchronous assertion the valid bit is clear from the first step, and (b) holds. The same
-task on the release 1.2 crossing but with both reset controllers synchronous (``RELEASE_RTL="1.0:HEAD 1.1:HEAD"``,
+task on the release 1.2 crossing but with both reset controllers synchronous (``RELEASE_RTL="1.0:HEAD 1.1:HEAD"`` at commit cf6f2e9,
 run once to see ``make formal-ci`` fail) also fails (b), so the crossing's asynchronous valid bit alone is not the fix.
 
-Property (a) fails in the same way on release 1.0 (commit 03d5a59), which has no loaded flag: the trace fails at step
-108, after core resets that drop a request that the ring has acknowledged before the core loaded its snapshot, and the
-ring then shows the snapshot's power-up value (F12). Both release tasks are marked ``expect fail``, so ``make formal``
+Property (a) fails in the same way on release 1.0 (commit 03d5a59), which has no loaded flag, at step 114 of that
+run. After core resets that drop a request once the ring has acknowledged it, the ring shows a snapshot that the core
+never loaded after its pin was first released (F12). Both release tasks are marked ``expect fail``, so ``make formal``
 fails if either holds.
 
 Mutant 100 of the top
@@ -200,25 +202,25 @@ copies start from independent power-up states.
      - result
    * - ``status``, ``config``
      - (a), (b) on the mutant
-     - proved (1.3 s, 0.3 s)
+     - proved (2.3 s, 0.3 s)
    * - ``status_bound``, ``config_bound``
      - (c) on the mutant, 16 ring edges
-     - proved (3.9 s, 3.8 s)
+     - proved (2.9 s, 3.5 s)
    * - ``equivalence``
      - mutant against the crossing
-     - proved (6.3 s)
+     - proved (7.5 s)
    * - ``no_loaded_flag``
      - the same comparison with the loaded flag of both copies tied high
      - fails as expected, ``status_equal_check`` at step 79
 
-The mutant is therefore equivalent at the crossing's ports under the environment above, so no bench can catch it.
-A scratch copy of these tasks on the top's node of release 1.1 (``build/mutant_1_1.sby``, not kept) proved the
-comparison of ``ring_status`` too, and the comparison fails there with the flag tied high (step 108). Its
-``core_config`` comparison fails at step 55 on the copies' unknown hold banks at power-up, which is F13.
+The mutant is therefore equivalent at the crossing's ports under the environment above, so no bench can catch it. It
+sets ``status_primed`` early only when the ring's first edge after its reset sees no request, which needs a core reset
+at that time, and that core reset also clears the loaded flag. The comparison with the flag tied high fails, so the
+flag is what masks the mutant.
 
-It sets ``status_primed`` early only when the ring's first edge after its reset sees no request, which needs a core
-reset at that time, and that core reset also clears the loaded flag. The comparison with the flag tied high fails, so
-the flag is what masks the mutant.
+A scratch copy of these tasks on the top's node of release 1.1, from which the mutant was drawn (not kept), proved the
+comparison of ``ring_status`` as well, and with the flag tied high it failed at step 108. Its ``core_config``
+comparison fails at step 55 on the two copies' unknown hold banks at power-up, which is F13.
 
 Not covered
 -----------
@@ -230,5 +232,7 @@ Not covered
   synchronizers take the pins as they are in the step.
 - The partition's node uses a copy of the two reset registers of ``txs_stream`` in the harness, not the partition's
   own file.
+- Clock ratios outside 8 to 10 core edges per ring period, and reset pins sampled low by fewer than 7 edges, are not
+  covered.
 - The ring port and the register decode are not in the unit. A write of register 0x00 is a free input in every ring
   cycle, and the register bank is free between writes.
