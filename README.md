@@ -168,7 +168,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     make LEVEL=txs_stream fix-partition      # the partition's fix stage on its routed 1.0 database, with its views
     make LEVEL=txs_top fix-top               # the base top's fix stage on its routed 1.0 database
     make formal                              # proofs on the units of the surviving mutants and of the configuration crossing
-    make formal-ci                           # the crossing's proofs alone, also run by make ci (about 75 s)
+    make formal-ci                           # the crossing's proofs alone, also run by make ci (74 s in runs/config_crossing_proof.rst)
     make view-correlation                    # the partition's views against flat timing, per port group
     make flow-place                          # both levels through placement
     make LEVEL=txs_stream flow-route views   # the partition to GDS, its timing and its views for the top
