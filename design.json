@@ -65,16 +65,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bulk +seed=2",
-      "+test=credits +seed=3",
-      "+test=full_rate +seed=4",
-      "+test=order +seed=5",
-      "+test=ring +seed=6",
-      "+test=drr +seed=11",
-      "+test=pacing +seed=12",
+      "+test=full_rate +seed=4 +then=credits",
+      "+test=order +seed=5 +then=drr",
+      "+test=ring +seed=6 +then=pacing",
       "+test=reset_core +seed=7",
       "+test=reset_ring +seed=8",
       "+test=reset_both +seed=9",
-      "+test=reset_crossing +seed=10 +verilator+rand+reset+2 +first_offset=11"
+      "+test=reset_crossing +seed=10 +verilator+rand+reset+2 +first_offset=11",
+      "+test=power_up +seed=13 +order=core +verilator+rand+reset+2 +verilator+seed+115",
+      "+test=power_up +seed=25 +order=ring +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=power_up +seed=27 +order=both +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

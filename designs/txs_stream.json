@@ -52,17 +52,17 @@
     "data": [],
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=stuffing +seed=2",
+      "+test=stuffing +seed=2 +then=wrap",
       "+test=backpressure +seed=3 +saturate",
       "+test=grants +seed=4",
-      "+test=wrap +seed=5",
-      "+test=pacing_low +seed=6",
-      "+test=pacing_high +seed=7",
-      "+test=registers +seed=8",
+      "+test=pacing_low +seed=6 +then=pacing_high",
+      "+test=registers +seed=8 +then=random",
       "+test=reset_core +seed=9",
       "+test=reset_ring +seed=10",
       "+test=reset_both +seed=11 +verilator+rand+reset+2 +first_offset=11",
-      "+test=random +seed=12"
+      "+test=power_up +seed=2 +order=core +verilator+rand+reset+2 +verilator+seed+18",
+      "+test=power_up +seed=13 +order=ring +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=power_up +seed=14 +order=both +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -872,6 +872,26 @@ their ``+test`` argument. The findings column names the review findings that a r
 says where a run does not yet check one. Both benches check in every run that no ready output is high while the logic
 behind it is in reset (design review F5).
 
+The sign-off command takes at most twelve runs of a bench, so some sign-off runs hold two tests. A run with ``+then``
+runs the second test after both reset pins have been held low together, with the ring logic in reset before the core
+logic leaves it, and the bench's settings back at their values at time 0. The partition's sign-off runs pair
+``stuffing`` with ``wrap``, ``pacing_low`` with ``pacing_high`` and ``registers`` with ``random``. The top's pair
+``full_rate`` with ``credits``, ``order`` with ``drr`` and ``ring`` with ``pacing``.
+
+The ``power_up`` runs start from a random state with both reset pins low from time 0 and release them at their minimum
+lengths in the order that ``+order`` gives: ``core`` releases ``core_rst_n`` after 8 core cycles and ``ring_rst_n``
+after 8 ring cycles, ``ring`` releases the core 1 to 60 core cycles after the ring, and ``both`` releases both in one
+instant after 8 ring cycles. Traffic runs from the core's release while nothing is configured. Until the configuration
+is written, no request may be raised and no packet may leave, every status read must give 0 or a value that the core
+held (each only grows here, and ``TOKENS`` stays 0), and every configuration register must read its reset value. The
+configuration is then written and the traffic and ring accesses are checked as in the other runs. A fault stops the
+run with ``$error`` naming the case, and the run fails if it checked no quiet cycle, status read or packet. The
+partition bench models the top's reset registers as unknown at time 0, with those of the ring starting released, so
+that the ring reset reaches the partition at the latest edge that the top allows (interface document, Resets of the
+partition). From a random start the core-first case goes wrong only when the start state holds a valid bit and an
+enabled stream or queue in the hold bank, so each sign-off run names the simulator seed of its start state
+(``+verilator+seed``).
+
 .. list-table::
    :header-rows: 1
    :widths: 20 58 22
@@ -924,6 +944,11 @@ behind it is in reset (design review F5).
    * - ``random``
      - random traffic, configurations, grants and ring frames
      -
+   * - ``power_up``
+     - from a random start state, each order of release of the reset pins at their minimum lengths (``+order``),
+       traffic with nothing configured, status reads, the configuration registers' reset values, then the stream
+       configured at full rate and changed to half rate
+     - T1, F13
 
 .. list-table::
    :header-rows: 1
@@ -979,6 +1004,12 @@ behind it is in reset (design review F5).
        after a core reset with status reads of the top node and stream 0, then each reset asserted in each ring cycle
        of a configuration transfer to the core
      - F8, F9, F12
+   * - ``power_up``
+     - from a random start state, each order of release of the reset pins at their minimum lengths (``+order``), DP
+       traffic on every stream and bulk traffic on queues 0 to 3 with nothing configured, status reads of every node,
+       every node's configuration registers at their reset values, then every stream and queue configured, their
+       packets checked and drained
+     - T1, F13
 
 Assertions in the RTL check the grant spacing and that a grant comes only with a request outstanding in the partition,
 and in the top a single source at the OR tree, one grant per cycle, a stream grant only with a request, the uncontended

@@ -127,6 +127,12 @@ module txs_stream_tb;
   // top pin registers of the dp port
   logic ready_pin = 1'b0;
 
+  // power-up from a random start: the top's reset registers hold unknown values until the low pins reach them
+  bit random_start = 1'b0;
+  bit power_quiet = 1'b0;
+  longint power_quiet_cycles = 0;
+  int power_reads_checked = 0;
+
   // dp source
   int source_mode = SOURCE_IDLE;
   int stuff_mode = STUFF_NONE;
@@ -244,6 +250,17 @@ module txs_stream_tb;
     if (errors >= error_limit) begin
       finish_run();
     end
+  endtask
+
+  // a power-up case stops at its first fault
+  string power_order = "";
+  string power_case = "";
+
+  task automatic power_fail(input string text);
+    errors++;
+    $display("MISMATCH at %0t, core cycle %0d, ring cycle %0d: %s: %s", $realtime, core_now, ring_now, power_case, text);
+    $display("BENCH FAIL (%s)", power_case);
+    $error("%s: %s", power_case, text);
   endtask
 
   function automatic logic [127:0] random_wide();
@@ -563,7 +580,10 @@ module txs_stream_tb;
     dp_ctrl <= go ? source_ctrl : 16'($urandom);
     source_step(go);
 
-    if (in_reset) begin
+    // the bench's view of the partition's logic is not known before edge 5
+    if (random_start && core_now <= 4) begin
+      slot_grant <= 1'b0;
+    end else if (in_reset) begin
       if (dp_valid) begin
         mismatch("DP beat taken while the core logic is in reset");
       end
@@ -586,6 +606,12 @@ module txs_stream_tb;
       end
       reset_age = 0;
       outstanding = request_due.size() + (slot_grant ? 1 : 0);
+      if (power_quiet) begin
+        power_quiet_cycles++;
+        if (slot_req !== 1'b0) begin
+          power_fail("slot_req from a stream that nobody has enabled since power-up");
+        end
+      end
       watch_request();
       take_beat();
       watch_ready();
@@ -748,7 +774,9 @@ module txs_stream_tb;
       core_out_ring = ring_now + 1;
     end
 
-    if (in_reset) begin
+    if (random_start && ring_now <= 4) begin
+      ring_active = 1'b0;
+    end else if (in_reset) begin
       if (ring_in_valid) begin
         mismatch("ring word taken while the ring logic is in reset");
       end
@@ -2396,6 +2424,130 @@ module txs_stream_tb;
     join
   endtask
 
+  // status reads while nothing is enabled: the reset value, or a value that the core held, which only grows here
+  task automatic power_status_reads(input int count);
+    logic [4:0] pattern[4] = '{REG_FILL, REG_TOKENS, REG_DROPPED, REG_READY_LOW};
+    logic [15:0] last[4] = '{default: 16'h0000};
+    logic [15:0] value;
+    longint high;
+    int index;
+    for (int i = 0; i < count; i++) begin
+      index = i % 4;
+      ring_read(pattern[index], value);
+      @(negedge core_clk);
+      case (pattern[index])
+        REG_FILL: high = fill_estimate() > 256 ? 256 : fill_estimate();
+        REG_TOKENS: high = 0;
+        REG_DROPPED: high = dropped_count > 65535 ? 65535 : dropped_count;
+        default: high = ready_low_count > 65535 ? 65535 : ready_low_count;
+      endcase
+      if ($isunknown(value) || longint'(value) > high || value < last[index]) begin
+        power_fail($sformatf("register %h reads %h, which the core never held (0 to %0d, at least %h, expected)",
+                             pattern[index], value, high, last[index]));
+      end
+      last[index] = value;
+      power_reads_checked++;
+    end
+  endtask
+
+  // both pins low from time 0 and each released at its least length, in the order that +order gives
+  task automatic power_up_order();
+    real ring_release;
+    real core_release;
+    real offset;
+    int core_cycles;
+    void'($value$plusargs("order=%s", power_order));
+    power_case = power_order == "both" ? "power-up, both together" : $sformatf("power-up, %s first", power_order);
+    ring_release = 8 * ring_period_ns + ring_phase_ns + 1.0 + $urandom_range(8000) / 1000.0;
+    core_cycles = $rtoi(ring_release / core_period_ns);
+    offset = between_core_edges();
+    case (power_order)
+      "core": begin
+        core_release = 8 * core_period_ns + offset;
+      end
+      "ring": begin
+        core_cycles += 1 + $urandom_range(59);
+        core_release = core_cycles * core_period_ns + offset;
+      end
+      "both": begin
+        core_release = core_cycles * core_period_ns + offset;
+        ring_release = core_release;
+      end
+      default: begin
+        power_fail("+order must be core, ring or both");
+      end
+    endcase
+    $display("%s: core_rst_n rises at %0.3f ns, ring_rst_n at %0.3f ns", power_case, core_release, ring_release);
+    fork
+      begin
+        #(core_release);
+        core_pin_n = 1'b1;
+      end
+      begin
+        #(ring_release);
+        ring_pin_n = 1'b1;
+      end
+    join
+  endtask
+
+  // power-up from a random start: nothing runs that nobody wrote, status shows only what the core held, and traffic
+  // and ring accesses work once the stream is configured
+  task automatic run_power_up();
+    int rate_class;
+    longint first;
+    logic [15:0] settled[4];
+
+    // the top's reset registers are unknown at power-up. The ring's start released, so that its reset reaches the
+    // partition's pin at ring edge 3, the latest that the top allows.
+    random_start = 1'b1;
+    {core_sync1, core_sync2, core_rst_n} = 3'($urandom);
+    {ring_sync1, ring_sync2, ring_rst_n} = 3'b111;
+    fork
+      power_up_order();
+      begin
+        wait (core_active);
+        set_source(SOURCE_ALWAYS, STUFF_RANDOM);
+      end
+    join
+    @(negedge core_clk);
+    stuff_pct = 10;
+    set_grants(5, 9, 0);
+    wait (core_active && ring_active);
+    @(negedge core_clk);
+    power_quiet = 1'b1;
+    power_status_reads(40);
+    expect_reset_values(power_case);
+    core_wait(300);
+    @(negedge core_clk);
+    power_quiet = 1'b0;
+    if (power_quiet_cycles < 300 || power_reads_checked < 40 || total_beats == 0) begin
+      power_fail($sformatf("only %0d quiet cycles, %0d status reads and %0d beats checked", power_quiet_cycles,
+                           power_reads_checked, total_beats));
+    end
+
+    // configured after power-up
+    first = total_requests;
+    configure(1'b1, RATE_FULL, 0, 128, 4);
+    probe_rate(rate_class, {power_case, ", configured"});
+    if (rate_class != RATE_CLASS_FULL) begin
+      power_fail($sformatf("configured at full rate, the stream runs at %s", class_name(rate_class)));
+    end
+    write_rate(RATE_HALF);
+    probe_rate(rate_class, {power_case, ", rate written"});
+    if (rate_class != RATE_CLASS_HALF) begin
+      power_fail($sformatf("rate written to half, the stream runs at %s", class_name(rate_class)));
+    end
+    quiesce(4000);
+    expect_dropped("after power-up");
+    expect_fill_quiet("after power-up");
+    status_settle(4, settled);
+    if (total_requests - first < 20 || total_packets < 10) begin
+      power_fail($sformatf("only %0d requests and %0d packets after the configuration", total_requests - first, total_packets));
+    end
+    $display("%s: %0d quiet cycles, %0d status reads, %0d packets checked", power_case, power_quiet_cycles,
+             power_reads_checked, total_packets);
+  endtask
+
   task automatic random_traffic();
     int stuffing;
     @(negedge core_clk);
@@ -2458,10 +2610,52 @@ module txs_stream_tb;
     expect_ready_low(1'b0, "random mix");
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "stuffing": run_stuffing();
+      "backpressure": run_backpressure();
+      "grants": run_grants();
+      "wrap": run_wrap();
+      "pacing_low": run_pacing_low();
+      "pacing_high": run_pacing_high();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "random": run_random();
+      "power_up": run_power_up();
+      default: mismatch($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // a second test in the same run starts from both resets held, the ring logic in reset before the core logic leaves
+  task automatic restart();
+    quiesce(4000);
+    @(negedge core_clk);
+    core_pin_n = 1'b0;
+    ring_pin_n = 1'b0;
+    ring_tx_block = 1'b1;
+    wait (!core_active && !ring_active);
+    @(negedge core_clk);
+    source_mode = SOURCE_IDLE;
+    grant_hold = 1'b0;
+    grant_worst = 1'b0;
+    pace_watch = 1'b0;
+    urgent_required = 1'b0;
+    urgent_forbidden = 1'b0;
+    stuff_pct = 0;
+    source_valid_pct = 100;
+    source_drop_pct = 0;
+    ring_gap_pct = 20;
+    ring_mid_gap_pct = 20;
+  endtask
+
   // clocks, settings and the watchdog
   initial begin
     real watchdog_us;
     int stream_number;
+    string next_test;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
@@ -2500,21 +2694,11 @@ module txs_stream_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": run_workload();
-      "stuffing": run_stuffing();
-      "backpressure": run_backpressure();
-      "grants": run_grants();
-      "wrap": run_wrap();
-      "pacing_low": run_pacing_low();
-      "pacing_high": run_pacing_high();
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "random": run_random();
-      default: mismatch($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_test)) begin
+      restart();
+      run_test(next_test);
+    end
     core_wait(20);
     if (ring_flight.size() != 0 || ring_queue.size() != 0) begin
       mismatch($sformatf("%0d ring frames still outstanding at the end", ring_flight.size() + ring_queue.size()));

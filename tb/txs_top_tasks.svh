@@ -379,6 +379,48 @@
     $finish;
   endtask
 
+  // a second test in the same run starts from both resets held, as at power-up, with the bench's settings as at
+  // time 0
+  task automatic restart();
+    drain(8000);
+    @(posedge core_clk);
+    #(core_period * (0.15 + 0.6 * fraction()));
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    while (!core_low || !ring_low) @(posedge core_clk);
+    tp_hold = 0;
+    tp_manual = 0;
+    tp_noise = 0;
+    tp_store = 0;
+    tp_drain = 100;
+    tp_return = 100;
+    tp_delay = 1;
+    tp_pool_delay = 0;
+    tp_pool_next = 0;
+    for (int n = 0; n < 4; n++) begin
+      dp_source(n, 0, 0, -1);
+      dp_burst_period[n] = 0;
+      dp_burst_length[n] = 0;
+      dp_watch[n] = 0;
+      stream_on[n] = 0;
+      stream_rate[n] = 0;
+      stream_gain[n] = 0;
+    end
+    bulk_mode = OFF;
+    bulk_mask = 8'hFF;
+    bulk_valid_percent = 100;
+    bulk_fixed_length = 9;
+    for (int q = 0; q < 8; q++) begin
+      drr_quantum[q] = 9;
+      quantum_in_core[q] = 9;
+    end
+    forbidden_queues = 0;
+    streams_forbidden = 0;
+    first_access_queue = -1;
+    turn_auto = 0;
+    wait_ring_cycles(6);
+  endtask
+
   // sustained workload: every source backlogged, credits never short
   task automatic test_workload();
     real figure;
@@ -1774,6 +1816,161 @@
     rewrite_configuration(8'hFF);
     drain(4000);
     end_checks();
+  endtask
+
+  // power-up from a random start, each reset pin released at its least length in the order that +order gives
+  string power_order = "";
+  string power_case = "";
+  bit power_quiet = 0;
+  longint power_quiet_cycles = 0;
+  int power_reads_checked = 0;
+
+  // a power-up case stops at its first fault
+  task automatic power_fail(string text);
+    errors++;
+    $display("ERROR %0.3f ns core cycle %0d: %s: %s", $realtime, cycle, power_case, text);
+    $display("BENCH FAIL: %s", power_case);
+    $error("%s: %s", power_case, text);
+  endtask
+
+  // nothing leaves egress while nobody has enabled a stream or a queue
+  task automatic power_watch();
+    while (power_quiet) begin
+      @(posedge core_clk);
+      if (core_resetting()) continue;
+      power_quiet_cycles++;
+      if (egress_valid && egress_first) begin
+        power_fail($sformatf("a packet with first byte %02h left egress while no stream or queue was enabled", egress_data[7:0]));
+      end
+    end
+  endtask
+
+  function automatic logic [15:0] power_status_high(int node, int address);
+    longint high;
+    if (node == TOP_NODE) begin
+      if (address == CREDITS) high = tp_pool;
+      else if (address == QUEUE_STATUS) high = 16'(bulk_mask);
+      else high = bulk_discarded > 65535 ? 65535 : bulk_discarded;
+    end else begin
+      if (address == FILL) high = kept[node - 1].size() / 32 > 256 ? 256 : kept[node - 1].size() / 32;
+      else if (address == TOKENS) high = 0;
+      else if (address == DROPPED) high = dropped[node - 1] > 65535 ? 65535 : dropped[node - 1];
+      else high = dp_low_cycles[node - 1] > 65535 ? 65535 : dp_low_cycles[node - 1];
+    end
+    return 16'(high);
+  endfunction
+
+  // status reads while nothing is enabled: the reset value, or a value that the core held. Each of them only grows
+  // here, and QUEUE_STATUS holds only queues that have traffic.
+  task automatic power_status_reads(int rounds);
+    int nodes [9] = '{TOP_NODE, TOP_NODE, TOP_NODE, 1, 2, 3, 4, 1, 3};
+    int addresses [9] = '{CREDITS, QUEUE_STATUS, BULK_DISCARDED, FILL, TOKENS, DROPPED, READY_LOW, TOKENS, FILL};
+    logic [15:0] last [5][32];
+    logic [15:0] value;
+    logic [15:0] high;
+    int node;
+    int address;
+    for (int n = 0; n < 5; n++) begin
+      for (int a = 0; a < 32; a++) last[n][a] = 16'h0000;
+    end
+    for (int i = 0; i < rounds * 9; i++) begin
+      node = nodes[i % 9];
+      address = (node != TOP_NODE && i >= 9) ? FILL + (i / 9 + node) % 4 : addresses[i % 9];
+      ring_read(node, address, value);
+      high = power_status_high(node, address);
+      if ($isunknown(value) || value < last[node][address] ||
+          (node == TOP_NODE && address == QUEUE_STATUS ? (value & ~high) != 0 : value > high)) begin
+        power_fail($sformatf("node %0d register %02h reads %04h, which the core never held (%s%04h, at least %04h, expected)",
+                             node, address, value, node == TOP_NODE && address == QUEUE_STATUS ? "bits of " : "0 to ", high,
+                             last[node][address]));
+      end
+      last[node][address] = value;
+      power_reads_checked++;
+    end
+  endtask
+
+  task automatic power_release();
+    real core_release;
+    real ring_release;
+    real offset;
+    int core_cycles;
+    void'($value$plusargs("order=%s", power_order));
+    power_case = power_order == "both" ? "power-up, both together" : $sformatf("power-up, %s first", power_order);
+    ring_release = 8 * ring_period + ring_phase + ring_period * (0.15 + 0.6 * fraction());
+    core_cycles = $rtoi(ring_release / core_period);
+    offset = core_period * (0.05 + 0.4 * fraction());
+    if (power_order == "core") begin
+      core_release = 8 * core_period + offset;
+    end else if (power_order == "ring") begin
+      core_cycles += 1 + below(60);
+      core_release = core_cycles * core_period + offset;
+    end else if (power_order == "both") begin
+      core_release = core_cycles * core_period + offset;
+      ring_release = core_release;
+    end else begin
+      power_fail("+order must be core, ring or both");
+    end
+    $display("%s: core_rst_n rises at %0.3f ns, ring_rst_n at %0.3f ns", power_case, core_release, ring_release);
+    fork
+      begin
+        #(core_release);
+        core_rst_n = 1;
+      end
+      begin
+        #(ring_release);
+        ring_rst_n = 1;
+      end
+    join
+  endtask
+
+  // power-up from a random start: nothing runs that nobody wrote, status shows only what the core held, and traffic
+  // and ring accesses work once the configuration is written
+  task automatic test_power_up();
+    int id;
+    tp_pool = 64;
+    for (int n = 0; n < 4; n++) dp_source(n, 100, 10 * n, -1);
+    bulk_mask = 8'h0F;
+    bulk_mode = RANDOM_LENGTH;
+    streams_forbidden = 1;
+    forbidden_queues = 8'hFF;
+    power_quiet = 1;
+    fork
+      power_watch();
+    join_none
+    power_release();
+    while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
+    power_status_reads(6);
+    for (int node = 0; node < 5; node++) begin
+      for (int address = 0; address <= QUANTUM0 + 7; address++) begin
+        if (!register_unmapped(node, address)) expect_register(node, address, register_reset(node, address), power_case);
+      end
+    end
+    wait_cycles(300);
+    power_quiet = 0;
+    if (power_quiet_cycles < 300 || power_reads_checked < 54 || dp_beats[0] == 0 || bulk_beats_in == 0) begin
+      power_fail($sformatf("only %0d quiet cycles, %0d status reads, %0d DP beats and %0d bulk beats checked", power_quiet_cycles,
+                           power_reads_checked, dp_beats[0], bulk_beats_in));
+    end
+
+    // configured after power-up
+    streams_forbidden = 0;
+    forbidden_queues = 0;
+    bulk_mask = 8'hFF;
+    for (int q = 0; q < 8; q++) drr_quantum[q] = 4 + below(12);
+    bulk_setup(8'hFF);
+    for (int n = 0; n < 4; n++) set_stream(n, 262144, 0, 1);
+    ring_settle();
+    wait_cycles(3000);
+    for (int n = 0; n < 4; n++) begin
+      if (stream_packets[n] == 0) power_fail($sformatf("stream %0d sent nothing once configured", n));
+    end
+    for (int q = 0; q < 8; q++) begin
+      if (queue_packets[q] == 0) power_fail($sformatf("queue %0d sent nothing once enabled", q));
+    end
+    drain(8000);
+    end_checks();
+    $display("%s: %0d quiet cycles, %0d status reads, %0d stream and %0d bulk packets checked", power_case, power_quiet_cycles,
+             power_reads_checked, stream_packets[0] + stream_packets[1] + stream_packets[2] + stream_packets[3], bulk_packets());
   endtask
 
   // each reset asserted in each ring cycle of a configuration transfer to the core

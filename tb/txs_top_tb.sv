@@ -920,6 +920,7 @@ module txs_top_tb;
   // clocks, watchdog and the run
   initial begin
     int unsigned core_half_ps;
+    string next_test;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($test$plusargs("trace_drr")) trace_drr = 1;
@@ -988,7 +989,16 @@ module txs_top_tb;
       end
     join_none
 
-    case (test)
+    run_test(test);
+    if ($value$plusargs("then=%s", next_test)) begin
+      restart();
+      run_test(next_test);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "bulk": test_bulk();
       "credits": test_credits();
@@ -1001,9 +1011,9 @@ module txs_top_tb;
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "reset_crossing": test_reset_crossing();
-      default: fail($sformatf("unknown test %s", test));
+      "power_up": test_power_up();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
