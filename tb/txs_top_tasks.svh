@@ -1941,7 +1941,7 @@
     while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
     power_status_reads(6);
     for (int node = 0; node < 5; node++) begin
-      for (int address = 0; address <= QUANTUM0 + 7; address++) begin
+      for (int address = 0; address <= (node == TOP_NODE ? QUANTUM0 + 7 : TOKEN_LIMIT); address++) begin
         if (!register_unmapped(node, address)) expect_register(node, address, register_reset(node, address), power_case);
       end
     end
