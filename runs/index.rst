@@ -349,3 +349,12 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - 252, 214 and 485 cells touched
+   * - :doc:`power_up_order`
+     - both
+     - bench on RTL: the core-first power-up runs fail on the 1.1 RTL, the ring-first and both-together runs pass
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
