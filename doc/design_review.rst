@@ -342,8 +342,10 @@ directions, with each reset alone and both together, before the fix was built.
        the core is still in reset, against the interface document (Reset timing).
      - minor
      - The fix of F12 keeps the load enable of release 1.0, so nothing is loaded in reset.
-     - the review's simulations of the crossing alone only. The benches' reads during a core reset accept the
-       cleared values as well as the last ones, so no bench run would fail on the rejected fix.
+     - partition and top benches, run reset_core: a core reset of 200 cycles, then one of 8 cycles in each of the 54
+       core cycles after its release, with status read back to back. Every read that a node answers up to the second
+       ring edge after the first reset's release must return the value settled before it. Both runs fail on the
+       rejected first fix and pass on the fix of F12 (``runs/status_snapshot_fault.rst``, Rejected first fix).
    * - E1
      - The ECO revision must meet its tighter budgets without a pipeline stage, since it must stay equivalent to the
        frozen RTL, and an added egress stage would also take grant to egress past its bound of 9 cycles.

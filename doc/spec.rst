@@ -878,6 +878,12 @@ logic leaves it, and the bench's settings back at their values at time 0. The pa
 ``stuffing`` with ``wrap``, ``pacing_low`` with ``pacing_high`` and ``registers`` with ``random``. The top's pair
 ``full_rate`` with ``credits``, ``order`` with ``drr`` and ``ring`` with ``pacing``.
 
+Status reads during a core reset must return the value settled before it. A read that a node answers up to the
+second ring edge after the core logic leaves reset is held to that value, because a snapshot loaded after the release
+passes the loaded flag's two synchronizer stages and reaches the ring at the third edge at the earliest (design review
+F14). Later reads may show the held value or a value that the core held after the reset, until 16 ring cycles after
+both domains are out of reset.
+
 The ``power_up`` runs start from a random state with both reset pins low from time 0 and release them at their minimum
 lengths in the order that ``+order`` gives: ``core`` releases ``core_rst_n`` after 8 core cycles and ``ring_rst_n``
 after 8 ring cycles, ``ring`` releases the core 1 to 60 core cycles after the ring, and ``both`` releases both in one
@@ -928,8 +934,9 @@ enabled stream or queue in the hold bank, so each sign-off run names the simulat
      - R12, F11
    * - ``reset_core``
      - core resets alone in mid-traffic, an access in the first cycle after each, and a core reset in each core cycle
-       of a configuration transfer
-     - R7, S2, F5
+       of a configuration transfer, then a core reset of 200 cycles and a second of 8 cycles in each of the 54 core
+       cycles after it, with status held through the long one
+     - R7, S2, F5, F11, F14
    * - ``reset_ring``
      - ring resets alone in mid-traffic, a frame in the first cycle after each, writes before ``CONTROL`` kept on the
        ring, and a ring reset in each ring cycle of a configuration transfer, then a ring reset, and both resets, at
@@ -988,8 +995,10 @@ enabled stream or queue in the hold bank, so each sign-off run names the simulat
        pushes higher
      -
    * - ``reset_core``
-     - core resets alone in mid-traffic, credit pulses around both edges, bulk packets cut by the reset
-     - R4, R7, S2, S3, S4, F3, F5, F6
+     - core resets alone in mid-traffic, credit pulses around both edges, bulk packets cut by the reset, then a core
+       reset of 200 cycles and a second of 8 cycles in each of the 54 core cycles after it, with the status of stream
+       0 and the top node held through the long one
+     - R4, R7, S2, S3, S4, F3, F5, F6, F11, F14
    * - ``reset_ring``
      - ring resets alone in mid-traffic with frames on the ring, the first frame after each reset, then a ring reset,
        and both resets, at each half ring cycle after a core reset, with status reads of the top node and stream 0

@@ -214,6 +214,7 @@ module txs_stream_tb;
   int ring_state[int];
   logic [15:0] ring_result[int];
   longint ring_sent_cycle[int];
+  longint ring_data_cycle[int];
   int ring_next_id = 0;
   int ring_gap_pct = 20;
   int ring_mid_gap_pct = 20;
@@ -731,6 +732,7 @@ module txs_stream_tb;
       if (ring_mid_frame) begin
         if (!ring_hold_data && (ring_no_gap || $urandom_range(99) >= ring_mid_gap_pct)) begin
           word = ring_sending.data;
+          ring_data_cycle[ring_sending.id] = ring_now + 1;
           send = 1'b1;
           ring_mid_frame = 1'b0;
           ring_no_gap = 1'b0;
@@ -1258,9 +1260,25 @@ module txs_stream_tb;
   int reader_ids[$];
   logic [4:0] reader_addresses[$];
 
+  // reads that must hold the value from before the first core reset of a step
+  bit hold_open = 1'b0;
+  longint hold_end = 0;
+  longint hold_entered = 0;
+  int held_reads = 0;
+
   // a core reset shorter than a ring cycle can fall between ring edges
   always @(posedge core_active) begin
     core_left_ring = ring_now + 1;
+    if (hold_open) begin
+      hold_end = core_left_ring + 1;
+      hold_open = 1'b0;
+    end
+  end
+
+  always @(negedge core_active) begin
+    if (hold_open && hold_entered < 0) begin
+      hold_entered = ring_now + 1;
+    end
   end
 
   task automatic status_reader();
@@ -1285,6 +1303,9 @@ module txs_stream_tb;
   task automatic reader_start();
     ring_gap_pct = 0;
     ring_mid_gap_pct = 0;
+    hold_open = 1'b1;
+    hold_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    hold_entered = -1;
     reader_on = 1'b1;
     fork
       status_reader();
@@ -1293,10 +1314,16 @@ module txs_stream_tb;
 
   // each read holds the last value, the cleared one or the reset value, and from 16 ring cycles after both domains
   // are out of reset only the new one. TOKENS may be anywhere up to the limit while the core takes its configuration.
-  task automatic reader_check(input logic [15:0] previous[4], input int token_limit, input bit ring_was_reset, input string what);
+  // A read that the node answers up to the second ring edge after the core logic first leaves reset must hold the
+  // value from before that reset. A snapshot loaded after the release passes the loaded flag's two synchronizer
+  // stages, so the ring takes it at the third edge at the earliest and a read sees it one edge later.
+  task automatic reader_check(input logic [15:0] previous[4], input int token_limit, input bit ring_was_reset,
+                              input int held_wanted, input string what);
     logic [15:0] current[4];
     longint bound;
     longint sent;
+    longint taken;
+    int held;
     int id;
     int late;
     logic [4:0] address;
@@ -1310,6 +1337,7 @@ module txs_stream_tb;
               16'(ready_low_count > 65535 ? 65535 : ready_low_count)};
     bound = (core_left_ring > ring_leave_reset ? core_left_ring : ring_leave_reset) + 16;
     late = 0;
+    held = 0;
     while (reader_ids.size() > 0) begin
       id = reader_ids.pop_front();
       address = reader_addresses.pop_front();
@@ -1321,7 +1349,19 @@ module txs_stream_tb;
         continue;
       end
       sent = ring_sent_cycle[id];
+      // the node registers its ring input
+      taken = ring_data_cycle[id] + 1;
       reads_checked++;
+      if (taken <= hold_end) begin
+        if (taken > hold_entered && previous[address - REG_FILL] != 16'h0000) begin
+          held++;
+        end
+        if (value !== previous[address - REG_FILL]) begin
+          mismatch($sformatf("%s: register %h reads %h in ring cycle %0d of the first core reset, whose core logic left reset in cycle %0d, %h held expected",
+                             what, address, value, taken - hold_entered, hold_end - 1 - hold_entered, previous[address - REG_FILL]));
+        end
+        continue;
+      end
       if (address == REG_TOKENS) begin
         good = value <= 16'(token_limit);
       end else if (sent >= bound) begin
@@ -1343,6 +1383,10 @@ module txs_stream_tb;
     if (late < 4) begin
       mismatch($sformatf("%s: only %0d status reads 16 ring cycles after both domains left reset", what, late));
     end
+    if (held < held_wanted) begin
+      mismatch($sformatf("%s: only %0d reads of a status value that is not 0 while the core logic was in reset", what, held));
+    end
+    held_reads += held;
     steps_checked++;
     ring_gap_pct = 20;
     ring_mid_gap_pct = 20;
@@ -1419,7 +1463,7 @@ module txs_stream_tb;
     #(1);
     wait (core_active && ring_active);
     ring_wait(30);
-    reader_check(zero, limit, kind != "core" && kind != "none",
+    reader_check(zero, limit, kind != "core" && kind != "none", 0,
                  $sformatf("power-up, %s reset %0d %s cycles into the first handshake", kind, offset, kind == "ring" ? "ring" : "core"));
     expect_taken(limit, kind != "core" && kind != "none", $sformatf("power-up, %s reset %0d cycles into the first handshake", kind, offset));
   endtask
@@ -1440,12 +1484,9 @@ module txs_stream_tb;
   endtask
 
   // a second core reset in each core cycle after a first one, from rest with status held
-  task automatic core_reset_steps(input int limit);
-    int core_steps;
+  task automatic core_reset_steps(input int limit, input int first_length, input int core_steps, input string title);
     real delay;
     logic [15:0] previous[4];
-    core_steps = 72;
-    void'($value$plusargs("core_steps=%d", core_steps));
     for (int step = 1; step <= core_steps; step++) begin
       stuffed_beats(1 + step % 3);
       status_settle(limit, previous);
@@ -1453,15 +1494,17 @@ module txs_stream_tb;
       ring_wait(2);
       @(negedge core_clk);
       delay = between_core_edges();
-      core_pin_pulse(delay, 8);
+      core_pin_pulse(delay, first_length);
       core_pin_pulse(step * core_period_ns, 8);
       #(1);
       wait (core_active);
       ring_wait(30);
-      reader_check(previous, limit, 1'b0, $sformatf("core reset %0d core cycles after a core reset", step));
-      expect_taken(limit, 1'b0, $sformatf("core reset %0d core cycles after a core reset", step));
+      reader_check(previous, limit, 1'b0, first_length >= 100 ? 2 : 0,
+                   $sformatf("core reset of %0d cycles, then one %0d core cycles after it", first_length, step));
+      expect_taken(limit, 1'b0, $sformatf("core reset of %0d cycles, then one %0d core cycles after it", first_length, step));
     end
-    $display("handshake, power-up and core resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+    $display("%s: %0d steps, %0d status reads checked, %0d held through a core reset", title, steps_checked, reads_checked,
+             held_reads);
   endtask
 
   // a ring reset, then both resets, in each ring cycle and half cycle after a core reset
@@ -1489,7 +1532,7 @@ module txs_stream_tb;
         #(1);
         wait (core_active && ring_active);
         ring_wait(30);
-        reader_check(previous, limit, 1'b1, $sformatf("%s %0d.%0d ring cycles after a core reset", both ? "both resets" : "ring reset",
+        reader_check(previous, limit, 1'b1, 0, $sformatf("%s %0d.%0d ring cycles after a core reset", both ? "both resets" : "ring reset",
                                                      step % ring_steps, step >= ring_steps ? 5 : 0));
         expect_taken(limit, 1'b1, $sformatf("%s %0d.%0d ring cycles after a core reset", both ? "both resets" : "ring reset",
                                              step % ring_steps, step >= ring_steps ? 5 : 0));
@@ -1497,7 +1540,8 @@ module txs_stream_tb;
         expect_taken(limit, 1'b0, "configured again after a ring reset");
       end
     end
-    $display("handshake, ring and both resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+    $display("handshake, ring and both resets: %0d steps, %0d status reads checked, %0d held through a core reset", steps_checked,
+             reads_checked, held_reads);
   endtask
 
   // runs
@@ -2094,6 +2138,7 @@ module txs_stream_tb;
     logic [15:0] data;
     bit dropped;
     int sweep;
+    int long_steps;
     power_up();
     configure(1'b1, RATE_FULL, 0, 128, 4);
     set_grants(5, 9, 0);
@@ -2137,6 +2182,14 @@ module txs_stream_tb;
     end
     quiesce(3000);
     expect_dropped("after the core resets");
+
+    // a short core reset in each core cycle of the handshake that a long one restarts. The short one can leave two
+    // requests in flight, and the next step's long reset must still hold the status from before it.
+    configure(1'b1, RATE_FULL, 0, 128, 5);
+    expect_taken(5, 1'b0, "configured for the stepped core resets");
+    long_steps = 54;
+    void'($value$plusargs("long_steps=%d", long_steps));
+    core_reset_steps(5, 200, long_steps, "core resets after a long core reset");
   endtask
 
   task automatic run_reset_ring();
@@ -2336,9 +2389,12 @@ module txs_stream_tb;
     logic [15:0] data;
     bit dropped;
     int sweep;
+    int core_steps;
     logic [15:0] settled[4];
     handshake_power_up(5);
-    core_reset_steps(5);
+    core_steps = 72;
+    void'($value$plusargs("core_steps=%d", core_steps));
+    core_reset_steps(5, 8, core_steps, "handshake, power-up and core resets");
 
     // the ring logic ahead of the core logic, as at power-up
     fork

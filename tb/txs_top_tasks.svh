@@ -1260,6 +1260,7 @@
 
   // core reset alone in mid-traffic, with queue 3 disabled by software
   task automatic test_reset_core();
+    int long_steps;
     int id;
     int cut;
     int held_dropped [4];
@@ -1312,6 +1313,25 @@
     join
     wait_ring_cycles(25);
     end_checks();
+
+    // a short core reset in each core cycle of the handshake that a long one restarts. The short one can leave two
+    // requests in flight, and the next step's long reset must still hold the status from before it.
+    bulk_mode = OFF;
+    tp_drain = 100;
+    tp_return = 100;
+    tp_store = 0;
+    tp_noise = 0;
+    tp_pool_next = 16;
+    both_reset(55 + below(8), 8 + below(4));
+    wait_cycles(8);
+    while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
+    configure_handshake(5);
+    expect_taken(5, 0, "configured for the stepped core resets");
+    long_steps = 54;
+    void'($value$plusargs("long_steps=%d", long_steps));
+    core_reset_steps(5, 200, long_steps, "core resets after a long core reset");
+    drain(2000);
+    end_checks();
   endtask
 
   // ring reset alone in mid-traffic, with frames on the ring
@@ -1325,9 +1345,20 @@
   int reads_checked = 0;
   int steps_checked = 0;
 
+  // reads that must hold the value from before the first core reset of a step
+  bit hold_open = 0;
+  longint hold_end = 0;
+  longint hold_entered = 0;
+  int held_reads = 0;
+
   // a core reset shorter than a ring cycle can fall between ring edges
   always @(posedge core_clk) begin
     if (core_resetting()) core_left_ring = ring_cycle + 1;
+    if (hold_open && hold_entered < 0 && core_low && cycle >= core_fall_edge + 4) hold_entered = ring_cycle + 1;
+    if (hold_open && hold_entered >= 0 && !core_resetting()) begin
+      hold_end = core_left_ring + 1;
+      hold_open = 0;
+    end
   end
 
   task automatic status_reader();
@@ -1352,6 +1383,9 @@
   endtask
 
   task automatic reader_start();
+    hold_open = 1;
+    hold_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    hold_entered = -1;
     reader_on = 1;
     fork
       status_reader();
@@ -1393,9 +1427,14 @@
   // each read holds the last value, the cleared one or the reset value, and from 16 ring cycles after both domains
   // are out of reset only the new one. CREDITS and TOKENS may be anywhere up to the pool and the limit while the
   // transport returns its pool and the core takes its configuration.
-  task automatic reader_check(logic [15:0] previous [2][32], int limit, bit ring_was_reset, string what);
+  // A read that the node answers up to the second ring edge after the core logic first leaves reset must hold the
+  // value from before that reset. A snapshot loaded after the release passes the loaded flag's two synchronizer
+  // stages, so the ring takes it at the third edge at the earliest and a read sees it one edge later.
+  task automatic reader_check(logic [15:0] previous [2][32], int limit, bit ring_was_reset, int held_wanted, string what);
     longint bound;
     longint sent;
+    longint taken;
+    int held;
     int id;
     int node;
     int address;
@@ -1408,6 +1447,7 @@
     while (reader_busy) @(posedge ring_clk);
     bound = (core_left_ring > ring_rise_edge + 5 ? core_left_ring : ring_rise_edge + 5) + 16;
     late = 0;
+    held = 0;
     while (reader_ids.size() > 0) begin
       id = reader_ids.pop_front();
       node = reader_nodes.pop_front();
@@ -1421,7 +1461,17 @@
       value = ring_result[id];
       old_value = previous[node][address];
       new_value = status_now(node, address, limit);
+      // the data word reaches the top node 3 ring edges after the header left, and stream 0 two edges later
+      taken = sent + (node == TOP_NODE ? 3 : 5);
       reads_checked++;
+      if (taken <= hold_end) begin
+        if (taken > hold_entered && old_value != 16'h0000) held++;
+        if (value !== old_value) begin
+          fail($sformatf("%s: node %0d register %02h reads %04h in ring cycle %0d of the first core reset, whose core logic left reset in cycle %0d, %04h held expected",
+                         what, node, address, value, taken - hold_entered, hold_end - 1 - hold_entered, old_value));
+        end
+        continue;
+      end
       if (node != TOP_NODE && address == TOKENS) good = value <= 16'(limit);
       else if (sent >= bound) good = value === new_value;
       else if (node == TOP_NODE && address == CREDITS) good = value <= 16'(tp_pool);
@@ -1437,6 +1487,8 @@
       end
     end
     if (late < 4) fail($sformatf("%s: only %0d status reads 16 ring cycles after both domains left reset", what, late));
+    if (held < held_wanted) fail($sformatf("%s: only %0d reads of a status value that is not 0 while the core logic was in reset", what, held));
+    held_reads += held;
     steps_checked++;
   endtask
 
@@ -1514,7 +1566,7 @@
     wait_cycles(8);
     while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
     wait_ring_cycles(26);
-    reader_check(zero, limit, kind == "ring" || kind == "both",
+    reader_check(zero, limit, kind == "ring" || kind == "both", 0,
                  $sformatf("power-up, %s reset %0d %s cycles into the first handshake", kind, offset, kind == "ring" ? "ring" : "core"));
     expect_taken(limit, kind == "ring" || kind == "both", $sformatf("power-up, %s reset %0d cycles into the first handshake", kind, offset));
   endtask
@@ -1535,12 +1587,9 @@
   endtask
 
   // a second core reset in each core cycle after a first one, from rest with status held
-  task automatic core_reset_steps(int limit);
-    int core_steps;
+  task automatic core_reset_steps(int limit, int first_length, int core_steps, string title);
     real delay;
     logic [15:0] previous [2][32];
-    core_steps = 60;
-    void'($value$plusargs("core_steps=%d", core_steps));
     for (int step = 1; step <= core_steps; step++) begin
       discarded_beats(1 + step % 3);
       handshake_settle(limit, previous);
@@ -1550,7 +1599,7 @@
       delay = core_period * (0.15 + 0.6 * fraction());
       #(delay);
       core_rst_n = 0;
-      #(8 * core_period);
+      #(first_length * core_period);
       core_rst_n = 1;
       #(step * core_period);
       core_rst_n = 0;
@@ -1558,10 +1607,12 @@
       core_rst_n = 1;
       wait_cycles(8);
       wait_ring_cycles(26);
-      reader_check(previous, limit, 0, $sformatf("core reset %0d core cycles after a core reset", step));
-      expect_taken(limit, 0, $sformatf("core reset %0d core cycles after a core reset", step));
+      reader_check(previous, limit, 0, first_length >= 100 ? 2 : 0,
+                   $sformatf("core reset of %0d cycles, then one %0d core cycles after it", first_length, step));
+      expect_taken(limit, 0, $sformatf("core reset of %0d cycles, then one %0d core cycles after it", first_length, step));
     end
-    $display("handshake, power-up and core resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+    $display("%s: %0d steps, %0d status reads checked, %0d held through a core reset", title, steps_checked, reads_checked,
+             held_reads);
   endtask
 
   // a ring reset, then both resets, in each ring cycle and half cycle after a core reset
@@ -1602,13 +1653,14 @@
         wait_cycles(8);
         while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
         wait_ring_cycles(26);
-        reader_check(previous, limit, 1, what);
+        reader_check(previous, limit, 1, 0, what);
         expect_taken(limit, 1, what);
         configure_handshake(limit);
         expect_taken(limit, 0, $sformatf("configured again after the %s", what));
       end
     end
-    $display("handshake, ring and both resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+    $display("handshake, ring and both resets: %0d steps, %0d status reads checked, %0d held through a core reset", steps_checked,
+             reads_checked, held_reads);
   endtask
 
   task automatic test_reset_ring();
@@ -1975,13 +2027,16 @@
 
   // each reset asserted in each ring cycle of a configuration transfer to the core
   task automatic test_reset_crossing();
+    int core_steps;
     int id;
     int mark;
     logic [7:0] seen [2];
     int kind_of [2];
     tp_pool = 16;
     handshake_power_up(5);
-    core_reset_steps(5);
+    core_steps = 60;
+    void'($value$plusargs("core_steps=%d", core_steps));
+    core_reset_steps(5, 8, core_steps, "handshake, power-up and core resets");
 
     // both resets, the core leaving reset after the ring logic has entered it, as at power-up
     drain(2000);
