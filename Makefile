@@ -396,14 +396,14 @@ $(routed_picture_OUTPUTS) &: $(call stage_inputs,routed_picture)
 	$(call run,routed_picture,$(PYTHON_EXE) flow/routed_picture.py $(BUILD_DIR)/final.gds $@)
 	$(call record,routed_picture)
 
-# continuous integration: model, benches with mutants and coverage, partition through global
-# placement, early sign-off of both levels and the floorplan check
+# continuous integration: model, benches with mutants and coverage, the short power-up sweep, partition through
+# global placement, early sign-off of both levels and the floorplan check
 SIGNOFF = signoff run -j 4
 CI_OUT = build/ci
 
-.PHONY: ci test-model bench-ci early-ci floorplan-check
+.PHONY: ci test-model bench-ci sweep-ci early-ci floorplan-check
 
-ci: test-model bench-ci flow-ci early-ci floorplan-check
+ci: test-model bench-ci sweep-ci flow-ci early-ci floorplan-check
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests
@@ -411,6 +411,9 @@ test-model:
 bench-ci:
 	$(SIGNOFF) signoff/txs_stream.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/txs_stream
 	$(SIGNOFF) signoff/txs_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/txs_top
+
+sweep-ci: bench-ci
+	$(MAKE) sweep-short SWEEP_FROM=$(CI_OUT) SWEEP_DIR=$(CI_OUT)/sweep
 
 early-ci:
 	$(MAKE) LEVEL=txs_stream place views VIEW_SOURCE=place
@@ -423,6 +426,7 @@ floorplan-check:
 
 # the project's own checks, and make signoff
 include flow/sim.mk
+include flow/sweep.mk
 include flow/formal.mk
 include flow/signoff.mk
 include flow/eco_revision.mk

@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bulk +seed=2",
-      "+test=full_rate +seed=4 +then=credits",
+      "+test=credits +seed=3 +then=full_rate",
       "+test=order +seed=5 +then=drr",
       "+test=ring +seed=6 +then=pacing",
       "+test=reset_core +seed=7",

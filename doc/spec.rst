@@ -876,7 +876,8 @@ The sign-off command takes at most twelve runs of a bench, so some sign-off runs
 runs the second test after both reset pins have been held low together, with the ring logic in reset before the core
 logic leaves it, and the bench's settings back at their values at time 0. The partition's sign-off runs pair
 ``stuffing`` with ``wrap``, ``pacing_low`` with ``pacing_high`` and ``registers`` with ``random``. The top's pair
-``full_rate`` with ``credits``, ``order`` with ``drr`` and ``ring`` with ``pacing``.
+``credits`` with ``full_rate``, ``order`` with ``drr`` and ``ring`` with ``pacing``. ``credits`` comes first, so
+that the figure of its pool of 16 beats, which the sign-off record keeps, is measured as before.
 
 Status reads during a core reset must return the value settled before it. A read that a node answers up to the
 second ring edge after the core logic leaves reset is held to that value, because a snapshot loaded after the release
@@ -897,6 +898,13 @@ that the ring reset reaches the partition at the latest edge that the top allows
 partition). From a random start the core-first case goes wrong only when the start state holds a valid bit and an
 enabled stream or queue in the hold bank, so each sign-off run names the simulator seed of its start state
 (``+verilator+seed``).
+
+The test ``handshake`` of both benches powers up from a random start with the configuration written before the core
+leaves reset, then applies a second core reset, ring reset or both (``+first_reset``) at an offset into the first
+handshake (``+first_offset``, in core cycles, or ring cycles for the ring reset alone). ``make sweep`` runs it at every
+offset from 0 to 24 for each kind at both levels on RTL, and CI runs ``make sweep-short``, which keeps every offset at
+which an earlier release failed (the core kind at 7 to 15 for release 1.0). The sign-off lists keep offset 11 of the
+core kind in ``reset_both`` and ``reset_crossing``.
 
 .. list-table::
    :header-rows: 1

@@ -38,34 +38,51 @@ The first is the partition bench (``+test=power_up +seed=2 +order=core +verilato
 on the first fault.
 
 The core-first case fails only when the random start state holds a valid bit and an enabled stream or queue in the
-hold bank, and the handshake completes before the ring reset arrives. Over 300 start states of the partition bench
-(simulator seeds 1 to 30 with 10 bench seeds) 18 failed, and over 176 start states of the top bench 4 failed. The
-sign-off entries therefore name the simulator seed of a failing start state. Over the same start states the ring-first
-and both-together runs passed at both levels.
+hold bank, and the handshake completes before the ring reset arrives. Of 200 start states of the partition bench
+(simulator seeds 1 to 20 with bench seeds 1 to 10) 7 failed, all from simulator seed 18, and of 176 start states of
+the top bench (simulator seeds 25 to 200, bench seed 13) 4 failed. The sign-off entries therefore name the simulator
+seed of a failing start state. The ring-first and both-together runs passed from 120 start states of the partition
+bench and from 60 of the top bench, apart from one assertion stop of each order at the top (see Not run).
+
+The first run of the top bench also failed its ring-first and both-together runs, on a fault of the bench: its check
+of the configuration registers' reset values read ``FILL`` of each stream node as one (``node 1 register 08 reads
+0100, 0000 expected``). With that check limited to the configuration registers (commit eb9be6e) both pass.
 
 .. list-table::
    :header-rows: 1
 
-   * - RTL
+   * - RTL, bench at commit
      - partition bench
      - top bench
-   * - release 1.1
+   * - release 1.1, 31fe29f
+     - 15 of 16 items pass, ``power_up`` core first fails
+     - 13 of 16 items pass, ``power_up`` fails in all three orders (the bench fault above in two)
+   * - release 1.1, with the status check of design review F14 and the sweep's test
      - 15 of 16 items pass, ``power_up`` core first fails
      - 15 of 16 items pass, ``power_up`` core first fails
 
-Run folders: ``build/runs/stream_t1`` and ``build/runs/top_t1`` of the bench workspace (not kept in the repository).
+On the final netlists of release 1.1, from the four start states of sign-off's gate-level check (simulator seeds 1 to
+3 and all ones), the partition's core-first run failed from seed 2 and passed from the others, and the top's three
+runs passed from all four. Every other ``power_up`` run passed there too.
 
 Twelve runs
 -----------
 
 The sign-off command takes at most twelve runs of a bench, and both lists held twelve. Three runs of each level now
 hold two tests, the second after both resets have been held together (``+then``), and the three ``power_up`` runs
-take their places. Every test still runs in sign-off.
+take their places. Every test still runs in sign-off. With ``full_rate`` ahead of ``credits`` the figure
+``bench_pool16_egress_beats_per_cycle`` read 0.5373 against the 0.556 of the sign-off record, beyond the record
+check's 2%, because ``credits`` then draws other random numbers. With ``credits`` first it reads 0.5560, and every
+other figure of both benches is as recorded.
 
 Not run
 -------
 
-- A random start gives a fault in about one start in twenty, so a passing ``power_up`` run from another seed shows
-  little on its own. Sign-off's gate-level runs add three random starts and one of all ones to each run.
+- A random start shows the fault in about one start in thirty to forty, so a passing ``power_up`` run from another
+  seed shows little on its own. Sign-off's gate-level runs add three random starts and one of all ones to each run.
 - The partition bench models the top's ring reset registers as starting released, the latest that the top of release
   1.1 lets the ring reset reach the partition.
+- The top's RTL assertions arm on the first cycle in which the top's logic reset register reads high, which from a
+  random start can be a value that no reset wrote. Of 176 top start states swept with the core-first order, 13 stopped
+  on such an assertion (``two egress sources in one cycle``, ``slot_grant without an outstanding request``) 3 to 4 ns
+  after power-up, before the logic was reset. The sign-off entries use start states that do not.

@@ -1483,6 +1483,12 @@ module txs_stream_tb;
     end
   endtask
 
+  // the first handshake after power-up alone, for a sweep of the second reset's offset
+  task automatic run_handshake();
+    handshake_power_up(5);
+    quiesce(3000);
+  endtask
+
   // a second core reset in each core cycle after a first one, from rest with status held
   task automatic core_reset_steps(input int limit, input int first_length, input int core_steps, input string title);
     real delay;
@@ -2553,8 +2559,8 @@ module txs_stream_tb;
     longint first;
     logic [15:0] settled[4];
 
-    // the top's reset registers are unknown at power-up. The ring's start released, so that its reset reaches the
-    // partition's pin at ring edge 3, the latest that the top allows.
+    // the top's reset registers are unknown at power-up. Those of the ring start released, so that the ring reset
+    // reaches the partition's pin at ring edge 3, the latest that the top allows.
     random_start = 1'b1;
     {core_sync1, core_sync2, core_rst_n} = 3'($urandom);
     {ring_sync1, ring_sync2, ring_rst_n} = 3'b111;
@@ -2681,6 +2687,7 @@ module txs_stream_tb;
       "reset_both": run_reset_both();
       "random": run_random();
       "power_up": run_power_up();
+      "handshake": run_handshake();
       default: mismatch($sformatf("unknown test %s", name));
     endcase
   endtask

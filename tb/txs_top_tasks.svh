@@ -1586,6 +1586,14 @@
     end
   endtask
 
+  // the first handshake after power-up alone, for a sweep of the second reset's offset
+  task automatic test_handshake();
+    tp_pool = 16;
+    handshake_power_up(5);
+    drain(2000);
+    end_checks();
+  endtask
+
   // a second core reset in each core cycle after a first one, from rest with status held
   task automatic core_reset_steps(int limit, int first_length, int core_steps, string title);
     real delay;

@@ -1012,6 +1012,7 @@ module txs_top_tb;
       "reset_both": test_reset_both();
       "reset_crossing": test_reset_crossing();
       "power_up": test_power_up();
+      "handshake": test_handshake();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

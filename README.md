@@ -139,13 +139,15 @@ run of the same scripts; the sign-off command's figures are marked.
 - The clamp of the pacing loop's upper rate to 2^24 - 1 is reached by the top bench but never chosen: at base rates that
   set it, the clamp span is wider than the largest gain correction.
 - The status snapshot fault of release 1.0 is fixed in release 1.1. Its bench case runs in sign-off at one offset of
-  the second reset (11 core cycles into the first handshake); the sweep over offsets 0 to 24 ran outside sign-off, and
-  the ring and both-resets kinds at power-up only against a rejected first fix (`runs/status_snapshot_fault.rst`).
-- At power-up `core_rst_n` must be released no earlier than `ring_rst_n` (design review F13); no bench releases the
-  core first.
-- The benches' status reads during a core reset accept the cleared values as well as the held ones, so no bench run
-  would fail on the rejected first fix of the status snapshot; that case (design review F14) is covered only by the
-  review's simulations of the crossing.
+  the second reset (11 core cycles into the first handshake). `make sweep` runs a second core reset, ring reset and
+  both at every offset from 0 to 24 at both levels on RTL, and CI runs its short form; neither runs at gate level
+  (`runs/status_snapshot_fault.rst`).
+- The power-up runs release the core first, the ring first and both together from a random start. The core-first
+  runs fail on the RTL of release 1.1, which requires `core_rst_n` to be released no earlier than `ring_rst_n`
+  (design review F13, T1), and each names the simulator seed of a start state that shows the fault
+  (`runs/power_up_order.rst`).
+- Three sign-off runs of each bench hold two tests each (`+then`), because the sign-off command takes at most twelve
+  runs of a bench.
 - A queue's turn can start one cycle late when the queue it must look at was granted in the cycle before; the order is
   kept and no run fails on it.
 
@@ -157,7 +159,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
-    make ci                                  # the test command: model, benches with mutants and coverage on the patched copies, flow through global placement, early sign-off, floorplan check
+    make ci                                  # the test command: model, benches with mutants and coverage on the patched copies, the short sweep, flow through global placement, early sign-off, floorplan check
     make signoff                             # the 1.0 levels to GDS, the fix stages, the ECO revision, hand-off views, the sign-off command at each level and the own checks
     make signoff SIGNOFF_FLAGS=--record      # the same, writing the sign-off figures to runs/signoff.csv (the reference run)
     signoff run signoff/txs_top.toml --release --out build/release/txs_top   # a release run, after the reference run
@@ -165,6 +167,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     make LEVEL=txs_stream fix-partition      # the partition's fix stage on its routed 1.0 database, with its views
     make LEVEL=txs_top fix-top               # the base top's fix stage on its routed 1.0 database
     make formal                              # proofs on the units of the surviving mutants
+    make sweep                               # power-up, then a second core reset, ring reset or both at each offset 0 to 24 into the first handshake, both levels on RTL
+    make sweep-short                         # the same at the offsets that CI runs, among them every offset at which an earlier release failed
     make view-correlation                    # the partition's views against flat timing, per port group
     make flow-place                          # both levels through placement
     make LEVEL=txs_stream flow-route views   # the partition to GDS, its timing and its views for the top
