@@ -874,9 +874,9 @@ behind it is in reset (design review F5).
 
 The sign-off command takes at most twelve runs of a bench, so some sign-off runs hold two tests. A run with ``+then``
 runs the second test after both reset pins have been held low together, with the ring logic in reset before the core
-logic leaves it, and the bench's settings back at their values at time 0. The partition's sign-off runs pair
-``stuffing`` with ``wrap``, ``pacing_low`` with ``pacing_high`` and ``registers`` with ``random``. The top's pair
-``credits`` with ``full_rate``, ``order`` with ``drr`` and ``ring`` with ``pacing``. ``credits`` comes first, so
+logic leaves it, and the bench's traffic settings back at their starting values. The partition's sign-off runs pair
+``stuffing`` with ``wrap``, ``pacing_low`` with ``pacing_high`` and ``registers`` with ``random``. The top's runs
+pair ``credits`` with ``full_rate``, ``order`` with ``drr`` and ``ring`` with ``pacing``. ``credits`` comes first, so
 that the figure of its pool of 16 beats, which the sign-off record keeps, is measured as before.
 
 Status reads during a core reset must return the value settled before it. A read that a node answers up to the
@@ -892,7 +892,7 @@ instant after 8 ring cycles. Traffic runs from the core's release while nothing 
 is written, no request may be raised and no packet may leave, every status read must give 0 or a value that the core
 held (each only grows here, and ``TOKENS`` stays 0), and every configuration register must read its reset value. The
 configuration is then written and the traffic and ring accesses are checked as in the other runs. A fault stops the
-run with ``$error`` naming the case, and the run fails if it checked no quiet cycle, status read or packet. The
+run with ``$error`` naming the case, and the run fails if it checked too few quiet cycles, status reads or packets. The
 partition bench models the top's reset registers as unknown at time 0, with those of the ring starting released, so
 that the ring reset reaches the partition at the latest edge that the top allows (interface document, Resets of the
 partition). From a random start the core-first case goes wrong only when the start state holds a valid bit and an
