@@ -347,8 +347,10 @@ take, and a simulation of the crossing with the top's reset registers gave none 
        the core is still in reset, against the interface document (Reset timing).
      - minor
      - The fix of F12 keeps the load enable of release 1.0, so nothing is loaded in reset.
-     - the review's simulations of the crossing alone only. The benches' reads during a core reset accept the
-       cleared values as well as the last ones, so no bench run would fail on the rejected fix.
+     - partition and top benches, run reset_core: a core reset of 200 cycles, then one of 8 cycles in each of the 54
+       core cycles after its release, with status read back to back. Every read that a node answers up to the second
+       ring edge after the first reset's release must return the value settled before it. Both runs fail on the
+       rejected first fix and pass on the fix of F12 (``runs/status_snapshot_fault.rst``, Rejected first fix).
    * - T1
      - F13 cannot be fixed by core-side logic alone. With both resets at their minimum lengths from a random state,
        the core leaves reset at about 14 ns, while the ring-side registers, among them the top's ring reset registers

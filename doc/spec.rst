@@ -977,6 +977,40 @@ their ``+test`` argument. The findings column names the review findings that a r
 says where a run does not yet check one. Both benches check in every run that no ready output is high while the logic
 behind it is in reset (design review F5).
 
+The sign-off command takes at most twelve runs of a bench, so some sign-off runs hold two tests. A run with ``+then``
+runs the second test after both reset pins have been held low together, with the ring logic in reset before the core
+logic leaves it, and the bench's traffic settings back at their starting values. The partition's sign-off runs pair
+``stuffing`` with ``wrap``, ``pacing_low`` with ``pacing_high`` and ``registers`` with ``random``. The top's runs
+pair ``credits`` with ``full_rate``, ``order`` with ``drr`` and ``ring`` with ``pacing``. ``credits`` comes first, so
+that the figure of its pool of 16 beats, which the sign-off record keeps, is measured as before.
+
+Status reads during a core reset must return the value settled before it. A read that a node answers up to the
+second ring edge after the core logic leaves reset is held to that value, because a snapshot loaded after the release
+passes the loaded flag's two synchronizer stages and reaches the ring at the third edge at the earliest (design review
+F14). Later reads may show the held value or a value that the core held after the reset, until 16 ring cycles after
+both domains are out of reset.
+
+The ``power_up`` runs start from a random state with both reset pins low from time 0 and release them at their minimum
+lengths in the order that ``+order`` gives: ``core`` releases ``core_rst_n`` after 8 core cycles and ``ring_rst_n``
+after 8 ring cycles, ``ring`` releases the core 1 to 60 core cycles after the ring, and ``both`` releases both in one
+instant after 8 ring cycles. Traffic runs from the core's release while nothing is configured. Until the configuration
+is written, no request may be raised and no packet may leave, every status read must give 0 or a value that the core
+held (each only grows here, and ``TOKENS`` stays 0), and every configuration register must read its reset value. The
+configuration is then written and the traffic and ring accesses are checked as in the other runs. A fault stops the
+run with ``$error`` naming the case, and the run fails if it checked too few quiet cycles, status reads or packets. The
+partition bench models the top's reset registers as unknown at time 0, with those of the ring starting released, so
+that the ring reset reaches the partition at the latest edge that the top allows (interface document, Resets of the
+partition). From a random start the core-first case goes wrong only when the start state holds a valid bit and an
+enabled stream or queue in the hold bank, so each sign-off run names the simulator seed of its start state
+(``+verilator+seed``).
+
+The test ``handshake`` of both benches powers up from a random start with the configuration written before the core
+leaves reset, then applies a second core reset, ring reset or both (``+first_reset``) at an offset into the first
+handshake (``+first_offset``, in core cycles, or ring cycles for the ring reset alone). ``make sweep`` runs it at every
+offset from 0 to 24 for each kind at both levels on RTL, and CI runs ``make sweep-short``, which keeps every offset at
+which an earlier release failed (the core kind at 7 to 15 for release 1.0). The sign-off lists keep offset 11 of the
+core kind in ``reset_both`` and ``reset_crossing``.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 58 22
@@ -1013,8 +1047,9 @@ behind it is in reset (design review F5).
      - R12, F11
    * - ``reset_core``
      - core resets alone in mid-traffic, an access in the first cycle after each, and a core reset in each core cycle
-       of a configuration transfer
-     - R7, S2, F5
+       of a configuration transfer, then a core reset of 200 cycles and a second of 8 cycles in each of the 54 core
+       cycles after it, with status held through the long one
+     - R7, S2, F5, F11, F14
    * - ``reset_ring``
      - ring resets alone in mid-traffic, a frame in the first cycle after each, writes before ``CONTROL`` kept on the
        ring, and a ring reset in each ring cycle of a configuration transfer, then a ring reset, and both resets, at
@@ -1029,6 +1064,11 @@ behind it is in reset (design review F5).
    * - ``random``
      - random traffic, configurations, grants and ring frames
      -
+   * - ``power_up``
+     - from a random start state, each order of release of the reset pins at their minimum lengths (``+order``),
+       traffic with nothing configured, status reads, the configuration registers' reset values, then the stream
+       configured at full rate and changed to half rate
+     - T1, F13
 
 .. list-table::
    :header-rows: 1
@@ -1068,8 +1108,10 @@ behind it is in reset (design review F5).
        pushes higher
      -
    * - ``reset_core``
-     - core resets alone in mid-traffic, credit pulses around both edges, bulk packets cut by the reset
-     - R4, R7, S2, S3, S4, F3, F5, F6
+     - core resets alone in mid-traffic, credit pulses around both edges, bulk packets cut by the reset, then a core
+       reset of 200 cycles and a second of 8 cycles in each of the 54 core cycles after it, with the status of stream
+       0 and the top node held through the long one
+     - R4, R7, S2, S3, S4, F3, F5, F6, F11, F14
    * - ``reset_ring``
      - ring resets alone in mid-traffic with frames on the ring, the first frame after each reset, then a ring reset,
        and both resets, at each half ring cycle after a core reset, with status reads of the top node and stream 0
@@ -1084,6 +1126,12 @@ behind it is in reset (design review F5).
        after a core reset with status reads of the top node and stream 0, then each reset asserted in each ring cycle
        of a configuration transfer to the core
      - F8, F9, F12
+   * - ``power_up``
+     - from a random start state, each order of release of the reset pins at their minimum lengths (``+order``), DP
+       traffic on every stream and bulk traffic on queues 0 to 3 with nothing configured, status reads of every node,
+       every node's configuration registers at their reset values, then every stream and queue configured, their
+       packets checked and drained
+     - T1, F13
 
 Assertions in the RTL check the grant spacing and that a grant comes only with a request outstanding in the partition,
 and in the top a single source at the OR tree, one grant per cycle, a stream grant only with a request, the uncontended

@@ -127,6 +127,12 @@ module txs_stream_tb;
   // top pin registers of the dp port
   logic ready_pin = 1'b0;
 
+  // power-up from a random start: the top's reset registers hold unknown values until the low pins reach them
+  bit random_start = 1'b0;
+  bit power_quiet = 1'b0;
+  longint power_quiet_cycles = 0;
+  int power_reads_checked = 0;
+
   // dp source
   int source_mode = SOURCE_IDLE;
   int stuff_mode = STUFF_NONE;
@@ -208,6 +214,7 @@ module txs_stream_tb;
   int ring_state[int];
   logic [15:0] ring_result[int];
   longint ring_sent_cycle[int];
+  longint ring_data_cycle[int];
   int ring_next_id = 0;
   int ring_gap_pct = 20;
   int ring_mid_gap_pct = 20;
@@ -244,6 +251,17 @@ module txs_stream_tb;
     if (errors >= error_limit) begin
       finish_run();
     end
+  endtask
+
+  // a power-up case stops at its first fault
+  string power_order = "";
+  string power_case = "";
+
+  task automatic power_fail(input string text);
+    errors++;
+    $display("MISMATCH at %0t, core cycle %0d, ring cycle %0d: %s: %s", $realtime, core_now, ring_now, power_case, text);
+    $display("BENCH FAIL (%s)", power_case);
+    $error("%s: %s", power_case, text);
   endtask
 
   function automatic logic [127:0] random_wide();
@@ -563,7 +581,10 @@ module txs_stream_tb;
     dp_ctrl <= go ? source_ctrl : 16'($urandom);
     source_step(go);
 
-    if (in_reset) begin
+    // the bench's view of the partition's logic is not known before edge 5
+    if (random_start && core_now <= 4) begin
+      slot_grant <= 1'b0;
+    end else if (in_reset) begin
       if (dp_valid) begin
         mismatch("DP beat taken while the core logic is in reset");
       end
@@ -586,6 +607,12 @@ module txs_stream_tb;
       end
       reset_age = 0;
       outstanding = request_due.size() + (slot_grant ? 1 : 0);
+      if (power_quiet) begin
+        power_quiet_cycles++;
+        if (slot_req !== 1'b0) begin
+          power_fail("slot_req from a stream that nobody has enabled since power-up");
+        end
+      end
       watch_request();
       take_beat();
       watch_ready();
@@ -705,6 +732,7 @@ module txs_stream_tb;
       if (ring_mid_frame) begin
         if (!ring_hold_data && (ring_no_gap || $urandom_range(99) >= ring_mid_gap_pct)) begin
           word = ring_sending.data;
+          ring_data_cycle[ring_sending.id] = ring_now + 1;
           send = 1'b1;
           ring_mid_frame = 1'b0;
           ring_no_gap = 1'b0;
@@ -748,7 +776,9 @@ module txs_stream_tb;
       core_out_ring = ring_now + 1;
     end
 
-    if (in_reset) begin
+    if (random_start && ring_now <= 4) begin
+      ring_active = 1'b0;
+    end else if (in_reset) begin
       if (ring_in_valid) begin
         mismatch("ring word taken while the ring logic is in reset");
       end
@@ -1230,9 +1260,25 @@ module txs_stream_tb;
   int reader_ids[$];
   logic [4:0] reader_addresses[$];
 
+  // reads that must hold the value from before the first core reset of a step
+  bit hold_open = 1'b0;
+  longint hold_end = 0;
+  longint hold_entered = 0;
+  int held_reads = 0;
+
   // a core reset shorter than a ring cycle can fall between ring edges
   always @(posedge core_active) begin
     core_left_ring = ring_now + 1;
+    if (hold_open) begin
+      hold_end = core_left_ring + 1;
+      hold_open = 1'b0;
+    end
+  end
+
+  always @(negedge core_active) begin
+    if (hold_open && hold_entered < 0) begin
+      hold_entered = ring_now + 1;
+    end
   end
 
   task automatic status_reader();
@@ -1257,6 +1303,9 @@ module txs_stream_tb;
   task automatic reader_start();
     ring_gap_pct = 0;
     ring_mid_gap_pct = 0;
+    hold_open = 1'b1;
+    hold_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    hold_entered = -1;
     reader_on = 1'b1;
     fork
       status_reader();
@@ -1265,10 +1314,16 @@ module txs_stream_tb;
 
   // each read holds the last value, the cleared one or the reset value, and from 16 ring cycles after both domains
   // are out of reset only the new one. TOKENS may be anywhere up to the limit while the core takes its configuration.
-  task automatic reader_check(input logic [15:0] previous[4], input int token_limit, input bit ring_was_reset, input string what);
+  // A read that the node answers up to the second ring edge after the core logic first leaves reset must hold the
+  // value from before that reset. A snapshot loaded after the release passes the loaded flag's two synchronizer
+  // stages, so the ring takes it at the third edge at the earliest and a read sees it one edge later.
+  task automatic reader_check(input logic [15:0] previous[4], input int token_limit, input bit ring_was_reset,
+                              input int held_wanted, input string what);
     logic [15:0] current[4];
     longint bound;
     longint sent;
+    longint taken;
+    int held;
     int id;
     int late;
     logic [4:0] address;
@@ -1282,6 +1337,7 @@ module txs_stream_tb;
               16'(ready_low_count > 65535 ? 65535 : ready_low_count)};
     bound = (core_left_ring > ring_leave_reset ? core_left_ring : ring_leave_reset) + 16;
     late = 0;
+    held = 0;
     while (reader_ids.size() > 0) begin
       id = reader_ids.pop_front();
       address = reader_addresses.pop_front();
@@ -1293,7 +1349,19 @@ module txs_stream_tb;
         continue;
       end
       sent = ring_sent_cycle[id];
+      // the node registers its ring input
+      taken = ring_data_cycle[id] + 1;
       reads_checked++;
+      if (taken <= hold_end) begin
+        if (taken > hold_entered && previous[address - REG_FILL] != 16'h0000) begin
+          held++;
+        end
+        if (value !== previous[address - REG_FILL]) begin
+          mismatch($sformatf("%s: register %h reads %h in ring cycle %0d of the first core reset, whose core logic left reset in cycle %0d, %h held expected",
+                             what, address, value, taken - hold_entered, hold_end - 1 - hold_entered, previous[address - REG_FILL]));
+        end
+        continue;
+      end
       if (address == REG_TOKENS) begin
         good = value <= 16'(token_limit);
       end else if (sent >= bound) begin
@@ -1315,6 +1383,10 @@ module txs_stream_tb;
     if (late < 4) begin
       mismatch($sformatf("%s: only %0d status reads 16 ring cycles after both domains left reset", what, late));
     end
+    if (held < held_wanted) begin
+      mismatch($sformatf("%s: only %0d reads of a status value that is not 0 while the core logic was in reset", what, held));
+    end
+    held_reads += held;
     steps_checked++;
     ring_gap_pct = 20;
     ring_mid_gap_pct = 20;
@@ -1391,7 +1463,7 @@ module txs_stream_tb;
     #(1);
     wait (core_active && ring_active);
     ring_wait(30);
-    reader_check(zero, limit, kind != "core" && kind != "none",
+    reader_check(zero, limit, kind != "core" && kind != "none", 0,
                  $sformatf("power-up, %s reset %0d %s cycles into the first handshake", kind, offset, kind == "ring" ? "ring" : "core"));
     expect_taken(limit, kind != "core" && kind != "none", $sformatf("power-up, %s reset %0d cycles into the first handshake", kind, offset));
   endtask
@@ -1411,13 +1483,16 @@ module txs_stream_tb;
     end
   endtask
 
+  // the first handshake after power-up alone, for a sweep of the second reset's offset
+  task automatic run_handshake();
+    handshake_power_up(5);
+    quiesce(3000);
+  endtask
+
   // a second core reset in each core cycle after a first one, from rest with status held
-  task automatic core_reset_steps(input int limit);
-    int core_steps;
+  task automatic core_reset_steps(input int limit, input int first_length, input int core_steps, input string title);
     real delay;
     logic [15:0] previous[4];
-    core_steps = 72;
-    void'($value$plusargs("core_steps=%d", core_steps));
     for (int step = 1; step <= core_steps; step++) begin
       stuffed_beats(1 + step % 3);
       status_settle(limit, previous);
@@ -1425,15 +1500,17 @@ module txs_stream_tb;
       ring_wait(2);
       @(negedge core_clk);
       delay = between_core_edges();
-      core_pin_pulse(delay, 8);
+      core_pin_pulse(delay, first_length);
       core_pin_pulse(step * core_period_ns, 8);
       #(1);
       wait (core_active);
       ring_wait(30);
-      reader_check(previous, limit, 1'b0, $sformatf("core reset %0d core cycles after a core reset", step));
-      expect_taken(limit, 1'b0, $sformatf("core reset %0d core cycles after a core reset", step));
+      reader_check(previous, limit, 1'b0, first_length >= 100 ? 2 : 0,
+                   $sformatf("core reset of %0d cycles, then one %0d core cycles after it", first_length, step));
+      expect_taken(limit, 1'b0, $sformatf("core reset of %0d cycles, then one %0d core cycles after it", first_length, step));
     end
-    $display("handshake, power-up and core resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+    $display("%s: %0d steps, %0d status reads checked, %0d held through a core reset", title, steps_checked, reads_checked,
+             held_reads);
   endtask
 
   // a ring reset, then both resets, in each ring cycle and half cycle after a core reset
@@ -1461,7 +1538,7 @@ module txs_stream_tb;
         #(1);
         wait (core_active && ring_active);
         ring_wait(30);
-        reader_check(previous, limit, 1'b1, $sformatf("%s %0d.%0d ring cycles after a core reset", both ? "both resets" : "ring reset",
+        reader_check(previous, limit, 1'b1, 0, $sformatf("%s %0d.%0d ring cycles after a core reset", both ? "both resets" : "ring reset",
                                                      step % ring_steps, step >= ring_steps ? 5 : 0));
         expect_taken(limit, 1'b1, $sformatf("%s %0d.%0d ring cycles after a core reset", both ? "both resets" : "ring reset",
                                              step % ring_steps, step >= ring_steps ? 5 : 0));
@@ -1469,7 +1546,8 @@ module txs_stream_tb;
         expect_taken(limit, 1'b0, "configured again after a ring reset");
       end
     end
-    $display("handshake, ring and both resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+    $display("handshake, ring and both resets: %0d steps, %0d status reads checked, %0d held through a core reset", steps_checked,
+             reads_checked, held_reads);
   endtask
 
   // runs
@@ -2066,6 +2144,7 @@ module txs_stream_tb;
     logic [15:0] data;
     bit dropped;
     int sweep;
+    int long_steps;
     power_up();
     configure(1'b1, RATE_FULL, 0, 128, 4);
     set_grants(5, 9, 0);
@@ -2109,6 +2188,14 @@ module txs_stream_tb;
     end
     quiesce(3000);
     expect_dropped("after the core resets");
+
+    // a short core reset in each core cycle of the handshake that a long one restarts. The short one can leave two
+    // requests in flight, and the next step's long reset must still hold the status from before it.
+    configure(1'b1, RATE_FULL, 0, 128, 5);
+    expect_taken(5, 1'b0, "configured for the stepped core resets");
+    long_steps = 54;
+    void'($value$plusargs("long_steps=%d", long_steps));
+    core_reset_steps(5, 200, long_steps, "core resets after a long core reset");
   endtask
 
   task automatic run_reset_ring();
@@ -2308,9 +2395,12 @@ module txs_stream_tb;
     logic [15:0] data;
     bit dropped;
     int sweep;
+    int core_steps;
     logic [15:0] settled[4];
     handshake_power_up(5);
-    core_reset_steps(5);
+    core_steps = 72;
+    void'($value$plusargs("core_steps=%d", core_steps));
+    core_reset_steps(5, 8, core_steps, "handshake, power-up and core resets");
 
     // the ring logic ahead of the core logic, as at power-up
     fork
@@ -2396,6 +2486,130 @@ module txs_stream_tb;
     join
   endtask
 
+  // status reads while nothing is enabled: the reset value, or a value that the core held, which only grows here
+  task automatic power_status_reads(input int count);
+    logic [4:0] pattern[4] = '{REG_FILL, REG_TOKENS, REG_DROPPED, REG_READY_LOW};
+    logic [15:0] last[4] = '{default: 16'h0000};
+    logic [15:0] value;
+    longint high;
+    int index;
+    for (int i = 0; i < count; i++) begin
+      index = i % 4;
+      ring_read(pattern[index], value);
+      @(negedge core_clk);
+      case (pattern[index])
+        REG_FILL: high = fill_estimate() > 256 ? 256 : fill_estimate();
+        REG_TOKENS: high = 0;
+        REG_DROPPED: high = dropped_count > 65535 ? 65535 : dropped_count;
+        default: high = ready_low_count > 65535 ? 65535 : ready_low_count;
+      endcase
+      if ($isunknown(value) || longint'(value) > high || value < last[index]) begin
+        power_fail($sformatf("register %h reads %h, which the core never held (0 to %0d, at least %h, expected)",
+                             pattern[index], value, high, last[index]));
+      end
+      last[index] = value;
+      power_reads_checked++;
+    end
+  endtask
+
+  // both pins low from time 0 and each released at its least length, in the order that +order gives
+  task automatic power_up_order();
+    real ring_release;
+    real core_release;
+    real offset;
+    int core_cycles;
+    void'($value$plusargs("order=%s", power_order));
+    power_case = power_order == "both" ? "power-up, both together" : $sformatf("power-up, %s first", power_order);
+    ring_release = 8 * ring_period_ns + ring_phase_ns + 1.0 + $urandom_range(8000) / 1000.0;
+    core_cycles = $rtoi(ring_release / core_period_ns);
+    offset = between_core_edges();
+    case (power_order)
+      "core": begin
+        core_release = 8 * core_period_ns + offset;
+      end
+      "ring": begin
+        core_cycles += 1 + $urandom_range(59);
+        core_release = core_cycles * core_period_ns + offset;
+      end
+      "both": begin
+        core_release = core_cycles * core_period_ns + offset;
+        ring_release = core_release;
+      end
+      default: begin
+        power_fail("+order must be core, ring or both");
+      end
+    endcase
+    $display("%s: core_rst_n rises at %0.3f ns, ring_rst_n at %0.3f ns", power_case, core_release, ring_release);
+    fork
+      begin
+        #(core_release);
+        core_pin_n = 1'b1;
+      end
+      begin
+        #(ring_release);
+        ring_pin_n = 1'b1;
+      end
+    join
+  endtask
+
+  // power-up from a random start: nothing runs that nobody wrote, status shows only what the core held, and traffic
+  // and ring accesses work once the stream is configured
+  task automatic run_power_up();
+    int rate_class;
+    longint first;
+    logic [15:0] settled[4];
+
+    // the top's reset registers are unknown at power-up. Those of the ring start released, so that the ring reset
+    // reaches the partition's pin at ring edge 3, the latest that the top allows.
+    random_start = 1'b1;
+    {core_sync1, core_sync2, core_rst_n} = 3'($urandom);
+    {ring_sync1, ring_sync2, ring_rst_n} = 3'b111;
+    fork
+      power_up_order();
+      begin
+        wait (core_active);
+        set_source(SOURCE_ALWAYS, STUFF_RANDOM);
+      end
+    join
+    @(negedge core_clk);
+    stuff_pct = 10;
+    set_grants(5, 9, 0);
+    wait (core_active && ring_active);
+    @(negedge core_clk);
+    power_quiet = 1'b1;
+    power_status_reads(40);
+    expect_reset_values(power_case);
+    core_wait(300);
+    @(negedge core_clk);
+    power_quiet = 1'b0;
+    if (power_quiet_cycles < 300 || power_reads_checked < 40 || total_beats == 0) begin
+      power_fail($sformatf("only %0d quiet cycles, %0d status reads and %0d beats checked", power_quiet_cycles,
+                           power_reads_checked, total_beats));
+    end
+
+    // configured after power-up
+    first = total_requests;
+    configure(1'b1, RATE_FULL, 0, 128, 4);
+    probe_rate(rate_class, {power_case, ", configured"});
+    if (rate_class != RATE_CLASS_FULL) begin
+      power_fail($sformatf("configured at full rate, the stream runs at %s", class_name(rate_class)));
+    end
+    write_rate(RATE_HALF);
+    probe_rate(rate_class, {power_case, ", rate written"});
+    if (rate_class != RATE_CLASS_HALF) begin
+      power_fail($sformatf("rate written to half, the stream runs at %s", class_name(rate_class)));
+    end
+    quiesce(4000);
+    expect_dropped("after power-up");
+    expect_fill_quiet("after power-up");
+    status_settle(4, settled);
+    if (total_requests - first < 20 || total_packets < 10) begin
+      power_fail($sformatf("only %0d requests and %0d packets after the configuration", total_requests - first, total_packets));
+    end
+    $display("%s: %0d quiet cycles, %0d status reads, %0d packets checked", power_case, power_quiet_cycles,
+             power_reads_checked, total_packets);
+  endtask
+
   task automatic random_traffic();
     int stuffing;
     @(negedge core_clk);
@@ -2458,10 +2672,53 @@ module txs_stream_tb;
     expect_ready_low(1'b0, "random mix");
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "stuffing": run_stuffing();
+      "backpressure": run_backpressure();
+      "grants": run_grants();
+      "wrap": run_wrap();
+      "pacing_low": run_pacing_low();
+      "pacing_high": run_pacing_high();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "random": run_random();
+      "power_up": run_power_up();
+      "handshake": run_handshake();
+      default: mismatch($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // a second test in the same run starts from both resets held, the ring logic in reset before the core logic leaves
+  task automatic restart();
+    quiesce(4000);
+    @(negedge core_clk);
+    core_pin_n = 1'b0;
+    ring_pin_n = 1'b0;
+    ring_tx_block = 1'b1;
+    wait (!core_active && !ring_active);
+    @(negedge core_clk);
+    source_mode = SOURCE_IDLE;
+    grant_hold = 1'b0;
+    grant_worst = 1'b0;
+    pace_watch = 1'b0;
+    urgent_required = 1'b0;
+    urgent_forbidden = 1'b0;
+    stuff_pct = 0;
+    source_valid_pct = 100;
+    source_drop_pct = 0;
+    ring_gap_pct = 20;
+    ring_mid_gap_pct = 20;
+  endtask
+
   // clocks, settings and the watchdog
   initial begin
     real watchdog_us;
     int stream_number;
+    string next_test;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
@@ -2500,21 +2757,11 @@ module txs_stream_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": run_workload();
-      "stuffing": run_stuffing();
-      "backpressure": run_backpressure();
-      "grants": run_grants();
-      "wrap": run_wrap();
-      "pacing_low": run_pacing_low();
-      "pacing_high": run_pacing_high();
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "random": run_random();
-      default: mismatch($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_test)) begin
+      restart();
+      run_test(next_test);
+    end
     core_wait(20);
     if (ring_flight.size() != 0 || ring_queue.size() != 0) begin
       mismatch($sformatf("%0d ring frames still outstanding at the end", ring_flight.size() + ring_queue.size()));

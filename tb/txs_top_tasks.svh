@@ -379,6 +379,48 @@
     $finish;
   endtask
 
+  // a second test in the same run starts from both resets held, as at power-up, with the bench's settings as at
+  // time 0
+  task automatic restart();
+    drain(8000);
+    @(posedge core_clk);
+    #(core_period * (0.15 + 0.6 * fraction()));
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    while (!core_low || !ring_low) @(posedge core_clk);
+    tp_hold = 0;
+    tp_manual = 0;
+    tp_noise = 0;
+    tp_store = 0;
+    tp_drain = 100;
+    tp_return = 100;
+    tp_delay = 1;
+    tp_pool_delay = 0;
+    tp_pool_next = 0;
+    for (int n = 0; n < 4; n++) begin
+      dp_source(n, 0, 0, -1);
+      dp_burst_period[n] = 0;
+      dp_burst_length[n] = 0;
+      dp_watch[n] = 0;
+      stream_on[n] = 0;
+      stream_rate[n] = 0;
+      stream_gain[n] = 0;
+    end
+    bulk_mode = OFF;
+    bulk_mask = 8'hFF;
+    bulk_valid_percent = 100;
+    bulk_fixed_length = 9;
+    for (int q = 0; q < 8; q++) begin
+      drr_quantum[q] = 9;
+      quantum_in_core[q] = 9;
+    end
+    forbidden_queues = 0;
+    streams_forbidden = 0;
+    first_access_queue = -1;
+    turn_auto = 0;
+    wait_ring_cycles(6);
+  endtask
+
   // sustained workload: every source backlogged, credits never short
   task automatic test_workload();
     real figure;
@@ -1218,6 +1260,7 @@
 
   // core reset alone in mid-traffic, with queue 3 disabled by software
   task automatic test_reset_core();
+    int long_steps;
     int id;
     int cut;
     int held_dropped [4];
@@ -1270,6 +1313,25 @@
     join
     wait_ring_cycles(25);
     end_checks();
+
+    // a short core reset in each core cycle of the handshake that a long one restarts. The short one can leave two
+    // requests in flight, and the next step's long reset must still hold the status from before it.
+    bulk_mode = OFF;
+    tp_drain = 100;
+    tp_return = 100;
+    tp_store = 0;
+    tp_noise = 0;
+    tp_pool_next = 16;
+    both_reset(55 + below(8), 8 + below(4));
+    wait_cycles(8);
+    while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
+    configure_handshake(5);
+    expect_taken(5, 0, "configured for the stepped core resets");
+    long_steps = 54;
+    void'($value$plusargs("long_steps=%d", long_steps));
+    core_reset_steps(5, 200, long_steps, "core resets after a long core reset");
+    drain(2000);
+    end_checks();
   endtask
 
   // ring reset alone in mid-traffic, with frames on the ring
@@ -1283,9 +1345,20 @@
   int reads_checked = 0;
   int steps_checked = 0;
 
+  // reads that must hold the value from before the first core reset of a step
+  bit hold_open = 0;
+  longint hold_end = 0;
+  longint hold_entered = 0;
+  int held_reads = 0;
+
   // a core reset shorter than a ring cycle can fall between ring edges
   always @(posedge core_clk) begin
     if (core_resetting()) core_left_ring = ring_cycle + 1;
+    if (hold_open && hold_entered < 0 && core_low && cycle >= core_fall_edge + 4) hold_entered = ring_cycle + 1;
+    if (hold_open && hold_entered >= 0 && !core_resetting()) begin
+      hold_end = core_left_ring + 1;
+      hold_open = 0;
+    end
   end
 
   task automatic status_reader();
@@ -1310,6 +1383,9 @@
   endtask
 
   task automatic reader_start();
+    hold_open = 1;
+    hold_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    hold_entered = -1;
     reader_on = 1;
     fork
       status_reader();
@@ -1351,9 +1427,14 @@
   // each read holds the last value, the cleared one or the reset value, and from 16 ring cycles after both domains
   // are out of reset only the new one. CREDITS and TOKENS may be anywhere up to the pool and the limit while the
   // transport returns its pool and the core takes its configuration.
-  task automatic reader_check(logic [15:0] previous [2][32], int limit, bit ring_was_reset, string what);
+  // A read that the node answers up to the second ring edge after the core logic first leaves reset must hold the
+  // value from before that reset. A snapshot loaded after the release passes the loaded flag's two synchronizer
+  // stages, so the ring takes it at the third edge at the earliest and a read sees it one edge later.
+  task automatic reader_check(logic [15:0] previous [2][32], int limit, bit ring_was_reset, int held_wanted, string what);
     longint bound;
     longint sent;
+    longint taken;
+    int held;
     int id;
     int node;
     int address;
@@ -1366,6 +1447,7 @@
     while (reader_busy) @(posedge ring_clk);
     bound = (core_left_ring > ring_rise_edge + 5 ? core_left_ring : ring_rise_edge + 5) + 16;
     late = 0;
+    held = 0;
     while (reader_ids.size() > 0) begin
       id = reader_ids.pop_front();
       node = reader_nodes.pop_front();
@@ -1379,7 +1461,17 @@
       value = ring_result[id];
       old_value = previous[node][address];
       new_value = status_now(node, address, limit);
+      // the data word reaches the top node 3 ring edges after the header left, and stream 0 two edges later
+      taken = sent + (node == TOP_NODE ? 3 : 5);
       reads_checked++;
+      if (taken <= hold_end) begin
+        if (taken > hold_entered && old_value != 16'h0000) held++;
+        if (value !== old_value) begin
+          fail($sformatf("%s: node %0d register %02h reads %04h in ring cycle %0d of the first core reset, whose core logic left reset in cycle %0d, %04h held expected",
+                         what, node, address, value, taken - hold_entered, hold_end - 1 - hold_entered, old_value));
+        end
+        continue;
+      end
       if (node != TOP_NODE && address == TOKENS) good = value <= 16'(limit);
       else if (sent >= bound) good = value === new_value;
       else if (node == TOP_NODE && address == CREDITS) good = value <= 16'(tp_pool);
@@ -1395,6 +1487,8 @@
       end
     end
     if (late < 4) fail($sformatf("%s: only %0d status reads 16 ring cycles after both domains left reset", what, late));
+    if (held < held_wanted) fail($sformatf("%s: only %0d reads of a status value that is not 0 while the core logic was in reset", what, held));
+    held_reads += held;
     steps_checked++;
   endtask
 
@@ -1472,7 +1566,7 @@
     wait_cycles(8);
     while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
     wait_ring_cycles(26);
-    reader_check(zero, limit, kind == "ring" || kind == "both",
+    reader_check(zero, limit, kind == "ring" || kind == "both", 0,
                  $sformatf("power-up, %s reset %0d %s cycles into the first handshake", kind, offset, kind == "ring" ? "ring" : "core"));
     expect_taken(limit, kind == "ring" || kind == "both", $sformatf("power-up, %s reset %0d cycles into the first handshake", kind, offset));
   endtask
@@ -1492,13 +1586,18 @@
     end
   endtask
 
+  // the first handshake after power-up alone, for a sweep of the second reset's offset
+  task automatic test_handshake();
+    tp_pool = 16;
+    handshake_power_up(5);
+    drain(2000);
+    end_checks();
+  endtask
+
   // a second core reset in each core cycle after a first one, from rest with status held
-  task automatic core_reset_steps(int limit);
-    int core_steps;
+  task automatic core_reset_steps(int limit, int first_length, int core_steps, string title);
     real delay;
     logic [15:0] previous [2][32];
-    core_steps = 60;
-    void'($value$plusargs("core_steps=%d", core_steps));
     for (int step = 1; step <= core_steps; step++) begin
       discarded_beats(1 + step % 3);
       handshake_settle(limit, previous);
@@ -1508,7 +1607,7 @@
       delay = core_period * (0.15 + 0.6 * fraction());
       #(delay);
       core_rst_n = 0;
-      #(8 * core_period);
+      #(first_length * core_period);
       core_rst_n = 1;
       #(step * core_period);
       core_rst_n = 0;
@@ -1516,10 +1615,12 @@
       core_rst_n = 1;
       wait_cycles(8);
       wait_ring_cycles(26);
-      reader_check(previous, limit, 0, $sformatf("core reset %0d core cycles after a core reset", step));
-      expect_taken(limit, 0, $sformatf("core reset %0d core cycles after a core reset", step));
+      reader_check(previous, limit, 0, first_length >= 100 ? 2 : 0,
+                   $sformatf("core reset of %0d cycles, then one %0d core cycles after it", first_length, step));
+      expect_taken(limit, 0, $sformatf("core reset of %0d cycles, then one %0d core cycles after it", first_length, step));
     end
-    $display("handshake, power-up and core resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+    $display("%s: %0d steps, %0d status reads checked, %0d held through a core reset", title, steps_checked, reads_checked,
+             held_reads);
   endtask
 
   // a ring reset, then both resets, in each ring cycle and half cycle after a core reset
@@ -1560,13 +1661,14 @@
         wait_cycles(8);
         while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
         wait_ring_cycles(26);
-        reader_check(previous, limit, 1, what);
+        reader_check(previous, limit, 1, 0, what);
         expect_taken(limit, 1, what);
         configure_handshake(limit);
         expect_taken(limit, 0, $sformatf("configured again after the %s", what));
       end
     end
-    $display("handshake, ring and both resets: %0d steps, %0d status reads checked", steps_checked, reads_checked);
+    $display("handshake, ring and both resets: %0d steps, %0d status reads checked, %0d held through a core reset", steps_checked,
+             reads_checked, held_reads);
   endtask
 
   task automatic test_reset_ring();
@@ -1776,15 +1878,173 @@
     end_checks();
   endtask
 
+  // power-up from a random start, each reset pin released at its least length in the order that +order gives
+  string power_order = "";
+  string power_case = "";
+  bit power_quiet = 0;
+  longint power_quiet_cycles = 0;
+  int power_reads_checked = 0;
+
+  // a power-up case stops at its first fault
+  task automatic power_fail(string text);
+    errors++;
+    $display("ERROR %0.3f ns core cycle %0d: %s: %s", $realtime, cycle, power_case, text);
+    $display("BENCH FAIL: %s", power_case);
+    $error("%s: %s", power_case, text);
+  endtask
+
+  // nothing leaves egress while nobody has enabled a stream or a queue
+  task automatic power_watch();
+    while (power_quiet) begin
+      @(posedge core_clk);
+      if (core_resetting()) continue;
+      power_quiet_cycles++;
+      if (egress_valid && egress_first) begin
+        power_fail($sformatf("a packet with first byte %02h left egress while no stream or queue was enabled", egress_data[7:0]));
+      end
+    end
+  endtask
+
+  function automatic logic [15:0] power_status_high(int node, int address);
+    longint high;
+    if (node == TOP_NODE) begin
+      if (address == CREDITS) high = tp_pool;
+      else if (address == QUEUE_STATUS) high = 16'(bulk_mask);
+      else high = bulk_discarded > 65535 ? 65535 : bulk_discarded;
+    end else begin
+      if (address == FILL) high = kept[node - 1].size() / 32 > 256 ? 256 : kept[node - 1].size() / 32;
+      else if (address == TOKENS) high = 0;
+      else if (address == DROPPED) high = dropped[node - 1] > 65535 ? 65535 : dropped[node - 1];
+      else high = dp_low_cycles[node - 1] > 65535 ? 65535 : dp_low_cycles[node - 1];
+    end
+    return 16'(high);
+  endfunction
+
+  // status reads while nothing is enabled: the reset value, or a value that the core held. Each of them only grows
+  // here, and QUEUE_STATUS holds only queues that have traffic.
+  task automatic power_status_reads(int rounds);
+    int nodes [9] = '{TOP_NODE, TOP_NODE, TOP_NODE, 1, 2, 3, 4, 1, 3};
+    int addresses [9] = '{CREDITS, QUEUE_STATUS, BULK_DISCARDED, FILL, TOKENS, DROPPED, READY_LOW, TOKENS, FILL};
+    logic [15:0] last [5][32];
+    logic [15:0] value;
+    logic [15:0] high;
+    int node;
+    int address;
+    for (int n = 0; n < 5; n++) begin
+      for (int a = 0; a < 32; a++) last[n][a] = 16'h0000;
+    end
+    for (int i = 0; i < rounds * 9; i++) begin
+      node = nodes[i % 9];
+      address = (node != TOP_NODE && i >= 9) ? FILL + (i / 9 + node) % 4 : addresses[i % 9];
+      ring_read(node, address, value);
+      high = power_status_high(node, address);
+      if ($isunknown(value) || value < last[node][address] ||
+          (node == TOP_NODE && address == QUEUE_STATUS ? (value & ~high) != 0 : value > high)) begin
+        power_fail($sformatf("node %0d register %02h reads %04h, which the core never held (%s%04h, at least %04h, expected)",
+                             node, address, value, node == TOP_NODE && address == QUEUE_STATUS ? "bits of " : "0 to ", high,
+                             last[node][address]));
+      end
+      last[node][address] = value;
+      power_reads_checked++;
+    end
+  endtask
+
+  task automatic power_release();
+    real core_release;
+    real ring_release;
+    real offset;
+    int core_cycles;
+    void'($value$plusargs("order=%s", power_order));
+    power_case = power_order == "both" ? "power-up, both together" : $sformatf("power-up, %s first", power_order);
+    ring_release = 8 * ring_period + ring_phase + ring_period * (0.15 + 0.6 * fraction());
+    core_cycles = $rtoi(ring_release / core_period);
+    offset = core_period * (0.05 + 0.4 * fraction());
+    if (power_order == "core") begin
+      core_release = 8 * core_period + offset;
+    end else if (power_order == "ring") begin
+      core_cycles += 1 + below(60);
+      core_release = core_cycles * core_period + offset;
+    end else if (power_order == "both") begin
+      core_release = core_cycles * core_period + offset;
+      ring_release = core_release;
+    end else begin
+      power_fail("+order must be core, ring or both");
+    end
+    $display("%s: core_rst_n rises at %0.3f ns, ring_rst_n at %0.3f ns", power_case, core_release, ring_release);
+    fork
+      begin
+        #(core_release);
+        core_rst_n = 1;
+      end
+      begin
+        #(ring_release);
+        ring_rst_n = 1;
+      end
+    join
+  endtask
+
+  // power-up from a random start: nothing runs that nobody wrote, status shows only what the core held, and traffic
+  // and ring accesses work once the configuration is written
+  task automatic test_power_up();
+    int id;
+    tp_pool = 64;
+    for (int n = 0; n < 4; n++) dp_source(n, 100, 10 * n, -1);
+    bulk_mask = 8'h0F;
+    bulk_mode = RANDOM_LENGTH;
+    streams_forbidden = 1;
+    forbidden_queues = 8'hFF;
+    power_quiet = 1;
+    fork
+      power_watch();
+    join_none
+    power_release();
+    while (core_resetting() || ring_low || ring_cycle < ring_rise_edge + 5) @(posedge ring_clk);
+    power_status_reads(6);
+    for (int node = 0; node < 5; node++) begin
+      for (int address = 0; address <= (node == TOP_NODE ? QUANTUM0 + 7 : TOKEN_LIMIT); address++) begin
+        if (!register_unmapped(node, address)) expect_register(node, address, register_reset(node, address), power_case);
+      end
+    end
+    wait_cycles(300);
+    power_quiet = 0;
+    if (power_quiet_cycles < 300 || power_reads_checked < 54 || dp_beats[0] == 0 || bulk_beats_in == 0) begin
+      power_fail($sformatf("only %0d quiet cycles, %0d status reads, %0d DP beats and %0d bulk beats checked", power_quiet_cycles,
+                           power_reads_checked, dp_beats[0], bulk_beats_in));
+    end
+
+    // configured after power-up
+    streams_forbidden = 0;
+    forbidden_queues = 0;
+    bulk_mask = 8'hFF;
+    for (int q = 0; q < 8; q++) drr_quantum[q] = 4 + below(12);
+    bulk_setup(8'hFF);
+    for (int n = 0; n < 4; n++) set_stream(n, 262144, 0, 1);
+    ring_settle();
+    wait_cycles(3000);
+    for (int n = 0; n < 4; n++) begin
+      if (stream_packets[n] == 0) power_fail($sformatf("stream %0d sent nothing once configured", n));
+    end
+    for (int q = 0; q < 8; q++) begin
+      if (queue_packets[q] == 0) power_fail($sformatf("queue %0d sent nothing once enabled", q));
+    end
+    drain(8000);
+    end_checks();
+    $display("%s: %0d quiet cycles, %0d status reads, %0d stream and %0d bulk packets checked", power_case, power_quiet_cycles,
+             power_reads_checked, stream_packets[0] + stream_packets[1] + stream_packets[2] + stream_packets[3], bulk_packets());
+  endtask
+
   // each reset asserted in each ring cycle of a configuration transfer to the core
   task automatic test_reset_crossing();
+    int core_steps;
     int id;
     int mark;
     logic [7:0] seen [2];
     int kind_of [2];
     tp_pool = 16;
     handshake_power_up(5);
-    core_reset_steps(5);
+    core_steps = 60;
+    void'($value$plusargs("core_steps=%d", core_steps));
+    core_reset_steps(5, 8, core_steps, "handshake, power-up and core resets");
 
     // both resets, the core leaving reset after the ring logic has entered it, as at power-up
     drain(2000);
