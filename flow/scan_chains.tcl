@@ -154,5 +154,33 @@ proc reorder_chains_by_leaf {chains} {
       incr links [dict size $leaves]
     }
   }
+  utl::report "Buffers left without loads by the new order, removed: [remove_unloaded_buffers]"
   return $links
+}
+
+# repair buffers on a chain's old steps drive nothing once the chain is reordered, and those before
+# them may then drive nothing either
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set unloaded [lmap inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$inst findITerm A] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]
+        || [string match clock_* [$inst getName]]} continue
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      set inst
+    }]
+    if {![llength $unloaded]} break
+    foreach inst $unloaded {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  return $removed
 }
