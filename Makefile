@@ -70,6 +70,11 @@ export VIEW_SOURCE ?= final
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 
+# slew repair margins of the earlier stages, in percent of the constraints' transition limit, since the
+# placement estimates and the global route read long nets faster than the extraction does
+export PLACE_SLEW_MARGIN = 20
+export ROUTE_SLEW_MARGIN = 30
+
 # a stage logs to its own file and adds its run time to times.txt
 define run
 @mkdir -p $(BUILD_DIR)

@@ -23,6 +23,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 
+# transition limit of data and reset nets; the clock trees are built to their own, tighter limit
+set_max_transition 160 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # core clock: 667 ps outside (60% of the period) belongs to the top, 411 ps inside to the port registers

@@ -200,6 +200,10 @@ a comment naming the register and the mean. The files need no other file. ``flow
 revision's routed database and extraction and the partition's views, and checks that each one gives every signal port
 the setup and hold slack of the sign-off constraints to 0.01 ps.
 
+The constraints also set the specification's transition limit of 160 ps on every data and reset pin
+(``set_max_transition``), so the chip's own timing holds the drivers of the block's inputs and the loads on its
+outputs to it as well.
+
 ``make handoff-correlation`` times each model in a harness against flat timing of the revision's netlists and
 extractions, both with the delivered constraints of the mode and corner as they are, and compares the worst setup slack
 at SS and hold slack at FF of each port group in each mode within the limits of the specification (Balancing across

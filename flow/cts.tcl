@@ -13,7 +13,7 @@ set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 insert_buffer -net scan_en -buffer_cell $::env(PORT_BUFFER) -buffer_name scan_en_buffer -net_name scan_en_buffered \
   -location [list [ord::dbu_to_microns [$pin xCenter]] [expr {[ord::dbu_to_microns [$pin yCenter]] - 1.0}]]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
 
 # root buffers beside the clock pins
 set trunk [$db findMaster $::env(CTS_TRUNK_BUFFER)]
@@ -151,7 +151,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

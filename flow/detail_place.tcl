@@ -4,7 +4,7 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
 
 detailed_placement
 optimize_mirroring

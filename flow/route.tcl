@@ -28,7 +28,7 @@ global_route -start_incremental
 # the top's scan feed repeaters were kept from repair on placement estimates only; repair_design
 # stops (RSZ-3006) rather than buffer a net whose only load is dont_touch
 unset_dont_touch [get_cells -quiet scan_feed_*]
-repair_design -slew_margin 30
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

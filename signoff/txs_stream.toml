@@ -22,6 +22,10 @@ sdc = ["$constraints/txs_stream.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# the specification's transition limit of data and reset nets, which the constraints set
+[timing]
+max_slew_ns = 0.16
+
 # partition ports: the top keeps 60% of each period outside
 [[timing.port]]
 name = "*"
