@@ -225,6 +225,7 @@ foreach net [$block getNets] {
   $load connect $source
   incr hop_nets
 }
+source flow/reset_distribution.tcl
 global_connect
 set_dont_touch [get_cells scan_feed_*]
 if {$hops} {

@@ -79,6 +79,12 @@ export FEED_SPACING = 100
 export HOP_SPACING = 50
 CTS_EXTRA_SETTINGS = FEED_BUFFER FEED_SPACING HOP_SPACING PORT_BUFFER CTS_CLOCK_SLEW
 
+# partition reset inputs: repeaters every RESET_SPACING um along the strip's west edge, and the
+# specification's limit on the transition at the pins, which the timing stage reads at SS
+export RESET_BUFFER = BUFx4_ASAP7_75t_R
+export RESET_SPACING = 60
+export RESET_PIN_TRANSITION = 100
+
 # repair and routing
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
