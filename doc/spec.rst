@@ -493,6 +493,40 @@ acknowledge with a new snapshot (4) and take the bank (1), 10 ring cycles at mos
 that copied the old value may have to finish first, which adds one ring cycle, 11 at most. The interface document's
 bound of 16 ring cycles leaves at least 5 to spare.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The distribution register of each reset stands in the strip and drives the four partitions' reset inputs on their east
+edges, which span about 290 um of the column. A single driver over that wire gave the far pins 233 to 350 ps at SS
+in release 1.0, and in release 1.1, with a buffer beside each pin, still 249 ps at the far buffers' inputs behind the
+largest inverter. Each reset is therefore carried by a chain of repeaters in the base flow.
+
+The tree stage of the top (``flow/reset_distribution.tcl``, run with the scan feed-throughs) finds each reset's
+partition pins and traces their net back to its driver, removing the buffers that placement's repair put on it. It
+places a repeater beside the driver and one every 60 um along the strip's west edge, 3 um east of the partition column,
+to the farthest pin north and south of the driver, and a buffer 2 um outside each partition pin, fed from the last
+repeater short of it. The repeaters and pin buffers are ``BUFx4_ASAP7_75t_R`` (``RESET_BUFFER``, ``RESET_SPACING``).
+The distribution register's net then carries only its local loads and the first repeaters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - point, SS
+     - limit
+     - checked by
+   * - every partition reset pin
+     - 100 ps
+     - timing stage
+   * - every repeater and pin buffer input
+     - 160 ps
+     - sign-off command
+
+The partition's views give each reset input's check arcs as tables over its transition from 5 to 400 ps, and the cells
+behind the pin are characterised up to 320 ps, so 100 ps is well inside both. The top's timing stage reports the
+transition at every partition reset pin and every repeater input on the extracted routed database and fails at SS
+when a pin is over 100 ps.
+
 Clocks
 ------
 
@@ -664,6 +698,52 @@ Every partition port is registered inside the partition, so the partition's budg
 to the top. On every core port that is 0.6 × 1111 = 667 ps outside the partition and 1111 − 667 − 33 = 411 ps inside.
 The ring ports and every port in shift take 6 ns outside and 3,967 ps inside. The top's paths to and from the
 partition pins are then timed against the partition's Liberty arcs, which stay within the 411 ps.
+
+Transition limit
+----------------
+
+Every data and reset net of both levels is held to a transition of at most 160 ps at every pin at SS, in every mode.
+Clock nets keep their own limit of 60 ps (Clocks). The constraints of every mode set the limit on the whole design
+(``set_max_transition 160``), the flow's repair reads it from there, and the sign-off configurations name it
+(``max_slew_ns``), so the command checks every pin against it.
+
+The limit is set by the kit's tables. The cells' delay and constraint tables are indexed at 5, 10, 20, 40, 80, 160 and
+320 ps of input transition, and the libraries allow 320 ps, the tables' last point. Between 160 and 320 ps a value is
+interpolated across a doubling of the transition with no point in between, the least accurate part of the table, and
+the SRAM views allow only 227 ps. At 160 ps every cell is read at or below its second-last point, and an edge takes at most
+14% of the core clock's period of 1111 ps. The partition reset pins keep a tighter limit of 100 ps (Resets).
+
+Release 1.1 set no limit of its own, so repair stopped at the libraries' 320 ps. On its routed databases with their
+extraction, mode ``func`` at SS, 4,762 pins of the partition and 3,474 of the top read above 160 ps, up to 278.1 and
+272.3 ps. Most were the inputs of wide fan-outs behind repair buffers, and 1,358 and 496 were scan enables of
+flip-flops, which the scan enable's buffer tree reaches in every mode.
+
+The flow repairs to the limit less a margin that follows the parasitics each stage reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage, parasitics
+     - margin
+     - repaired to
+     - setting
+   * - placement and clock tree, placement estimates
+     - 20%
+     - 128 ps
+     - ``PLACE_SLEW_MARGIN``
+   * - global route, global route's wires
+     - 30%
+     - 112 ps
+     - ``ROUTE_SLEW_MARGIN``
+   * - repair ECO, extracted wires
+     - 10%
+     - 144 ps
+     - ``ECO_SLEW_MARGIN``
+
+Extraction reads long nets on M4 up to 40% slower than the global route, so the route stage keeps the widest margin.
+The repair ECO works on the sign-off extraction and routes only the nets it changes, and its 10% is left for the
+rerouted wires.
 
 Floorplan
 ---------
@@ -987,8 +1067,9 @@ for ``txs_stream``, ``txs_top`` and ``txs_top_eco``. It runs the benches on RTL 
 equivalence, crossings, timing in every mode at both corners, and the layout, power and IR checks. The project's own
 scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown
 after reset, flat timing and clock skew across the hierarchy, clock slew at every clock pin at each corner and mode,
-the placement, pin and scan checks of the floorplan, the targets that the command does not measure (outlines,
-partition gaps, utilization, SLVT share and cell count), and the sharing of the IR-drop limit between the levels.
+the transition at every partition reset pin at SS (the top's timing stage), the placement, pin and scan checks of the
+floorplan, the targets that the command does not measure (outlines, partition gaps, utilization, SLVT share and cell
+count), and the sharing of the IR-drop limit between the levels.
 ``make signoff`` runs them after both levels are built and signed off.
 
 RTL freeze
@@ -1046,4 +1127,5 @@ The top drives the partitions' reset inputs, which each partition registers once
 input's check arcs as tables over its transition from 5 to 400 ps, and the cells behind the pin are characterised up to
 320 ps. The base top's stage buffers each partition's ``core_rst_n`` and ``ring_rst_n`` beside the pin, so that every
 partition reset pin sees at most 100 ps of transition at SS, well inside both ranges. In release 1.0 they saw 233 to
-350 ps.
+350 ps. From release 1.2 the base flow builds the reset distribution with its repeaters
+(Resets, Reset distribution), and the stage's buffers are no longer added.
