@@ -191,6 +191,40 @@ foreach inst $partitions {
   }
 }
 
+# placement's slew repair may already have buffered the nets from one partition to another; its
+# buffers go, so that the repeaters below stand on the path along the column
+set buffered [lmap net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock] || [llength [$net getITerms]] != 2
+    || [llength [$net getBTerms]]} continue
+  set net
+}]
+set unbuffered 0
+foreach net $buffered {
+  set chain {}
+  set end $net
+  while 1 {
+    set terms [$end getITerms]
+    if {[llength $terms] != 2 || [llength [$end getBTerms]]} break
+    set load [lindex [lmap term $terms {if {$term eq [$end getFirstOutput]} continue; set term}] 0]
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]] || ![is_repeater $inst]
+      || [string match scan_feed_* [$inst getName]]} break
+    lappend chain $inst
+    set end [[$inst findITerm Y] getNet]
+  }
+  if {![llength $chain] || ![[[$load getInst] getMaster] isBlock] || [$load getIoType] ne "INPUT"} continue
+  $load disconnect
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  $load connect $net
+  incr unbuffered
+}
+utl::report "Partition-to-partition nets freed of placement's buffers: $unbuffered"
+
 # partition-to-partition nets (the ring from stream 1 to stream 2 runs 136 um up the column's east
 # edge, undriven on the way) get repeaters every HOP_SPACING um on the same path: each partition's view
 # lumps the wire that its output drives into a load, and the long wire read 17.8 ps slower in flat
@@ -421,12 +455,15 @@ foreach net [$block getNets] {
 utl::report "Non-default rule on $trunks clock trunk nets"
 
 # port delays from the registers' mean clock arrival, then repair at both corners with the scan
-# enable free
+# enable free; repair_design stops (RSZ-3006) rather than buffer a net into a dont_touch repeater, so
+# the repeaters are freed for it, and only the feed repeaters are held again until the route stage
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+unset_dont_touch [get_cells -quiet {scan_feed_* partition_hop_*}]
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
+set_dont_touch [get_cells scan_feed_*]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
