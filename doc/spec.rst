@@ -745,6 +745,9 @@ Extraction reads long nets on M4 up to 40% slower than the global route, so the 
 The repair ECO works on the sign-off extraction and routes only the nets it changes, and its 10% is left for the
 rerouted wires.
 
+Repair leaves tie nets alone, and synthesis gives each tie value a single cell, so the top's tree stage gives every
+tied load a tie cell of its own beside it (the partitions' ``stream_id`` pins read up to 238 ps in release 1.1).
+
 Floorplan
 ---------
 
