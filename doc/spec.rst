@@ -710,13 +710,13 @@ Clock nets keep their own limit of 60 ps (Clocks). The constraints of every mode
 The limit is set by the kit's tables. The cells' delay and constraint tables are indexed at 5, 10, 20, 40, 80, 160 and
 320 ps of input transition, and the libraries allow 320 ps, the tables' last point. Between 160 and 320 ps a value is
 interpolated across a doubling of the transition with no point in between, the least accurate part of the table, and
-the SRAM views allow only 227 ps. At 160 ps every cell is read at or below its second-last point, and an edge takes at most
-14% of the core clock's period of 1111 ps. The partition reset pins keep a tighter limit of 100 ps (Resets).
+the SRAM views allow only 227 ps. At 160 ps every cell is read at or below its second-last point, and an edge takes
+at most 14% of the core clock's period of 1111 ps. The partition reset pins keep a tighter limit of 100 ps (Resets).
 
 Release 1.1 set no limit of its own, so repair stopped at the libraries' 320 ps. On its routed databases with their
 extraction, mode ``func`` at SS, 4,762 pins of the partition and 3,474 of the top read above 160 ps, up to 278.1 and
-272.3 ps. Most were the inputs of wide fan-outs behind repair buffers, and 1,358 and 496 were scan enables of
-flip-flops, which the scan enable's buffer tree reaches in every mode.
+272.3 ps. Of these, 1,358 and 496 were scan enables of flip-flops, which the scan enable's buffer tree reaches in
+every mode. The worst were gates on wide fan-outs behind repair buffers and single gates on long wires.
 
 The flow repairs to the limit less a margin that follows the parasitics each stage reads:
 

@@ -102,7 +102,8 @@ foreach pin_name {core_rst_n ring_rst_n} {
   set source [[lindex $pins 0] getNet]
   foreach pin $pins {
     if {[$pin getNet] ne $source} {
-      utl::error FLW 834 "$pin_name of [[$pin getInst] getName] is not on [$source getName], the net of the other partitions."
+      utl::error FLW 834 "$pin_name of [[$pin getInst] getName] is not on [$source getName], the net of the other\
+        partitions."
     }
   }
   set driver [[$source getFirstOutput] getInst]
@@ -128,7 +129,8 @@ foreach pin_name {core_rst_n ring_rst_n} {
     set chain_nets {}
     set net $source
     for {set distance 0} {$distance < $far_length - $reset_spacing / 2} {incr distance $reset_spacing} {
-      set repeater [place_reset_cell $reset_master reset_${pin_name}_${side}_$reset_repeaters [path_point $far_path $distance]]
+      set point [path_point $far_path $distance]
+      set repeater [place_reset_cell $reset_master reset_${pin_name}_${side}_$reset_repeaters $point]
       [$repeater findITerm A] connect $net
       set net [odb::dbNet_create $reset_block reset_${pin_name}_${side}_$reset_repeaters]
       [$repeater findITerm Y] connect $net
