@@ -80,7 +80,7 @@ define run
 endef
 
 # stages: what each writes, the scripts it runs, other files it reads and the stages it starts from
-STAGES = synth floorplan pdn scan global_place stitch checks place route_estimate picture cts route eco finish \
+STAGES = synth floorplan pdn scan global_place spares stitch checks place route_estimate picture cts route eco finish \
   gds timing routed_picture views_SS views_TT views_FF
 
 synth_OUTPUTS = $(BUILD_DIR)/synth.v $(BUILD_DIR)/synchronizers.txt
@@ -102,9 +102,13 @@ global_place_OUTPUTS = $(BUILD_DIR)/global_place.odb
 global_place_SCRIPTS = flow/global_place.tcl
 global_place_AFTER = scan
 
+spares_OUTPUTS = $(BUILD_DIR)/spares.odb
+spares_SCRIPTS = flow/spares.tcl
+spares_AFTER = global_place
+
 stitch_OUTPUTS = $(BUILD_DIR)/stitch.odb
 stitch_SCRIPTS = $(STITCH_SCRIPT)
-stitch_AFTER = global_place
+stitch_AFTER = spares
 
 checks_OUTPUTS = $(BUILD_DIR)/checks.ok
 checks_SCRIPTS = flow/checks.tcl
@@ -169,6 +173,7 @@ floorplan_SETTINGS = CORE_MARGIN SRAM SRAM_CHANNEL MACRO_HALO PIN_LAYER_SIDES PI
 pdn_SETTINGS = PDN_TOP_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH
 scan_SETTINGS = SCAN_CHAINS
 global_place_SETTINGS = PLACE_DENSITY
+spares_SETTINGS = SPARE_RADIUS SPARE_CELLS SPARE_REGISTERS SPARE_RING_REGISTERS TIE_LOW TIE_HIGH
 stitch_SETTINGS = SCAN_CHAINS
 place_SETTINGS = PLACE_DENSITY
 cts_SETTINGS = CLOCK_LAYERS CTS_LEAF_BUFFER CTS_BRANCH_BUFFER CTS_TRUNK_BUFFER CTS_DELAY_BUFFER CTS_LEAF_SIZES \
@@ -229,7 +234,7 @@ $(if $($(1)_SETTINGS),@printf '%s\n' $(foreach name,$($(1)_SETTINGS),$(call quot
   > $(BUILD_DIR)/$(1).settings)
 endef
 
-.PHONY: flow-ci flow-place size-append2 synth floorplan pdn scan global_place stitch checks place congestion views FORCE
+.PHONY: flow-ci flow-place size-append2 synth floorplan pdn scan global_place spares stitch checks place congestion views FORCE
 
 # CI: the partition through global placement, failing on the stage checks
 flow-ci:
@@ -245,6 +250,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 scan: $(BUILD_DIR)/scan.odb
 global_place: $(BUILD_DIR)/global_place.odb
+spares: $(BUILD_DIR)/spares.odb
 stitch: $(BUILD_DIR)/stitch.odb
 checks: $(BUILD_DIR)/checks.ok
 place: $(BUILD_DIR)/place.odb
@@ -276,6 +282,11 @@ $(global_place_OUTPUTS) &: $(call stage_inputs,global_place)
 	$(call start,global_place)
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
 	$(call record,global_place)
+
+$(spares_OUTPUTS) &: $(call stage_inputs,spares)
+	$(call start,spares)
+	$(call run,spares,$(OPENROAD) flow/spares.tcl)
+	$(call record,spares)
 
 $(stitch_OUTPUTS) &: $(call stage_inputs,stitch)
 	$(call start,stitch)

@@ -1,6 +1,6 @@
 source flow/open.tcl
 source flow/scan_chains.tcl
-open_design $::env(BUILD_DIR)/global_place.odb
+open_design $::env(BUILD_DIR)/spares.odb
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 

@@ -32,6 +32,18 @@ export SCAN_CHAINS = core_clk:0-7 ring_clk:8
 export ROUTING_TOP_LAYER = M6
 export PLACE_DENSITY = 0.62
 
+# spare cells, in clusters at most SPARE_RADIUS um from every point of the rows, the ring node's
+# nearest clusters with its register kinds too; the spares check holds the final database to
+# SPARE_CLUSTERS and SPARE_REACH
+export SPARE_RADIUS = 20
+export SPARE_CELLS = INVx1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
+export SPARE_REGISTERS = core_clk:SDFHx1_ASAP7_75t_L:2
+export SPARE_RING_REGISTERS = ring_clk:SDFHx1_ASAP7_75t_L:2 ring_clk:DFFHQNx1_ASAP7_75t_L:2 \
+  core_clk:DFFHQNx1_ASAP7_75t_L:2
+export SPARE_CLUSTERS = 21
+export SPARE_REACH = 35
+
 # clock tree
 # horizontal clock wires on M6 rather than M4, whose resistance sets the slew on the long nets round
 # the SRAMs and which extraction reads up to 40% slower than the global route
@@ -59,3 +71,4 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
+
