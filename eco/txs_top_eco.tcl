@@ -48,6 +48,16 @@ proc report_port_registers {title ports} {
     [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean]
 }
 
+# the spare cells stay fixed, and neither they nor the nets that they drive are resized, buffered
+# or reconnected, so that the revision keeps every spare of the base for a later metal change
+set spares [get_cells -quiet spare_*]
+if {[llength $spares] == 0} {
+  utl::error FLW 706 "The base database holds no spare cells."
+}
+set_dont_touch $spares
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $spares -filter "direction == output"]]
+utl::report "Spare cells kept as they are: [llength $spares]"
+
 set eco_ports {}
 foreach section [read_pin_order $::env(ECO_PINS)] {
   lappend eco_ports {*}[lindex $section 1]

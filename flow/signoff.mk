@@ -67,6 +67,29 @@ ir_shares = $(PYTHON_EXE) scripts/ir_shares.py txs_stream=$(SIGNOFF_OUT)/txs_str
 # every revision in turn, failing at the end if one failed
 each_revision = status=0; $(foreach revision,$(2),( $(call $(1),$(revision)) ) || status=1;) [ $$status -eq 0 ]
 
+# spare cells of the partition or of a revision against the plan, the ECO revision's also against its
+# base's, each with its level's settings; SPARES_DB checks another database in their place
+spares_level_txs_stream = txs_stream
+spares_level_txs_top = txs_top
+spares_level_txs_top_eco = txs_top
+spares_folders_txs_stream = $(PARTITION_DIR)
+spares_folders_txs_top = $(BASE_DIR)
+spares_folders_txs_top_eco = $(ECO_DIR) against $(BASE_DIR)
+SPARES_DB ?=
+
+.PHONY: spares-check $(addprefix spares-,txs_stream $(REVISIONS))
+$(addprefix spares-,txs_stream $(REVISIONS)): spares-%:
+	@$(MAKE) --no-print-directory LEVEL=$(spares_level_$*) SPARES_REVISION=$* spares-check
+
+spares-check:
+	@mkdir -p $(OWN_CHECKS); log=$(OWN_CHECKS)/spares_$(SPARES_REVISION).log; \
+	env REVISION=$(SPARES_REVISION) DB=$(or $(SPARES_DB),$(revision_dir_$(SPARES_REVISION))/final.odb) \
+	  $(if $(filter txs_top_eco,$(SPARES_REVISION)),BASE_DB=$(BASE_DIR)/final.odb) \
+	  $(OPENROAD) scripts/spares.tcl > $$log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|INFO) ' $$log; \
+	if [ $$code -ne 0 ] && ! grep -q '^FAIL' $$log; then tail -5 $$log; fi; \
+	[ $$code -eq 0 ]
+
 # the top's feed points in its sign-off configuration, below a marker line, drawn from its power grid
 FEED_POINTS_TOML = signoff/txs_top.toml
 FEED_POINTS_DB ?= $(BASE_DIR)/final.odb
@@ -162,10 +185,10 @@ define signoff_level
 endef
 
 # the steps in the summary's order
-revision_checks = scan-flush four-state flat-timing clock-tree targets ir-shares
+revision_checks = scan-flush four-state flat-timing clock-tree targets spares ir-shares
 SIGNOFF_STEPS = build-txs_stream build-txs_top build-txs_top_eco handoff \
   signoff-txs_stream signoff-txs_top signoff-txs_top_eco formal \
-  scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream \
+  scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream spares-txs_stream \
   $(addsuffix -txs_top,$(revision_checks)) view-correlation feed-points \
   $(addsuffix -txs_top_eco,$(revision_checks)) eco-touched eco-frozen eco-feed-points handoff-correlation
 SIGNOFF_RESULTS = $(addprefix $(RESULTS)/,$(SIGNOFF_STEPS))
@@ -191,7 +214,8 @@ $(RESULTS)/signoff-txs_top_eco: $(RESULTS)/build-txs_top_eco $(RESULTS)/signoff-
 	$(call signoff_level,txs_top_eco)
 
 # each check waits for the build of what it reads
-$(addprefix $(RESULTS)/,scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream): $(RESULTS)/build-txs_stream
+$(addprefix $(RESULTS)/,scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream spares-txs_stream): \
+  $(RESULTS)/build-txs_stream
 $(addprefix $(RESULTS)/,$(addsuffix -txs_top,$(filter-out ir-shares,$(revision_checks))) view-correlation \
   feed-points): $(RESULTS)/build-txs_top
 $(addprefix $(RESULTS)/,$(addsuffix -txs_top_eco,$(filter-out ir-shares,$(revision_checks))) eco-touched eco-frozen \
@@ -210,6 +234,8 @@ $(addprefix $(RESULTS)/clock-tree-,txs_stream $(REVISIONS)): $(RESULTS)/clock-tr
 	$(call own_step,clock-tree-$*,$(call clock_tree,$*),$(folders_$*))
 $(addprefix $(RESULTS)/targets-,$(REVISIONS)): $(RESULTS)/targets-%:
 	$(call own_step,targets-$*,$(call targets,$*),$(folders_$*))
+$(addprefix $(RESULTS)/spares-,txs_stream $(REVISIONS)): $(RESULTS)/spares-%:
+	$(call own_step,spares-$*,$(MAKE) -j1 --no-print-directory spares-$*,$(spares_folders_$*))
 $(addprefix $(RESULTS)/ir-shares-,$(REVISIONS)): $(RESULTS)/ir-shares-%:
 	$(call own_step,ir-shares-$*,$(call ir_shares,$*),$(SIGNOFF_OUT)/$* and $(SIGNOFF_OUT)/txs_stream)
 

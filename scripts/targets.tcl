@@ -35,9 +35,10 @@ proc microns {block dbu} {
   return [expr {double($dbu) / [$block getDbUnitsPerMicron]}]
 }
 
-# standard cells without fill and taps, their SLVT share, and the areas that utilization counts
+# standard cells without fill and taps, their SLVT share, and the areas that utilization counts;
+# spares count as cells, and are also counted apart
 proc census {block} {
-  set counts [dict create cells 0 slvt 0 cell_area 0.0 tap_area 0.0 macro_area 0.0]
+  set counts [dict create cells 0 slvt 0 cell_area 0.0 tap_area 0.0 macro_area 0.0 spares 0 spare_area 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
@@ -51,6 +52,10 @@ proc census {block} {
       dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
       if {[string match *_SL [$master getName]]} {
         dict incr counts slvt
+      }
+      if {[string match spare_* [$inst getName]]} {
+        dict incr counts spares
+        dict set counts spare_area [expr {[dict get $counts spare_area] + $area}]
       }
     }
   }
@@ -77,9 +82,10 @@ if {$partition ne ""} {
   set core_area [expr {[microns $partition [$core dx]] * [microns $partition [$core dy]]}]
   dict with counts txs_stream {
     set used [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+    set without [expr {100 * ($cell_area - $spare_area + $tap_area + $macro_area) / $core_area}]
     report_item [expr {abs($used - 54) <= $band}] "utilization txs_stream" \
-      [format "%.1f%% of a %.0f um2 core (cells %.0f, taps %.0f, SRAMs %.0f um2), 54%% within %s points" \
-        $used $core_area $cell_area $tap_area $macro_area $band]
+      [format "%.1f%% of a %.0f um2 core with spares, %.1f%% without (cells %.0f with %.0f of spares, taps %.0f,\
+SRAMs %.0f um2), 54%% within %s points" $used $core_area $without $cell_area $spare_area $tap_area $macro_area $band]
   }
 
   # partition outline: 1:3.5
@@ -158,11 +164,21 @@ if {$top ne ""} {
     "[join $links {, }] (at most $gap_limit um)[expr {[llength $faults] ? "; [join $faults {; }]" : ""}]"
 }
 
-# SLVT share of the standard cells, fill and taps left out, per level and with every copy counted
+# spares of each level
+dict for {level figures} $counts {
+  set cells [dict get $figures cells]
+  puts [format "%-5s %-11s %-24s %s" INFO $revision "spares $level" [format "%d cells, %.2f%% of the %d cells\
+without them, %.1f um2" [dict get $figures spares] [expr {100.0 * [dict get $figures spares] / max(1, $cells - \
+[dict get $figures spares])}] [expr {$cells - [dict get $figures spares]}] [dict get $figures spare_area]]]
+}
+
+# SLVT share of the standard cells, fill and taps left out, spares counted as any cell, per level and
+# with every copy counted
 set slvt_limit [limit SLVT_LIMIT 35.0]
 if {[dict size $counts] == 2} {
   dict set counts total cells [expr {[dict get $counts txs_top cells] + $copies * [dict get $counts txs_stream cells]}]
   dict set counts total slvt [expr {[dict get $counts txs_top slvt] + $copies * [dict get $counts txs_stream slvt]}]
+  dict set counts total spares [expr {[dict get $counts txs_top spares] + $copies * [dict get $counts txs_stream spares]}]
 }
 dict for {level figures} $counts {
   set cells [dict get $figures cells]
@@ -173,7 +189,8 @@ dict for {level figures} $counts {
   }
   set share [expr {100.0 * $slvt / $cells}]
   report_item [expr {$share <= $slvt_limit}] "slvt $level" \
-    [format "%.1f%%, %d of %d cells (at most %s%%)" $share $slvt $cells $slvt_limit]
+    [format "%.1f%%, %d of %d cells with %d spares (at most %s%%)" $share $slvt $cells [dict get $figures spares] \
+      $slvt_limit]
 }
 
 # cells of all levels against the planned total
@@ -183,8 +200,9 @@ if {[dict exists $counts total]} {
   set total [dict get $counts total cells]
   set off [expr {100.0 * ($total - $planned) / $planned}]
   report_item [expr {abs($off) <= $cell_tolerance}] "cells total" \
-    [format "%d, top %d and %d x %d, %+.1f%% against the planned %d (within %s%%)" $total \
-      [dict get $counts txs_top cells] $copies [dict get $counts txs_stream cells] $off $planned $cell_tolerance]
+    [format "%d with %d spares, top %d and %d x %d, %+.1f%% against the planned %d (within %s%%)" $total \
+      [dict get $counts total spares] [dict get $counts txs_top cells] $copies [dict get $counts txs_stream cells] $off \
+      $planned $cell_tolerance]
 }
 
 if {$misses} {
