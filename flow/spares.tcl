@@ -172,23 +172,41 @@ proc load_location {iterm} {
   list [$box xCenter] [$box yCenter]
 }
 
-# the ring node's clusters: the fewest that bring every ring_clk register within the same radius
-set ring_registers {}
+# the design's registers by clock
+set registers {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-  if {[clock_source $clock] eq "ring_clk"} {
-    lappend ring_registers [load_location $clock]
-  }
+  dict lappend registers [clock_source $clock] [load_location $clock]
 }
-if {![llength $ring_registers]} {
+if {![dict exists $registers ring_clk]} {
   utl::error FLW 801 "No ring_clk register found for the ring node's spares."
 }
+
+# the ring node's clusters: the fewest that bring every ring_clk register within the same radius
+set ring_registers [dict get $registers ring_clk]
 set ring_sites [cover $ring_registers $sites $radius]
 utl::report "Ring node clusters: [llength $ring_sites] for [llength $ring_registers] ring_clk registers"
 
-# the cells of a cluster, each as master and clock ("" for logic and ties)
-proc cluster_cells {ring} {
+# Spare registers go only to clusters that have a register of their clock within SPARE_REACH. A
+# spare register out in a channel or band that holds no register drew the top's strip tree out
+# along the north band, and its skew through the hierarchy rose from 64 to 146 ps.
+proc near_register {clock x y} {
+  global registers
+  set reach [ord::microns_to_dbu $::env(SPARE_REACH)]
+  if {![dict exists $registers $clock]} {
+    return 0
+  }
+  foreach point [dict get $registers $clock] {
+    if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the cells of a cluster at x y, each as master and clock ("" for logic and ties)
+proc cluster_cells {ring x y} {
   set cells {}
   foreach item $::env(SPARE_CELLS) {
     lassign [split $item :] master count
@@ -196,12 +214,13 @@ proc cluster_cells {ring} {
       lappend cells [list $master ""]
     }
   }
-  set registers $::env(SPARE_REGISTERS)
+  set items $::env(SPARE_REGISTERS)
   if {$ring} {
-    lappend registers {*}$::env(SPARE_RING_REGISTERS)
+    lappend items {*}$::env(SPARE_RING_REGISTERS)
   }
-  foreach item $registers {
+  foreach item $items {
     lassign [split $item :] clock master count
+    if {!$ring && ![near_register $clock $x $y]} continue
     for {set n 0} {$n < [expr {$count eq "" ? 1 : $count}]} {incr n} {
       lappend cells [list $master $clock]
     }
@@ -315,7 +334,7 @@ set cluster 0
 foreach site $sites {
   lassign $site x y
   set ring [expr {[lsearch -exact $ring_sites $cluster] >= 0}]
-  set cells [cluster_cells $ring]
+  set cells [cluster_cells $ring $x $y]
   lassign [place_cluster $cells $x $y] masters places
   set names {}
   set insts {}

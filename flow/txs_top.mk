@@ -58,7 +58,7 @@ export SPARE_CELLS = INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR
 export SPARE_REGISTERS = core_clk:SDFHx1_ASAP7_75t_L
 export SPARE_RING_REGISTERS = ring_clk:SDFHx1_ASAP7_75t_L:2 ring_clk:DFFHQNx1_ASAP7_75t_L:2 \
   core_clk:DFFHQNx1_ASAP7_75t_L:2
-export SPARE_CLUSTERS = 49
+export SPARE_CLUSTERS = 48
 export SPARE_REACH = 35
 
 # clock tree

@@ -32,8 +32,8 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the plan: per cluster, and per ring node cluster on top of that, each kind as master or
-# master/clock with its count
+# the plan: per cluster, per cluster with a register of the clock near it, and per ring node
+# cluster, each kind as master or master/clock with its count
 proc plan_items {items registers} {
   set kinds {}
   foreach item $items {
@@ -49,8 +49,10 @@ proc plan_items {items registers} {
   return $kinds
 }
 set cluster_plan [dict merge [plan_items [list [lindex $::env(TIE_LOW) 0] [lindex $::env(TIE_HIGH) 0]] 0] \
-  [plan_items $::env(SPARE_CELLS) 0] [plan_items $::env(SPARE_REGISTERS) 1]]
+  [plan_items $::env(SPARE_CELLS) 0]]
+set register_plan [plan_items $::env(SPARE_REGISTERS) 1]
 set ring_plan [plan_items $::env(SPARE_RING_REGISTERS) 1]
+set plans [list $cluster_plan $register_plan $ring_plan]
 set planned_clusters $::env(SPARE_CLUSTERS)
 set reach $::env(SPARE_REACH)
 
@@ -63,7 +65,6 @@ report_item info read "$::env(DB)[expr {[info exists ::env(BASE_DB)] ? " against
 # spares by cluster and kind, found by their name; a register's kind carries its clock
 set spares {}
 set cells {}
-set ring_registers {}
 set design_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -80,10 +81,7 @@ foreach inst [$block getInsts] {
   }
   lappend cells $inst
   if {[string match */* $kind]} {
-    dict set design_registers $kind 1
-    if {[string match */ring_clk $kind]} {
-      lappend ring_registers $inst
-    }
+    dict lappend design_registers $kind $inst
   }
 }
 
@@ -97,6 +95,7 @@ proc kind_of {inst} {
 
 # clusters and kinds against the plan
 set ring_clusters 0
+set register_clusters 0
 set counts {}
 set faults {}
 dict for {cluster insts} $spares {
@@ -105,8 +104,18 @@ dict for {cluster insts} $spares {
     dict incr found [kind_of $inst]
   }
   set wanted $cluster_plan
-  if {[dict size $found] > [dict size $cluster_plan]} {
-    set wanted [dict merge $cluster_plan $ring_plan]
+  set ring 0
+  set register 0
+  foreach kind [dict keys $found] {
+    incr ring [dict exists $ring_plan $kind]
+    incr register [dict exists $register_plan $kind]
+  }
+  if {$register || $ring} {
+    set wanted [dict merge $wanted $register_plan]
+    incr register_clusters
+  }
+  if {$ring} {
+    set wanted [dict merge $wanted $ring_plan]
     incr ring_clusters
   }
   dict for {kind count} $wanted {
@@ -124,14 +133,17 @@ dict for {cluster insts} $spares {
 }
 set clusters [dict size $spares]
 report_item [expr {$clusters == $planned_clusters && $ring_clusters > 0 && ![llength $faults]}] clusters \
-  "$clusters clusters ($planned_clusters planned), $ring_clusters at the ring node[expr {[llength $faults] ? \
-  "; [join [lrange $faults 0 4] {; }]" : ""}]"
+  "$clusters clusters ($planned_clusters planned), $register_clusters with registers, $ring_clusters at the ring\
+ node[expr {[llength $faults] ? "; [join [lrange $faults 0 4] {; }]" : ""}]"
 set total 0
-dict for {kind count} [dict merge $cluster_plan $ring_plan] {
+foreach kind [dict keys [dict merge {*}$plans]] {
   set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
-  set per_cluster [expr {[dict exists $cluster_plan $kind] ? $planned_clusters * [dict get $cluster_plan $kind] : 0}]
-  set ring [expr {[dict exists $ring_plan $kind] ? [dict get $ring_plan $kind] : 0}]
-  set planned [expr {$per_cluster + $ring * $ring_clusters}]
+  set planned 0
+  foreach plan $plans times [list $planned_clusters $register_clusters $ring_clusters] {
+    if {[dict exists $plan $kind]} {
+      incr planned [expr {$times * [dict get $plan $kind]}]
+    }
+  }
   report_item [expr {$have == $planned && $have > 0}] "kind $kind" "$have ($planned planned)"
   incr total $have
 }
@@ -147,8 +159,8 @@ report_item [expr {![llength $missing]}] "register kinds" \
   "[join [lsort [dict keys $design_registers]] {, }] in the design[expr {[llength $missing] ? \
   ", no spare of [join $missing {, }]" : ", each with spares"}]"
 
-# unused: fixed, every input on a tie cell of its own cluster, the clock on a leaf that the design's
-# registers share, no output read but a scan register's by the chain; a synchronizer kind is on no chain
+# unused: fixed, every input on a tie cell of its own cluster, the clock on a leaf of its clock, no
+# output read but a scan register's by the chain; a synchronizer kind is on no chain
 proc shares_leaf {net} {
   foreach term [$net getITerms] {
     if {[[$term getMTerm] getName] eq "CLK" && ![string match spare_* [[$term getInst] getName]]} {
@@ -159,6 +171,7 @@ proc shares_leaf {net} {
 }
 
 set faults {}
+set own_leaves {}
 dict for {cluster insts} $spares {
   foreach inst $insts {
     set name [$inst getName]
@@ -174,7 +187,12 @@ dict for {cluster insts} $spares {
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
         set source [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
         switch -- $pin {
-          CLK { set good [expr {$net ne "NULL" && [clock_source $iterm] ne "" && [shares_leaf $net]}] }
+          CLK {
+            set good [expr {$net ne "NULL" && $source ne "" && [clock_source $iterm] ne ""}]
+            if {$good && ![shares_leaf $net]} {
+              dict set own_leaves $source 1
+            }
+          }
           SE { set good [expr {$net ne "NULL" && [clock_source $iterm] eq "scan_en"}] }
           SI { set good [expr {$source ne "" && $source ne $name}] }
           default { set good [regexp "^spare_${cluster}_TIELO" $source] }
@@ -217,10 +235,14 @@ if {[llength $faults] > 5} {
   append shown "; and [expr {[llength $faults] - 5}] more"
 }
 report_item [expr {![llength $faults]}] unused \
-  [expr {[llength $faults] ? $shown : "every spare fixed, tied low in its cluster, clocked on a shared leaf and unread"}]
+  [expr {[llength $faults] ? $shown : "every spare fixed, tied low in its cluster, clocked on a leaf and unread"}]
+set leaves [lsort [dict keys $own_leaves]]
+report_item info leaves \
+  "[llength $leaves] clock leaves drive spare registers only[expr {[llength $leaves] ? ": [join $leaves {, }]" : ""}]"
 
 # the largest distance from a cell to the nearest spare of each kind: every standard cell for the
-# cluster kinds, every ring_clk register for the ring node's
+# cluster kinds, every register of the clock for the register kinds, every ring_clk register for the
+# ring node's
 proc farthest {block sources targets} {
   set size [expr {35 * [$block getDbUnitsPerMicron]}]
   foreach target $targets {
@@ -267,17 +289,36 @@ dict for {cluster insts} $spares {
     dict lappend by_kind [kind_of $inst] $inst
   }
 }
-dict for {kind count} [dict merge $cluster_plan $ring_plan] {
-  set ring [expr {![dict exists $cluster_plan $kind]}]
-  set sources [expr {$ring ? $ring_registers : $cells}]
+proc registers_of {clock} {
+  set found {}
+  dict for {kind insts} $::design_registers {
+    if {[string match */$clock $kind]} {
+      lappend found {*}$insts
+    }
+  }
+  return $found
+}
+
+foreach kind [dict keys [dict merge {*}$plans]] {
+  if {[dict exists $cluster_plan $kind]} {
+    set sources $cells
+    set what "standard cell"
+  } elseif {[dict exists $ring_plan $kind]} {
+    set sources [registers_of ring_clk]
+    set what "ring_clk register"
+  } else {
+    set clock [lindex [split $kind /] 1]
+    set sources [registers_of $clock]
+    set what "$clock register"
+  }
   set targets [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : {}}]
   if {![llength $targets] || ![llength $sources]} {
-    report_item 0 "reach $kind" "no spare of this kind, or no [expr {$ring ? "ring_clk register" : "cell"}] to reach"
+    report_item 0 "reach $kind" "no spare of this kind, or no $what to reach"
     continue
   }
   lassign [farthest $block $sources $targets] worst cell
   report_item [expr {$worst <= $reach}] "reach $kind" [format "%.1f um from %s (at most %s um, from every %s)" \
-    $worst $cell $reach [expr {$ring ? "ring_clk register" : "standard cell"}]]
+    $worst $cell $reach $what]
 }
 
 # the revision's spares against its base's: same master, place, orientation and nets
