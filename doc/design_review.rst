@@ -368,3 +368,19 @@ directions, with each reset alone and both together, before the fix was built.
      - sign-off slack check of ``signoff/txs_top_eco.toml`` (SIGNOFF PASS in ``make signoff`` at commits 3f93c13 and 52a8162);
        flat port slack in mode ``func_eco``: egress +84.8 ps, credit +98.8 ps, bulk in +115.6 ps at SS
        (``runs/txs_top_eco.rst``); ``make handoff-correlation`` (``runs/handoff_views.rst``)
+   * - T3
+     - The partition is at 54.9% in a locked outline, so spare cells of 1 to 2% of its cells and the data transition
+       repair of release 1.2 can push it past the specification's band of 54% plus or minus 2 points.
+     - serious
+     - The spare plan gives the spares' area, 48.3 um\ :sup:`2` or 0.34 points of the partition's core, which would
+       take release 1.1 to 55.2% and leaves 0.8 points below 56% (specification, Spare cells).
+     - targets script (``make targets``), which gives the partition's utilization with and without the spares: 55.3%
+       and 55.0% on the routed partition of the release 1.2 trial (``runs/spare_cells.rst``)
+   * - T4
+     - Both revisions tape out, but the pin-move ECO moves 258 cells near the north edge and nothing checks the spare
+       cells there.
+     - serious
+     - The ECO script keeps every spare and the nets that the spares drive untouched, and the spares are fixed in
+       place from the stage that creates them.
+     - ``make spares-txs_top`` and ``make spares-txs_top_eco``, which compares every spare of the revision with the
+       base's; not yet run on a revision (``runs/spare_cells.rst``)

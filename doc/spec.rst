@@ -849,6 +849,179 @@ that the feed points in the top's sign-off configuration match the built grid.
 
 SLVT cells stay at or below 35% of the cells at every level and in total.
 
+Spare cells
+-----------
+
+Release 1.2 is the last release whose base layers are made. After it a change of function can only be made in the
+metal layers, with cells that are already placed, so both levels carry spare cells from release 1.2 on. The spares
+stand in clusters spread over every part of the core that has rows, and each cluster holds the kinds that a metal
+change most often needs.
+
+Kinds
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - cell
+     - partition cluster
+     - top cluster
+     - use
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 1
+     - inversion, and with ``AOI22x1`` a multiplexer
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - 1
+     - buffering and delay
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - 1 each
+     - any gate, in twos
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - 1 each
+     - enables and set and clear terms
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - a 2:1 multiplexer with an inverter, since the kit has no multiplexer cell
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 1
+     - compares and parity (narrower than the kit's ``XOR2x1``)
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - 1 each
+     - constants; the tie-low cell also ties the cluster's spare inputs
+   * - ``SDFHx1_ASAP7_75t_L`` on ``core_clk``
+     - 2
+     - 1
+     - a scannable register of the core clock, where a ``core_clk`` register stands within 35 um
+   * - cells
+     - 16
+     - 11
+     -
+
+A cluster holds spare registers of a clock only if a register of that clock stands within 35 um of its site. In the
+top's first routed trial every cluster held one, and the spare registers in the channels between the partitions and in
+the north band, where the top has no register, drew the strip's clock tree out along the north band: the skew through
+the hierarchy rose from 64.3 ps in release 1.1 to 145.6 ps after the clock tree stage, and the latest top leaf from
+529.1 to 640.4 ps.
+
+The design uses two register kinds: ``SDFHx1_ASAP7_75t_L`` for every scannable register and ``DFFHQNx1_ASAP7_75t_L``
+for the stages of the reset and crossing synchronizers. The crossings between the clocks are at the ring node, so the
+clusters nearest the ring node's registers hold the ring clock's kinds and a synchronizer pair of each clock on top of
+the cells above: two ``SDFHx1_ASAP7_75t_L`` on ``ring_clk``, two ``DFFHQNx1_ASAP7_75t_L`` on ``ring_clk`` and two
+``DFFHQNx1_ASAP7_75t_L`` on ``core_clk``.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare is tied to the tie-low cell of its cluster (``TIE_LOW`` of the flow), except a register's clock,
+scan enable and scan input. Outputs are left open, except a spare scan register's output, which feeds the next scan
+input of its chain.
+
+A spare register's clock pin is on its clock's net before the clock tree is built, so the tree builder takes it as a
+sink like any other register and hangs it on a leaf. Using a spare register in a metal change therefore moves no clock
+sink and changes no leaf's load.
+
+Spare ``SDFHx1`` registers are stitched into the chains of their clock by location, like every scan register. Using
+one connects its data input and adds loads to its output, and its place in the chain stays, so no chain changes. The
+spare synchronizer stages stay out of the chains, as every synchronizer stage does. The spares lengthen each partition
+core chain by 5 or 6 flip-flops and its ring chain by 8, and each top core chain by 5 or 6, so the chains of a clock
+stay within 10% of each other (Scan). The scan flush simulation shifts through every chain with its spares.
+
+Clusters
+~~~~~~~~
+
+The spares are created by the flow stage ``spares`` after global placement and before scan stitching, so that
+stitching, detailed placement, the clock tree and routing take them in. Each spare is fixed in place when it is
+created, so no later stage moves it, and is named ``spare_CLUSTER_CELL_N`` (``spare_7_NAND2x1_1``), by which the scripts
+find it.
+
+The cluster sites are chosen from the points of a 2.5 um grid, core edges included, that lie on a row, so that no
+site is on a macro or its halo. Sites are added until every grid point has one within the level's radius: the open
+point with the fewest sites in reach is served first, by the site in its reach that covers most open points. A
+cluster fills the two rows that have room nearest to its site, 2.5 to 7 um of each. The ring node's clusters are the
+fewest sites that bring every ``ring_clk`` register, as placed globally, within the same radius.
+
+Every standard cell must have a spare of each cluster kind within 35 um, every register a spare register of its
+clock, and every ``ring_clk`` register a spare of each ring node kind, centre to centre. In the top the standard
+cells stand in the strip and in narrow channels (the west band, whose rows are 10.9 um wide, the channels between the
+partitions, whose rows are 8.4 um high, and the south and north bands). A first top trial with a radius of 33 um on a
+5 um grid left cells 36.5 um from a spare, so the top's radius is 32 um on a 2.5 um grid. That takes 48 clusters, 31
+of them with a spare register, which with the ring node's give 535 spares, 1.8% of the top's cells. In the partition
+the top's radius of 32 um would give 10 clusters, 0.5% of its cells, so its radius is 20 um, which gives 21 clusters
+of 16 cells, 1.2% of its cells with the ring node's, and keeps a cluster near every part of the congested append and
+staging logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - figure
+     - ``txs_stream``
+     - ``txs_top``
+     - source
+   * - radius of the cluster sites
+     - 20 um
+     - 32 um
+     - flow settings ``SPARE_RADIUS``
+   * - clusters
+     - 21
+     - 48
+     - planned (``SPARE_CLUSTERS``), from the rows of the locked outlines
+   * - clusters with spare registers
+     - 21
+     - 31
+     - spares stage of the release 1.2 trial
+   * - clusters at the ring node
+     - 4
+     - 4
+     - spares stage of the release 1.2 trial
+   * - spare cells
+     - 360
+     - 535
+     - spares stage of the release 1.2 trial
+   * - share of the level's cells
+     - 1.2%
+     - 1.8%
+     - against 29,292 and 29,001 cells of release 1.1
+   * - spare area
+     - 48.3 um\ :sup:`2`
+     - 63.0 um\ :sup:`2`
+     - spares stage of the release 1.2 trial
+   * - largest distance to a spare of each kind
+     - 22.4 um, routed
+     - 34.3 um, clock tree
+     - spares check on the release 1.2 trial, at most 35 um
+
+Utilization
+~~~~~~~~~~~
+
+The spares take 48.3 um\ :sup:`2` of the partition's 14,165 um\ :sup:`2` core, 0.34 points. Release 1.1 is at 54.9%
+without spares, so with them it would stand at 55.2%, within the specification's band of 54% plus or minus 2 points
+(design review T3), and 0.8 points (113 um\ :sup:`2`) are left below 56% for the other changes of release 1.2. The
+targets script gives each level's utilization with and without the spares, and counts the spares as cells, in the
+cell total and in the SLVT share alike. In the release 1.2 trial the routed partition
+stands at 55.3% with its spares and 55.0% without them (``runs/spare_cells.rst``).
+
+Check
+~~~~~
+
+``make spares-txs_stream``, ``make spares-txs_top`` and ``make spares-txs_top_eco`` check the final database of each
+level against the plan, and ``make signoff`` runs them. The check fails when the number of clusters differs from the
+planned one, when a cluster lacks a kind of the plan or holds one that the plan has not, when a register kind that the
+design uses has no spare of its clock, when a spare is not fixed, not tied low in its own cluster, not clocked on a
+leaf of its clock or has an output read by anything but the scan chain, and when a standard cell is farther than 35 um
+from a spare of a cluster kind, a register from a spare register of its clock, or a ``ring_clk`` register from a spare
+of a ring node kind. It lists the clock leaves that drive spare registers only. On the ECO revision it also compares
+every spare with the base's and fails on one that was moved, resized, rewired or removed, or on a new one. The
+pin-move ECO keeps the spares and the nets that they drive untouched (design review T4).
+
 SRAM models
 -----------
 
@@ -988,7 +1161,8 @@ equivalence, crossings, timing in every mode at both corners, and the layout, po
 scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown
 after reset, flat timing and clock skew across the hierarchy, clock slew at every clock pin at each corner and mode,
 the placement, pin and scan checks of the floorplan, the targets that the command does not measure (outlines,
-partition gaps, utilization, SLVT share and cell count), and the sharing of the IR-drop limit between the levels.
+partition gaps, utilization, SLVT share and cell count), the spare cells against their plan, and the sharing of the
+IR-drop limit between the levels.
 ``make signoff`` runs them after both levels are built and signed off.
 
 RTL freeze

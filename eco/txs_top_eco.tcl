@@ -55,8 +55,17 @@ if {[llength $spares] == 0} {
   utl::error FLW 706 "The base database holds no spare cells."
 }
 set_dont_touch $spares
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $spares -filter "direction == output"]]
-utl::report "Spare cells kept as they are: [llength $spares]"
+set spare_nets {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend spare_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $spare_nets]
+utl::report "Spare cells kept as they are: [llength $spares], with the [llength $spare_nets] nets that they drive"
 
 set eco_ports {}
 foreach section [read_pin_order $::env(ECO_PINS)] {

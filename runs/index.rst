@@ -349,3 +349,12 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - 252, 214 and 485 cells touched
+   * - :doc:`spare_cells` (release 1.2 trial)
+     - both
+     - spare cells: the partition to GDS and views with 360 spares, the top through the clock tree with 535
+     - +30.8 partition (extracted); +64.2 top after the clock tree
+     - 0
+     - +5.2 partition (FF); +9.3 top after the clock tree
+     - 0 partition
+     - 0 router violations in the partition; the top not routed
+     - partition 55.3% with the spares, 55.0% without

@@ -178,7 +178,8 @@ set slvt_limit [limit SLVT_LIMIT 35.0]
 if {[dict size $counts] == 2} {
   dict set counts total cells [expr {[dict get $counts txs_top cells] + $copies * [dict get $counts txs_stream cells]}]
   dict set counts total slvt [expr {[dict get $counts txs_top slvt] + $copies * [dict get $counts txs_stream slvt]}]
-  dict set counts total spares [expr {[dict get $counts txs_top spares] + $copies * [dict get $counts txs_stream spares]}]
+  dict set counts total spares \
+    [expr {[dict get $counts txs_top spares] + $copies * [dict get $counts txs_stream spares]}]
 }
 dict for {level figures} $counts {
   set cells [dict get $figures cells]
@@ -201,8 +202,8 @@ if {[dict exists $counts total]} {
   set off [expr {100.0 * ($total - $planned) / $planned}]
   report_item [expr {abs($off) <= $cell_tolerance}] "cells total" \
     [format "%d with %d spares, top %d and %d x %d, %+.1f%% against the planned %d (within %s%%)" $total \
-      [dict get $counts total spares] [dict get $counts txs_top cells] $copies [dict get $counts txs_stream cells] $off \
-      $planned $cell_tolerance]
+      [dict get $counts total spares] [dict get $counts txs_top cells] $copies [dict get $counts txs_stream cells] \
+      $off $planned $cell_tolerance]
 }
 
 if {$misses} {
