@@ -996,7 +996,7 @@ staging logic.
      - spares stage of the release 1.2 trial
    * - largest distance to a spare of each kind
      - 22.4 um, routed
-     - 34.3 um, clock tree
+     - 34.7 um, routed
      - spares check on the release 1.2 trial, at most 35 um
 
 Utilization

@@ -351,10 +351,10 @@ Every run that decided something has a record beside this table. Timing is at th
      - 252, 214 and 485 cells touched
    * - :doc:`spare_cells` (release 1.2 trial)
      - both
-     - spare cells: the partition to GDS and views with 360 spares, the top through the clock tree with 535
-     - +30.8 partition (extracted); +64.2 top after the clock tree
+     - spare cells: the partition to GDS and views with 360 spares, the top through detailed routing with 535
+     - +30.8 partition (extracted); +14.7 top after routing (global-route parasitics)
      - 0
-     - +5.2 partition (FF); +9.3 top after the clock tree
-     - 0 partition
-     - 0 router violations in the partition; the top not routed
+     - +5.2 partition (FF); +6.2 top after routing
+     - 0 at both levels
+     - 0 router violations at both levels
      - partition 55.3% with the spares, 55.0% without

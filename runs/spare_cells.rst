@@ -209,6 +209,20 @@ registers and make the tree builder build a south tree of 4 registers, whose arr
 four of the ring clock). The check on ``cts.odb`` passed every item, with the largest distances from 33.2 to 34.3 um
 for the cluster kinds, 32.8 um from a ``core_clk`` register and 29.4 to 29.7 um for the ring node kinds.
 
+Routing of the third build ended with no violation (7,655 after the first pass, 0 after the seventh) and 369,450 um of
+wire, against 7,539, 0 and 364,406 um in the release 1.1 build. Global routing used 8.07% of the resources with no
+overflow (7.96% in release 1.1). After the routing stage's repair, on global-route parasitics, setup slack is +14.7
+ps and hold slack +6.2 ps. ``make spares-txs_top SPARES_DB=build/txs_top/route.odb`` passed every item::
+
+   PASS  txs_top     clusters                   48 clusters (48 planned), 31 with registers, 4 at the ring node
+   INFO  txs_top     count                      535 spares beside 29261 cells, 1.83%
+   PASS  txs_top     unused                     every spare fixed, tied low in its cluster, clocked on a leaf and unread
+   PASS  txs_top     reach TIEHIx1_ASAP7_75t_R  34.7 um from _22086_ (at most 35 um, from every standard cell)
+   PASS  txs_top     reach SDFHx1_ASAP7_75t_L/core_clk 32.8 um from u_egress.merge_data\[176\]_reg (at most 35 um, from every core_clk register)
+
+The largest distances are 33.2 to 34.7 um for the cluster kinds, so the top's plan keeps 0.3 um of margin. The build
+was stopped in its hold repair stage (``eco``) when this record was written.
+
 
 ECO revision
 ------------
@@ -280,8 +294,9 @@ the routed partition with its spares::
 Not run
 -------
 
-- The top was not routed or extracted with its spares, and its final database, sign-off, targets script, scan flush
-  and spares check on a final database were not run. Its figures above come from placement and the clock tree stage.
+- The top was routed but not taken through its hold repair stage, extraction and finishing, so its final database,
+  sign-off, targets script and scan flush were not run. Its figures above come from placement, the clock tree stage
+  and routing.
 - The ECO revision and ``make spares-txs_top_eco`` were not run.
 - The whole sign-off run of the partition (bench, coverage, mutants, power, IR drop and the rest) was not run; the
   checks listed above were.
