@@ -111,13 +111,13 @@ partition's items only::
 
 ``make spares-txs_stream`` on the final database passed every item::
 
-   PASS  txs_stream  clusters                   21 clusters (21 planned), 4 at the ring node
+   PASS  txs_stream  clusters                   21 clusters (21 planned), 21 with registers, 4 at the ring node
    INFO  txs_stream  count                      360 spares beside 29240 cells, 1.23%
    PASS  txs_stream  register kinds             DFFHQNx1_ASAP7_75t_L/core_clk, DFFHQNx1_ASAP7_75t_L/ring_clk, SDFHx1_ASAP7_75t_L/core_clk, SDFHx1_ASAP7_75t_L/ring_clk in the design, each with spares
    PASS  txs_stream  unused                     every spare fixed, tied low in its cluster, clocked on a leaf and unread
    INFO  txs_stream  leaves                     2 clock leaves drive spare registers only: clock_core_leaf_209, clock_core_leaf_211
    PASS  txs_stream  reach TIELOx1_ASAP7_75t_R  22.4 um from wire5092 (at most 35 um, from every standard cell)
-   PASS  txs_stream  reach SDFHx1_ASAP7_75t_L/core_clk 21.5 um from output241 (at most 35 um, from every standard cell)
+   PASS  txs_stream  reach SDFHx1_ASAP7_75t_L/core_clk 21.3 um from pkt_data\[157\]_reg (at most 35 um, from every core_clk register)
    PASS  txs_stream  reach SDFHx1_ASAP7_75t_L/ring_clk 20.5 um from u_stream_regs.u_config_crossing.hold_config\[20\]_reg (at most 35 um, from every ring_clk register)
 
 The largest distance of every cluster kind lies between 20.9 and 22.4 um, and of every ring node kind between 20.0 and
