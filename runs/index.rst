@@ -381,3 +381,12 @@ Every run that decided something has a record beside this table. Timing is at th
      - none
      - none
      - none
+   * - :doc:`spare_cells` (release 1.2 trial)
+     - both
+     - spare cells: the partition to GDS and views with 360 spares, the top through detailed routing with 535
+     - +30.8 partition (extracted); +14.7 top after routing (global-route parasitics)
+     - 0
+     - +5.2 partition (FF); +6.2 top after routing
+     - 0 at both levels
+     - 0 router violations at both levels
+     - partition 55.3% with the spares, 55.0% without
