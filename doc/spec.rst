@@ -1409,52 +1409,17 @@ test, written in its commit, and coverage (90% of lines and branches) runs in CI
 partition's die is 232.4 x 66.4 um with a core of 14,165 um\ :sup:`2`, and the top's die is 345.6 um square with a
 core of 116,472 um\ :sup:`2`.
 
-Functional ECO of release 1.1
------------------------------
+Releases
+--------
 
-Release 1.1 fixes the status snapshot of every ring node (design review F12) as a functional ECO on the routed
-databases of release 1.0. The chip's floorplan revision still awaits package approval, so both revisions ship again.
-The RTL, testbench and scripts of release 1.0 stay as they are, so that make still builds its databases, which are
-the ECO's start. The RTL, constraint and testbench changes are patches (``eco/rtl.patch``, ``eco/constraints.patch``,
-``eco/tb.patch``) that make applies to copies under ``build/fix``. No pipeline stage is added, so every latency of
-the latency budget stays.
+Release 1.0 is the first build of both levels and the ECO revision. Release 1.1 fixed the status snapshot of every
+ring node (design review F12) as a functional ECO on the routed databases of release 1.0: three scripted stages, for
+the partition, the base top and the ECO revision, each on the routed database of the one before, with the RTL,
+constraint and testbench changes kept as patches. Each release is rebuilt from its own commit.
 
-The fix adds three flip-flops to each node. The flag that marks the snapshot as loaded stands beside the core's
-request register, on its ``core_clk`` leaf and ahead of it in its scan chain. The two stages of the flag's synchronizer
-stand beside the request's synchronizer, on its ``ring_clk`` leaf, and stay out of the scan chains, as every
-synchronizer does. The ring's status registers take an enable with one more term.
-
-Three scripted stages follow one another, each on the routed database that the one before it wrote:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 20 20
-
-   * - stage
-     - change
-     - start
-     - cells touched, at most
-   * - partition
-     - the fix; one database serves the four instances
-     - routed partition of 1.0
-     - 500
-   * - base top
-     - the fix in the top's node, the partitions' new views and GDS, and buffers on the partitions' reset inputs
-     - routed base top of 1.0
-     - 500
-   * - ECO revision
-     - the pin move of release 1.0, run again on the fixed base top
-     - fixed base top
-     - 2,500
-
-A cell counts as touched when it is added, resized, moved or removed. A stage places its new cells with every other
-cell held, routes only the nets whose pins changed, and keeps the clock tree's buffers, the outline and the pins of
-its start. The ceiling of the functional stages is a fifth of the revision's, since each changes about 50 registers'
-enables and adds three flip-flops.
-
-The top drives the partitions' reset inputs, which each partition registers once. The partition's views give each
-input's check arcs as tables over its transition from 5 to 400 ps, and the cells behind the pin are characterised up to
-320 ps. The base top's stage buffers each partition's ``core_rst_n`` and ``ring_rst_n`` beside the pin, so that every
-partition reset pin sees at most 100 ps of transition at SS, well inside both ranges. In release 1.0 they saw 233 to
-350 ps. From release 1.2 the base flow builds the reset distribution with its repeaters
-(Resets, Reset distribution), and the stage's buffers are no longer added.
+Release 1.2 is the database whose base layers tape out, so both levels are built afresh from ``rtl/``, which holds
+the status snapshot fix, with the outlines, pin orders and port budgets of release 1.1. It adds the spare cells
+(Spare cells), asserts the ring reset asynchronously (Ring reset assertion), sets a transition limit on data and
+reset nets (Transition limit) and builds the reset distribution with repeaters (Resets, Reset distribution). No
+pipeline stage is added, so every latency of the latency budget stays. The ECO revision is the pin move of release
+1.0, run again on the base top of release 1.2.
