@@ -497,6 +497,7 @@ dict for {clock counts} $lengths {
 # the kit has no scan flip-flop with an asynchronous set or reset, so those stay off the chains
 set loose {}
 set asynchronous 0
+set spare_stages 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
@@ -504,6 +505,12 @@ foreach inst [$block getInsts] {
   }
   if {[string match DFFASR* [$master getName]]} {
     incr asynchronous
+    continue
+  }
+
+  # spare synchronizer stages stay off the chains, as every synchronizer does
+  if {[string match spare_* [$inst getName]] && [$master findMTerm SI] eq "NULL"} {
+    incr spare_stages
     continue
   }
   if {![dict exists $chained $inst] && ![synchronizer $inst]} {
@@ -514,7 +521,7 @@ if {[llength $loose]} {
   lappend faults "[llength $loose] flip-flops on no chain: [some $loose]"
 }
 report_item scan [expr {![llength $faults]}] \
-  [expr {[llength $faults] ? [some $faults] : "[join [lmap {clock counts} $lengths {format "%s: %d chains, %d to %d flip-flops" $clock [llength $counts] [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]}] {; }]; $asynchronous asynchronously reset flip-flops off the chains"}]
+  [expr {[llength $faults] ? [some $faults] : "[join [lmap {clock counts} $lengths {format "%s: %d chains, %d to %d flip-flops" $clock [llength $counts] [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]}] {; }]; $asynchronous asynchronously reset flip-flops and $spare_stages spare synchronizer stages off the chains"}]
 
 # routing layers: the partition stays at or below M6 with its supply pins on M6, the top at or below M7
 set top_layer [expr {$level eq "txs_stream" ? "M6" : "M7"}]
