@@ -17,8 +17,13 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 ## Status
 
 The main branch holds the work toward release 1.2, which rebuilds the base layers of both levels from `rtl/` (which now
-holds the status snapshot fix of release 1.1) and is not yet signed off. The figures below are those of the released
-commits.
+holds the status snapshot fix of release 1.1) and is not yet signed off: no `make signoff` has run on it. It has the
+ring reset asserted asynchronously (design review F13, T1, F15, F16; `runs/ring_reset_assertion.rst`), the power-up
+order runs and the stricter status check of F14 (`runs/power_up_order.rst`, `runs/status_snapshot_fault.rst`), the
+power-up sweep (`make sweep`), the crossing proof (`runs/config_crossing_proof.rst`), spare cells in both levels
+(`runs/spare_cells.rst`), a transition limit of 160 ps with repair, the reset distribution's repeaters, and the port
+reference record (`runs/port_reference.rst`). Only trial builds in separate folders have run on these parts, each with
+some of them. The figures below are those of the released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
 empty build folder and the Makefile's defaults in 3 h 22 min, gave SIGNOFF PASS for the partition `txs_stream`, the
@@ -130,8 +135,20 @@ run of the same scripts; the sign-off command's figures are marked.
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
 - In release 1.1 each partition reset pin has a buffer beside it and sees at most 28.0 ps at SS, but the distribution
-  wire along the channel still brings the far buffers' inputs to 249.3 ps, with its drivers at the largest inverter; a
-  repeater halfway would bring that down (`runs/fix_stages.rst`).
+  wire along the channel still brings the far buffers' inputs to 249.3 ps (`runs/fix_stages.rst`). The base flow now
+  builds repeaters along the strip; a trial top routed with them (without the spares) read 18.7 ps at the worst
+  partition reset pin, setup +46.4 ps and hold +5.7 ps, but that trial has no run record yet.
+- Release 1.2 is not built as a whole. The spare trial partition read setup +30.8 ps at SS against +70.2 ps in
+  release 1.1, on the static `stream_id` path, and the cause is not analysed. The ECO revision was not run on a base
+  with spares, so the spare check's comparison of the two revisions (design review T4) has not run. The top's clock
+  trunk over the partition column is not in main.
+- One partition trial with the asynchronous ring reset, on two threads, stopped in the repair ECO's incremental route
+  with 5 shorts (FLW-0606); a retry that clears the shorted nets was tried on another database and did not converge,
+  and is not in the flow.
+- The partition bench models the top's ring reset registers as the interface document of release 1.1 states them,
+  released at power-up, which is harsher than release 1.2's; `designs/txs_stream.json` still calls the partition's
+  `ring_rst_n` synchronous. In one seed pairing, since removed, the wrap run failed with a fill of 249 words against
+  251 to 257 expected; its cause is not known.
 - The incremental ECO route costs nearly as much router time as a whole-level route, since pin access and the first
   passes visit the whole level; a pin without access point on an untouched net (DRT-1231) costs a second router run.
   Its partition run was not taken to its end; its top run was (`runs/eco_incremental.rst`).
