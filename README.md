@@ -22,7 +22,8 @@ ring reset asserted asynchronously (design review F13, T1, F15, F16; `runs/ring_
 order runs and the stricter status check of F14 (`runs/power_up_order.rst`, `runs/status_snapshot_fault.rst`), the
 power-up sweep (`make sweep`), the crossing proof (`runs/config_crossing_proof.rst`), spare cells in both levels
 (`runs/spare_cells.rst`), a transition limit of 160 ps with repair, the reset distribution's repeaters, and the port
-reference record (`runs/port_reference.rst`). Only trial builds in separate folders have run on these parts, each with
+reference record (`runs/port_reference.rst`). `.ci/run` passed from a clean clone of commit fd78496 with an empty HOME
+in 1,060 s. Only trial builds in separate folders have run on these parts, each with
 some of them. The figures below are those of the released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
@@ -137,7 +138,8 @@ run of the same scripts; the sign-off command's figures are marked.
 - In release 1.1 each partition reset pin has a buffer beside it and sees at most 28.0 ps at SS, but the distribution
   wire along the channel still brings the far buffers' inputs to 249.3 ps (`runs/fix_stages.rst`). The base flow now
   builds repeaters along the strip; a trial top routed with them (without the spares) read 18.7 ps at the worst
-  partition reset pin, setup +46.4 ps and hold +5.7 ps, but that trial has no run record yet.
+  partition reset pin, setup +46.4 ps and hold +5.7 ps in flow timing (`runs/transition_limit.rst`); no sign-off
+  command ran on it.
 - Release 1.2 is not built as a whole. The spare trial partition read setup +30.8 ps at SS against +70.2 ps in
   release 1.1, on the static `stream_id` path, and the cause is not analysed. The ECO revision was not run on a base
   with spares, so the spare check's comparison of the two revisions (design review T4) has not run. The top's clock
