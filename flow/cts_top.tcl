@@ -235,10 +235,33 @@ utl::report "Partition-to-partition repeaters: $hops on $hop_nets nets"
 detailed_placement
 estimate_parasitics -placement
 
-# the global router takes no wire over the partitions, on any layer, so no clock net crosses them:
-# each clock runs north along the west band to the middle channel, and from there a comb of two equal
-# legs along the band to the pair channels and east along each to a tap beside the two clock pins
-# that face each other there
+# clock buffers from here on move off a macro to its nearest edge that is inside the core: moved
+# north, a branch buffer whose registers stand in the channel between the bulk SRAMs was put above
+# the SRAM, 80 um from them
+proc clear_of_macros {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 1.5]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+    foreach move [lsort -integer -index 0 $moves] {
+      lassign $move distance new_x new_y
+      if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax]} {
+        set x $new_x
+        set y $new_y
+        break
+      }
+    }
+  }
+  list $x $y
+}
+
 set column [list [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] xMin}]] \
   [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]] \
   [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] xMax}]] \
@@ -246,6 +269,8 @@ set column [list [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] 
 lassign $column column_west column_south column_east column_north
 set band_x [expr {([$core xMin] + $column_west) / 2}]
 
+# ring clock: a comb along the west band to the pair channels, east along each to a tap beside the
+# two clock pins that face each other there
 proc comb {clock prefix source offset} {
   global partitions trunk band_x
   set taps {}
@@ -273,8 +298,44 @@ proc comb {clock prefix source offset} {
   }
   return $spine
 }
-set spine [comb core_clk clock_core [[$roots(core_clk) findITerm Y] getNet] 0]
-set middle_y [lindex [$spine getLocation] 1]
+
+# core clock: a trunk from the root north along the west band and east along the middle channel to
+# a centre buffer midway between the two pair channels. The centre drives a tap in each pair channel
+# by one vertical wire on M7 over streams 1 and 2, and the tops of the top's own trees. Every
+# register of the hierarchy parts from every other at the centre or below it, and two partitions'
+# paths differ only by their branch of the H. Driven from the centre directly, the partitions' clock
+# pins saw 89 to 93 ps of slew at the tree stage; a tap beside them costs about as much unshared
+# delay as the wire it relieves.
+set pins [lmap inst $partitions {$inst findITerm core_clk}]
+set center_x [expr {round([mean [lmap pin $pins {lindex [load_location $pin] 0}]])}]
+set middle_y [expr {round([mean [lmap pin $pins {lindex [load_location $pin] 1}]])}]
+lassign [$roots(core_clk) getLocation] root_x root_y
+set trunk_path [list [list $root_x $root_y] [list $band_x $root_y] [list $band_x $middle_y] [list $center_x $middle_y]]
+set source [[$roots(core_clk) findITerm Y] getNet]
+set repeaters 0
+foreach point [points_along $trunk_path [ord::microns_to_dbu $::env(CTS_TRUNK_SPACING)]] {
+  set buffer [add_clock_buffer $trunk clock_core_trunk_$repeaters {*}$point]
+  [$buffer findITerm A] connect $source
+  set source [[$buffer findITerm Y] getNet]
+  incr repeaters
+}
+set center [add_clock_buffer [$db findMaster $::env(CTS_CENTER_BUFFER)] clock_core_center $center_x $middle_y]
+[$center findITerm A] connect $source
+set center_net [[$center findITerm Y] getNet]
+set index 0
+foreach {south north} $partitions {
+  set pair [list [$south findITerm core_clk] [$north findITerm core_clk]]
+  set tap [add_clock_buffer [$db findMaster $::env(CTS_CENTER_BUFFER)] clock_core_tap_$index $center_x \
+    [expr {round([mean [lmap pin $pair {lindex [load_location $pin] 1}]])}]]
+  [$tap findITerm A] connect $center_net
+  foreach pin $pair {
+    $pin disconnect
+    $pin connect [[$tap findITerm Y] getNet]
+  }
+  incr index
+}
+utl::report [format "Core clock trunk: %d repeaters, centre at %.1f %.1f um" $repeaters \
+  [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $middle_y]]
 
 # the top's registers in three trees that stay off the partitions: the west band, the south band
 # and the strip, the few in the channels and the north band with the nearer of the west band and
@@ -296,7 +357,7 @@ proc region {x y} {
 set index 0
 foreach load [[[$roots(core_clk) findITerm Y] getNet] getITerms] {
   set inst [$load getInst]
-  if {$inst eq $roots(core_clk) || $inst eq $spine} continue
+  if {$inst eq $roots(core_clk) || [string match clock_core_trunk_* [$inst getName]]} continue
   lassign [load_location $load] x y
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -312,23 +373,21 @@ foreach load [[[$roots(core_clk) findITerm Y] getNet] getITerms] {
   }
 }
 
-# the west and strip trees hang on the trunk in the middle channel, the south tree on the root
-lassign [$roots(core_clk) getLocation] root_x root_y
-set feeds [list west [list [[$spine findITerm Y] getNet] $band_x [expr {$middle_y + [ord::microns_to_dbu 1.08]}]] \
-  south [list [[$roots(core_clk) findITerm Y] getNet] [expr {$root_x + [ord::microns_to_dbu 12.0]}] $root_y] \
-  strip [list [[$spine findITerm Y] getNet] [expr {$column_east + [ord::microns_to_dbu 6.0]}] $middle_y]]
+# each tree's top stands beside the centre and drives its upper branches over long wires, which get
+# repeaters with the other long clock nets below; a top of its own in the strip, behind a feed from
+# the centre, took two more stages and left the strip 43 ps after the partitions
 set trees {}
 dict for {name loads} $groups {
   if {[llength $loads] == 0} continue
   set levels [expr {max(1, min($::env(CTS_CORE_LEVELS), round(log([llength $loads] / 16.0) / log(4))))}]
-  lassign [dict get $feeds $name] source x y
-  build_tree clock_core_$name $source $loads $levels $x $y [dict get $extras $name]
+  build_tree clock_core_$name $center_net $loads $levels $center_x \
+    [expr {$middle_y + [ord::microns_to_dbu 1.08] * ([llength $trees] + 1)}] [dict get $extras $name]
   utl::report "Core clock tree $name: [llength $loads] registers, $levels branch levels"
   lappend trees clock_core_$name
 }
 
-# ring clock: the partitions' pins by a comb of their own, and the top's ring registers, most of them
-# in the strip, under a tree that hangs on the comb's trunk like the strip's core tree
+# ring clock: the top's ring registers, most of them in the strip, under a tree that hangs on the
+# comb's trunk
 set ring_loads [lmap load [[[$roots(ring_clk) findITerm Y] getNet] getITerms] {
   if {[$load getInst] eq $roots(ring_clk) || [[[$load getInst] getMaster] isBlock]} continue
   set load
@@ -378,7 +437,45 @@ estimate_parasitics -placement
 utl::report "Core tree loads over $::env(CTS_CLOCK_SLEW) ps of slew after balancing: [tcl::mathop::+ {*}[lmap tree $trees {clock_loads_over ${tree}_* $::env(CTS_CLOCK_SLEW)}]]"
 
 # every tree and the partitions arrive together
-align core_clk $trees {clock_core_leg_0 clock_core_leg_1} placement
+# only the top's trees can be delayed, since the partitions' taps hang on the centre: each tree that
+# is early by more than the tolerance waits behind delay buffers ahead of its top, each sized to bring
+# the tree nearest the partitions' mean as their views give it, plus CTS_TREE_OFFSET
+proc align_trees {clock trees} {
+  for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[group_mean $clock partitions] + $::env(CTS_TREE_OFFSET)}]
+    set early {}
+    foreach tree $trees {
+      set mean [group_mean $clock $tree]
+      utl::report [format "%s: %s %.1f ps against %.1f" $clock $tree $mean $target]
+      if {$mean < $target - $::env(CTS_TOLERANCE)} {
+        lappend early $tree
+      }
+    }
+    if {![llength $early]} break
+    foreach tree $early {
+      insert_buffer -load_pins [get_pins ${tree}_top/A] -buffer_cell $::env(CTS_DELAY_BUFFER) \
+        -buffer_name clock_delay -net_name clock_delay_out
+      set delay [[[[sta::sta_to_db_pin [get_pins ${tree}_top/A]] getNet] getFirstOutput] getInst]
+      set best ""
+      set best_error 1e9
+      foreach size $::env(CTS_LEAF_SIZES) {
+        replace_cell [$delay getName] $size
+        estimate_parasitics -placement
+        set error [expr {abs([group_mean $clock $tree] - $target)}]
+        if {$error < $best_error} {
+          set best $size
+          set best_error $error
+        }
+      }
+      replace_cell [$delay getName] $best
+
+      # the next tree's insert_buffer stops on parasitics left stale by the resizing (EST-0104)
+      estimate_parasitics -placement
+    }
+  }
+}
+align_trees core_clk $trees
 align ring_clk {clock_ring} {clock_ring_leg_0 clock_ring_leg_1} placement
 
 detailed_placement

@@ -56,13 +56,22 @@ export CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# the core trunk: a repeater every 75 um from the root to the centre, which drives the pair
+# channels' taps over about 78 um of M7 each and the tops of the top's trees
+export CTS_TRUNK_SPACING = 75
+export CTS_CENTER_BUFFER = BUFx24_ASAP7_75t_L
+# the top's trees are aligned this far after the partitions' mean as the views give it: at the tree
+# stage, flat timing put the partitions' registers 24 ps later than that mean (the views are written
+# at a 10 ps clock transition), and the repair ECO's own alignment, which cannot delay the
+# partitions, stops where they read more than 10 ps early
+export CTS_TREE_OFFSET = 9
 export CTS_LEAF_SIZES = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_BRANCH_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_BRANCH_SPANS = 60 100 150
-export CTS_CORE_LEVELS = 4
+export CTS_CORE_LEVELS = 3
 export CTS_RING_LEVELS = 3
 export CTS_TOLERANCE = 4
 export CTS_SLEW_LIMIT = 40
