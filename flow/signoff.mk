@@ -243,3 +243,15 @@ signoff:
 	if grep -q '^OPEN ' $(SUMMARY); then \
 	  echo "make signoff: not signed off, every miss stands in $(PENDING)"; [ "$(OPEN_PASSES)" = 1 ]; \
 	else echo "make signoff: signed off"; fi
+
+# the base top's clock trees at the tree stage, on the wires that placement estimates, or after
+# routing, on extracted wires before the repair ECO (make LEVEL=txs_top clock-tree-estimate
+# TOP_STAGE=route): the clock tree script on that stage's netlist
+TOP_STAGE ?= cts
+.PHONY: clock-tree-estimate
+clock-tree-estimate: OWN_CHECKS = build/own_checks/tree_$(TOP_STAGE)
+clock-tree-estimate: export TOP_STAGE := $(TOP_STAGE)
+clock-tree-estimate:
+	@mkdir -p $(OWN_CHECKS); env BUILD_DIR=$(BASE_DIR) $(OPENROAD) scripts/tree_estimate.tcl > $(OWN_CHECKS)/tree_estimate.log 2>&1 \
+	  || { tail -5 $(OWN_CHECKS)/tree_estimate.log; exit 1; }
+	@$(call clock_tree,txs_top)

@@ -36,11 +36,14 @@ set corner $::env(CORNER)
 set mode [string range [file extension [file rootname $::env(MODE_SDC)]] 1 end]
 set partition_build [expr {[info exists ::env(PARTITION_BUILD)] ? $::env(PARTITION_BUILD) : "build/txs_stream"}]
 set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/txs_top"}]
+# the top's netlist and parasitics: the routed ones, or those of an earlier stage (tree) with its
+# placement estimates
+set top_stage [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : "final"}]
 set copies {u_stream0 u_stream1 u_stream2 u_stream3}
 
 set inputs [list $::env(MODE_SDC) $partition_build/final.v $partition_build/final.spef]
 if {$scope eq "hierarchy"} {
-  lappend inputs $top_build/final.v $top_build/final.spef
+  lappend inputs $top_build/$top_stage.v $top_build/$top_stage.spef
 }
 foreach file [concat $inputs $::env(CORNER_LIBS)] {
   if {![file readable $file]} {
@@ -58,7 +61,7 @@ foreach lib $::env(CORNER_LIBS) {
 # both netlists as one hierarchy, each copy of the partition with its own parasitics
 read_verilog $partition_build/final.v
 if {$scope eq "hierarchy"} {
-  read_verilog $top_build/final.v
+  read_verilog $top_build/$top_stage.v
   link_design txs_top
   foreach copy $copies {
     set cell [get_cells -quiet $copy]
@@ -66,7 +69,7 @@ if {$scope eq "hierarchy"} {
       stop "$copy is not linked to the partition's netlist"
     }
   }
-  read_spef $top_build/final.spef
+  read_spef $top_build/$top_stage.spef
   foreach copy $copies {
     read_spef -path $copy $partition_build/final.spef
   }
