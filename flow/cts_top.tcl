@@ -436,10 +436,11 @@ if {$slew_repeaters} {
 estimate_parasitics -placement
 utl::report "Core tree loads over $::env(CTS_CLOCK_SLEW) ps of slew after balancing: [tcl::mathop::+ {*}[lmap tree $trees {clock_loads_over ${tree}_* $::env(CTS_CLOCK_SLEW)}]]"
 
-# every tree and the partitions arrive together
-# only the top's trees can be delayed, since the partitions' taps hang on the centre: each tree that
-# is early by more than the tolerance waits behind delay buffers ahead of its top, each sized to bring
-# the tree nearest the partitions' mean as their views give it, plus CTS_TREE_OFFSET
+# every tree and the partitions arrive together; only the top's trees can be delayed, since the
+# partitions' taps hang on the centre: each tree that is early by more than the tolerance waits behind
+# delay buffers ahead of its top, each sized to bring the tree nearest the partitions' mean as their
+# views give it, plus CTS_TREE_OFFSET. A buffer that leaves the tree farther off than it was is taken
+# out again: the strip, 5 ps early, came out 11 ps late behind the smallest.
 proc align_trees {clock trees} {
   for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
@@ -453,7 +454,9 @@ proc align_trees {clock trees} {
       }
     }
     if {![llength $early]} break
+    set inserted 0
     foreach tree $early {
+      set before [expr {abs([group_mean $clock $tree] - $target)}]
       insert_buffer -load_pins [get_pins ${tree}_top/A] -buffer_cell $::env(CTS_DELAY_BUFFER) \
         -buffer_name clock_delay -net_name clock_delay_out
       set delay [[[[sta::sta_to_db_pin [get_pins ${tree}_top/A]] getNet] getFirstOutput] getInst]
@@ -468,11 +471,23 @@ proc align_trees {clock trees} {
           set best_error $error
         }
       }
-      replace_cell [$delay getName] $best
+      if {$best_error < $before} {
+        replace_cell [$delay getName] $best
+        incr inserted
+      } else {
+        set input [[$delay findITerm A] getNet]
+        set output [[$delay findITerm Y] getNet]
+        set top_input [[[ord::get_db_block] findInst ${tree}_top] findITerm A]
+        $top_input disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        $top_input connect $input
+      }
 
       # the next tree's insert_buffer stops on parasitics left stale by the resizing (EST-0104)
       estimate_parasitics -placement
     }
+    if {!$inserted} break
   }
 }
 align_trees core_clk $trees
