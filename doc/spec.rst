@@ -509,41 +509,56 @@ channel.
      - budget
    * - insertion delay, corner to every leaf
      - 600 ps
-     - 500 ps
+     - 600 ps
    * - top trunk, corner to partition clock pin
      -
-     - 200 ps
+     - 300 ps
    * - partition clock pin to leaf
      -
      - 300 ps
-   * - skew through the hierarchy, as built, without derates
-     -
-     - 60 ps
    * - skew inside a partition, as built, without derates
      -
      - 40 ps
    * - skew through the hierarchy, with derates, at each corner
      - 100 ps
-     - 100 ps
+     - 85 ps
    * - clock slew at every clock pin, at each corner
      - 60 ps
      - 60 ps
 
+The partition's own tree is held to 300 ps of insertion at the slow corner, so the trunk may take the other 300 ps of
+the limit. At the tree stage the trunk reaches the partitions' clock pins at about 242 ps at SS, late-derated.
+
 Top trunk
 ~~~~~~~~~
 
-In the first top floorplan run the trunk runs from the corner north along the west band to the middle channel (about 165
-um), east along that channel to the middle of the partitions' long side (about 120 um), and there splits north and
-south by about 78 um to the two pair channels, an H of equal branches. Each end serves the two clock pins that face its
-channel. The path from the corner to a partition clock pin is about 360 um. From the middle channel a branch continues
-east into the strip, where it feeds the top's own leaves.
+The trunk runs from a root buffer at the clock pin north along the west band and east along the middle channel to the
+centre, a buffer level with the partitions' clock pins and midway between the two pair channels, about 284 um in all
+with a repeater every 75 um. The centre drives a tap in each pair channel, by one vertical wire on M7 over streams 1
+and 2 (about 78 um each way), and each tap drives the two clock pins that face it. The centre also drives the tops of
+the top's own trees, which stand beside it. Every register of the hierarchy therefore parts from every other at the
+centre or below it, an H of equal branches for the partitions. Clock nets may use M4 to M7, and the global router
+may take M7 over the partitions, which is the only way for the H's branches. Nets between clock buffers are routed at
+double spacing. The kit allows no double width on M6 and M7 (the next legal width is five times the least).
 
-Horizontal legs are routed on M6 and vertical legs on M7, the preferred directions of those layers (design review P3),
-at double width and spacing, and the clock wire RC is set for those layers. With the default clock wire resistance,
-the 325 um trunk of the first outline cost about 330 ps at the slow corner (review finding R10). On these layers, with
-strong buffers about every 110 um, the design review estimated about 170 ps for it (design review P4). The present
-trunk is about 10% longer, and its delay is not yet measured. The M7 power straps leave a gap wherever a vertical leg
-runs.
+Skew margin
+~~~~~~~~~~~
+
+The constraints derate every clock path by 5% each way, and the early analysis also takes the smaller pin
+capacitances, so the skew between two registers grows with the part of their clock paths that they do not share. Two
+partitions share nothing below the centre. For the partition alone, on its routed netlist with a 20 ps clock
+transition at its pin, the latest register's late arrival less the earliest register's early arrival is 78.2 ps at
+SS and 51.6 ps at FF. That is the skew between two partitions whose pins see the same clock, and the branches of the H
+come on top of it, by the derates each way less what the early analysis loses to the smaller pin capacitances. The
+85 ps budget leaves 6.8 ps at SS for the H. At the tree stage its branches, about 49 ps from the centre to the pins
+through the taps, took 2.4 ps of it.
+
+A register of the top's own trees parts from the partitions at the centre. Its late arrival must stay within 85 ps
+of the partitions' earliest early arrival, and its early arrival within 85 ps of their latest late arrival. Measured
+from the centre, the top's trees must therefore reach their registers inside the window that the partitions' own
+registers span, about 31 ps wide at SS. The trees are aligned to the partitions' mean as the views give it, plus an
+offset of 9 ps, because the views are written at a 10 ps clock transition and read the partition's insertion about
+10 ps under flat timing at the tree stage (24 ps when the centre drove the pins directly, with some 90 ps of slew).
 
 Partition tree
 ~~~~~~~~~~~~~~
@@ -551,8 +566,7 @@ Partition tree
 Inside a partition the tree runs from the clock pin at the middle of the north edge on M5 (vertical) and M6
 (horizontal), with the clock wire RC set for M5. In the first outline the farthest sinks, in staging at the east end,
 were about 157 um from the pin, which cost 272 to 281 ps with the default clock wire RC and about 200 to 209 ps with
-the RC of M5 (design review P4). The insertion limit is therefore split as 200 ps for the trunk and 300 ps for the
-partition, 100 ps under the limit.
+the RC of M5 (design review P4).
 
 Leaves
 ~~~~~~
@@ -581,17 +595,19 @@ partition tree (design review P7).
 
 The DP pin registers (584, four streams of 146) stand in the west band beside their pins, and the bulk, ring and reset
 pin registers in the south band. Fed from the trunk directly they would need about 400 ps of balancing buffers, which
-drift most between corners. A spine along the west band and a branch along the south band are therefore tapped from
-the trunk and built from the stages and buffer types of a partition's own tree, so that their arrival follows the
-partitions' leaves across corners (design review P8). The egress and credit registers in the north-east of the strip
-hang on leaves of the strip's branch.
+drift most between corners. The top's registers are therefore grouped in trees of the west band, the south band and
+the strip, each built from the stages and buffer types of a partition's own tree, so that their arrival follows the
+partitions' leaves across corners (design review P8). Each tree's top stands beside the centre and reaches its upper
+branches over long wires with repeaters. The strip's tree has three branch levels above its leaves. With four, on the
+placed top of release 1.1, it came 43 to 45 ps after the partitions and could not be aligned, since only the top's
+trees can be delayed. The egress and credit registers in the north-east of the strip hang on leaves of the strip's
+tree.
 
-The tree is built for at most 60 ps of skew through the hierarchy at the slow corner without derates. The other 40 ps
-of the 100 ps limit are left for the 5% derates on the path that the registers do not share (about 35 ps on about 705
-ps) and for the drift between corners, which is kept small by building every branch from the same kind of stages
-(design review P6). The sign-off command reads the clock skew of each level's own registers only. The skew through the
-hierarchy, partition registers included, is read by the project's flat timing script on the netlists of both levels,
-with the derates of the constraints, at both corners.
+The sign-off command reads the clock skew of each level's own registers only. The skew through the hierarchy,
+partition registers included, is read by the project's clock tree script on the netlists of both levels, with the
+derates of the constraints, at both corners (``make clock-tree``). The same script reads the top at the tree stage,
+with the wires that placement estimates, and after routing, before the repair ECO (``make LEVEL=txs_top
+clock-tree-estimate``).
 
 Egress registers and the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

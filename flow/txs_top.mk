@@ -61,9 +61,9 @@ export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_TRUNK_SPACING = 75
 export CTS_CENTER_BUFFER = BUFx24_ASAP7_75t_L
 # the top's trees are aligned this far after the partitions' mean as the views give it: at the tree
-# stage, flat timing put the partitions' registers 24 ps later than that mean (the views are written
-# at a 10 ps clock transition), and the repair ECO's own alignment, which cannot delay the
-# partitions, stops where they read more than 10 ps early
+# stage, flat timing put the partitions' registers 10 ps later on average (the views are written at a
+# 10 ps clock transition); the repair ECO aligns again to the views' mean, and it has no partition
+# legs to delay any more, so the trees must not read more than 10 ps late there
 export CTS_TREE_OFFSET = 9
 export CTS_LEAF_SIZES = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
