@@ -146,7 +146,15 @@ if {$::env(PARTITION) ne ""} {
     if {[$block findInst ${name}_top] eq "NULL"} continue
     set name
   }]
-  set delays [align core_clk $trees {clock_core_leg_0 clock_core_leg_1} extracted]
+  # the partitions hang on the core trunk's taps in the pair channels: a delay buffer ahead of each
+  # tap, should the partitions read early against the top's trees on the extracted wires
+  set legs [lmap name {clock_core_tap_0 clock_core_tap_1} {
+    if {[$block findInst $name] eq "NULL"} {
+      error "flow/eco.tcl: the core trunk's tap $name is missing"
+    }
+    set name
+  }]
+  set delays [align core_clk $trees $legs extracted]
   incr delays [align ring_clk {clock_ring} {clock_ring_leg_0 clock_ring_leg_1} extracted]
   utl::report "Clock delay buffers added on extracted wires: $delays"
 

@@ -390,3 +390,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0 at both levels
      - 0 router violations at both levels
      - partition 55.3% with the spares, 55.0% without
+   * - :doc:`txs_top_clock_trunk` (commit fcb4f11)
+     - ``txs_top``
+     - shared trunk to a centre and an H over the partition column, tree stage with placement estimates; skew through
+       the hierarchy 89.5 ps at SS and 67.8 ps at FF (target 85); routed, repair ECO not run
+     - +27.0 at the tree stage
+     - 0
+     - +8.8 (tree stage, FF)
+     - 0
+     - 0 after detailed routing
+     - 71,890 um2 of cells at the tree stage
