@@ -45,6 +45,16 @@ flat_timing = mkdir -p $(OWN_CHECKS); status=0; \
     $(call flat_session,flat_timing,$(1),$(corner),$(mode)) || status=1;)) \
   [ $$status -eq 0 ]
 
+# the settle time of each configuration crossing's core_take at SS, the partition alone and the base
+# top with its partitions
+settle_time = mkdir -p $(OWN_CHECKS); status=0; \
+  $(foreach revision,txs_stream txs_top,$(call flat_session,settle_time,$(revision),SS,func) || status=1;) \
+  [ $$status -eq 0 ]
+
+.PHONY: settle-time
+settle-time:
+	@$(call settle_time)
+
 # insertion, skew and slew of the clock trees through the hierarchy of a revision, or of the
 # partition alone
 clock_tree = mkdir -p $(OWN_CHECKS); status=0; \
