@@ -1115,17 +1115,20 @@ the north band, where the top has no register, drew the strip's clock tree out a
 the hierarchy rose from 64.3 ps in release 1.1 to 145.6 ps after the clock tree stage, and the latest top leaf from
 529.1 to 640.4 ps.
 
-The design uses two register kinds: ``SDFHx1_ASAP7_75t_L`` for every scannable register and ``DFFHQNx1_ASAP7_75t_L``
-for the stages of the reset and crossing synchronizers. The crossings between the clocks are at the ring node, so the
-clusters nearest the ring node's registers hold the ring clock's kinds and a synchronizer pair of each clock on top of
-the cells above: two ``SDFHx1_ASAP7_75t_L`` on ``ring_clk``, two ``DFFHQNx1_ASAP7_75t_L`` on ``ring_clk`` and two
+The design uses three register kinds: ``SDFHx1_ASAP7_75t_L`` for every scannable register, ``DFFHQNx1_ASAP7_75t_L``
+for the stages of the reset and crossing synchronizers, and ``DFFASRHQNx1_ASAP7_75t_L`` for the ring registers that the
+ring reset clears without a clock edge (Ring reset assertion). The crossings between the clocks and the asynchronously
+cleared registers are at the ring node, so the clusters nearest the ring node's registers hold the ring clock's kinds
+and a synchronizer pair of each clock on top of the cells above: two ``SDFHx1_ASAP7_75t_L`` on ``ring_clk``, two
+``DFFHQNx1_ASAP7_75t_L`` on ``ring_clk``, two ``DFFASRHQNx1_ASAP7_75t_L`` on ``ring_clk`` and two
 ``DFFHQNx1_ASAP7_75t_L`` on ``core_clk``.
 
 Connections
 ~~~~~~~~~~~
 
 Every input of a spare is tied to the tie-low cell of its cluster (``TIE_LOW`` of the flow), except a register's clock,
-scan enable and scan input. Outputs are left open, except a spare scan register's output, which feeds the next scan
+scan enable and scan input, and the active-low set and clear of a ``DFFASRHQNx1``, which are tied to the cluster's
+tie-high cell so that they stay inactive. Outputs are left open, except a spare scan register's output, which feeds the next scan
 input of its chain.
 
 A spare register's clock pin is on its clock's net before the clock tree is built, so the tree builder takes it as a
@@ -1219,7 +1222,7 @@ Check
 ``make spares-txs_stream``, ``make spares-txs_top`` and ``make spares-txs_top_eco`` check the final database of each
 level against the plan, and ``make signoff`` runs them. The check fails when the number of clusters differs from the
 planned one, when a cluster lacks a kind of the plan or holds one that the plan has not, when a register kind that the
-design uses has no spare of its clock, when a spare is not fixed, not tied low in its own cluster, not clocked on a
+design uses has no spare of its clock, when a spare is not fixed, not tied to the right tie cell of its own cluster, not clocked on a
 leaf of its clock or has an output read by anything but the scan chain, and when a standard cell is farther than 35 um
 from a spare of a cluster kind, a register from a spare register of its clock, or a ``ring_clk`` register from a spare
 of a ring node kind. It lists the clock leaves that drive spare registers only. On the ECO revision it also compares

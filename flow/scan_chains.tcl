@@ -159,7 +159,7 @@ proc reorder_chains_by_leaf {chains} {
 }
 
 # repair buffers on a chain's old steps drive nothing once the chain is reordered, and those before
-# them may then drive nothing either
+# them may then drive nothing either; spare buffers drive nothing by design and stay
 proc remove_unloaded_buffers {} {
   set block [ord::get_db_block]
   set removed 0
@@ -167,7 +167,7 @@ proc remove_unloaded_buffers {} {
     set unloaded [lmap inst [$block getInsts] {
       set output [$inst findITerm Y]
       if {$output eq "NULL" || [$inst findITerm A] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]
-        || [string match clock_* [$inst getName]]} continue
+        || [string match clock_* [$inst getName]] || [string match spare_* [$inst getName]]} continue
       set net [$output getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
       set inst

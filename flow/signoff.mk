@@ -234,7 +234,7 @@ revision_checks = scan-flush four-state flat-timing clock-tree targets spares ir
 SIGNOFF_STEPS = build-txs_stream build-txs_top build-txs_top_eco handoff \
   signoff-txs_stream signoff-txs_top signoff-txs_top_eco formal \
   scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream spares-txs_stream \
-  $(addsuffix -txs_top,$(revision_checks)) view-correlation feed-points \
+  $(addsuffix -txs_top,$(revision_checks)) view-correlation feed-points settle-time \
   $(addsuffix -txs_top_eco,$(revision_checks)) eco-touched eco-frozen eco-feed-points handoff-correlation
 SIGNOFF_RESULTS = $(addprefix $(RESULTS)/,$(SIGNOFF_STEPS))
 
@@ -262,7 +262,7 @@ $(RESULTS)/signoff-txs_top_eco: $(RESULTS)/build-txs_top_eco $(RESULTS)/signoff-
 $(addprefix $(RESULTS)/,scan-flush-txs_stream four-state-txs_stream clock-tree-txs_stream spares-txs_stream): \
   $(RESULTS)/build-txs_stream
 $(addprefix $(RESULTS)/,$(addsuffix -txs_top,$(filter-out ir-shares,$(revision_checks))) view-correlation \
-  feed-points): $(RESULTS)/build-txs_top
+  feed-points settle-time): $(RESULTS)/build-txs_top
 $(addprefix $(RESULTS)/,$(addsuffix -txs_top_eco,$(filter-out ir-shares,$(revision_checks))) eco-touched eco-frozen \
   eco-feed-points): $(RESULTS)/build-txs_top_eco
 $(RESULTS)/ir-shares-txs_top: $(RESULTS)/signoff-txs_stream $(RESULTS)/signoff-txs_top
@@ -292,6 +292,8 @@ $(RESULTS)/handoff-correlation:
 	$(call own_step,handoff-correlation,$(handoff_correlation),$(HANDOFF_DIR))
 $(RESULTS)/feed-points:
 	$(call own_step,feed-points,$(feed_points),$(FEED_POINTS_DB))
+$(RESULTS)/settle-time:
+	$(call own_step,settle-time,$(settle_time),$(folders_txs_top))
 
 # the revision's own checks against the base that it was made from
 $(RESULTS)/eco-touched $(RESULTS)/eco-frozen: private ECO_BASE_DIR = $(BASE_DIR)

@@ -329,6 +329,7 @@ proc place_cluster {cells x y} {
 # are stitched, and the synchronizer kinds stay out of the chains
 set scan_enable [[$block findBTerm scan_en] getNet]
 set tie_pin [lindex $::env(TIE_LOW) 1]
+set high_pin [lindex $::env(TIE_HIGH) 1]
 set spares 0
 set cluster 0
 foreach site $sites {
@@ -365,6 +366,9 @@ foreach site $sites {
   set tie [lindex $insts 0]
   set low [odb::dbNet_create $block [$tie getName]_$tie_pin]
   [$tie findITerm $tie_pin] connect $low
+
+  # the active-low set and clear of an asynchronous spare register stay inactive on the tie-high cell
+  set high NULL
   foreach inst [lrange $insts 1 end] cell [lrange $cells 1 end] {
     set clock [lindex $cell 1]
     foreach iterm [$inst getITerms] {
@@ -374,6 +378,15 @@ foreach site $sites {
         CLK { $iterm connect [$block findNet $clock] }
         SE { $iterm connect $scan_enable }
         SI {}
+        SETN -
+        RESETN {
+          if {$high eq "NULL"} {
+            set tie_high [lindex $insts 1]
+            set high [odb::dbNet_create $block [$tie_high getName]_$high_pin]
+            [$tie_high findITerm $high_pin] connect $high
+          }
+          $iterm connect $high
+        }
         default { $iterm connect $low }
       }
     }

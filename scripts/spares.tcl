@@ -159,8 +159,9 @@ report_item [expr {![llength $missing]}] "register kinds" \
   "[join [lsort [dict keys $design_registers]] {, }] in the design[expr {[llength $missing] ? \
   ", no spare of [join $missing {, }]" : ", each with spares"}]"
 
-# unused: fixed, every input on a tie cell of its own cluster, the clock on a leaf of its clock, no
-# output read but a scan register's by the chain; a synchronizer kind is on no chain
+# unused: fixed, every input on a tie cell of its own cluster (an asynchronous set or clear on the
+# tie-high cell, any other on the tie-low cell), the clock on a leaf of its clock, no output read but a
+# scan register's by the chain; a synchronizer kind is on no chain
 proc shares_leaf {net} {
   foreach term [$net getITerms] {
     if {[[$term getMTerm] getName] eq "CLK" && ![string match spare_* [[$term getInst] getName]]} {
@@ -195,6 +196,8 @@ dict for {cluster insts} $spares {
           }
           SE { set good [expr {$net ne "NULL" && [clock_source $iterm] eq "scan_en"}] }
           SI { set good [expr {$source ne "" && $source ne $name}] }
+          SETN -
+          RESETN { set good [regexp "^spare_${cluster}_TIEHI" $source] }
           default { set good [regexp "^spare_${cluster}_TIELO" $source] }
         }
         if {!$good} {
@@ -207,7 +210,7 @@ dict for {cluster insts} $spares {
         set term
       }]}]
       set ports [expr {$net eq "NULL" ? 0 : [llength [$net getBTerms]]}]
-      if {[string match TIELO* [[$inst getMaster] getName]]} {
+      if {[string match TIE* [[$inst getMaster] getName]]} {
         set read [lmap term $loads {
           if {[regexp "^spare_${cluster}_" [[$term getInst] getName]]} continue
           set term
@@ -235,7 +238,7 @@ if {[llength $faults] > 5} {
   append shown "; and [expr {[llength $faults] - 5}] more"
 }
 report_item [expr {![llength $faults]}] unused \
-  [expr {[llength $faults] ? $shown : "every spare fixed, tied low in its cluster, clocked on a leaf and unread"}]
+  [expr {[llength $faults] ? $shown : "every spare fixed, tied in its cluster, clocked on a leaf and unread"}]
 set leaves [lsort [dict keys $own_leaves]]
 report_item info leaves \
   "[llength $leaves] clock leaves drive spare registers only[expr {[llength $leaves] ? ": [join $leaves {, }]" : ""}]"
