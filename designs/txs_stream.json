@@ -41,7 +41,7 @@
     {
       "port": "ring_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
