@@ -8,8 +8,8 @@ severity, the fix in the plan or the reason for none, and the test or run that c
 specification (Verification). A run marked planned does not yet check the finding. Rows E1 to E3 give the ECO
 revision's own cases, written with its scripts, and the checks that cover them. Findings F12 to F14 come from a review
 of the status snapshot's fix for release 1.1, in which the handshake was worked through cycle by cycle, in both
-directions, with each reset alone and both together, before the fix was built. Findings T1 and T2 come from the review of the
-release 1.2 plan. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
+directions, with each reset alone and both together, before the fix was built. Findings T1 to T5 come from the review of the
+release 1.2 plan, and G1 to G3 from the first ``make signoff`` of release 1.2, whose checks failed on them. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
 it was routed. Power-up with the core released first, the ring first and both together, each reset alone in
 mid-traffic and in each cycle of the configuration handshake, and both resets later were worked through edge by edge
 from a random start state, at the minimum reset lengths and any clock phase. None of those cases gave a wrong or a lost
@@ -408,7 +408,8 @@ take, and a simulation of the crossing with the top's reset registers gave none 
      - None needed in the RTL, since the clear must act without a ring edge for T1 and ``core_take`` is already a
        register of its own. The reason of the hold bank's crossing entries names ``core_take`` as the one stage that
        samples the clear, and the run record gives the settle time from the routed partition and top at SS.
-     - timing report of ``core_take`` to ``core_config`` on the routed partition and top at SS (planned)
+     - ``make settle-time`` in ``make signoff``: setup slack from each crossing's ``core_take`` to its bank's load
+       enables on the routed partition and top at SS (709.0 and 668.3 ps on release 1.1)
    * - E1
      - The ECO revision must meet its tighter budgets without a pipeline stage, since it must stay equivalent to the
        frozen RTL, and an added egress stage would also take grant to egress past its bound of 9 cycles.
@@ -449,3 +450,29 @@ take, and a simulation of the crossing with the top's reset registers gave none 
        place from the stage that creates them.
      - ``make spares-txs_top`` and ``make spares-txs_top_eco``, which compares every spare of the revision with the
        base's; not yet run on a revision (``runs/spare_cells.rst``)
+   * - T5
+     - CI already takes 1,042 s of its 20 minutes, and a two-clock proof with a 16 ring cycle bound is deep.
+     - minor
+     - CI runs the short form of the power-up sweep and the parts of the crossing proof that end within minutes
+       (``make formal-ci``). The rest of the proof runs in ``make formal``, which ``make signoff`` runs.
+     - CI time in the README, from a clean clone with an empty HOME
+   * - G1
+     - The scan reorder removes the repair buffers that the new chain order leaves without loads, and every spare
+       buffer has no load by design. The partition's 42 spare ``BUFx2`` cells were gone after the clock tree stage.
+     - serious
+     - The removal skips spare cells.
+     - spares check in ``make signoff``, which failed on the first release 1.2 run (``0 (42 planned)``)
+   * - G2
+     - Release 1.2 adds ``DFFASRHQNx1`` registers for the ring reset's asynchronous assertion, and the spare plan had
+       no spare of that kind, so a metal fix of an asynchronously cleared ring register would have no register to use.
+     - serious
+     - Two spare ``DFFASRHQNx1`` on ``ring_clk`` in each ring node cluster of both levels, set and clear on the
+       cluster's tie-high cell (specification, Spare cells).
+     - spares check (``register kinds``), which failed on the first release 1.2 run; its set and clear rule fails on
+       a database with one spare's set tied low
+   * - G3
+     - The partition's design description still called ``ring_rst_n`` synchronous, while release 1.2 resets its
+       registers only asynchronously.
+     - minor
+     - The description gives ``ring_rst_n`` as asynchronous.
+     - sign-off command, check ``rtl``, which failed on the first release 1.2 run

@@ -1,4 +1,4 @@
-Port delay reference of the partition, release 1.0 to 1.1
+Port delay reference of the partition, release 1.0 to 1.2
 =========================================================
 
 The constraints count every port delay from the clock arrival of one register, which the sign-off command's helper
@@ -192,43 +192,80 @@ in release 1.1, so the chip's budgets are to be compared on the timing models an
 Release 1.2
 -----------
 
-**The figures of release 1.2 go here.** Release 1.2 rebuilds the partition from ``rtl/``, so its pick and spread are
-measured again on that build and compared with release 1.1 by:
+Release 1.2 rebuilds the partition from ``rtl/`` with spare cells, the ring reset's asynchronous assertion and a new
+clock tree, so its pick was measured again on the partition of the release run (``make signoff
+SIGNOFF_FLAGS=--record`` at commit bf7b2b5, ``runs/make_signoff.rst``) against release 1.1:
 
 ::
 
    make port-reference PORT_REFERENCE_DIR=<release 1.1 build>/txs_stream_fix PORT_REFERENCE_COMMIT=373f762 \
      PORT_REFERENCE_LABEL=1.1
-   make port-reference PORT_REFERENCE_LABEL=1.2 PORT_REFERENCE_BEFORE=1.1
+   make port-reference PORT_REFERENCE_DIR=<release 1.2 build>/txs_stream PORT_REFERENCE_LABEL=1.2 \
+     PORT_REFERENCE_BEFORE=1.1
 
-The second command reads ``build/txs_stream`` and ``constraints/`` of the checkout. Its lines at SS and FF in mode
-``func`` give the table's rows, and the ``reference`` lines of the sign-off run's timing sessions
-(``build/signoff/txs_stream/timing/func/SS/sta.tsv``, and ``FF``) should name the same registers.
+The script's lines for the core clock at SS in mode ``func``::
+
+   INFO  1.2   SS func  core_clk reference u_append.offset[2]_reg/CLK at 263.54 ps, mean 263.54 ps over 7496 registers (-0.00 ps)
+   INFO  1.2   SS func  core_clk port delays count from 283.75 ps late (-max) and 243.33 ps early (-min)
+   INFO  1.2   SS func  core_clk 64 registers within 0.10 ps of the mean: late 282.13 to 288.40 ps (spare_2_SDFHx1_core_1/CLK to u_staging.g_word[12].word[141]_reg/CLK), early 238.55 to 244.79 ps
+   INFO  1.2   SS func  core_clk mean +0.9744 ps against the earlier build (262.57 ps): +0.9654 ps from 7437 registers whose arrival moved by 0.01 ps or more (at most +24.63 ps), +0.0090 ps from 52 added and 0 removed
+   INFO  1.2   SS func  core_clk earlier reference u_staging.g_word[4].word[34]_reg/CLK at 262.57 ps (267.34 ps now); the port delays' start moved -3.50 ps late, +5.45 ps early
+
+Every pick is the one in the sign-off command's timing sessions of that run (``reference core_clk
+u_append.offset[2]_reg/CLK 0.263539`` at SS and ``u_compact.middle_shift[0][30]_reg/CLK 0.159189`` at FF, in both
+modes; ``u_stream_regs.rate[16]_reg`` and ``u_stream_regs.rate_high_staged[6]_reg`` for ``ring_clk``).
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - clock, corner
      - register
      - midway (mean)
      - late
      - early
      - late spread within 0.1 ps
-     - mean move against 1.1
-   * - SS
-     - not yet run
-     -
-     -
-     -
-     -
-     -
-   * - FF
-     - not yet run
-     -
-     -
-     -
-     -
-     -
+     - start moved against 1.1
+   * - ``core_clk``, SS
+     - ``u_append.offset[2]_reg``
+     - 263.54 ps (263.54)
+     - 283.75 ps
+     - 243.33 ps
+     - 282.13 to 288.40 ps (64)
+     - -3.50 ps late, +5.45 ps early
+   * - ``core_clk``, FF
+     - ``u_compact.middle_shift[0][30]_reg``
+     - 159.19 ps (159.19)
+     - 170.92 ps
+     - 147.46 ps
+     - 170.36 to 172.86 ps (170)
+     - -0.99 ps late, +2.78 ps early
+   * - ``ring_clk``, SS
+     - ``u_stream_regs.rate[16]_reg``
+     - 131.76 ps (131.76)
+     - 143.30 ps
+     - 120.22 ps
+     - 143.13 to 143.39 ps (10)
+     - +9.98 ps late, +7.49 ps early
+   * - ``ring_clk``, FF
+     - ``u_stream_regs.rate_high_staged[6]_reg``
+     - 81.74 ps (81.70)
+     - 88.45 ps
+     - 75.04 ps
+     - 88.33 to 88.48 ps (4)
+     - +9.81 ps late, +7.68 ps early
+
+The mean of ``core_clk`` rose by 0.97 ps at SS and 0.90 ps at FF. Nearly all of it came from the rebuilt tree, whose
+arrivals moved by up to 24.6 ps at 7,437 registers, and 0.01 ps from the 52 spare registers of ``core_clk``, which
+the mean counts like any register (one of them, ``spare_2_SDFHx1_core_1``, is among the 64 registers within 0.1 ps
+of it). The pick moved from ``u_staging.g_word[4].word[34]_reg`` to ``u_append.offset[2]_reg``, and the late start of the port delays fell
+by 3.50 ps at SS: every input group of the partition gains that much setup and every output group loses it, with
+nothing at the pins changed. At FF the early start rose by 2.78 ps, which moves hold of the inputs and outputs by
+that much in opposite directions. The late spread around the mean is 6.3 ps at SS and 2.5 ps at FF, about what it was
+in release 1.1, so the bookkeeping move stays within those spans in later releases too.
+
+``ring_clk`` moved more: its 30 spare registers (ten each of ``SDFHx1``, ``DFFHQNx1`` and ``DFFASRHQNx1``) raise its
+mean by 1.1 ps, since they arrive later than most (the latest ``ring_clk`` register at SS is the spare
+``spare_13_DFFHQNx1_ring_0``, at 152.4 ps in the clock tree script), and the rebuilt tree by 6.0 ps. The ring's budgets are 6,000 ps, so the 10 ps move is bookkeeping there as well.
 
 Not checked
 -----------
