@@ -46,6 +46,33 @@ module clock_enable_adff (CLK, ARST, D, Q);
   );
 endmodule
 
+(* techmap_celltype = "$aldff" *)
+module clock_enable_aldff (CLK, ALOAD, AD, D, Q);
+  parameter WIDTH = 1;
+  parameter CLK_POLARITY = 1'b1;
+  parameter ALOAD_POLARITY = 1'b1;
+
+  input CLK;
+  input ALOAD;
+  input [WIDTH-1:0] AD;
+  input [WIDTH-1:0] D;
+  output [WIDTH-1:0] Q;
+
+  \$aldffe #(
+    .WIDTH          (WIDTH),
+    .CLK_POLARITY   (1'b1),
+    .EN_POLARITY    (CLK_POLARITY),
+    .ALOAD_POLARITY (ALOAD_POLARITY)
+  ) _TECHMAP_REPLACE_ (
+    .CLK   (CLK),
+    .EN    (CLK),
+    .ALOAD (ALOAD),
+    .AD    (AD),
+    .D     (D),
+    .Q     (Q)
+  );
+endmodule
+
 // first stage of a synchronizer between the clocks: an input that changed in the step before the edge is taken new or
 // old, as a metastable stage resolves either way
 (* techmap_celltype = "$__txs_sync_stages" *)
