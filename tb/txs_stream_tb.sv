@@ -1550,6 +1550,42 @@ module txs_stream_tb;
              reads_checked, held_reads);
   endtask
 
+  // a core reset of the minimum length in each core cycle of the handshakes after a ring reset, before CONTROL is
+  // written. A short core reset can fall between two ring edges, and CONTROL must still reach the core in time.
+  task automatic core_reset_after_ring_reset(input int core_steps);
+    int id;
+    logic [15:0] data;
+    bit dropped;
+    longint start;
+    longint slowest;
+    int timeout;
+    slowest = 0;
+    timeout = int'(16 * ring_period_ns / core_period_ns) + 160;
+    set_source(SOURCE_ALWAYS, STUFF_NONE);
+    for (int step = 0; step < core_steps; step++) begin
+      @(negedge core_clk);
+      ring_pin_pulse(between_core_edges(), 8);
+      wait (ring_active);
+      @(negedge core_clk);
+      core_pin_pulse(step * core_period_ns + between_core_edges(), 8);
+      #(1);
+      wait (core_active);
+      write_rate(RATE_FULL);
+      ring_issue(ring_header(1'b1, own_node(), REG_CONTROL), 16'h0001, id);
+      ring_collect(id, data, dropped);
+      set_pacing(RATE_FULL, 0, 128);
+      @(negedge core_clk);
+      start = core_now;
+      wait_requests(total_requests + 1, timeout, $sformatf("CONTROL written after a ring reset and a core reset %0d core cycles after it", step));
+      if (core_now - start > slowest) begin
+        slowest = core_now - start;
+      end
+    end
+    $display("core resets after a ring reset: %0d steps, first request at most %0d core cycles after the CONTROL write, %0d allowed",
+             core_steps, slowest, timeout);
+    quiesce(3000);
+  endtask
+
   // runs
   task automatic run_workload();
     longint beats;
@@ -2209,6 +2245,7 @@ module txs_stream_tb;
     longint first;
     longint cycles;
     int sweep;
+    int after_ring_steps;
     logic [15:0] settled[4];
     power_up();
     configure(1'b1, RATE_HALF, 0, 128, 4);
@@ -2339,6 +2376,11 @@ module txs_stream_tb;
     configure(1'b1, RATE_FULL, 0, 128, 5);
     expect_taken(5, 1'b0, "configured for the stepped ring resets");
     ring_reset_steps(5);
+
+    // core resets after a ring reset, each core cycle of the first six ring cycles
+    after_ring_steps = 60;
+    void'($value$plusargs("after_ring_steps=%d", after_ring_steps));
+    core_reset_after_ring_reset(after_ring_steps);
   endtask
 
   // after overlapping resets the stream is disabled, unless the core left reset before the ring logic entered it
