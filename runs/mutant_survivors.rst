@@ -263,3 +263,40 @@ mutant. A scratch copy of the same tasks on the top's node of release 1.1, not k
      - 19 of 20
      - 3 (11, 23, 100), by the proofs above
      - 1 (21)
+
+Release 1.2
+-----------
+
+The partition's mutants check on release 1.2 (commit e075e55, ``signoff run signoff/txs_stream.toml --only
+design,bench,mutants``, in ``build/m98/signoff_before``) left four survivors: 12 (the one-stage synchronizer of the
+acknowledge, 11 before), 24 and 100 (the reset mutants proved unreachable above) and a new one in the control draw::
+
+   98,control,survived,,"rtl/common/txs_config_crossing.sv:111: '!ring_acknowledge' inverted, in the logic of u_stream_regs.u_config_crossing.hold_valid"
+
+The valid bit then loads while request and acknowledge are both high at the ring. The crossing proof on the mutant
+holds for status and for the configuration that the core takes, but the configuration bound fails. The handshake can
+fall into a pattern in which request and acknowledge differ at every ring edge, and the mutant's valid bit then never
+loads after a ring reset, so a write of register 0x00 never reaches the core (``runs/config_crossing_proof.rst``,
+Mutant 98 of the partition). A core reset of 8 core cycles at the right place in the first handshakes after a ring
+reset starts that pattern. The partition bench's ``reset_ring`` run now steps such a core reset through 60 core cycles
+after a ring reset and requires the first request within 16 ring cycles and 160 core cycles of the ``CONTROL`` write.
+It passes on the RTL and fails on the mutant at 9 of the 60 steps, and the mutants check with that bench (commit
+39894d0, ``build/m98/signoff_stream``) catches the mutant in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``txs_stream`` mutants check
+     - all modules
+     - control logic
+     - survivors
+   * - commit e075e55
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%), 1 more proved equivalent
+     - 12, 24, 98, 100
+   * - commit 39894d0, with the new bench case
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%), 1 more proved equivalent
+     - 12, 24, 100
+
+Survivor 12 stays open for the reason given for 11 above. The top was not run again.

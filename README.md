@@ -193,7 +193,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     make signoff SIGNOFF_FLAGS=--record      # the same, writing the sign-off figures to runs/signoff.csv (the reference run)
     signoff run signoff/txs_top.toml --release --out build/release/txs_top   # a release run, after the reference run
     make formal                              # proofs on the units of the surviving mutants and of the configuration crossing
-    make formal-ci                           # the crossing's proofs alone, also run by make ci (74 s in runs/config_crossing_proof.rst)
+    make formal-ci                           # the crossing's proofs alone, also run by make ci (51 s in runs/config_crossing_proof.rst)
     make sweep                               # power-up, then a second core reset, ring reset or both at each offset 0 to 24 into the first handshake, both levels on RTL
     make sweep-short                         # the same at the offsets that CI runs, among them every offset at which an earlier release failed
     make view-correlation                    # the partition's views against flat timing, per port group
