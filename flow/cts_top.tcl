@@ -262,12 +262,16 @@ foreach net [$block getNets] {
 source flow/reset_distribution.tcl
 
 # synthesis gives each tie value one cell, whose net to the partitions' tied stream_id pins read up to
-# 238 ps at SS, and repair leaves tie nets alone; every tied load gets a tie cell of its own beside it
+# 238 ps at SS, and repair leaves tie nets alone; every tied load gets a tie cell of its own beside it.
+# The spares' tie cells are held, or each spare input would get a clone of its cluster's tie cell.
+set spare_ties [get_cells -quiet {spare_*_TIELO* spare_*_TIEHI*}]
+set_dont_touch $spare_ties
 foreach tie [list $::env(TIE_HIGH) $::env(TIE_LOW)] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 1 $library/$cell/$port
 }
+unset_dont_touch $spare_ties
 global_connect
 set_dont_touch [get_cells scan_feed_*]
 if {$hops} {

@@ -132,7 +132,7 @@ foreach pin_name {core_rst_n ring_rst_n} {
       set point [path_point $far_path $distance]
       set repeater [place_reset_cell $reset_master reset_${pin_name}_${side}_$reset_repeaters $point]
       [$repeater findITerm A] connect $net
-      set net [odb::dbNet_create $reset_block reset_${pin_name}_${side}_$reset_repeaters]
+      set net [odb::dbNet_create $reset_block reset_${pin_name}_${side}_${reset_repeaters}_out]
       [$repeater findITerm Y] connect $net
       lappend chain_nets [list $distance $net]
       incr reset_repeaters
