@@ -137,29 +137,51 @@ foreach section [read_pin_order $::env(ECO_PINS)] {
 }
 utl::report "Moved [llength $moved_ports] pins to the ECO pin order"
 
-# each moved pin's port buffer follows it to the core row or column beside the pin
+# the buffers between a port and its port buffer, the port buffer last: hold repair can put a buffer
+# between the pin and the port buffer
+proc port_chain {bterm} {
+  set chain {}
+  set net [$bterm getNet]
+  while {[llength $chain] < 4} {
+    set cells [lsort -unique [lmap term [$net getITerms] {$term getInst}]]
+    set cell [lindex $cells 0]
+    if {[llength $cells] != 1 || ![string match BUF* [[$cell getMaster] getName]]} {
+      return {}
+    }
+    lappend chain $cell
+    if {[[$cell getMaster] getName] eq $::env(PORT_BUFFER)} {
+      return $chain
+    }
+    set input [[$cell findITerm A] getNet]
+    set net [expr {$input eq $net ? [[$cell findITerm Y] getNet] : $input}]
+  }
+  return {}
+}
+
+# each moved pin's port buffer, and any buffer ahead of it, follows it to the core row or column
+# beside the pin
 set port_buffers {}
 foreach item $moved_ports {
   lassign $item bterm side
-  set net [$bterm getNet]
-  set cells [lsort -unique [lmap term [$net getITerms] {$term getInst}]]
-  set buffer [lindex $cells 0]
-  if {[llength $cells] != 1 || [[$buffer getMaster] getName] ne $::env(PORT_BUFFER)} {
-    utl::error FLW 704 "Port [$bterm getName] has no single $::env(PORT_BUFFER) as its port buffer."
+  set chain [port_chain $bterm]
+  if {![llength $chain]} {
+    utl::error FLW 704 "Port [$bterm getName] reaches no single $::env(PORT_BUFFER) through buffers alone."
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set width [[$buffer getMaster] getWidth]
-  set height [[$buffer getMaster] getHeight]
-  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
-  switch $side {
-    west  { set x [$core xMin] }
-    east  { set x [expr {[$core xMax] - $width}] }
-    south { set y [$core yMin] }
-    north { set y [expr {[$core yMax] - $height}] }
+  foreach buffer $chain {
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+    switch $side {
+      west  { set x [$core xMin] }
+      east  { set x [expr {[$core xMax] - $width}] }
+      south { set y [$core yMin] }
+      north { set y [expr {[$core yMax] - $height}] }
+    }
+    $buffer setLocation $x $y
+    dict set port_buffers [$buffer getName] $buffer
   }
-  $buffer setLocation $x $y
-  dict set port_buffers [$buffer getName] $buffer
 }
 
 # only the port buffers, and later the new and resized cells, are legalized; every other cell
