@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/pin_order.tcl
 source flow/eco_route.tcl
+source flow/hold.tcl
 
 # the signed-off base database with its sign-off extraction
 open_corners $::env(ECO_BASE) 1 $::env(ECO_SDC)
@@ -143,7 +144,10 @@ proc port_chain {bterm} {
   set chain {}
   set net [$bterm getNet]
   while {[llength $chain] < 4} {
-    set cells [lsort -unique [lmap term [$net getITerms] {$term getInst}]]
+    set cells [lsort -unique [lmap term [$net getITerms] {
+      if {[$term getInst] in $chain} continue
+      $term getInst
+    }]]
     set cell [lindex $cells 0]
     if {[llength $cells] != 1 || ![string match BUF* [[$cell getMaster] getName]]} {
       return {}
@@ -225,7 +229,7 @@ report_port_groups "Port slack with the pins and port buffers moved"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+repair_hold $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 
 # new and resized cells legalized

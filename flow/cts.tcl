@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/clock_tree.tcl
+source flow/hold.tcl
 open_corners $::env(BUILD_DIR)/place.odb 0
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
@@ -153,7 +154,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/clock_tree.tcl
+source flow/hold.tcl
 open_corners $::env(BUILD_DIR)/place.odb 0
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
@@ -589,7 +590,7 @@ unset_dont_touch [get_cells -quiet {scan_feed_* partition_hop_*}]
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
 set_dont_touch [get_cells scan_feed_*]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/eco_route.tcl
+source flow/hold.tcl
 open_corners $::env(BUILD_DIR)/route.odb
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports scan_en]
@@ -171,7 +172,7 @@ if {$::env(PARTITION) ne ""} {
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 detailed_placement
 
 route_changes $block $pins_before $places_before
@@ -204,7 +205,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0 || $clock_misses > 0 || 
   if {$clock_misses > 0} {
     utl::report "Clock repeaters added for slew on the routed wires: [repair_clock_slew clock_* 57.0]"
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_hold $::env(ECO_HOLD_MARGIN)
   detailed_placement
   route_changes $block $pins_before $places_before
   unlock $block $routed

@@ -31,7 +31,7 @@ $(eco_revision_OUTPUTS): private BUILD_DIR = $(ECO_DIR)
 # and extraction (file dates are not looked at). The key is worked out only for a goal that needs it,
 # since it reads the base's database.
 eco_revision_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS PORT_BUFFER PIN_LAYER_SIDES \
-  PIN_LAYER_ENDS FILL_CELLS DONT_USE
+  PIN_LAYER_ENDS FILL_CELLS DONT_USE HOLD_CELLS
 eco_revision_ITEMS = script:eco/txs_top_eco.tcl script:flow/gds.py input:$(ECO_CONSTRAINTS)/txs_top.func_eco.sdc \
   $(call quote,set:ECO_PINS=flow/pins/txs_top_eco.pins) \
   $(foreach name,$(eco_revision_SETTINGS),$(call quote,set:$(name)=$($(name)))) \

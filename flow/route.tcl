@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/hold.tcl
 open_corners $::env(BUILD_DIR)/cts.odb
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports scan_en]
@@ -30,7 +31,7 @@ global_route -start_incremental
 unset_dont_touch [get_cells -quiet scan_feed_*]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/global_route_repair_congestion.rpt
 estimate_parasitics -global_routing

@@ -52,13 +52,13 @@ export PLACE_DENSITY = 0.60
 # spare cells, in clusters at most SPARE_RADIUS um from every point of the rows, the ring node's
 # nearest clusters with its register kinds too; the spares check holds the final database to
 # SPARE_CLUSTERS and SPARE_REACH
-export SPARE_RADIUS = 32
+export SPARE_RADIUS = 31
 export SPARE_CELLS = INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R \
   OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
 export SPARE_REGISTERS = core_clk:SDFHx1_ASAP7_75t_L
 export SPARE_RING_REGISTERS = ring_clk:SDFHx1_ASAP7_75t_L:2 ring_clk:DFFHQNx1_ASAP7_75t_L:2 \
   ring_clk:DFFASRHQNx1_ASAP7_75t_L:2 core_clk:DFFHQNx1_ASAP7_75t_L:2
-export SPARE_CLUSTERS = 48
+export SPARE_CLUSTERS = 51
 export SPARE_REACH = 35
 
 # clock tree
