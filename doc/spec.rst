@@ -668,7 +668,7 @@ The trunk runs from a root buffer at the clock pin north along the west band and
 centre, a buffer level with the partitions' clock pins and midway between the two pair channels, about 284 um in all
 with a repeater every 75 um. The centre drives a tap in each pair channel, by one vertical wire on M7 over streams 1
 and 2 (about 78 um each way), and each tap drives the two clock pins that face it. The centre also drives the tops of
-the top's own trees, which stand beside it. Every register of the hierarchy therefore parts from every other at the
+the top's own trees, which stand beside it or one feed segment out from it. Every register of the hierarchy therefore parts from every other at the
 centre or below it, an H of equal branches for the partitions. Clock nets may use M4 to M7, and the global router
 may take M7 over the partitions, which is the only way for the H's branches. Nets between clock buffers are routed at
 double spacing. The kit allows no double width on M6 and M7 (the next legal width is five times the least).
@@ -678,17 +678,17 @@ Skew margin
 
 The constraints derate every clock path by 5% each way, and the early analysis also takes the smaller pin
 capacitances, so the skew between two registers grows with the part of their clock paths that they do not share. Two
-partitions share nothing below the centre. For the partition alone, on its routed netlist with a 20 ps clock
-transition at its pin, the latest register's late arrival less the earliest register's early arrival is 78.2 ps at
-SS and 51.6 ps at FF. That is the skew between two partitions whose pins see the same clock, and the branches of the H
-come on top of it, by the derates each way less what the early analysis loses to the smaller pin capacitances. The
-85 ps budget leaves 6.8 ps at SS for the H. At the tree stage its branches, about 49 ps from the centre to the pins
-through the taps, took 2.4 ps of it.
+partitions share nothing below the centre. For the partition of release 1.2 alone, on its routed netlist with a 20 ps
+clock transition at its pin, the latest register's late arrival less the earliest register's early arrival is 81.9 ps
+at SS and 52.2 ps at FF (78.2 ps at SS on the partition of the first trunk trials). That is the skew between two
+partitions whose pins see the same clock, and the branches of the H come on top of it, by the derates each way less
+what the early analysis loses to the smaller pin capacitances. The 85 ps budget leaves 3.1 ps at SS for the H. At the
+tree stage its branches, about 51 ps from the centre to the pins through the taps, took 2.7 ps of it.
 
 A register of the top's own trees parts from the partitions at the centre. Its late arrival must stay within 85 ps
 of the partitions' earliest early arrival, and its early arrival within 85 ps of their latest late arrival. Measured
 from the centre, the top's trees must therefore reach their registers inside the window that the partitions' own
-registers span, about 31 ps wide at SS. The trees are aligned to the partitions' mean as the views give it, plus an
+registers span, about 40 ps wide at SS. The trees are aligned to the partitions' mean as the views give it, plus an
 offset of 9 ps, because the views are written at a 10 ps clock transition and read the partition's insertion about
 10 ps under flat timing at the tree stage (24 ps when the centre drove the pins directly, with some 90 ps of slew).
 
@@ -729,11 +729,17 @@ The DP pin registers (584, four streams of 146) stand in the west band beside th
 pin registers in the south band. Fed from the trunk directly they would need about 400 ps of balancing buffers, which
 drift most between corners. The top's registers are therefore grouped in trees of the west band, the south band and
 the strip, each built from the stages and buffer types of a partition's own tree, so that their arrival follows the
-partitions' leaves across corners (design review P8). Each tree's top stands beside the centre and reaches its upper
-branches over long wires with repeaters. The strip's tree has three branch levels above its leaves. With four, on the
-placed top of release 1.1, it came 43 to 45 ps after the partitions and could not be aligned, since only the top's
-trees can be delayed. The egress and credit registers in the north-east of the strip hang on leaves of the strip's
-tree.
+partitions' leaves across corners (design review P8). The trees of the west and south bands have their top beside the
+centre. The egress and credit registers, which the floorplan spreads over a grid of about 57 by 95 um in the
+north-east of the strip, have a tree of their own, since at that density their branches of the strip's tree came 20 to
+30 ps after the rest of it. The strip's tree and the egress tree each reach their upper branches through a
+distribution: the tree's top stands one segment out from the centre on a feed to a hub among the branches, in segments
+of at most 90 um, and below the hub a buffer drives each half of the branches, then each quarter, until a buffer
+drives at most four. Every upper branch thus sees the same number of buffers over wires of about the same length.
+The strip's registers west of the bulk SRAMs and those between them are clustered apart, so that no leaf or lower
+branch crosses an SRAM. The strip's tree has three branch levels above its leaves. With four, on the placed top of
+release 1.1, it came 43 to 45 ps after the partitions and could not be aligned, since only the top's trees can be
+delayed.
 
 The sign-off command reads the clock skew of each level's own registers only. The skew through the hierarchy,
 partition registers included, is read by the project's clock tree script on the netlists of both levels, with the

@@ -305,6 +305,55 @@ proc clear_of_macros {x y} {
   list $x $y
 }
 
+# loads are split as by the tree script, except that a part with a full group of loads on each side
+# of a macro, level with it, is first parted at the macro: the strip's registers west of the bulk
+# SRAMs and those between them shared branches across an SRAM (wires of up to 43 um, every buffer at
+# its largest), and read up to 30 ps after the rest of the strip
+set macro_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc split_loads {loads limit span} {
+  set points [lmap load $loads {concat [list $load] [load_location $load]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  set south [tcl::mathfunc::min {*}$ys]
+  set north [tcl::mathfunc::max {*}$ys]
+  if {[llength $loads] <= $limit && $east - $west + $north - $south <= [ord::microns_to_dbu $span]} {
+    return [list $loads]
+  }
+  foreach box $::macro_boxes {
+    lassign $box macro_west macro_south macro_east macro_north
+    if {$macro_west <= $west || $macro_east >= $east || $macro_north <= $south || $macro_south >= $north} continue
+    set parts {west {} east {} beyond {}}
+    foreach point $points {
+      lassign $point load x y
+      if {$y < $macro_south || $y > $macro_north} {
+        dict lappend parts beyond $load
+      } elseif {2 * $x < $macro_west + $macro_east} {
+        dict lappend parts west $load
+      } else {
+        dict lappend parts east $load
+      }
+    }
+    if {[llength [dict get $parts west]] < $limit || [llength [dict get $parts east]] < $limit} continue
+    set result {}
+    dict for {side part} $parts {
+      if {[llength $part]} {
+        lappend result {*}[split_loads $part $limit $span]
+      }
+    }
+    return $result
+  }
+  set sorted [lmap point [lsort -integer -index [expr {$east - $west >= $north - $south ? 1 : 2}] $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_loads [lrange $sorted $half end] $limit $span]
+}
+
 set column [list [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] xMin}]] \
   [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]] \
   [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] xMax}]] \
@@ -384,11 +433,29 @@ utl::report [format "Core clock trunk: %d repeaters, centre at %.1f %.1f um" $re
 # and the strip, the few in the channels and the north band with the nearer of the west band and
 # the strip; each SRAM clock pin has a driver of its own, in parallel with its tree's leaves
 set sram_driver [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
-set groups {west {} south {} strip {}}
-set extras {west {} south {} strip {}}
+set groups {west {} south {} strip {} egress {}}
+set extras {west {} south {} strip {} egress {}}
+
+# the egress and credit registers stand in a grid that the floorplan spreads over the strip's
+# north-east corner for the ECO's pins; at that density their branches of the strip's tree read 20 to
+# 30 ps after the rest with every buffer at its largest, so the registers in the grid's box get a tree
+# of their own, which the alignment below can delay apart from the strip
+set egress_registers [get_cells -of_objects [concat [get_fanin -to [get_ports egress_*] -startpoints_only -flat] \
+  [get_fanout -from [get_ports credit_return] -endpoints_only -flat]]]
+set egress_boxes [lmap cell $egress_registers {[sta::sta_to_db_inst $cell] getBBox}]
+set egress_box [list [tcl::mathfunc::min {*}[lmap box $egress_boxes {$box xMin}]] \
+  [tcl::mathfunc::min {*}[lmap box $egress_boxes {$box yMin}]] \
+  [tcl::mathfunc::max {*}[lmap box $egress_boxes {$box xMax}]] \
+  [tcl::mathfunc::max {*}[lmap box $egress_boxes {$box yMax}]]]
+utl::report [format "Egress grid: %d registers in %.1f %.1f %.1f %.1f um" [llength $egress_registers] \
+  {*}[lmap value $egress_box {ord::dbu_to_microns $value}]]
+
 proc region {x y} {
-  global column_west column_south column_east
-  if {$x < $column_west} {
+  global column_west column_south column_east egress_box
+  lassign $egress_box egress_west egress_south egress_east egress_north
+  if {$x >= $egress_west && $x <= $egress_east && $y >= $egress_south && $y <= $egress_north} {
+    return egress
+  } elseif {$x < $column_west} {
     return west
   } elseif {$x > $column_east} {
     return strip
@@ -416,15 +483,97 @@ foreach load [[[$roots(core_clk) findITerm Y] getNet] getITerms] {
   }
 }
 
-# each tree's top stands beside the centre and drives its upper branches over long wires, which get
-# repeaters with the other long clock nets below; a top of its own in the strip, behind a feed from
-# the centre, took two more stages and left the strip 43 ps after the partitions
+# loads in two halves of equal count along the longer side of their box
+proc halves {loads} {
+  set points [lmap load $loads {concat [list $load] [load_location $load]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+# a buffer for each half of the loads, split again below it until depth reaches splits; returns the
+# inputs of the buffers of this level
+proc distribute_part {name loads depth splits master} {
+  if {$depth > $splits} {
+    return $loads
+  }
+  set inputs {}
+  foreach half [halves $loads] {
+    set below [distribute_part $name $half [expr {$depth + 1}] $splits $master]
+    set xs [lmap load $below {lindex [load_location $load] 0}]
+    set ys [lmap load $below {lindex [load_location $load] 1}]
+    set buffer [add_clock_buffer $master ${name}_split${depth}_[incr ::split_buffers] \
+      [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+    foreach load $below {
+      $load connect [[$buffer findITerm Y] getNet]
+    }
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+
+# a distribution between a tree's top and its upper branches: a feed from the top to a hub among
+# the branches, with a repeater at least every spacing um, and below the hub a buffer
+# for each half of the branches, for each quarter and so on until a part holds at most four. Every
+# part is split as often, so that every branch is reached through the same number of buffers over
+# wires of about the same length. Repeaters added where a load was far from its driver reached the
+# strip's farthest branch through five repeaters and its nearest through three.
+proc distribute_branches {name spacing} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+  set top [$block findInst ${name}_top]
+  set net [[$top findITerm Y] getNet]
+  set loads [lmap term [$net getITerms] {
+    if {[$term getInst] eq $top} continue
+    set term
+  }]
+  foreach load $loads {
+    $load disconnect
+  }
+  set splits [expr {max(0, int(ceil(log([llength $loads] / 4.0) / log(2))))}]
+  set ::split_buffers 0
+  set inputs [distribute_part $name $loads 1 $splits $master]
+  set hub_x [expr {round([mean [lmap input $inputs {lindex [load_location $input] 0}]])}]
+  set hub_y [expr {round([mean [lmap input $inputs {lindex [load_location $input] 1}]])}]
+  set hub [add_clock_buffer $master ${name}_hub $hub_x $hub_y]
+  foreach input $inputs {
+    $input connect [[$hub findITerm Y] getNet]
+  }
+
+  # the feed runs from the centre along its row, then along the hub's column, in segments of at most
+  # spacing um; the top moves out to the end of the first, so that it is the feed's first repeater
+  lassign [load_location [$top findITerm Y]] start_x start_y
+  set path [list [list $start_x $start_y] [list $hub_x $start_y] [list $hub_x $hub_y]]
+  set length [expr {abs($hub_x - $start_x) + abs($hub_y - $start_y)}]
+  set segments [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $spacing])))}]
+  lassign [clear_of_macros {*}[path_point $path [expr {$length / $segments}]]] x y
+  $top setLocation [expr {$x - [[$top getMaster] getWidth] / 2}] $y
+  set source $net
+  for {set index 2} {$index < $segments} {incr index} {
+    set repeater [add_clock_buffer $master ${name}_feed_$index {*}[path_point $path [expr {$index * $length / $segments}]]]
+    [$repeater findITerm A] connect $source
+    set source [[$repeater findITerm Y] getNet]
+  }
+  [$hub findITerm A] connect $source
+  utl::report [format "Clock distribution %s: %d branches, top and %d repeaters to the hub at %.1f %.1f um, %d splits" \
+    $name [llength $loads] [expr {max(0, $segments - 2)}] [ord::dbu_to_microns $hub_x] [ord::dbu_to_microns $hub_y] $splits]
+}
+
+# each tree's top stands beside the centre; a top of its own in the strip, behind a feed from the
+# centre, took two more stages and left the strip 43 ps after the partitions
 set trees {}
 dict for {name loads} $groups {
   if {[llength $loads] == 0} continue
   set levels [expr {max(1, min($::env(CTS_CORE_LEVELS), round(log([llength $loads] / 16.0) / log(4))))}]
   build_tree clock_core_$name $center_net $loads $levels $center_x \
     [expr {$middle_y + [ord::microns_to_dbu 1.08] * ([llength $trees] + 1)}] [dict get $extras $name]
+  if {$name in $::env(CTS_DISTRIBUTED_TREES)} {
+    distribute_branches clock_core_$name $::env(CTS_FEED_SPACING)
+  }
   utl::report "Core clock tree $name: [llength $loads] registers, $levels branch levels"
   lappend trees clock_core_$name
 }

@@ -72,6 +72,11 @@ export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # channels' taps over about 78 um of M7 each and the tops of the top's trees
 export CTS_TRUNK_SPACING = 75
 export CTS_CENTER_BUFFER = BUFx24_ASAP7_75t_L
+# trees whose top reaches its upper branches through a feed to a hub and a split into halves,
+# quarters and so on, so that every branch sees as many buffers; the feed's segments stay within
+# CTS_REPEATER_DISTANCE, or the repeater pass splits them again
+export CTS_DISTRIBUTED_TREES = strip egress
+export CTS_FEED_SPACING = 90
 # the top's trees are aligned this far after the partitions' mean as the views give it: at the tree
 # stage, flat timing put the partitions' registers 10 ps later on average (the views are written at a
 # 10 ps clock transition); the repair ECO aligns again to the views' mean, and it has no partition
@@ -98,7 +103,7 @@ export FEED_BUFFER = BUFx12f_ASAP7_75t_L
 export FEED_SPACING = 100
 # and on the nets from one partition to another (the ring), a repeater every 50 um
 export HOP_SPACING = 50
-CTS_EXTRA_SETTINGS = FEED_BUFFER FEED_SPACING HOP_SPACING PORT_BUFFER CTS_CLOCK_SLEW
+CTS_EXTRA_SETTINGS = FEED_BUFFER FEED_SPACING HOP_SPACING PORT_BUFFER CTS_CLOCK_SLEW CTS_DISTRIBUTED_TREES CTS_FEED_SPACING
 
 # partition reset inputs: repeaters every RESET_SPACING um along the strip's west edge, and the
 # specification's limit on the transition at the pins, which the timing stage reads at SS
