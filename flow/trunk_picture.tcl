@@ -29,7 +29,7 @@ while {[llength $pending]} {
     if {$next eq $inst} continue
     puts $out "wire [join [centre $output]] [join [centre $load]]"
     set name [$next getName]
-    if {[regexp {^clock_core_(trunk_\d+|center|tap_\d+)$|^clock_delay|^clock_core_\w+_top} $name]} {
+    if {[regexp {^clock_core_(trunk_\d+|center|tap_\d+)(_repeat\d+)?$|^clock_delay|^clock_core_\w+_top|^clock_core_\w+_(hub|feed_\d+|split\d+_\d+)$} $name]} {
       lappend pending $next
     }
   }

@@ -73,8 +73,9 @@ export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_TRUNK_SPACING = 75
 export CTS_CENTER_BUFFER = BUFx24_ASAP7_75t_L
 # trees whose top reaches its upper branches through a feed to a hub and a split into halves,
-# quarters and so on, so that every branch sees as many buffers; the feed's segments stay within
-# CTS_REPEATER_DISTANCE, or the repeater pass splits them again
+# quarters and so on, so that every branch sees as many buffers; segments longer than
+# CTS_REPEATER_DISTANCE are split again by the repeater pass, which at 90 um also split the strip's
+# first segment (just over 90 um between the pins); at 85 um the two pairs' clock pins came 1 ps apart
 export CTS_DISTRIBUTED_TREES = strip egress
 export CTS_FEED_SPACING = 90
 # the top's trees are aligned this far after the partitions' mean as the views give it: at the tree

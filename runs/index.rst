@@ -400,3 +400,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 after detailed routing
      - 71,890 um2 of cells at the tree stage
+   * - :doc:`txs_top_clock_trunk`, trial 9 (commit c0a67a5)
+     - ``txs_top``
+     - distributed strip tree and an egress tree on the release 1.2 partition; skew through the hierarchy 84.6 ps at
+       SS and 65.0 ps at FF at the tree stage, 84.3 ps and 65.1 ps after routing and the repair ECO (extracted)
+     - +38.5 at the tree stage; +71.4 after the repair ECO
+     - 0
+     - +6.3 after the repair ECO (FF)
+     - 0
+     - 0 after detailed routing and the ECO's route
+     - 72,245 um2 of cells after routing

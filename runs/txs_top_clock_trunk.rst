@@ -12,7 +12,9 @@ The tree is now built around a shared trunk (``flow/cts_top.tcl``, commits ba6c7
 the root north along the west band and east along the middle channel, with a repeater every 75 um, to a centre
 buffer level with the partitions' clock pins. The centre drives a tap in each pair channel over about 78 um of
 vertical wire across streams 1 and 2, and the tops of the west and strip trees, which stand beside it. Every register
-of the hierarchy parts from every other at the centre or below it. The ring clock keeps its comb.
+of the hierarchy parts from every other at the centre or below it. The ring clock keeps its comb. Since commit c0a67a5
+the strip's tree and a tree of its own for the egress grid reach their upper branches through a distribution (see
+Distribution of the strip's tree).
 
 Cause and floor
 ---------------
@@ -126,55 +128,8 @@ buffers as squares and each wire from a driver to a load drawn along x and then 
 drawn by ``$PYTHON_EXE flow/trunk_picture.py trunk.txt runs/txs_top_clock_trunk.png``. The strip's way to its far
 branches wanders through the channels, where its repeaters were moved off the partitions.
 
-Results
--------
-
-Before: ``make signoff`` at commit ed404f1 (routed, extracted). After: trial 5 at the tree stage (commit fcb4f11,
-build folder ``/var/cache/txs/s11/clock/build``, logs in ``build/own_checks/tree_cts/``), placement estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.1, routed
-     - trunk, tree stage
-     - limit
-   * - skew through the hierarchy, SS
-     - 93.3 (14.2 credited)
-     - 89.5 (24.6 credited)
-     - 100 (target 85)
-   * - skew through the hierarchy, FF
-     - 69.0 (8.9 credited)
-     - 67.8 (16.0 credited)
-     - 100
-   * - skew between two partitions, SS
-     - 93.3
-     - 80.6
-     -
-   * - insertion, SS, earliest to latest register
-     - 387.0 to 494.6
-     - 427.3 to 541.4
-     - 600
-   * - insertion, FF
-     - 242.4 to 320.3
-     - 269.8 to 353.7
-     - 600
-   * - clock pin to partition clock pin, SS, tree stage
-     - 236.9 to 237.2
-     - 241.7 to 241.8
-     - 300 (budget)
-   * - clock slew, SS / FF
-     - 55.1 / 47.3
-     - 59.5 / 52.8
-     - 60
-
-The worst pair of trial 5::
-
-   PASS  txs_top     skew core_clk SS func        89.5 ps from u_stream1/u_staging.g_word[15].word[31]_reg/CLK to egress_data[92]_reg/CLK, 24.6 ps of shared path credited (at most 100 ps)
-   PASS  txs_top     clock slew SS func           worst 59.5 ps, 0 of 47304 clock pins over 60 ps
-
-Routing
--------
+Routing of trial 5
+------------------
 
 Trial 5 was routed with ``make LEVEL=txs_top route`` (four threads). The global route had no overflow (419,716 um),
 and its guides took the centre's net over ``u_stream1`` and ``u_stream2`` on M7, the only route for the H's branches;
@@ -183,16 +138,220 @@ the trunk's nets along the west band and the middle channel went on M4 and M5. R
 Detailed routing ended with no violations and no antenna violations, in 32 minutes (``build/txs_top/route.log`` of that
 folder). The repair ECO and the steps after it were not run on this trial.
 
+Distribution of the strip's tree
+--------------------------------
+
+Trial 5's arrivals, read by upper branch, showed the cause. The strip's top drove its 16 upper branches over long
+nets, which the repeater pass had halved twice and the slew repair had cut again, so that three to five repeaters
+stood between the top and a branch. The branches' inputs arrived between 337.6 and 394.7 ps (SS, late, placement
+estimates). The balancing then sized the near branches down and hung delay buffers under them, which still left the
+strip's registers 46 ps apart.
+
+The strip's tree now reaches its upper branches through a distribution (``distribute_branches`` in
+``flow/cts_top.tcl``). Its top stands one segment out from the centre on a feed to a hub among the branches, in
+segments of at most ``CTS_FEED_SPACING``, and below the hub a buffer drives each half of the branches, then each
+quarter, until a buffer drives at most four. Every part is split as often, so every upper branch sees the same number
+of buffers. The arrivals then showed two more causes, each cured in the structure:
+
+- The egress and credit registers stand in the floorplan's grid of about 57 by 95 um in the strip's north-east
+  corner. Under the strip's tree their branch took 144 ps from its input to its registers, against about 125 ps for
+  the others, with every buffer at its largest size. They now have a tree of their own, ``clock_core_egress``, which
+  the alignment delays apart from the strip.
+- The strip's registers west of the bulk SRAMs and those between them shared leaves and branches across SRAM 0 (a
+  leaf 37 um from its branch, a branch 43 um from the one above it). The top's clustering now parts a group at a macro
+  when each side holds a full group of loads (``split_loads`` in ``flow/cts_top.tcl``, which replaces the tree
+  script's own for the top).
+
+Trials 6 to 8 ran in a scratch folder on trial 5's placed top and partition, whose build folder was later replaced,
+with ``flow/cts_top.tcl`` run as ``make LEVEL=txs_top cts`` runs it. Trials 9 to 11 ran on the partition of release
+1.2, copied from the release build, and on one top built from commit 94fa4a3 through placement. Trial 9 ran through
+``make LEVEL=txs_top cts`` in the build folder (commit c0a67a5), and trials 10 and 11 in scratch folders from its placed
+database. The skew through the hierarchy is the clock tree script's at the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - SS
+     - FF
+     - what the arrivals showed
+   * - 6
+     - distribution for the strip, one feed repeater
+     - 102.3
+     - not read
+     - branch inputs 388.0 to 402.6 ps; the egress grid's branch 540.7 to 554.2 ps, the rest about 518
+   * - 7
+     - a tree for the egress grid; the feed of 190 um in three segments
+     - 108.9
+     - 81.4
+     - egress tree 318.0 to 330.0 ps from the centre; the strip 14 ps after its target; SRAM 0's write registers at
+       561.1 ps, behind the leaf across SRAM 0
+   * - 8
+     - groups parted at any macro; feed segments of up to 100 um
+     - 97.9 (the tree step's own figure, through the views)
+     - not read
+     - the repeater pass split both 98 um segments, and the strip came 40 ps after its target; groups of one or two
+       leaves got delay buffers that overshot (566 ps)
+   * - 9
+     - parted only with a full group each side; the top on the feed; segments of up to 90 um
+     - 84.6
+     - 65.0
+     - every tree inside the partitions' window; two partitions set the figure
+   * - 10
+     - trial 9, the distribution's levels balanced as well
+     - 84.6
+     - 67.1
+     - the strip 25.5 ps wide but 6 ps later, 2.7 ps inside the window's late edge against 5.1 ps
+   * - 11
+     - trial 9 with segments of up to 85 um
+     - 85.3
+     - 64.2
+     - the top at 60 um and a repeater at 120 um on the strip's feed; the two pairs' clock pins 1.0 ps apart, against
+       0.5 ps
+
+Trial 9 at SS, measured from the centre (late 196.3 ps, early 171.4 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - late arrival
+     - early arrival
+   * - each partition
+     - 307.7 to 348.3
+     - 263.7 to 295.1
+   * - west tree (595 registers)
+     - 321.3 to 338.5
+     - 281.5 to 296.2
+   * - south tree (2 registers)
+     - 328.7 to 329.7
+     - 291.2 to 292.1
+   * - strip tree (4,510 registers)
+     - 311.3 to 343.6
+     - 272.3 to 299.9
+   * - egress tree (291 registers)
+     - 326.6 to 334.4
+     - 285.9 to 292.4
+
+The window for the top's registers is a late arrival up to 348.7 ps and an early one from 263.3 ps, and the latest
+register of the top's trees stands 5.1 ps inside it. The strip's upper branches received the clock between 381.6 and
+396.2 ps, against 337.6 to 394.7 ps in trial 5. The partition of release 1.2 alone, with a 20 ps clock transition at
+its pin, reads 81.9 ps at SS and 52.2 ps at FF (78.2 ps and 51.6 ps for trial 5's partition), and two partitions read
+84.6 ps, the worst pair::
+
+   PASS  txs_top     skew core_clk SS func        84.6 ps from u_stream1/u_staging.g_word[2].word[56]_reg/CLK to u_stream2/u_staging.g_word[0].word[90]_reg/CLK, 25.0 ps of shared path credited (at most 100 ps)
+   PASS  txs_top     skew core_clk FF func        65.0 ps from u_stream1/u_staging.g_word[9].word[104]_reg/CLK to u_egress.merge_data[149]_reg/CLK, 16.1 ps of shared path credited (at most 100 ps)
+   PASS  txs_top     clock slew SS func           worst 54.5 ps, 0 of 46991 clock pins over 60 ps
+
+The shift mode read the same figures. In trial 9 the strip's first feed segment ended 89.6 um along its path, just over
+90 um between the pins, and the repeater pass put a repeater halfway along it (``clock_core_center_repeat2``).
+Trial 11 kept each segment under the repeater pass's 90 um, which put the strip's top 60 um out and a feed repeater
+at 120 um, as many buffers as trial 9. Its trees stood as well inside the window (strip 310.0 to 342.3 ps, egress
+328.9 to 336.7 ps), but with the centre's net changed (the top 60 um out in place of a repeater at 45 um) the clock
+pins of streams 2 and 3 came 1.0 ps after those of streams 0 and 1 (248.3 and 247.3 ps), and two partitions read
+85.3 ps. Trial 9's setting
+was kept.
+
+.. image:: txs_top_clock_distribution.png
+   :width: 480
+
+The core clock of trial 9 as in the picture above, with the feeds, hubs and splits of the distributed trees. It was
+written from trial 9's ``cts.odb`` by ``flow/trunk_picture.tcl`` and drawn by ``flow/trunk_picture.py``, as above.
+The egress tree's feed runs east along the middle channel and north along the strip to its hub in the egress grid. The
+strip's top stands on the middle channel 90 um east of the centre, behind the repeater that the repeater pass added,
+and drives the hub at the middle of the strip, whose two halves and four quarters stand among their branches.
+
+Trial 9 was routed with ``make LEVEL=txs_top route`` (four threads). The global route had no overflow (414,158 um),
+and detailed routing ended with no violations and no antenna violations in 47 minutes. On the extracted wires before
+the repair ECO (``TOP_STAGE=route``) the skew through the hierarchy read 94.6 ps at SS and 55.4 ps at FF. The top's
+trees came out about 23 ps earlier against the partitions than on the placement estimates (strip 282.5 to 309.8 ps
+from the centre, partitions 298.8 to 339.7 ps), which is what the repair ECO's alignment is there for::
+
+   PASS  txs_top     skew core_clk SS func        94.6 ps from u_bulk_buffer.base_pointer1[33]_reg/CLK to u_stream3/u_staging.g_word[0].word[90]_reg/CLK, 22.6 ps of shared path credited (at most 100 ps)
+
+``make LEVEL=txs_top eco`` then delayed the west, south and strip trees by one buffer each (4 cells with the ring's,
+then 3 resized on the routed wires), routed them with no violation, and left +71.4 ps of setup and +6.3 ps of hold.
+On its extracted wires (``TOP_STAGE=eco``) two partitions set the figure again::
+
+   PASS  txs_top     skew core_clk SS func        84.3 ps from u_stream1/u_staging.g_word[2].word[56]_reg/CLK to u_stream3/u_staging.g_word[0].word[90]_reg/CLK, 22.7 ps of shared path credited (at most 100 ps)
+   PASS  txs_top     skew core_clk FF func        65.1 ps from u_stream1/u_staging.g_word[9].word[104]_reg/CLK to u_egress.merge_data[149]_reg/CLK, 15.1 ps of shared path credited (at most 100 ps)
+
+Results
+-------
+
+Before: the release build's tree stage of trial 5's tree on the partition of release 1.2, read with the same scripts
+from a copy of its ``cts.odb``, and ``make signoff`` at commit ed404f1 for release 1.1 (routed, extracted). After:
+trial 9 at the tree stage, on the extracted wires of its route before the repair ECO, and after the repair ECO (build
+folder ``/var/cache/txs/s11/clock/build``, logs in ``build/own_checks/tree_cts_A``, ``tree_route_A`` and
+``tree_eco_A``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, routed
+     - trial 5's tree, tree stage
+     - trial 9, tree stage
+     - trial 9, routed
+     - trial 9, after the ECO
+     - limit
+   * - skew through the hierarchy, SS
+     - 93.3 (14.2 credited)
+     - 98.6 (24.6 credited)
+     - 84.6 (25.0 credited)
+     - 94.6 (22.6 credited)
+     - 84.3 (22.7 credited)
+     - 100 (target 85)
+   * - skew through the hierarchy, FF
+     - 69.0 (8.9 credited)
+     - 74.5 (16.0 credited)
+     - 65.0 (16.1 credited)
+     - 55.4 (15.1 credited)
+     - 65.1 (15.1 credited)
+     - 100
+   * - insertion, SS, earliest to latest register
+     - 387.0 to 494.6
+     - 429.9 to 553.2
+     - 435.1 to 544.6
+     - 389.0 to 506.3
+     - 398.7 to 505.7
+     - 600
+   * - insertion, FF
+     - 242.4 to 320.3
+     - 269.6 to 360.2
+     - 272.1 to 353.2
+     - 249.8 to 320.2
+     - 249.4 to 329.5
+     - 600
+   * - clock slew, SS / FF
+     - 55.1 / 47.3
+     - 51.9 / 44.3
+     - 54.5 / 44.3
+     - 51.9 / 43.6
+     - 51.9 / 43.6
+     - 60
+
+Trial 5's tree read 89.5 ps at SS and 67.8 ps at FF at the tree stage on its own partition. At the tree stage of trial 9
+the trunk reached the partitions' clock pins at 247.3 to 247.8 ps at SS (the tree step's own report), against the
+trunk's budget of 300 ps, and the tree step's repair left +38.5 ps of setup and +8.5 ps of hold on the estimates.
+
 What failed or was not run
 --------------------------
 
-- The target of 85 ps at SS is not met at the tree stage: 89.5 ps, set by the strip's north-east registers. The next
-  step is a strip distribution that reaches every upper branch in as many stages, not a trim.
-- The repair ECO (``flow/eco.tcl``), finish, ``make clock-tree-txs_top``, ``make flat-timing-txs_top`` and the ECO
-  revision were not run on the new tree in the time given.
-- The repair ECO aligns the trees again on extracted wires and names the partitions' legs ``clock_core_leg_0`` and
-  ``clock_core_leg_1``, which no longer exist. Should it find the partitions more than 10 ps early, it would stop. It is
-  a partition file (the partition's repair stage runs it too), so it was left as it is.
-- The tree stage reads slew on placement estimates of the clock wires (the average of M4 to M7). The partitions' pins,
-  driven from the centre without taps, read 89 to 93 ps; the routed wires were not measured for that case.
-- Setup and hold at the tree stage after repair: +27.0 ps and +8.8 ps (``build/txs_top/cts.log``), on estimates.
+- ``make LEVEL=txs_top clock-tree-estimate`` fails on this commit before it reads any clock, and failed the same way
+  in the release build's tree stage::
+
+     FAIL  txs_top     read                         8 drivers with loads and without all their parasitics: reset_core_rst_n_north_0/Y, reset_core_rst_n_north_1/Y, reset_core_rst_n_north_2/Y, reset_core_rst_n_south_5/Y, reset_core_rst_n_south_6/Y
+
+  ``flow/reset_distribution.tcl`` gives each repeater and its output net the same name, and in the SPEF a node of such
+  a net (``reset_core_rst_n_north_0:1``) reads as a pin of the instance. The figures of trials 6 to 11 come from a
+  scratch copy of ``scripts/tree_estimate.tcl`` that renames those nets before it writes the netlist and the SPEF, with
+  the clock tree script unchanged. The reset distribution is outside the clock tree files, so it was left as it is.
+- The repair ECO (``flow/eco.tcl``) aligns the trees that it names, ``clock_core_west``, ``clock_core_south`` and
+  ``clock_core_strip``, so the egress tree keeps the alignment of the tree stage. After the ECO of trial 9 it stood about 11 ps before the partitions' mean (301.4 to 310.0 ps late
+  from the centre, partitions 298.1 to 339.0 ps), 7.5 ps inside the window's early edge. It is a partition
+  file (the partition's repair stage runs it too), so it was left as it is.
+- Finish, ``make clock-tree-txs_top`` and ``make flat-timing-txs_top`` on the finished top, sign-off and the ECO revision
+  were not run on trial 9. Trials 10 and 11 were not routed.
+- The tree stage reads slew on placement estimates of the clock wires (the average of M4 to M7).
