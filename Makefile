@@ -68,13 +68,13 @@ export VIEW_SOURCE ?= final
 
 # hold repair on the extracted routed database, the new buffers' nets routed again
 export ECO_HOLD_MARGIN = 5
-export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R
 export ECO_SLEW_MARGIN = 10
 
 # slew repair margins of the earlier stages, in percent of the constraints' transition limit, since the
 # placement estimates and the global route read long nets faster than the extraction does
-export PLACE_SLEW_MARGIN = 10
-export ROUTE_SLEW_MARGIN = 15
+export PLACE_SLEW_MARGIN = 5
+export ROUTE_SLEW_MARGIN = 10
 
 # a stage logs to its own file and adds its run time to times.txt
 define run

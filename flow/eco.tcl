@@ -143,7 +143,7 @@ if {$::env(PARTITION) ne ""} {
   source flow/clock_tree.tcl
   source flow/clock_align.tcl
   read_partitions
-  set trees [lmap name {clock_core_west clock_core_south clock_core_strip} {
+  set trees [lmap name {clock_core_west clock_core_south clock_core_strip clock_core_egress} {
     if {[$block findInst ${name}_top] eq "NULL"} continue
     set name
   }]

@@ -68,7 +68,7 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # repair and routing
 export SETUP_MARGIN = 10
-export HOLD_MARGIN = 10
+export HOLD_MARGIN = 5
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
 

@@ -373,6 +373,12 @@ Every run that decided something has a record beside this table. Timing is at th
      - proofs on RTL: the configuration crossing with its reset registers from power-up, release 1.2 proved, (b)
        failing on release 1.1 and (a) on release 1.0, mutant 100 of the top equivalent, mutant 98 of the partition
        failing the configuration bound and caught by a new case of the partition bench
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
    * - :doc:`power_up_order`
      - both
      - bench on RTL: the core-first power-up runs fail on the 1.1 RTL, the ring-first and both-together runs pass
