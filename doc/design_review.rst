@@ -9,7 +9,7 @@ specification (Verification). A run marked planned does not yet check the findin
 revision's own cases, written with its scripts, and the checks that cover them. Findings F12 to F14 come from a review
 of the status snapshot's fix for release 1.1, in which the handshake was worked through cycle by cycle, in both
 directions, with each reset alone and both together, before the fix was built. Findings T1 to T5 come from the review of the
-release 1.2 plan, and G1 to G3 from the first ``make signoff`` of release 1.2, whose checks failed on them. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
+release 1.2 plan, and G1 to G8 from the first two ``make signoff`` runs of release 1.2, whose checks failed on them. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
 it was routed. Power-up with the core released first, the ring first and both together, each reset alone in
 mid-traffic and in each cycle of the configuration handshake, and both resets later were worked through edge by edge
 from a random start state, at the minimum reset lengths and any clock phase. None of those cases gave a wrong or a lost
@@ -476,3 +476,37 @@ take, and a simulation of the crossing with the top's reset registers gave none 
      - minor
      - The description gives ``ring_rst_n`` as asynchronous.
      - sign-off command, check ``rtl``, which failed on the first release 1.2 run
+   * - G4
+     - The top's reset distribution named each repeater's output net after the repeater, so the routed netlist
+       declared the name twice. The sign-off command's netlist reads (``rtl``, ``structure``, ``crossings``,
+       ``equiv``, ``gatesim``) and the own simulations stopped on it, and the flat timing scripts lost the
+       parasitics of those nets.
+     - serious
+     - Repeater nets take the suffix ``_out``.
+     - sign-off of the top and the own simulations in ``make signoff``, which failed on the second release 1.2 run
+   * - G5
+     - The tree stage of the top repairs the fanout of tie cells, and that cloned the spares' tie cells, one for each
+       spare input (935 tie-low cells where the plan has 48).
+     - serious
+     - The spares' tie cells are held (``set_dont_touch``) through that repair.
+     - spares check of the top, which failed on the second release 1.2 run
+   * - G6
+     - At a radius of 32 um a hold buffer of the routed top stood 35.0 um from the nearest spare of two kinds, over
+       the plan's 35 um.
+     - minor
+     - The top's radius is 31 um, which takes 51 clusters (specification, Spare cells).
+     - spares check of the top, which failed on the second release 1.2 run
+   * - G7
+     - With the transition limit of 160 ps the partition's repair added about 1,280 buffers against release 1.1
+       (164 um\ :sup:`2`), and with 145 more hold buffers and the spares the routed partition stood at 56.6%, over the
+       specification's band of 54% plus or minus 2 points (design review T3). The placement and routing repairs
+       aimed 20% and 30% under the limit, while the routed partition's worst transition was 136 ps.
+     - serious
+     - Placement and routing repair with smaller margins, the repair ECO on the extracted wires keeping its 10%.
+     - targets script in ``make signoff``, which failed on the second release 1.2 run
+   * - G8
+     - On the 1.2 base hold repair put a buffer between ``credit_return`` and its port buffer, and the ECO revision's
+       script stopped, since it moved only a port buffer that the pin drives directly.
+     - serious
+     - The script follows the buffers from the pin to its port buffer and moves them together.
+     - ``make signoff``, step ``build txs_top_eco``, which failed on the second release 1.2 run

@@ -1165,11 +1165,11 @@ Every standard cell must have a spare of each cluster kind within 35 um, every r
 clock, and every ``ring_clk`` register a spare of each ring node kind, centre to centre. In the top the standard
 cells stand in the strip and in narrow channels (the west band, whose rows are 10.9 um wide, the channels between the
 partitions, whose rows are 8.4 um high, and the south and north bands). A first top trial with a radius of 33 um on a
-5 um grid left cells 36.5 um from a spare, so the top's radius is 32 um on a 2.5 um grid. That takes 48 clusters, 31
-of them with a spare register, which with the ring node's give 535 spares, 1.8% of the top's cells. In the partition
-the top's radius of 32 um would give 10 clusters, 0.5% of its cells, so its radius is 20 um, which gives 21 clusters
-of 16 cells, 1.2% of its cells with the ring node's, and keeps a cluster near every part of the congested append and
-staging logic.
+5 um grid left cells 36.5 um from a spare, and the first release 1.2 build, at 32 um on a 2.5 um grid, left a hold
+buffer of the routed top 35.0 um from one, so the top's radius is 31 um on a 2.5 um grid. That takes 51 clusters,
+which with the ring node's give 584 spares, 1.8% of the top's cells. In the partition the top's radius would give
+about 10 clusters, 0.5% of its cells, so its radius is 20 um, which gives 21 clusters of 16 cells, 1.2% of its cells
+with the ring node's, and keeps a cluster near every part of the congested append and staging logic.
 
 .. list-table::
    :header-rows: 1
@@ -1181,46 +1181,41 @@ staging logic.
      - source
    * - radius of the cluster sites
      - 20 um
-     - 32 um
+     - 31 um
      - flow settings ``SPARE_RADIUS``
    * - clusters
      - 21
-     - 48
+     - 51
      - planned (``SPARE_CLUSTERS``), from the rows of the locked outlines
-   * - clusters with spare registers
-     - 21
-     - 31
-     - spares stage of the release 1.2 trial
    * - clusters at the ring node
-     - 4
-     - 4
-     - spares stage of the release 1.2 trial
+     - 5
+     - 5
+     - spares stage
    * - spare cells
-     - 360
-     - 535
-     - spares stage of the release 1.2 trial
+     - 376
+     - 584
+     - spares stage
    * - share of the level's cells
      - 1.2%
      - 1.8%
-     - against 29,292 and 29,001 cells of release 1.1
+     - against 31,026 and about 32,600 other cells of the first release 1.2 build
    * - spare area
-     - 48.3 um\ :sup:`2`
-     - 63.0 um\ :sup:`2`
-     - spares stage of the release 1.2 trial
+     - 54.0 um\ :sup:`2`
+     - 72.5 um\ :sup:`2`
+     - spares stage
    * - largest distance to a spare of each kind
-     - 22.4 um, routed
-     - 34.7 um, routed
-     - spares check on the release 1.2 trial, at most 35 um
+     - 22.5 um, routed
+     - 35.0 um at 32 um of radius, routed
+     - spares check on the first release 1.2 build, at most 35 um
 
 Utilization
 ~~~~~~~~~~~
 
-The spares take 48.3 um\ :sup:`2` of the partition's 14,165 um\ :sup:`2` core, 0.34 points. Release 1.1 is at 54.9%
-without spares, so with them it would stand at 55.2%, within the specification's band of 54% plus or minus 2 points
-(design review T3), and 0.8 points (113 um\ :sup:`2`) are left below 56% for the other changes of release 1.2. The
-targets script gives each level's utilization with and without the spares, and counts the spares as cells, in the
-cell total and in the SLVT share alike. In the release 1.2 trial the routed partition
-stands at 55.3% with its spares and 55.0% without them (``runs/spare_cells.rst``).
+The spares take 54.0 um\ :sup:`2` of the partition's 14,165 um\ :sup:`2` core, 0.38 points. Release 1.1 is at 54.9%
+without spares, within the specification's band of 54% plus or minus 2 points (design review T3). The targets script
+gives each level's utilization with and without the spares, and counts the spares as cells, in the cell total and in
+the SLVT share alike. The first signed-off release 1.2 partition (commit bf7b2b5) stood at 56.6% with its spares and
+56.2% without them, over the band, since the transition limit's repair and hold buffers grew it (design review G7).
 
 Check
 ~~~~~

@@ -1,6 +1,49 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.2, first two runs
+---------------------------
+
+Two runs of ``make signoff SIGNOFF_FLAGS=--record`` on release 1.2 were started from fresh clones with empty build
+folders and the Makefile's defaults. Neither signed off. Each stopped being useful at a failed check, the cause was
+fixed in the flow, and the findings are rows G1 to G8 of the design review.
+
+The first, at commit 94fa4a3 (from 03:05 by the machine's clock), built the partition in 30 minutes. Its spares check
+failed (``kind BUFx2_ASAP7_75t_R 0 (42 planned)`` and ``register kinds ... no spare of
+DFFASRHQNx1_ASAP7_75t_L/ring_clk``), and the sign-off command's ``rtl`` check failed on the design description (``fail
+sync/ring_rst_n: the design's JSON says "sync": true, but ring_rst_n resets registers only asynchronously``); its
+other 27 checks passed. The run was stopped in the top's tree stage.
+
+The second, at commit bf7b2b5 (from 04:01), built the partition in 39 minutes and signed it off:
+
+::
+
+   SIGNOFF PASS txs_stream: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``signoff run -j 4 signoff/txs_stream.toml --release`` in the same clone passed 29 checks. Partition figures of
+that run:
+
+- Setup +55.0 ps at SS, on the path from the static ``stream_id[0]`` input to ``u_stream_regs.ring_stream_id[0]_reg``,
+  which its maximum delay bounds, through a hold buffer and the port buffer. Hold +5.3 ps at FF, from
+  ``u_append.word_data[78]_reg`` to an SRAM data input. Removal of ``ring_rst_n`` at the ring reset register +12.9 ps
+  at FF, recovery +3,829 ps at SS.
+- Worst data transition 136 ps at SS (limit 160), port skew 16.1 ps (limit 55.6).
+- Own tree: insertion 294.3 ps and spread 39.1 ps at SS (limits 300 and 40), clock slew 51.8 ps.
+- 376 spares in 21 clusters, 1.21% of the other 31,026 cells, every standard cell within 22.5 um of each kind.
+- Mutants 28 of 30 and 18 of 20 in control logic (survivors 12, 24, 98 and 100), coverage 100% of lines and branches.
+- Utilization 56.6% with the spares and 56.2% without them, over the band of 54% plus or minus 2 points (G7).
+- Stage times (s): synthesis 22, floorplan 8, grid 7, scan 7, global placement 68, spares 11, stitching 11,
+  placement 53, tree 331, routing 823, repair ECO 482, finish 39, views 310.
+
+The top built to GDS (flow timing at SS setup +66.5 ps, at FF hold +0.1 ps, every partition reset pin at most 18.8 ps
+of transition), but its netlist declared each reset repeater's name twice (G4), so the sign-off command's netlist
+reads stopped (``ERROR rtl ... Cannot add cell `\reset_core_rst_n_north_0' because a signal with the same name was
+already created``), as did the own simulations and, through the parasitics of those nets, the flat timing, clock
+tree, settle time and view correlation checks. Its spares check found 935 tie-low spares (G5) and a hold buffer
+35.0 um from the nearest spare of two kinds (G6), and the ECO revision stopped at ``Port credit_return has no single
+BUFx4_ASAP7_75t_R as its port buffer`` (G8). The run was left to end its top sign-off for the checks that read no
+netlist.
+
 make signoff at commit ed404f1 (release 1.1)
 --------------------------------------------
 

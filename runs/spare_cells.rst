@@ -227,12 +227,31 @@ was stopped in its hold repair stage (``eco``) when this record was written.
 ECO revision
 ------------
 
-The ECO revision was not run, since the third top build had not finished routing when this record was written, so
-``make spares-txs_top_eco`` has not yet compared a revision with its base. The lines that the ECO script gains (every
-spare and every net that a spare drives set dont touch, and an error on a base without spares) were run alone on the
-routed partition, where they marked 360 spares and their 71 nets (21 tie-low nets and the 50 outputs of spare scan
-registers). A first form took the nets through ``get_nets -of_objects`` on the output pins and printed a warning for
-each of the 289 open outputs, so the script now collects the connected outputs from the database.
+``make spares-txs_top_eco`` first compared a revision with its base on the ECO revision run in a scratch folder on the
+base top of the second release 1.2 run (commit bf7b2b5, with the ECO script of commit 2e72e52 and the port chain fix
+of 664ebd0)::
+
+   PASS  txs_top_eco against base               1453 spares of the base compared, none moved, resized, rewired or removed, 0 added
+
+That base still had the cloned tie cells of design review G5, so its cluster and unused items failed as the base's
+did. The ECO touched 679 cells (360 added, 259 moved, 60 resized) and routed clean.
+
+Release runs
+------------
+
+The first two ``make signoff`` runs of release 1.2 (``runs/make_signoff.rst``) failed the spares check for three
+causes, each fixed in the flow (design review G1, G2, G5 and G6):
+
+- The scan reorder's removal of buffers without loads took every spare ``BUFx2`` of the partition at the tree stage
+  (``kind BUFx2_ASAP7_75t_R 0 (42 planned)``). It now skips spares. A rerun of the partition's stages to the tree in a
+  scratch folder kept all 42.
+- The design's ``DFFASRHQNx1`` registers had no spare (``register kinds``). Each ring node cluster now holds two, their
+  set and clear on the cluster's tie-high cell. The check was seen to fail on a database with one spare's set moved to
+  the tie-low net (``unused  spare_13_DFFASRHQNx1_ring_1/SETN on spare_13_TIELOx1_0_L``), and passed on the partition
+  of the second run: 376 spares in 21 clusters, 1.21% of its cells, every kind within 22.5 um.
+- The top's tie fanout repair cloned the spares' tie cells (935 tie-low spares) and a hold buffer stood 35.0 um from
+  the nearest spare of two kinds. The spares' tie cells are now held through that repair, and the top's radius is
+  31 um, 51 clusters and 584 spares at the spares stage. No routed top has been checked with both changes.
 
 Bad inputs
 ----------

@@ -16,15 +16,29 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The main branch holds the work toward release 1.2, which rebuilds the base layers of both levels from `rtl/` (which now
-holds the status snapshot fix of release 1.1) and is not yet signed off: no `make signoff` has run on it. It has the
-ring reset asserted asynchronously (design review F13, T1, F15, F16; `runs/ring_reset_assertion.rst`), the power-up
-order runs and the stricter status check of F14 (`runs/power_up_order.rst`, `runs/status_snapshot_fault.rst`), the
-power-up sweep (`make sweep`), the crossing proof (`runs/config_crossing_proof.rst`), spare cells in both levels
-(`runs/spare_cells.rst`), a transition limit of 160 ps with repair, the reset distribution's repeaters, and the port
-reference record (`runs/port_reference.rst`). `.ci/run` passed from a clean clone of commit fd78496 with an empty HOME
-in 1,060 s. Only trial builds in separate folders have run on these parts, each with
-some of them. The figures below are those of the released commits.
+**Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
+asynchronously (design review F13, T1, F15, F16; `runs/ring_reset_assertion.rst`), spare cells in both levels
+(`runs/spare_cells.rst`), a transition limit of 160 ps with repair and repeaters on the top's reset distribution
+(`runs/transition_limit.rst`), and a top core clock that shares a trunk to a centre and an H over the partition column
+(`runs/txs_top_clock_trunk.rst`). Two runs of `make signoff SIGNOFF_FLAGS=--record` from fresh clones (commits
+94fa4a3 and bf7b2b5) failed, and each failure is fixed in the flow and listed as design review G1 to G8
+(`runs/make_signoff.rst`):
+
+- The partition of the second run signed off (SIGNOFF PASS, 28 checks; the release run passed 29): setup +55.0 ps at
+  SS, hold +5.3 ps at FF, worst transition 136 ps, own tree 294.3 ps and 39.1 ps, 376 spares. Its utilization was
+  56.6%, over the specification's band of 54% plus or minus 2 points (G7).
+- Its top built to GDS but its netlist named each reset repeater twice (G4), so the sign-off command's netlist checks
+  and the own simulations stopped on it; its spares were cloned by tie repair (G5) and one cell stood 35.0 um from a
+  spare (G6), and the ECO revision's script stopped on a hold buffer at a moved port (G8).
+- The strip distribution of the top's core clock read 84.6 ps of skew through the hierarchy at SS at the tree stage
+  and 84.3 ps after routing and the repair ECO, against the 85 ps target, in a trial on the second run's partition
+  (`runs/txs_top_clock_trunk.rst`). No sign-off run has read it.
+
+Also on main since release 1.1: the power-up order runs and the stricter status check of F14
+(`runs/power_up_order.rst`, `runs/status_snapshot_fault.rst`), the power-up sweep (`make sweep`), the crossing proof
+(`runs/config_crossing_proof.rst`, whose clock map was corrected for registers with an asynchronous load), the port
+reference record (`runs/port_reference.rst`), the settle time report of F16 (`make settle-time`) and a bench case that
+catches the partition's mutant 98. `.ci/run` passed on commit 95f9e9f in 1,141 s. The figures below are those of the released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
 empty build folder and the Makefile's defaults in 3 h 22 min, gave SIGNOFF PASS for the partition `txs_stream`, the
@@ -120,9 +134,6 @@ run of the same scripts; the sign-off command's figures are marked.
 - The crossing proof runs at one bit of configuration and status, on a netlist check that the handshake never reads
   them, and models metastability only at the first stage of the synchronizers between the clocks
   (`runs/config_crossing_proof.rst`).
-- The top's clock trunk is still a comb along the west band. The global router now may cross the partitions on M7
-  (`runs/txs_top_routing_over_partitions.rst`), but no tree was built over them, so the partitions' legs share only the
-  first 100 ps or so of the trunk, and the 5% derates act on the rest of some 400 ps of insertion.
 - The `at_mean_arrival` reference of the top's port delays is the mean over the top's registers when the partitions
   are views, and over the partitions' registers too in flat timing (6.1 ps apart at `scan_in[15]` in an earlier run).
   The view correlation counts both sides from the views' register; the flat timing check keeps its own.
@@ -140,17 +151,17 @@ run of the same scripts; the sign-off command's figures are marked.
   builds repeaters along the strip; a trial top routed with them (without the spares) read 18.7 ps at the worst
   partition reset pin, setup +46.4 ps and hold +5.7 ps in flow timing (`runs/transition_limit.rst`); no sign-off
   command ran on it.
-- Release 1.2 is not built as a whole. The spare trial partition read setup +30.8 ps at SS against +70.2 ps in
-  release 1.1, on the static `stream_id` path, and the cause is not analysed. The ECO revision was not run on a base
-  with spares, so the spare check's comparison of the two revisions (design review T4) has not run. The top's clock
-  trunk over the partition column is not in main.
-- One partition trial with the asynchronous ring reset, on two threads, stopped in the repair ECO's incremental route
-  with 5 shorts (FLW-0606); a retry that clears the shorted nets was tried on another database and did not converge,
-  and is not in the flow.
+- Release 1.2 has no signed-off build. The fixes of G1 to G8 are checked by trials in scratch folders only
+  (`runs/make_signoff.rst`), and the routed skew of the strip distribution, 84.3 ps against the 85 ps target, leaves
+  0.7 ps, set almost wholly by the partition's own 81.9 ps.
+- One partition trial on two threads stopped in the repair ECO's incremental route with 5 shorts (FLW-0606), and a
+  retry that clears the shorted nets did not converge on another database; it is not in the flow. The ECO routes of
+  both release 1.2 runs and the trials ended clean.
 - The partition bench models the top's ring reset registers as the interface document of release 1.1 states them,
-  released at power-up, which is harsher than release 1.2's; `designs/txs_stream.json` still calls the partition's
-  `ring_rst_n` synchronous. In one seed pairing, since removed, the wrap run failed with a fill of 249 words against
-  251 to 257 expected; its cause is not known.
+  released at power-up, which is harsher than release 1.2's. In one seed pairing, since removed, the wrap run failed
+  with a fill of 249 words against 251 to 257 expected; its cause is not known.
+- The top bench has no case like the partition's for mutant 98 (the valid bit loaded on the acknowledge), so a like
+  mutant of the top's node would likely survive; the top's draw has not held it.
 - The incremental ECO route costs nearly as much router time as a whole-level route, since pin access and the first
   passes visit the whole level; a pin without access point on an untouched net (DRT-1231) costs a second router run.
   Its partition run was not taken to its end; its top run was (`runs/eco_incremental.rst`).
@@ -197,6 +208,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     make sweep                               # power-up, then a second core reset, ring reset or both at each offset 0 to 24 into the first handshake, both levels on RTL
     make sweep-short                         # the same at the offsets that CI runs, among them every offset at which an earlier release failed
     make view-correlation                    # the partition's views against flat timing, per port group
+    make settle-time                         # setup slack from each configuration crossing's take register to its load enables, at SS
+    make port-reference                      # the register that the partition's port delays count from, and its neighbours
     make flow-place                          # both levels through placement
     make LEVEL=txs_stream flow-route views   # the partition to GDS, its timing and its views for the top
     make LEVEL=txs_stream place              # one level, one stage
