@@ -77,6 +77,9 @@ module txs_drr (
   logic [8:0]       load_deficit;
   logic [7:0]       load_quantum;
   logic             keep;
+  logic             drop;
+  logic [9:0]       drop_sum;
+  logic [8:0]       drop_deficit;
   logic             pass;
   logic             move_pointer;
   logic [7:0]       pointer_next;
@@ -213,6 +216,7 @@ module txs_drr (
     load_deficit = target_deficit;
     load_quantum = target_quantum;
     keep = 1'b0;
+    drop = 1'b0;
     pass = 1'b0;
     move_pointer = 1'b0;
     pointer_next = rotate(target);
@@ -247,6 +251,7 @@ module txs_drr (
       if (hold || candidate_enable) begin
         keep = 1'b1;
       end else begin
+        drop = 1'b1;
         move_pointer = 1'b1;
         pointer_next = rotate(candidate_queue);
       end
@@ -295,6 +300,10 @@ module txs_drr (
     end
   end
 
+  // a dropped candidate's queue keeps the deficit of its turn, the quantum added, before the candidate's length
+  assign drop_sum = {1'b0, candidate_deficit} + {6'd0, candidate_length};
+  assign drop_deficit = drop_sum[9] ? 9'h1FF : drop_sum[8:0];
+
   // a granted queue keeps the deficit left unless it empties
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
@@ -302,6 +311,8 @@ module txs_drr (
         deficit[q] <= '0;
       end else if (grant && candidate_queue[q]) begin
         deficit[q] <= candidate_deficit & {9{candidate_multiple}};
+      end else if (drop && candidate_queue[q]) begin
+        deficit[q] <= drop_deficit;
       end else if (pass && target[q]) begin
         deficit[q] <= 9'(turn_sum[q]);
       end
@@ -320,7 +331,7 @@ module txs_drr (
     if (reset) begin
       stale <= '1;
     end else begin
-      stale <= (candidate_queue & {8{grant}}) | (target & {8{pass}});
+      stale <= (candidate_queue & {8{grant | drop}}) | (target & {8{pass}});
     end
   end
 
