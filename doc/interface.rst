@@ -78,11 +78,12 @@ values during a core reset and show core values again within 16 ``ring_clk`` cyc
 shows a value that the core did not hold. After power-up it reads its reset value until the core has passed its first
 status to the ring, whatever resets come in between.
 
-A ring reset alone returns every ring register to its reset value and drops any frame on the ring. Traffic goes on with the
-last configuration that reached the core, which keeps it until a new configuration is written over the ring. After a ring reset
-the core takes nothing from a node until that node's register 0x00 (``CONTROL`` or ``QUEUE_ENABLE``) is written. Software
-therefore writes the node's other configuration registers first and register 0x00 last, and the core then takes the whole
-set at once. From then on each write reaches the core.
+A ring reset alone returns every ring register to its reset value and drops any frame on the ring. After a ring reset,
+status registers read their reset values until they show core values again, within 16 ``ring_clk`` cycles after the ring
+logic leaves reset. Traffic goes on with the last configuration that reached the core, which keeps it until a new
+configuration is written over the ring. After a ring reset the core takes nothing from a node until that node's register
+0x00 (``CONTROL`` or ``QUEUE_ENABLE``) is written. Software therefore writes the node's other configuration registers
+first and register 0x00 last, and the core then takes the whole set at once. From then on each write reaches the core.
 
 A configuration transfer that is under way when ``ring_rst_n`` falls may complete or not. Either way the core keeps a
 whole configuration that the node held before the fall.
@@ -244,10 +245,11 @@ is 1 to 9 beats, the first with ``bulk_first`` and the last with ``bulk_last`` (
    * - beat with ``bulk_last``
      - closes the packet, which may then be sent
 
-``bulk_ready[q]`` is high only when queue ``q`` can take the beats that the ready round trip allows, so the source never needs
-to hold a beat back once ready is seen. Each queue holds at most 64 beats and 16 packets. Because every write may land in one SRAM, ``bulk_ready[q]`` can fall once
-about 30 beats are held. A queue disabled in ``QUEUE_ENABLE``
-still takes beats but is not scheduled.
+``bulk_ready[q]`` is high only when queue ``q`` can take the beats that the ready round trip allows, so the source never
+needs to hold a beat back once ready is seen. Each queue holds at most 64 beats and 16 packets. Outside reset,
+``bulk_ready[q]`` is high in each cycle after one in which queue ``q`` holds at most 29 beats, its open packet's
+included, and at most 13 closed packets, and may fall beyond either (every write may land in one SRAM). A queue disabled
+in ``QUEUE_ENABLE`` still takes beats but is not scheduled.
 
 A write and a read of one queue in the same cycle are both served: the block reads a beat from one SRAM and writes into the
 other in every cycle, so the read never waits for the write, and a beat can be sent no earlier than the cycle after its
@@ -301,24 +303,26 @@ each entry as it drains. It must never have more than 4095 credits returned and 
 Scheduling
 ~~~~~~~~~~
 
-The scheduler picks the next packet to grant when egress is free for it. Stream requests are served first, urgent ones before
-the others, round robin over streams within each class. With no stream request, bulk queues are served by deficit round robin:
-a queue that becomes the current one adds its quantum (in beats) to its deficit, sends packets from its head while the head's
-length is at most the deficit, taking each length off, and then gives the turn to the next enabled, non-empty queue in
-ascending order. A queue that empties loses its deficit. The chosen packet waits, and nothing overtakes it, until the credit
-counter holds its length. A stream packet stays chosen once taken even if a bulk packet would fit sooner. Streams have one round robin pointer,
-shared by the urgent and the plain class, which starts at stream 0 after a core reset and moves to the stream after the one
-granted, so it orders requests that arrive in one cycle. The deficit round robin turn starts at queue 0 after a core reset,
-and a stream grant does not end the current queue's turn. With every queue empty, the next turn goes to the first
-non-empty enabled queue after the last queue served. The turn passes at the grant of the current queue's last packet of
-the turn, to the queues holding a closed packet at that moment. A packet whose last beat is transferred at edge e is held
-from cycle e + 2. A queue disabled during its turn does not send a packet that was not yet chosen, and keeps its deficit. A
-queue whose quantum is below its head packet's length adds its quantum and passes the turn, with a gap of one or two cycles
-each time. A deficit saturates at 511 beats.
+The scheduler picks the next packet to grant when egress is free for it. Stream requests are served first, urgent ones
+before the others, round robin over streams within each class. With no stream request, bulk queues are served by deficit
+round robin: a queue that becomes the current one adds its quantum (in beats) to its deficit, sends packets from its
+head while the head's length is at most the deficit, taking each length off, and then gives the turn to the next
+enabled, non-empty queue in ascending order. In the deficit round robin a queue is empty while it holds no closed
+packet. A queue that empties loses its deficit. The chosen packet waits, and nothing overtakes it, until the credit
+counter holds its length. A stream packet stays chosen once taken even if a bulk packet would fit sooner. Streams have
+one round robin pointer, shared by the urgent and the plain class, which starts at stream 0 after a core reset and moves
+to the stream after the one granted, so it orders requests that arrive in one cycle. After a core reset the first turn
+goes to the first enabled queue holding a closed packet, from queue 0 upward. A stream grant does not end the current
+queue's turn. With every queue empty, the next turn goes to the first non-empty enabled queue after the last queue
+served. The turn passes at the grant of the current queue's last packet of the turn, to the queues holding a closed
+packet in the cycle before the grant (cycle F - 8 for a packet whose first beat is at the egress pins in cycle F). A
+packet whose last beat is transferred at edge e is held from cycle e + 2. A queue disabled during its turn does not send
+a packet that was not yet chosen, and keeps its deficit. A queue whose quantum is below its head packet's length adds
+its quantum and passes the turn, with a gap of one or two cycles each time. A deficit saturates at 511 beats.
 
 Latencies, uncontended: a stream request is granted 5 cycles after its ``slot_req`` pulse, and the first beat of every granted
 packet leaves the egress pins 7 cycles after its grant. A bulk packet whose last beat is transferred at edge e leaves its
-first beat at the egress pins in cycle e + 10 at the earliest.
+first beat at the egress pins in cycle e + 10 when uncontended, and never earlier.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -346,13 +350,13 @@ Header word:
      - register address
 
 A node takes a frame whose address field is its own and whose done bit is 0. A write updates the register (read-only
-registers ignore it) and sets done. A read replaces the data word with the register's value and sets done. A frame for no node
-leaves with done 0 and its data unchanged. A valid word after a ring reset is a header. Frames of back-to-back valid words are
-allowed.
+registers ignore it), sets done and passes the data word unchanged. A read replaces the data word with the register's
+value and sets done. A frame for no node leaves with done 0 and its data unchanged. A valid word after a ring reset is a
+header. Frames of back-to-back valid words are allowed.
 
-The core keeps its own copy of each node's configuration and takes the ring's values as one set, through a handshake that
-completes within 16 ``ring_clk`` cycles of the register write. Status registers show core values that are at most 16
-``ring_clk`` cycles old. Reset values apply after a ring reset.
+The core keeps its own copy of each node's configuration and takes the ring's values as one set, through a handshake
+that completes within 16 ``ring_clk`` cycles of the register write. The core counts an event at the top pins within 16
+``core_clk`` cycles. Status registers show core values that are at most 16 ``ring_clk`` cycles old.
 
 Top node (address 0) registers:
 

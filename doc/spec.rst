@@ -849,21 +849,23 @@ The flow repairs to the limit less a margin that follows the parasitics each sta
      - repaired to
      - setting
    * - placement and clock tree, placement estimates
-     - 20%
-     - 128 ps
+     - 5%
+     - 152 ps
      - ``PLACE_SLEW_MARGIN``
    * - global route, global route's wires
-     - 30%
-     - 112 ps
+     - 10%
+     - 144 ps
      - ``ROUTE_SLEW_MARGIN``
    * - repair ECO, extracted wires
      - 10%
      - 144 ps
      - ``ECO_SLEW_MARGIN``
 
-Extraction reads long nets on M4 up to 40% slower than the global route, so the route stage keeps the widest margin.
-The repair ECO works on the sign-off extraction and routes only the nets it changes, and its 10% is left for the
-rerouted wires.
+The placement estimates and the global route read long nets faster than the extraction does, and the stages before
+the repair ECO keep a margin for that. The repair ECO works on the sign-off extraction and is the last repair. It
+routes only the nets it changes, and its 10% is left for the rerouted wires. Wider margins cost area: with 20% and 30%
+the partition's repair added about 1,280 buffers against release 1.1, while its routed database read at most 136 ps
+(design review G7).
 
 Repair leaves tie nets alone, and synthesis gives each tie value a single cell, so the top's tree stage gives every
 tied load a tie cell of its own beside it (the partitions' ``stream_id`` pins read up to 238 ps in release 1.1).
