@@ -417,3 +417,32 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 after detailed routing and the ECO's route
      - 72,245 um2 of cells after routing
+   * - :doc:`make_signoff` (commit 94fa4a3, release 1.2)
+     - ``txs_stream``
+     - make signoff from a clean checkout, stopped in the top's tree stage: spares and ``rtl`` failed, 27 other checks
+       passed
+     - not known
+     - not known
+     - not known
+     - not known
+     - not known
+     - not known
+   * - :doc:`make_signoff` (commit bf7b2b5, release 1.2)
+     - ``txs_stream``
+     - make signoff from a clean checkout: GDS and full sign-off, SIGNOFF PASS (28); release run PASS (29);
+       utilization over the band (G7)
+     - +55.0
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0 (drc passed)
+     - core 14,165 um2 at 56.6%
+   * - :doc:`make_signoff` (commit bf7b2b5, release 1.2)
+     - ``txs_top``
+     - GDS; sign-off failed on the netlist's doubled repeater names (G4), spares (G5, G6); ECO revision stopped (G8)
+     - +66.5 flow timing
+     - not known
+     - +0.1 flow timing at FF
+     - not known
+     - not known
+     - core 116,472 um2

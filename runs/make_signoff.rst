@@ -44,6 +44,33 @@ tree, settle time and view correlation checks. Its spares check found 935 tie-lo
 BUFx4_ASAP7_75t_R as its port buffer`` (G8). The run was left to end its top sign-off for the checks that read no
 netlist.
 
+The sign-off command's verdicts of the second run, as far as they were kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - failed checks
+     - figures
+   * - ``txs_stream``
+     - SIGNOFF PASS, 28 checks; release run PASS, 29
+     - none
+     - setup +55.0 ps (SS), hold +5.3 ps (FF), port skew 16.1 ps, drc passed with no violation; IR drop not known
+       (the report was not kept)
+   * - ``txs_top``
+     - not known (the run's folder was lost with the machine before its last line was read)
+     - ``rtl``, ``structure``, ``crossings``, ``equiv`` and ``gatesim`` stopped on the netlist (G4), ``parasitics``
+       failed; ``slack``, ``electrical``, ``lvs``, ``grid``, ``clocks`` and ``sdc`` passed
+     - flow timing setup +66.5 ps (SS) and hold +0.1 ps (FF); the command's slack, skew, IR drop and DRC figures not
+       known
+   * - ``txs_top_eco``
+     - not run, since the ECO revision's build stopped (G8)
+     - not run
+     - none
+
+The first run's figures beyond the failed lines above were not kept.
+
 make signoff at commit ed404f1 (release 1.1)
 --------------------------------------------
 
