@@ -65,7 +65,7 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bulk +seed=2",
+      "+test=bulk +seed=2 +then=drr_pause",
       "+test=credits +seed=3 +then=full_rate",
       "+test=order +seed=5 +then=drr",
       "+test=ring +seed=6 +then=pacing",

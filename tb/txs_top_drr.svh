@@ -357,18 +357,37 @@
 
   // a QUEUE_ENABLE write that reached the core while nothing could be granted
   function automatic void turn_enable_quiet(logic [7:0] mask);
+    turn_t next [$];
     turn_expand(cycle - 8);
     if (turn_overflow) begin
       turn_disarm("too many open states");
       return;
     end
-    turns = turn_out;
-    foreach (turns[i]) begin
-      if (turns[i].mode == TURN_CURRENT && !mask[turns[i].queue]) turns[i].mode = TURN_FINISHING;
-      if (turns[i].mode == TURN_IDLE && turns[i].lo < cycle - 8) turns[i].lo = cycle - 8;
-      if (turns[i].hi < turns[i].lo) turns[i].hi = turns[i].lo;
-      turns[i].switched = 1;
+
+    // a queue disabled in its turn sends a packet already chosen, or else passes the turn and keeps its deficit,
+    // quantum included. The bench does not see whether the scheduler had chosen it, so both states are kept.
+    foreach (turn_out[i]) begin
+      turn_t h;
+      h = turn_out[i];
+      h.switched = 1;
+      if (h.mode == TURN_CURRENT && !mask[h.queue]) begin
+        h.mode = TURN_FINISHING;
+        next.push_back(h);
+        h.mode = TURN_PASSING;
+        h.lo = cycle - 8;
+        h.hi = cycle - 8;
+      end
+      if (h.mode == TURN_IDLE && h.lo < cycle - 8) h.lo = cycle - 8;
+      if (h.hi < h.lo) h.hi = h.lo;
+      next.push_back(h);
     end
+    turn_out.delete();
+    foreach (next[i]) turn_keep(next[i]);
+    if (turn_overflow) begin
+      turn_disarm("too many open states");
+      return;
+    end
+    turns = turn_out;
     turn_mask_before = mask;
     turn_mask = mask;
     turn_window_lo = 0;

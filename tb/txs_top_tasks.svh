@@ -1183,6 +1183,121 @@
     if (drr_mismatches == 0 && drr_checked < 100) fail($sformatf("DRR order checked on only %0d packets around the disabled queue", drr_checked));
   endtask
 
+  // queue 1 disabled in its turn before it sends, while a stream packet holds the egress, keeps its deficit of 9
+  task automatic test_drr_pause();
+    int mark;
+    int checked;
+    longint beats [3];
+    int first_serial [2][$];
+    int taken [2];
+    int expected [16] = '{2, 1, 1, 1, 1, 1, 1, 2, 1, 1, 2, 2, 2, 2, 2, 2};
+    string seen;
+    string wanted;
+    tp_pool = 512;
+    tp_manual = 1;
+    tp_release = 0;
+    start_up(10 + below(8), 8 + below(4));
+    for (int q = 0; q < 8; q++) drr_quantum[q] = 9;
+    drr_quantum[2] = 3;
+    bulk_setup(8'h00);
+    set_stream(0, 24'h400000, 0, 1);
+    ring_settle();
+    mark = order_source.size();
+    checked = drr_checked;
+    for (int q = 0; q < 3; q++) beats[q] = queue_beats[q];
+    queue_enable_armed(8'h07);
+    wait_ring_cycles(20);
+
+    // queue 0's packet chosen first, then eight closed packets on queue 1 and one payload on stream 0
+    script_packet(0, 9);
+    script_wait(100);
+    wait_cycles(40);
+    for (int i = 0; i < 8; i++) begin
+      first_serial[0].push_back(int'(16'(16'hF000 + script_serial + 1)));
+      script_packet(1, 3);
+    end
+    script_wait(100);
+    dp_source(0, 100, 0, 16);
+    for (int i = 0; i < 400 && dp_budget[0] != 0; i++) wait_cycles(1);
+    wait_cycles(100);
+    if (order_source.size() != mark) fail($sformatf("%0d packets left before any credit was returned", order_source.size() - mark));
+
+    // queue 0's grant hands the turn to queue 1, but the stream packet is chosen next
+    release_credits(9);
+    for (int i = 0; i < 200 && order_source.size() == mark; i++) wait_cycles(1);
+    if (order_source.size() != mark + 1 || order_source[mark] != 4) begin
+      fail($sformatf("%0d packets left on the first 9 credits, one of queue 0 expected", order_source.size() - mark));
+      return;
+    end
+    wait_cycles(300);
+
+    // queue 1 disabled during its turn, before it has sent
+    queue_enable_quiet(8'h05);
+    forbidden_queues = 8'h02;
+    if (order_source.size() != mark + 1) fail($sformatf("%0d packets left before the core took QUEUE_ENABLE 0x05, 1 expected", order_source.size() - mark));
+    release_credits(9);
+    for (int i = 0; i < 200 && order_source.size() == mark + 1; i++) wait_cycles(1);
+    if (order_source.size() != mark + 2 || order_source[mark + 1] != 0) begin
+      fail($sformatf("%0d packets left on the second 9 credits, queue 0 then stream 0 expected", order_source.size() - mark));
+      return;
+    end
+
+    // queue 2 filled and queue 1 enabled again, then credits for all sixteen packets
+    for (int i = 0; i < 8; i++) begin
+      first_serial[1].push_back(int'(16'(16'hF000 + script_serial + 1)));
+      script_packet(2, 3);
+    end
+    script_wait(100);
+    wait_cycles(40);
+    queue_enable_quiet(8'h07);
+    forbidden_queues = 8'h00;
+    mark += 2;
+    release_credits(48);
+    for (int i = 0; i < 400 && (order_source.size() < mark + 16 || egress_in_packet); i++) wait_cycles(1);
+
+    // bulk order packet by packet, queue 1 keeping 9 beats from its interrupted turn
+    seen = "";
+    wanted = "";
+    for (int i = 0; i < 16; i++) begin
+      wanted = {wanted, $sformatf(" %0d", expected[i])};
+      if (mark + i < order_source.size()) seen = {seen, $sformatf(" %0d", order_source[mark + i] - 4)};
+    end
+    taken = '{0, 0};
+    for (int i = 0; i < 16; i++) begin
+      int q;
+      int serial;
+      if (mark + i >= order_source.size()) begin
+        fail($sformatf("drr_pause: %0d of 16 bulk packets left on 48 credits; queues%s, expected%s", i, seen, wanted));
+        break;
+      end
+      q = order_source[mark + i] - 4;
+      serial = order_serial[mark + i];
+      if (q != expected[i]) begin
+        fail($sformatf("drr_pause: bulk packet %0d after the re-enable (egress cycle %0d) came from queue %0d, queue %0d expected; queues%s, expected%s",
+                       i, order_cycle[mark + i], q, expected[i], seen, wanted));
+        break;
+      end
+      if (serial != first_serial[q - 1][taken[q - 1]]) begin
+        fail($sformatf("drr_pause: bulk packet %0d of queue %0d carries serial %04h, its packet %0d (serial %04h) expected", i, q, serial,
+                       taken[q - 1], first_serial[q - 1][taken[q - 1]]));
+        break;
+      end
+      taken[q - 1]++;
+    end
+    if (order_source.size() > mark) begin
+      $display("drr_pause: bulk order after the re-enable%s, expected%s, egress cycles %0d to %0d", seen, wanted, order_cycle[mark],
+               order_cycle[order_source.size() - 1]);
+    end
+    if (queue_beats[0] - beats[0] != 9 || queue_beats[1] - beats[1] != 24 || queue_beats[2] - beats[2] != 24) begin
+      fail($sformatf("queues 0 to 2 sent %0d, %0d and %0d beats, 9, 24 and 24 expected", queue_beats[0] - beats[0], queue_beats[1] - beats[1],
+                     queue_beats[2] - beats[2]));
+    end
+    if (drr_mismatches == 0 && drr_checked - checked < 17) fail($sformatf("DRR reference checked only %0d of the 17 bulk packets", drr_checked - checked));
+    tp_manual = 0;
+    drain(2000);
+    end_checks();
+  endtask
+
   // token rates at gain 0 and at either clamp, counted on egress over a long window
   task automatic test_pacing();
     int base [4];

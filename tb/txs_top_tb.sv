@@ -238,6 +238,7 @@ module txs_top_tb;
   longint queue_beats [8] = '{default: 0};
   int order_source [$];
   longint order_cycle [$];
+  int order_serial [$];
   int bulk_latency = 0;
   int bulk_latency_min = 1000000;
 
@@ -487,6 +488,7 @@ module txs_top_tb;
     else fail($sformatf("egress packet with unknown first byte %02h", tag));
     order_source.push_back(egress_source);
     order_cycle.push_back(cycle);
+    order_serial.push_back(int'(egress_data[23:8]));
     if (egress_source >= 0 && egress_source < 4) begin
       if (streams_forbidden) fail($sformatf("a packet of stream %0d left while every stream should be disabled", egress_source));
       stream_grants.push_back(cycle - 7);
@@ -1006,6 +1008,7 @@ module txs_top_tb;
       "order": test_order();
       "ring": test_ring();
       "drr": test_drr();
+      "drr_pause": test_drr_pause();
       "pacing": test_pacing();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
