@@ -308,8 +308,8 @@ take, and a simulation of the crossing with the top's reset registers gave none 
      - minor
      - The interface document defines both outcomes and gives the bulk latency from the last beat at the bulk pins
        to the first beat at the egress pins, e + 10.
-     - top bench, run bulk (quantum 0, a disabled queue, latency e + 10). A queue disabled during its turn is
-       planned.
+     - top bench, run bulk (quantum 0, a disabled queue, latency e + 10) and run drr_pause (a queue disabled during
+       its turn before it has sent)
    * - F11
      - Reads of unmapped addresses, the read-back of a quantum of 0 and unused bits were undefined, and during a core
        reset of more than about 6 ring cycles the status registers broke the promise of values at most 16 ring cycles

@@ -1257,8 +1257,9 @@ The sign-off command takes at most twelve runs of a bench, so some sign-off runs
 runs the second test after both reset pins have been held low together, with the ring logic in reset before the core
 logic leaves it, and the bench's traffic settings back at their starting values. The partition's sign-off runs pair
 ``stuffing`` with ``wrap``, ``pacing_low`` with ``pacing_high`` and ``registers`` with ``random``. The top's runs
-pair ``credits`` with ``full_rate``, ``order`` with ``drr`` and ``ring`` with ``pacing``. ``credits`` comes first, so
-that the figure of its pool of 16 beats, which the sign-off record keeps, is measured as before.
+pair ``bulk`` with ``drr_pause``, ``credits`` with ``full_rate``, ``order`` with ``drr`` and ``ring`` with ``pacing``.
+``credits`` comes first, so that the figure of its pool of 16 beats, which the sign-off record keeps, is measured as
+before.
 
 Status reads during a core reset must return the value settled before it. A read that a node answers up to the
 second ring edge after the core logic leaves reset is held to that value, because a snapshot loaded after the release
@@ -1378,6 +1379,10 @@ core kind in ``reset_both`` and ``reset_crossing``.
    * - ``drr``
      - the deficit round robin order checked packet by packet against a reference, with random quanta and bursty bulk
        traffic whose load changes, then beside light streams
+     - F10
+   * - ``drr_pause``
+     - a queue disabled during its turn before it has sent, while a stream packet chosen ahead of it waits for credits,
+       then enabled again: the bulk order that follows, packet by packet, from the deficit of 9 beats that it kept
      - F10
    * - ``pacing``
      - token rates at gain 0 and at either clamp over a long window, and a base rate of 2\ :sup:`24` − 1 that the gain
