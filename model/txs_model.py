@@ -403,21 +403,27 @@ class Scheduler:
                     return stream
         return None
 
-    def _choose_queue(self):
-        while True:
-            queue = self.current_queue
-            if queue is not None:
-                if self._queue_ready(queue) and self.queues[queue][0].length <= self.deficit[queue]:
-                    return queue
-                self.current_queue = None
-                self.queue_pointer = (queue + 1) % QUEUES
+    def _head_fits(self, queue):
+        return self.queues[queue][0].length <= self.deficit[queue]
 
+    def _start_turn(self):
+        # a queue whose deficit is still short of its head length passes the turn on at once
+        while True:
             candidates = [(self.queue_pointer + offset) % QUEUES for offset in range(QUEUES)]
             ready = [candidate for candidate in candidates if self._queue_ready(candidate)]
             if not ready:
-                return None
-            self.current_queue = ready[0]
-            self.deficit[ready[0]] += self.quantum(ready[0])
+                self.current_queue = None
+                return
+            queue = ready[0]
+            self.deficit[queue] += self.quantum(queue)
+            if self._head_fits(queue):
+                self.current_queue = queue
+                return
+            self.queue_pointer = (queue + 1) % QUEUES
+
+    def _pass_turn(self, queue):
+        self.queue_pointer = (queue + 1) % QUEUES
+        self._start_turn()
 
     def _chosen_length(self):
         source, index = self.chosen
@@ -441,21 +447,26 @@ class Scheduler:
             self.deficit[index] -= length
             if not self.queues[index]:
                 self.deficit[index] = 0
-                self.current_queue = None
-                self.queue_pointer = (index + 1) % QUEUES
+            if not (self._queue_ready(index) and self._head_fits(index)):
+                self._pass_turn(index)
         self.chosen = None
         self.egress_free = cycle + length
         return Grant(cycle, source, index, length, beats)
 
     def step(self, cycle, credit_return=False, stream_packets=None):
+        # turn of a queue disabled before its packet was chosen, or first turn after every queue was empty
+        queue = self.current_queue
+        if queue is not None and not self._queue_ready(queue) and self.chosen != ("bulk", queue):
+            self._pass_turn(queue)
+        elif queue is None:
+            self._start_turn()
+
         if self.chosen is None and cycle >= self.egress_free:
             stream = self._choose_stream()
             if stream is not None:
                 self.chosen = ("stream", stream)
-            else:
-                queue = self._choose_queue()
-                if queue is not None:
-                    self.chosen = ("bulk", queue)
+            elif self.current_queue is not None:
+                self.chosen = ("bulk", self.current_queue)
 
         grant = None
         if self.chosen is not None and self.credits.holds(self._chosen_length()):

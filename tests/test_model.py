@@ -441,6 +441,55 @@ def test_quantum_zero_counts_as_one():
     assert [grant.index for grant in result.grants] == [0, 1, 1, 0]
 
 
+def test_queue_disabled_during_its_turn_keeps_its_deficit():
+    scheduler = model.Scheduler(quanta=[9, 9, 3, 9, 9, 9, 9, 9], queue_enable=0x07)
+    grants = []
+    cycle = 0
+
+    def run(cycles, credits=0):
+        nonlocal cycle
+        for step in range(cycles):
+            grant = scheduler.step(cycle, credit_return=step < credits)
+            if grant:
+                grants.append(grant)
+            cycle += 1
+
+    # queue 0 chosen, then eight packets on queue 1 and a stream request behind it
+    scheduler.bulk_packet(model.BulkPacket(0, [0] * 9, cycle))
+    run(2)
+    for number in range(8):
+        scheduler.bulk_packet(model.BulkPacket(1, [number] * 3, cycle))
+    run(2)
+    assert scheduler.chosen == ("bulk", 0)
+    scheduler.stream_request(0)
+    run(2)
+
+    # queue 0 leaves and passes the turn to queue 1, which waits behind the stream
+    run(20, credits=9)
+    assert order(grants) == [("bulk", 0)]
+    assert scheduler.chosen == ("stream", 0)
+
+    # queue 1 disabled before it sends, then the stream packet leaves
+    scheduler.queue_enable = 0x05
+    run(4)
+    run(20, credits=9)
+    assert order(grants) == [("bulk", 0), ("stream", 0)]
+
+    # queue 1 holds 9 + 9 at its next turn
+    for number in range(8):
+        scheduler.bulk_packet(model.BulkPacket(2, [number] * 3, cycle))
+    run(2)
+    scheduler.queue_enable = 0x07
+    run(100, credits=48)
+
+    bulk = [(grant.index, grant.beats[0]) for grant in grants[2:]]
+    assert bulk == [
+        (2, 0), (1, 0), (1, 1), (1, 2), (1, 3), (1, 4), (1, 5), (2, 1),
+        (1, 6), (1, 7), (2, 2), (2, 3), (2, 4), (2, 5), (2, 6), (2, 7),
+    ]
+    assert all(grant.source == "bulk" for grant in grants[2:])
+
+
 def test_disabled_queue_is_not_scheduled():
     packets = [(0, 0, 1), (0, 1, 1)]
     result = model.simulate_schedule(30, bulk_packets=packets, credit_returns=range(30), queue_enable=0xFE)
