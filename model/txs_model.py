@@ -29,6 +29,7 @@ URGENT_WRITE_CYCLES = 8
 
 STREAMS = 4
 QUEUES = 8
+DEFICIT_MAX = 511
 QUEUE_BEATS = 64
 QUEUE_PACKETS = 16
 BULK_PACKET_BEATS_MAX = 9
@@ -415,7 +416,7 @@ class Scheduler:
                 self.current_queue = None
                 return
             queue = ready[0]
-            self.deficit[queue] += self.quantum(queue)
+            self.deficit[queue] = min(self.deficit[queue] + self.quantum(queue), DEFICIT_MAX)
             if self._head_fits(queue):
                 self.current_queue = queue
                 return

@@ -807,3 +807,12 @@ def test_command_line_beats_and_full_stuffing():
     assert len(lines) == 8
     assert lines[1::2] == ["000a"] * 4
     assert run_command("packets", "--stream", "0", "--seed", "3", "--beats", "64", "--stuffing", "all") == []
+
+
+def test_deficit_saturates_at_511():
+    scheduler = model.Scheduler(quanta=[255] * 8, queue_enable=0x01)
+    scheduler.deficit[0] = 400
+    scheduler.bulk_packet(model.BulkPacket(0, [0] * 9, 0))
+    scheduler.step(0)
+    assert scheduler.current_queue == 0
+    assert scheduler.deficit[0] == 511
