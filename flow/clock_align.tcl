@@ -75,7 +75,11 @@ proc group_mean {clock name} {
 # stay as read
 proc align {clock trees legs parasitics} {
   set inserted 0
-  for {set round 0} {$round < 20} {incr round} {
+  # on extracted wires a single round: the nets that insert_buffer splits lose their wires, so a second
+  # reading is early by the trunk's wire and each round stacks buffers on the last (a routed top gained
+  # ten on the partitions' legs and 200 ps); realign sizes the buffers once they are routed
+  set rounds [expr {$parasitics eq "extracted" ? 1 : 20}]
+  for {set round 0} {$round < $rounds} {incr round} {
     if {$parasitics eq "placement"} {
       estimate_parasitics -placement
     }
