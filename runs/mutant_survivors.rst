@@ -300,3 +300,45 @@ It passes on the RTL and fails on the mutant at 9 of the 60 steps, and the mutan
      - 12, 24, 100
 
 Survivor 12 stays open for the reason given for 11 above. The top was not run again.
+
+Ring reset release
+------------------
+
+The top's mutants check at commit d041a92 left survivor 0 in the draw over all modules::
+
+   0,all,survived,,"rtl/common/txs_reset_sync.sv:11: u_ring_reset.g_async.u_sync.stage[0] stuck at 1 (Yosys's $aldff, pin Q, bit 0 of 2)"
+
+``ring_rst_n`` clears both stages of ``u_ring_reset``'s synchronizer at once. After a rise between two edges, the real
+design sets ``stage[0]`` at edge 1 and the synchronizer's output at edge 2, the distribution register
+(``ring_partition_reset_n``) follows at edge 3 and the top's own copy (``ring_reset``) falls at edge 4. Every ring
+register of the top and of the four partitions therefore runs from edge 5, the edge that the interface document
+(Reset timing at the top pins) gives for the ring logic leaving reset, and the ring input register samples
+``ring_in_valid`` from edge 5 on. With ``stage[0]`` stuck at 1 the second stage is set at edge 1, so the whole chain moves
+one edge earlier and a ring word sampled at edge 4 is taken. Assertion is unchanged, because the pin still clears the
+second stage without a clock edge. The mutant survived because the bench's ring driver presents its first word at
+edge 6 after every rise.
+
+The ``reset_ring`` run now ends its ring part with a ring reset of 8 cycles, released 0.15 to 0.75 of a period after an
+edge, and presents a read header of ``QUANTUM0`` at every edge from the fall to edge 12 after the rise. Each header
+carries the ring cycle of the edge that samples it in its reserved field. The first word at ``ring_out`` must be a header
+taken by the top node and sampled at edge 5, or one edge later as the document allows. The words that follow must be
+the read value and the next headers in order, 13 less the first edge in all.
+
+The real design takes the word sampled at edge 5. The document's row for the first ring frame word gives edge 6 or later,
+which the RTL therefore meets only as a rule on the transport layer, as the bench's driver keeps it. The new check takes
+its bound from the row for the ring logic leaving reset. The document was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL (bench built as ``flow/sweep.mk`` builds it, ``+test=reset_ring +seed=8``)
+     - result
+   * - real RTL
+     - ``ring release probe: first word taken sampled at edge 5 after the rise, 8 words out``, ``BENCH PASS``
+   * - scratch copy with ``stage[0]`` reading 1 out of reset
+     - ``first ring word taken was sampled at edge 4 after the rise of ring_rst_n, edge 5 or 6 expected``,
+       ``BENCH FAIL: 1 errors``
+
+Survivor 22 of the same run is the one-stage synchronizer of stream 2's request, the fault listed above as top 20 in
+release 1.0 and top 21 in release 1.1. It stays open, since the crossing is bounded only from above.

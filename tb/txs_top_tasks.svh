@@ -1879,6 +1879,7 @@
     queue_enable(8'hFF);
     drain(6000);
     end_checks();
+    ring_release_probe();
 
     // from both resets, configured again, each ring cycle of the status handshake
     bulk_mode = OFF;
@@ -1895,6 +1896,39 @@
     ring_reset_steps(5);
     drain(2000);
     end_checks();
+  endtask
+
+  // ring words from the first edges after the rise of ring_rst_n: the ring logic leaves reset at edge 5, so a
+  // word sampled at edge 4 must not be taken and the first frame starts at edge 5, or one edge later
+  task automatic ring_release_probe();
+    int first;
+    logic [15:0] word;
+    logic [15:0] expected;
+    probe_out.delete();
+    fork
+      ring_reset(8);
+      begin
+        while (!ring_low) @(posedge ring_clk);
+        ring_probe = 1;
+      end
+    join
+    while (ring_low) @(posedge ring_clk);
+    while (ring_cycle < ring_rise_edge + 24) @(posedge ring_clk);
+    ring_probe = 0;
+    if (probe_out.size() == 0) begin
+      fail("no ring word taken from those sampled at edges 1 to 12 after the rise of ring_rst_n");
+      return;
+    end
+    word = probe_out[0];
+    first = int'(6'(word[10:5] - 6'(ring_rise_edge))) + 1;
+    $display("ring release probe: first word taken sampled at edge %0d after the rise, %0d words out", first, probe_out.size());
+    if (first < 5 || first > 6) fail($sformatf("first ring word taken was sampled at edge %0d after the rise of ring_rst_n, edge 5 or 6 expected", first));
+    for (int i = 0; i < probe_out.size(); i++) begin
+      if (i % 2 == 0) expected = {2'b10, 3'(TOP_NODE), 6'(ring_rise_edge + first - 1 + i), 5'(QUANTUM0)};
+      else expected = ring_model[TOP_NODE][QUANTUM0];
+      if (probe_out[i] != expected) fail($sformatf("ring word %0d after the release: %04h left, %04h expected", i, probe_out[i], expected));
+    end
+    if (probe_out.size() != 13 - first) fail($sformatf("%0d ring words left of the %0d sampled at edges %0d to 12", probe_out.size(), 13 - first, first));
   endtask
 
   // both resets at their minimum length, alone and together, from random traffic states

@@ -755,6 +755,8 @@ module txs_top_tb;
   logic nx_ring_valid = 0;
   logic [15:0] nx_ring_data = 0;
   longint core_out_ring = 0;
+  bit ring_probe = 0;
+  logic [15:0] probe_out [$];
 
   always @(ring_out_valid) begin
     if (ring_cycle >= 1 && $realtime != ring_edge_time) fail("ring_out_valid changed between ring_clk edges");
@@ -888,12 +890,18 @@ module txs_top_tb;
 
     if (ring_cycle >= 4 && ring_out_valid) begin
       if (ring_blocked()) fail("ring_out_valid high while the ring is in reset");
+      else if (ring_probe) probe_out.push_back(ring_out_data);
       else ring_take(ring_out_data);
     end
 
     nx_ring_valid = 0;
     nx_ring_data = 16'(random32());
-    if (!ring_low && ring_cycle + 1 >= ring_rise_edge + 5 && tx_header.size() > 0) begin
+    // probe of the release: a read header of QUANTUM0 in every cycle up to edge 12 after the rise, its
+    // reserved field holding the ring cycle of the edge that samples it
+    if (ring_probe && (ring_low || ring_cycle + 1 < ring_rise_edge + 12)) begin
+      nx_ring_valid = 1;
+      nx_ring_data = {2'b00, 3'(TOP_NODE), 6'(ring_cycle + 1), 5'(QUANTUM0)};
+    end else if (!ring_low && ring_cycle + 1 >= ring_rise_edge + 5 && tx_header.size() > 0) begin
       if (tx_phase == 0) begin
         ring_send_header();
         nx_ring_valid = 1;
