@@ -342,3 +342,26 @@ its bound from the row for the ring logic leaving reset. The document was not ch
 
 Survivor 22 of the same run is the one-stage synchronizer of stream 2's request, the fault listed above as top 20 in
 release 1.0 and top 21 in release 1.1. It stays open, since the crossing is bounded only from above.
+
+The mutants check with the new bench case (``signoff run signoff/txs_top.toml --only design,bench,mutants,coverage``
+on cores 12 to 14, commit c4714c5) passed its bench check (16 of 16 items), coverage (3 of 3) and mutants (2 of 2). The
+``reset_ring`` run printed ``ring release probe: first word taken sampled at edge 5 after the rise, 8 words out``, and
+the mutant is now caught::
+
+   0,all,caught,"test=reset_ring,seed=8","rtl/common/txs_reset_sync.sv:11: u_ring_reset.g_async.u_sync.stage[0] stuck at 1 (Yosys's $aldff, pin Q, bit 0 of 2)"
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``txs_top`` mutants check
+     - all modules
+     - control logic
+     - survivors
+   * - commit d041a92
+     - 26 of 30
+     - 19 of 20, 2 more equivalent
+     - 0, 12, 22, 24, 100
+   * - commit c4714c5, with the new bench case
+     - 27 of 30
+     - 19 of 20, 2 more equivalent
+     - 12, 22, 24, 100
