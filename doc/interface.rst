@@ -61,7 +61,7 @@ window of an edge may be taken one edge later, so each figure can be one edge la
      - none
    * - first ring frame word taken
      - none
-     - sampled at edge 6 after the rise, or later
+     - sampled at edge 5 after the rise, or later
 
 Between the fall of a ready output and the reset of the logic behind it, every beat that was accepted is captured, so a
 transfer is never half taken. Ready outputs and every egress output change only on rising edges of ``core_clk``. A ready output

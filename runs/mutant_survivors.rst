@@ -324,9 +324,8 @@ carries the ring cycle of the edge that samples it in its reserved field. The fi
 taken by the top node and sampled at edge 5, or one edge later as the document allows. The words that follow must be
 the read value and the next headers in order, 13 less the first edge in all.
 
-The real design takes the word sampled at edge 5. The document's row for the first ring frame word gives edge 6 or later,
-which the RTL therefore meets only as a rule on the transport layer, as the bench's driver keeps it. The new check takes
-its bound from the row for the ring logic leaving reset. The document was not changed.
+The real design takes the word sampled at edge 5. The interface document's row for the first ring frame word gave
+edge 6 or later, one edge later than the row for the ring logic leaving reset, and now gives edge 5, as the RTL does.
 
 .. list-table::
    :header-rows: 1
