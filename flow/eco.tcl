@@ -98,6 +98,26 @@ proc unlock {block names} {
 
 # touched nets: new ones, those whose pins changed, and those of cells resized or moved; their
 # wires are routed again
+# a resized cell keeps its lock through detailed_placement, so one that grew into its neighbour is freed
+# and placed again (two hold buffers of the top, resized from HB1xp67 to BUFx2 side by side)
+proc place_changes {block places_before} {
+  detailed_placement
+  if {![catch {check_placement}]} {
+    return
+  }
+  set freed 0
+  dict for {name place} $places_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "LOCKED"} continue
+    if {[[$inst getMaster] getName] eq [lindex $place 0]} continue
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+  utl::report "Resized cells placed again after an overlap: $freed"
+  detailed_placement
+  check_placement
+}
+
 proc route_changes {block pins_before places_before} {
   set pins_after [net_pins $block]
   set places_after [cell_places $block]
@@ -173,7 +193,7 @@ if {$::env(PARTITION) ne ""} {
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_hold $::env(ECO_HOLD_MARGIN)
-detailed_placement
+place_changes $block $places_before
 
 route_changes $block $pins_before $places_before
 unlock $block $routed
@@ -206,7 +226,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0 || $clock_misses > 0 || 
     utl::report "Clock repeaters added for slew on the routed wires: [repair_clock_slew clock_* 57.0]"
   }
   repair_hold $::env(ECO_HOLD_MARGIN)
-  detailed_placement
+  place_changes $block $places_before
   route_changes $block $pins_before $places_before
   unlock $block $routed
   read_extracted eco_after
