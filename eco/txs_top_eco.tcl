@@ -139,7 +139,7 @@ foreach section [read_pin_order $::env(ECO_PINS)] {
 utl::report "Moved [llength $moved_ports] pins to the ECO pin order"
 
 # the buffers between a port and its port buffer, the port buffer last: hold repair can put a buffer
-# between the pin and the port buffer
+# or a delay cell between the pin and the port buffer
 proc port_chain {bterm} {
   set chain {}
   set net [$bterm getNet]
@@ -149,7 +149,7 @@ proc port_chain {bterm} {
       $term getInst
     }]]
     set cell [lindex $cells 0]
-    if {[llength $cells] != 1 || ![string match BUF* [[$cell getMaster] getName]]} {
+    if {[llength $cells] != 1 || ![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
       return {}
     }
     lappend chain $cell
