@@ -9,7 +9,7 @@ specification (Verification). A run marked planned does not yet check the findin
 revision's own cases, written with its scripts, and the checks that cover them. Findings F12 to F14 come from a review
 of the status snapshot's fix for release 1.1, in which the handshake was worked through cycle by cycle, in both
 directions, with each reset alone and both together, before the fix was built. Findings T1 to T5 come from the review of the
-release 1.2 plan, and G1 to G8 from the first two ``make signoff`` runs of release 1.2, whose checks failed on them. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
+release 1.2 plan, and G1 to G11 from the ``make signoff`` runs of release 1.2, whose checks or builds failed on them. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
 it was routed. Power-up with the core released first, the ring first and both together, each reset alone in
 mid-traffic and in each cycle of the configuration handshake, and both resets later were worked through edge by edge
 from a random start state, at the minimum reset lengths and any clock phase. None of those cases gave a wrong or a lost
@@ -510,3 +510,22 @@ take, and a simulation of the crossing with the top's reset registers gave none 
      - serious
      - The script follows the buffers from the pin to its port buffer and moves them together.
      - ``make signoff``, step ``build txs_top_eco``, which failed on the second release 1.2 run
+   * - G9
+     - The repair ECO aligned the top's trees to the partitions on extracted wires in up to 20 rounds, but the nets
+       that ``insert_buffer`` splits lose their wires, so each round read the groups early and stacked another delay
+       buffer on them (partitions at 767 ps against the trees' 556 to 634 ps once routed, hold -147 ps).
+     - serious
+     - One round on extracted wires; ``realign`` sizes the buffers on the routed wires.
+     - ``make signoff``, step ``build txs_top``, and the own clock tree check, in the third release 1.2 run
+   * - G10
+     - The repair ECO's slew repair resized two neighbouring hold buffers while the routed cells were locked, so
+       detailed placement left them overlapping (DPL-0033 at the finish stage).
+     - serious
+     - A resized cell that overlaps after detailed placement is freed and placed again.
+     - ``make signoff``, step ``build txs_top``, which failed in the third release 1.2 run
+   * - G11
+     - The ECO revision's port chain accepted only buffers between a moved pin and its port buffer, and hold repair had
+       put a delay cell (``HB1xp67``) on ``credit_return``.
+     - serious
+     - The chain passes delay cells too.
+     - ``make signoff``, step ``build txs_top_eco``, which failed in the third release 1.2 run

@@ -315,3 +315,17 @@ unchanged. For the chip:
   register and the top node's valid bit). The two stages of the ring reset synchronizer, now also asynchronously
   cleared, were already off the chains. Each partition's ``ring_clk`` chain is two flip-flops shorter
   and the top's ``ring_clk`` segments three shorter in all, so the scan pattern lengths change.
+- Both levels carry spare cells for changes in metal after tapeout (specification, Spare cells): 376 in each partition,
+  in 21 clusters, and 585 in the top, in 51 clusters. They are fixed in place and tied, and a metal change that
+  uses one moves no other cell and no clock sink.
+- The spare ``SDFHx1`` registers are stitched into the chains of their clock. Each partition's ``core_clk`` chains hold
+  935 or 936 flip-flops (930 or 931 in release 1.1) and its ``ring_clk`` chain 218 (210). The top's ``core_clk``
+  chains hold 898 flip-flops each and its ``ring_clk`` segments 63 each. The scan pattern lengths change with them.
+- Every data and reset net of both levels is held to 160 ps of transition at SS, and the delivered constraints of every
+  mode carry ``set_max_transition 160``. The reset distribution of the top has repeaters along the strip.
+- The top's core clock reaches every register of the hierarchy through a shared trunk to a centre in the middle
+  channel, and from there an H on M7 over the partition column to the partitions' clock pins. Insertion through the
+  hierarchy is 396 to 508 ps at SS, and the mean arrival figures in the hand-off constraints move with it (port reference
+  record). The port budgets are unchanged.
+- The timing models, abstracts, netlists, extractions and GDS of both revisions are written anew from the release 1.2
+  databases, each partition view in a session that holds its own corner alone.

@@ -1166,10 +1166,10 @@ fewest sites that bring every ``ring_clk`` register, as placed globally, within 
 Every standard cell must have a spare of each cluster kind within 35 um, every register a spare register of its
 clock, and every ``ring_clk`` register a spare of each ring node kind, centre to centre. In the top the standard
 cells stand in the strip and in narrow channels (the west band, whose rows are 10.9 um wide, the channels between the
-partitions, whose rows are 8.4 um high, and the south and north bands). A first top trial with a radius of 33 um on a
-5 um grid left cells 36.5 um from a spare, and the first release 1.2 build, at 32 um on a 2.5 um grid, left a hold
-buffer of the routed top 35.0 um from one, so the top's radius is 31 um on a 2.5 um grid. That takes 51 clusters,
-which with the ring node's give 584 spares, 1.8% of the top's cells. In the partition the top's radius would give
+partitions, whose rows are 8.4 um high, and the south and north bands). Cells that the tree and hold repair add after the
+spares are placed can stand between the cluster sites, so the top's radius is 31 um on a 2.5 um grid, 4 um inside the
+35 um reach (larger radii left routed cells 35.0 and 36.5 um from a spare, design review G6). That takes 51 clusters,
+which with the ring node's give 585 spares, 1.8% of the top's cells. In the partition the top's radius would give
 about 10 clusters, 0.5% of its cells, so its radius is 20 um, which gives 21 clusters of 16 cells, 1.2% of its cells
 with the ring node's, and keeps a cluster near every part of the congested append and staging logic.
 
@@ -1195,29 +1195,28 @@ with the ring node's, and keeps a cluster near every part of the congested appen
      - spares stage
    * - spare cells
      - 376
-     - 584
+     - 585
      - spares stage
    * - share of the level's cells
-     - 1.2%
-     - 1.8%
-     - against 31,026 and about 32,600 other cells of the first release 1.2 build
+     - 1.24%
+     - 1.86%
+     - against the 30,206 and 31,388 other cells of the routed levels (targets script)
    * - spare area
      - 54.0 um\ :sup:`2`
-     - 72.5 um\ :sup:`2`
+     - 72.9 um\ :sup:`2`
      - spares stage
    * - largest distance to a spare of each kind
      - 22.5 um, routed
-     - 35.0 um at 32 um of radius, routed
-     - spares check on the first release 1.2 build, at most 35 um
+     - 34.5 um, routed
+     - spares check, at most 35 um
 
 Utilization
 ~~~~~~~~~~~
 
-The spares take 54.0 um\ :sup:`2` of the partition's 14,165 um\ :sup:`2` core, 0.38 points. Release 1.1 is at 54.9%
-without spares, within the specification's band of 54% plus or minus 2 points (design review T3). The targets script
-gives each level's utilization with and without the spares, and counts the spares as cells, in the cell total and in
-the SLVT share alike. The first signed-off release 1.2 partition (commit bf7b2b5) stood at 56.6% with its spares and
-56.2% without them, over the band, since the transition limit's repair and hold buffers grew it (design review G7).
+The spares take 54.0 um\ :sup:`2` of the partition's 14,165 um\ :sup:`2` core, 0.38 points. The routed partition
+stands at 55.9% with them and 55.5% without them, within the specification's band of 54% plus or minus 2 points
+(design review T3, G7). The targets script gives each level's utilization with and without the spares, and counts the
+spares as cells, in the cell total and in the SLVT share alike.
 
 Check
 ~~~~~

@@ -8,8 +8,8 @@ database, fill and GDS by ``make LEVEL=txs_stream flow-route views``, and the si
 .. image:: txs_stream_routed.png
    :width: 100%
 
-The picture is replaced by each recorded final run; it now shows the build of ``make signoff`` at commit 3f93c13
-(:doc:`make_signoff`, the same picture as at commit f092265), not the runs of this record.
+The picture is replaced by each recorded final run; it now shows the partition of release 1.2's third ``make signoff``
+run (:doc:`make_signoff`), not the runs of this record.
 
 First routed run
 ----------------

@@ -273,8 +273,8 @@ egress register that the second round's repeaters made later; aligning the strip
 would take most of the margin back. The partition's own spread (36.5 ps) is 5.3 ps above the figure of the partition
 built on the scripts of commit 0cbab35; the difference was not traced. It stays under 40.
 
-The routed layouts of the partition and the top of ``make signoff`` at commit 52a8162 (``runs/make_signoff.rst``; the
-partition's picture is byte for byte that of the run at f092265):
+The routed layouts of the partition and the top, since replaced by those of release 1.2's third ``make signoff`` run
+(``runs/make_signoff.rst``):
 
 .. image:: txs_stream_routed.png
    :width: 600

@@ -106,5 +106,5 @@ hierarchy.
 .. image:: txs_top_routed.png
    :width: 450
 
-The picture is replaced by each recorded final run; it now shows the build of ``make signoff`` at commit 52a8162
-(:doc:`make_signoff`), not the runs of this record.
+The picture is replaced by each recorded final run; it now shows the base top of release 1.2's third ``make signoff``
+run (:doc:`make_signoff`), not the runs of this record.
