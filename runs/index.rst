@@ -446,3 +446,31 @@ Every run that decided something has a record beside this table. Timing is at th
      - not known
      - not known
      - core 116,472 um2
+   * - :doc:`make_signoff` (commit c5b893d, release 1.2, third run)
+     - ``txs_stream``
+     - make signoff: GDS and full sign-off, SIGNOFF PASS (28); release run PASS (29)
+     - +46.4
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 14,165 um2 at 55.9%
+   * - :doc:`make_signoff` (commit c5b893d, release 1.2, third run)
+     - ``txs_top``
+     - make signoff: GDS and full sign-off, SIGNOFF PASS (29); flat timing +116.6 / +2.5; skew through the hierarchy
+       88.7 ps at SS; view correlation failed (13.2 ps)
+     - +107.1
+     - 0
+     - +3.6 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2 at 61.9%
+   * - :doc:`make_signoff` (commit c5b893d, release 1.2, third run)
+     - ``txs_top_eco``
+     - make signoff: ECO revision, 720 cells touched; SIGNOFF FAIL on one transition of 178.3 ps
+     - +48.1
+     - 0
+     - +3.8 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2

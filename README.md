@@ -8,8 +8,8 @@ for eight queues, the scheduler (streams first, then deficit round robin over th
 
 ![routed top](runs/txs_top_routed.png)
 
-The routed fixed base top of release 1.1, four partitions in the west column and the strip to the east, from the build
-of `make signoff` at commit ed404f1 (`runs/make_signoff.rst`).
+The routed base top of release 1.2, four partitions in the west column and the strip to the east, from the build of
+release 1.2's third `make signoff` run (`runs/make_signoff.rst`).
 
 The design is described in `doc/spec.rst` (the plan), `doc/interface.rst` (ports and registers), `doc/integration.rst`
 and `doc/design_review.rst`. Runs and their records are in `runs/`.
@@ -17,28 +17,37 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 ## Status
 
 **Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
-asynchronously (design review F13, T1, F15, F16; `runs/ring_reset_assertion.rst`), spare cells in both levels
-(`runs/spare_cells.rst`), a transition limit of 160 ps with repair and repeaters on the top's reset distribution
-(`runs/transition_limit.rst`), and a top core clock that shares a trunk to a centre and an H over the partition column
-(`runs/txs_top_clock_trunk.rst`). Two runs of `make signoff SIGNOFF_FLAGS=--record` from fresh clones (commits
-94fa4a3 and bf7b2b5) failed, and each failure is fixed in the flow and listed as design review G1 to G8
-(`runs/make_signoff.rst`):
+asynchronously (design review F13, T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition
+limit of 160 ps with repair and repeaters on the top's reset distribution (`runs/transition_limit.rst`), a top core
+clock that shares a trunk to a centre and an H over the partition column (`runs/txs_top_clock_trunk.rst`), and the
+deficit round robin's fix for a bulk queue disabled in its turn before it has sent (bench run `drr_pause`).
 
-- The partition of the second run signed off (SIGNOFF PASS, 28 checks; the release run passed 29): setup +55.0 ps at
-  SS, hold +5.3 ps at FF, worst transition 136 ps, own tree 294.3 ps and 39.1 ps, 376 spares. Its utilization was
-  56.6%, over the specification's band of 54% plus or minus 2 points (G7).
-- Its top built to GDS but its netlist named each reset repeater twice (G4), so the sign-off command's netlist checks
-  and the own simulations stopped on it; its spares were cloned by tie repair (G5) and one cell stood 35.0 um from a
-  spare (G6), and the ECO revision's script stopped on a hold buffer at a moved port (G8).
-- The strip distribution of the top's core clock read 84.6 ps of skew through the hierarchy at SS at the tree stage
-  and 84.3 ps after routing and the repair ECO, against the 85 ps target, in a trial on the second run's partition
-  (`runs/txs_top_clock_trunk.rst`). No sign-off run has read it.
+Release 1.2's third `make signoff SIGNOFF_FLAGS=--record` run (commit c5b893d, `runs/make_signoff.rst`) gave:
 
-Also on main since release 1.1: the power-up order runs and the stricter status check of F14
-(`runs/power_up_order.rst`, `runs/status_snapshot_fault.rst`), the power-up sweep (`make sweep`), the crossing proof
-(`runs/config_crossing_proof.rst`, whose clock map was corrected for registers with an asynchronous load), the port
-reference record (`runs/port_reference.rst`), the settle time report of F16 (`make settle-time`) and a bench case that
-catches the partition's mutant 98. `.ci/run` passed on commit 95f9e9f in 1,141 s. The figures below are those of the released commits.
+- `txs_stream`: SIGNOFF PASS (28 checks). Setup +46.4 ps at SS, hold +5.1 ps at FF, utilization 55.9%, IR drop
+  0.25%, no DRC violation. Every own check of the partition passed.
+- `txs_top`: SIGNOFF PASS (29 checks). Setup +107.1 ps, hold +3.6 ps at FF (a DP input), IR drop 1.18%, no DRC
+  violation, mutants 27 of 30 and 19 of 20 in control logic. Flat timing through the hierarchy +116.6 ps at SS and
+  +2.5 ps at FF, skew through the hierarchy 88.7 ps at SS (limit 100, target 85), every spare within 34.5 um of each kind, 154,301 cells in all.
+  The own checks of the base top passed but for the view correlation, which failed: the partition's views read the
+  `dpN_ready` outputs 13.2 ps and the ring ports 5.8 ps more optimistic than flat timing, against 5 ps allowed; the
+  cause is not traced.
+- `txs_top_eco`: not signed off. The ECO revision touched 720 cells (391 added, 69 resized, 260 moved; ceiling
+  2,500), and the sign-off command's electrical check failed on one pin: `egress_data[231]`'s port buffer, moved to
+  the north edge, is driven by a `BUFx2` about 100 um away and sees 178.3 ps of transition at SS against 160 ps
+  (listed in `signoff/pending`). Its other 29 checks and every own check of the revision passed: flat timing, skew
+  through the hierarchy 88.7 ps, the spares unchanged against the base, no unlisted cell moved, hand-off views within
+  the correlation's bounds.
+
+Every other step of `make signoff` passed, the proofs among them; the run ended `not signed off` on the ECO revision's
+sign-off and the view correlation. No release run (`signoff run --release`) has run on release 1.2's tops; the
+partition's passed 29 checks on the same databases.
+
+The first two runs (commits 94fa4a3 and bf7b2b5) failed on the findings G1 to G8 of the design review, and the third
+was started four times, after each of three flow faults that it found was fixed (G9 to G11, `runs/make_signoff.rst`). `.ci/run`
+passed from a clean clone of commit d041a92 with an empty HOME in 1,790 s on cores 8 to 14, beside the layout run; the
+later commits change the layout scripts, bench cases and documents. The tables below are those of release 1.1, from
+its released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
 empty build folder and the Makefile's defaults in 3 h 22 min, gave SIGNOFF PASS for the partition `txs_stream`, the
@@ -146,14 +155,15 @@ run of the same scripts; the sign-off command's figures are marked.
 - The partition's views are written in mode `func` only and read by the top in both modes; the typical view is written
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
-- In release 1.1 each partition reset pin has a buffer beside it and sees at most 28.0 ps at SS, but the distribution
-  wire along the channel still brings the far buffers' inputs to 249.3 ps (`runs/fix_stages.rst`). The base flow now
-  builds repeaters along the strip; a trial top routed with them (without the spares) read 18.7 ps at the worst
-  partition reset pin, setup +46.4 ps and hold +5.7 ps in flow timing (`runs/transition_limit.rst`); no sign-off
-  command ran on it.
-- Release 1.2 has no signed-off build. The fixes of G1 to G8 are checked by trials in scratch folders only
-  (`runs/make_signoff.rst`), and the routed skew of the strip distribution, 84.3 ps against the 85 ps target, leaves
-  0.7 ps, set almost wholly by the partition's own 81.9 ps.
+- The partition's views read the top's `dpN_ready` outputs 13.2 ps and its ring ports 5.8 ps more optimistic at
+  setup than flat timing, over the view correlation's 5 ps, in release 1.2's third run (listed in `signoff/pending`).
+  The cause is not traced, and flat timing, which the sign-off's own check reads, passes with +116.6 ps.
+- The skew of the top's core clock through the hierarchy is 88.7 ps at SS, under the limit of 100 ps and over the
+  85 ps target. The repair ECO aligns the top's trees to the partitions once on the extracted wires; a second round
+  reads the split trunk nets without their wires, so the alignment stops within about a delay buffer's step.
+- In release 1.2's third run the partition's stages from the repair ECO on and the top's stages up to routing were not
+  run again after the two ECO fixes, whose scripts they source, since neither fix acts there; their keys were recorded
+  anew by hand (`runs/make_signoff.rst`).
 - One partition trial on two threads stopped in the repair ECO's incremental route with 5 shorts (FLW-0606), and a
   retry that clears the shorted nets did not converge on another database; it is not in the flow. The ECO routes of
   both release 1.2 runs and the trials ended clean.
@@ -162,6 +172,8 @@ run of the same scripts; the sign-off command's figures are marked.
   with a fill of 249 words against 251 to 257 expected; its cause is not known.
 - The top bench has no case like the partition's for mutant 98 (the valid bit loaded on the acknowledge), so a like
   mutant of the top's node would likely survive; the top's draw has not held it.
+- The model passes the deficit round robin's turn at once where the RTL takes one or two cycles, and it adds the
+  current quantum where a restarting RTL queue may reuse the previous one; its own tests check the order only.
 - The incremental ECO route costs nearly as much router time as a whole-level route, since pin access and the first
   passes visit the whole level; a pin without access point on an untouched net (DRT-1231) costs a second router run.
   Its partition run was not taken to its end; its top run was (`runs/eco_incremental.rst`).
@@ -176,6 +188,14 @@ run of the same scripts; the sign-off command's figures are marked.
   the configuration handshake, which the interface document bounds only from above, so no bench fails on them: the
   one-stage synchronizer in both levels (simulation has no metastability) and the ring acknowledge raised with no
   request, which rests on a hand trace, not a proof.
+- A bulk queue that takes the turn again from itself, because no other queue holds a closed packet, adds the quantum
+  stored at the start of its turn, so a new `QUANTUMn` reaches it only when its run of turns is broken. The interface
+  document (Scheduling) states this as allowed; it was found while that section was checked against the RTL.
+- The deficit round robin's drop of a disabled queue's candidate saturates its deficit at 511 beats, a branch that the
+  top bench never reaches (99.8% of branches covered), since the candidate's deficit plus its length never exceeds 511.
+- After a queue disabled in its turn, the turn pointer moves past that queue, as in the model. The interface document's
+  "after the last queue served" differs in one narrow case (the queue before it served last, both ready together), and
+  no bench case checks it.
 - The clamp of the pacing loop's upper rate to 2^24 - 1 is reached by the top bench but never chosen: at base rates that
   set it, the clamp span is wider than the largest gain correction.
 - The status snapshot fault of release 1.0 is fixed in release 1.1. Its bench case runs in sign-off at one offset of
