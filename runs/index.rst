@@ -474,3 +474,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - core 116,472 um2
+   * - :doc:`drr_disabled_turn`
+     - ``txs_top``
+     - bench on RTL: run drr_pause fails on the RTL before the deficit round robin's fix and passes on the fixed RTL;
+       model test likewise
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
