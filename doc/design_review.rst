@@ -9,7 +9,7 @@ specification (Verification). A run marked planned does not yet check the findin
 revision's own cases, written with its scripts, and the checks that cover them. Findings F12 to F14 come from a review
 of the status snapshot's fix for release 1.1, in which the handshake was worked through cycle by cycle, in both
 directions, with each reset alone and both together, before the fix was built. Findings T1 to T5 come from the review of the
-release 1.2 plan, and G1 to G11 from the ``make signoff`` runs of release 1.2, whose checks or builds failed on them. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
+release 1.2 plan, and G1 to G13 from the ``make signoff`` runs of release 1.2, whose checks or builds failed on them. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
 it was routed. Power-up with the core released first, the ring first and both together, each reset alone in
 mid-traffic and in each cycle of the configuration handshake, and both resets later were worked through edge by edge
 from a random start state, at the minimum reset lengths and any clock phase. None of those cases gave a wrong or a lost
@@ -529,3 +529,22 @@ take, and a simulation of the crossing with the top's reset registers gave none 
      - serious
      - The chain passes delay cells too.
      - ``make signoff``, step ``build txs_top_eco``, which failed in the third release 1.2 run
+   * - G12
+     - The ECO revision repaired the moved nets on placement estimates only, which read a 100 um net at a moved port
+       buffer's input within the transition target where the extraction reads 178.3 ps (limit 160). A first
+       repair round on the extraction, read in the same session, still saw estimates on the nets of the cells that
+       the repair had placed: a new repeater's input read under the target there and 176.6 ps in a new session
+       (76.7 ps on the placement estimate).
+     - serious
+     - After routing, the revision extracts and repairs again on the extraction in up to two rounds, each in a
+       session of its own that reads only the saved database and its extraction.
+     - sign-off of ``txs_top_eco``, electrical check, which failed in the third release 1.2 run
+   * - G13
+     - The partition's ``dp_ready`` port buffer stands about 100 um from its pin (the ring outputs' about 19 um). The
+       views lump that wire into the output arc's load, where flat timing reads its resistance together with the
+       top's wire, so the top's first cell sees 73.5 ps of transition in the views against 127.3 ps flat, and the
+       views read ``dpN_ready`` 13.2 ps optimistic at setup (ring ports 5.8 ps, limit 5 ps).
+     - minor
+     - None yet. The partition's flow is to place its output port buffers beside their pins, as the top's does; that
+       needs a new layout of the partition and the top.
+     - own check view correlation, which failed in the third release 1.2 run

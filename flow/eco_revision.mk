@@ -32,7 +32,8 @@ $(eco_revision_OUTPUTS): private BUILD_DIR = $(ECO_DIR)
 # since it reads the base's database.
 eco_revision_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS PORT_BUFFER PIN_LAYER_SIDES \
   PIN_LAYER_ENDS FILL_CELLS DONT_USE HOLD_CELLS
-eco_revision_ITEMS = script:eco/txs_top_eco.tcl script:flow/gds.py input:$(ECO_CONSTRAINTS)/txs_top.func_eco.sdc \
+eco_revision_ITEMS = script:eco/txs_top_eco.tcl script:eco/txs_top_eco_round.tcl script:eco/txs_top_eco_finish.tcl \
+  script:flow/gds.py input:$(ECO_CONSTRAINTS)/txs_top.func_eco.sdc \
   $(call quote,set:ECO_PINS=flow/pins/txs_top_eco.pins) \
   $(foreach name,$(eco_revision_SETTINGS),$(call quote,set:$(name)=$($(name)))) \
   input:$(ECO_BASE_DIR)/final.odb input:$(ECO_BASE_DIR)/final.spef $(partition_keys) $(eco_partition_items)
@@ -44,6 +45,11 @@ endif
 
 eco-revision: $(eco_revision_OUTPUTS)
 
+# the first round moves the pins and repairs on estimates, up to two more repair on the extraction,
+# each in a session of its own, and the last writes the final files
+eco_revision_env = BUILD_DIR=$(ECO_DIR) ECO_SDC=$(ECO_CONSTRAINTS)/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins \
+  $(eco_partition_env)
+
 $(eco_revision_OUTPUTS) &: $(if $(filter stale,$(word 2,$(eco_revision_STATE))),FORCE)
 	@[ -f $(ECO_BASE_DIR)/final.odb ] && [ -f $(ECO_BASE_DIR)/final.spef ] || \
 	  { echo "the base top's routed database is missing in $(ECO_BASE_DIR): make LEVEL=txs_top finish"; exit 1; }
@@ -53,10 +59,12 @@ $(eco_revision_OUTPUTS) &: $(if $(filter stale,$(word 2,$(eco_revision_STATE))),
 	@mkdir -p $(ECO_DIR)
 	@echo "txs_top_eco: ECO revision runs, $$($(STAGE_KEY) eco_revision $(ECO_DIR)/eco_revision.key changes -- \
 	  $(eco_revision_ITEMS))"
-	@rm -f $(ECO_DIR)/eco_revision.key
-	$(call run,eco_revision,env BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE_DIR)/final.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/final.spef \
-	  ECO_SDC=$(ECO_CONSTRAINTS)/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins $(eco_partition_env) \
-	  $(OPENROAD) eco/txs_top_eco.tcl)
+	@rm -f $(ECO_DIR)/eco_revision.key $(ECO_DIR)/eco_round_* $(ECO_DIR)/eco_base_cells.txt
+	$(call run,eco_revision,env $(eco_revision_env) ECO_BASE=$(ECO_BASE_DIR)/final.odb \
+	  ECO_BASE_SPEF=$(ECO_BASE_DIR)/final.spef $(OPENROAD) eco/txs_top_eco.tcl)
+	$(call run,eco_round_1,env $(eco_revision_env) ECO_ROUND=1 $(OPENROAD) eco/txs_top_eco_round.tcl)
+	$(call run,eco_round_2,env $(eco_revision_env) ECO_ROUND=2 $(OPENROAD) eco/txs_top_eco_round.tcl)
+	$(call run,eco_finish,env $(eco_revision_env) $(OPENROAD) eco/txs_top_eco_finish.tcl)
 	$(call run,gds,env $(eco_partition_env) $(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $(ECO_DIR)/final.gds)
 	@$(STAGE_KEY) eco_revision $(ECO_DIR)/eco_revision.key record $(word 1,$(eco_revision_STATE)) -- $(eco_revision_ITEMS)
 	@printf '%s\n' $(foreach name,$(eco_revision_SETTINGS),$(call quote,$(name) = $($(name)))) \

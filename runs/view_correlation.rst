@@ -597,3 +597,39 @@ folder and ran the script on it (``build/own_checks/view_correlation/table.txt``
 
 Every row lies within 2.2 ps above and 0.2 ps below flat timing, and the step passed (``PASS  view-correlation`` in
 the run's summary).
+
+Release 1.2: outputs far from their port buffers
+------------------------------------------------
+
+In release 1.2's third ``make signoff`` run (commit c5b893d) the step failed on two groups, at setup and in both
+modes::
+
+   FAIL  DP ingress out  func   setup      655.8     642.6    13.2
+   FAIL  ring in         func   setup     9417.9    9412.1     5.8
+   FAIL  ring out        func   setup     9417.9    9412.1     5.8
+
+Both sessions were run again on the same databases with ``report_checks -format full_clock_expanded`` through
+``u_stream3/dp_ready`` and ``u_stream2/ring_in_data[8]``. The top's clock paths agree within 0.3 ps. The difference is in the
+first wire after the partition's output, at the top's first cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - views: arrival at the top's first cell, transition
+     - flat: arrival, transition
+   * - ``dp3_ready``, ``place10761/A``
+     - 664.3 ps, 73.5 ps
+     - 671.5 ps, 127.3 ps
+   * - ring data, ``partition_hop_16/A``
+     - 581.6 ps, 65.4 ps
+     - 583.4 ps, 75.3 ps
+
+The slower transition then costs the top's first cell another 5.5 ps (``dp_ready``) and 3.7 ps (ring). In the
+partition's routed database the port buffer of ``dp_ready`` (``output168``) stands at (49.4, 52.9) um, and its pin
+at (0, 2.2) um, so about 100 um of wire lies inside the partition. The ring output's buffer stands about 19 um from its
+pin, and the slot and packet outputs' buffers 5 to 7 um from theirs. A Liberty arc gives the output a driver and a
+lumped pin capacitance, so the views carry that wire's capacitance but not its resistance, which flat timing reads
+together with the top's wire. The top's flow places its own output port buffers beside their pins for the same
+reason (design review G13). The partition's flow does not yet, and the fix needs a new layout of the partition and
+the top; the miss is in ``signoff/pending``.
