@@ -474,6 +474,24 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - core 116,472 um2
+   * - :doc:`eco_revision_slew` (two trials of the first fix)
+     - ``txs_top_eco``
+     - ECO revision with repair rounds in one session; 176.6 ps left at a new repeater's input, not signed off
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - 0 routing violations
+     - core 116,472 um2
+   * - :doc:`make_signoff` (commit 050c039, release 1.2, ECO revision made again)
+     - ``txs_top_eco``
+     - ECO revision, 726 cells touched; SIGNOFF PASS (30); every own check of the revision passed
+     - +49.3
+     - 0
+     - +3.8 at FF
+     - 0
+     - 0 beyond a stock block's
+     - core 116,472 um2
    * - :doc:`drr_disabled_turn`
      - ``txs_top``
      - bench on RTL: run drr_pause fails on the RTL before the deficit round robin's fix and passes on the fixed RTL;

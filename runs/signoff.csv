@@ -47,17 +47,17 @@ txs_top_eco,bench_egress_beats_per_cycle,1
 txs_top_eco,bench_full_rate_egress_beats_per_cycle,1
 txs_top_eco,bench_pool16_egress_beats_per_cycle,0.556
 txs_top_eco,bench_stream0_ingress_beats_per_cycle,1
-txs_top_eco,cell_area_um2,4581.71
+txs_top_eco,cell_area_um2,4582.35
 txs_top_eco,core_area_um2,116472
 txs_top_eco,die_area_um2,119439
-txs_top_eco,eco_cells_touched,723
+txs_top_eco,eco_cells_touched,729
 txs_top_eco,excepted_endpoints,460
 txs_top_eco,exceptions,22
 txs_top_eco,hold_slack_ns,0.003812
 txs_top_eco,max_delays_ns,11.111
 txs_top_eco,period_ns,1.111
-txs_top_eco,power_mw,145.16
-txs_top_eco,setup_slack_ns,0.048075
+txs_top_eco,power_mw,145.161
+txs_top_eco,setup_slack_ns,0.049254
 txs_top_eco,synth_cells,21490
 txs_top_eco,timed_endpoints,25616
-txs_top_eco,wire_length_um,383221
+txs_top_eco,wire_length_um,383220

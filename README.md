@@ -25,28 +25,36 @@ deficit round robin's fix for a bulk queue disabled in its turn before it has se
 Release 1.2's third `make signoff SIGNOFF_FLAGS=--record` run (commit c5b893d, `runs/make_signoff.rst`) gave:
 
 - `txs_stream`: SIGNOFF PASS (28 checks). Setup +46.4 ps at SS, hold +5.1 ps at FF, utilization 55.9%, IR drop
-  0.25%, no DRC violation. Every own check of the partition passed.
+  0.25%, no DRC violation. Every own check of the partition passed. Its release run passed 29 checks.
 - `txs_top`: SIGNOFF PASS (29 checks). Setup +107.1 ps, hold +3.6 ps at FF (a DP input), IR drop 1.18%, no DRC
   violation, mutants 27 of 30 and 19 of 20 in control logic. Flat timing through the hierarchy +116.6 ps at SS and
-  +2.5 ps at FF, skew through the hierarchy 88.7 ps at SS (limit 100, target 85), every spare within 34.5 um of each kind, 154,301 cells in all.
-  The own checks of the base top passed but for the view correlation, which failed: the partition's views read the
-  `dpN_ready` outputs 13.2 ps and the ring ports 5.8 ps more optimistic than flat timing, against 5 ps allowed; the
-  cause is not traced.
-- `txs_top_eco`: not signed off. The ECO revision touched 720 cells (391 added, 69 resized, 260 moved; ceiling
-  2,500), and the sign-off command's electrical check failed on one pin: `egress_data[231]`'s port buffer, moved to
-  the north edge, is driven by a `BUFx2` about 100 um away and sees 178.3 ps of transition at SS against 160 ps
-  (listed in `signoff/pending`). Its other 29 checks and every own check of the revision passed: flat timing, skew
-  through the hierarchy 88.7 ps, the spares unchanged against the base, no unlisted cell moved, hand-off views within
-  the correlation's bounds.
+  +2.5 ps at FF, skew through the hierarchy 88.7 ps at SS (limit 100, target 85), every spare within 34.5 um of each
+  kind, 154,301 cells in all. Its release run (`signoff run --release`, on the same database) passed 30 checks.
+- `txs_top_eco` failed the sign-off command's electrical check on one transition of 178.3 ps (limit 160) at a moved
+  port buffer, since the revision repaired on placement estimates only (design review G12, `runs/eco_revision_slew.rst`).
 
-Every other step of `make signoff` passed, the proofs among them; the run ended `not signed off` on the ECO revision's
-sign-off and the view correlation. No release run (`signoff run --release`) has run on release 1.2's tops; the
-partition's passed 29 checks on the same databases.
+The ECO revision now repairs again on the extraction, in sessions of its own. It was made again on the same base
+(commit 050c039) and touches 726 cells (397 added, 69 resized, 260 moved; ceiling 2,500):
+
+- `txs_top_eco`: SIGNOFF PASS (30 checks). Setup +49.3 ps at SS, hold +3.8 ps at FF, worst
+  transition 153.9 ps at SS (limit 160), IR drop 1.18%, no DRC violation. Its release run passed 31 checks.
+
+Its own checks, run again as the steps of `make signoff` on the new revision, all passed: scan flush, four-state, flat
+timing (+58.1 ps at SS, +3.8 ps at FF), clock tree (skew through the hierarchy 88.7 ps at SS, clock slew 52.2 ps),
+targets, spares (unchanged against the base, within 34.5 um), the cells touched and frozen against the base, feed
+points, and the hand-off views with their correlation. The partition and the base top were not built or signed off
+again, since their databases are those of the third run.
+
+The own check view correlation still fails: the partition's views read the `dpN_ready` outputs 13.2 ps and the ring
+ports 5.8 ps more optimistic than flat timing, against 5 ps allowed. The cause is the partition's `dp_ready` port
+buffer, about 100 um from its pin, whose wire the views lump into a load (design review G13,
+`runs/view_correlation.rst`). The fix needs a new layout of the partition and the top and is listed in
+`signoff/pending`, so release 1.2 is not signed off.
 
 The first two runs (commits 94fa4a3 and bf7b2b5) failed on the findings G1 to G8 of the design review, and the third
-was started four times, after each of three flow faults that it found was fixed (G9 to G11, `runs/make_signoff.rst`). `.ci/run`
-passed from a clean clone of commit b55f6ec with an empty HOME in 1,103 s on an idle machine; the commits after it
-change documents only. The tables below are those of release 1.1, from
+was started four times, after each of three flow faults that it found was fixed (G9 to G11, `runs/make_signoff.rst`).
+`.ci/run` passed from a clean clone of commit b55f6ec with an empty HOME in 1,103 s on an idle machine; the commits
+after it change the ECO revision's scripts, which CI does not run, and documents. The tables below are those of release 1.1, from
 its released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
@@ -156,8 +164,11 @@ run of the same scripts; the sign-off command's figures are marked.
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
 - The partition's views read the top's `dpN_ready` outputs 13.2 ps and its ring ports 5.8 ps more optimistic at
-  setup than flat timing, over the view correlation's 5 ps, in release 1.2's third run (listed in `signoff/pending`).
-  The cause is not traced, and flat timing, which the sign-off's own check reads, passes with +116.6 ps.
+  setup than flat timing, over the view correlation's 5 ps (listed in `signoff/pending`). The partition's flow leaves
+  its output port buffers where placement put them, `dp_ready`'s about 100 um from its pin, and a Liberty arc lumps
+  that wire into a load (design review G13). The flat timing check passes with +116.6 ps at SS.
+- The ECO revision's repair on the extraction leaves `scan_feed_42/A` at 144.2 ps, 0.2 ps over its target of 144 ps
+  and under the limit of 160 ps, and a spare's net at 153.9 ps, which the revision keeps as it is.
 - The skew of the top's core clock through the hierarchy is 88.7 ps at SS, under the limit of 100 ps and over the
   85 ps target. The repair ECO aligns the top's trees to the partitions once on the extracted wires; a second round
   reads the split trunk nets without their wires, so the alignment stops within about a delay buffer's step.
