@@ -72,3 +72,8 @@ The runs were on cores 7 to 14 with 8 threads, beside other work. The pins over 
 The revision now touches 726 cells of the base (397 added, 69 resized, 260 moved; ceiling 2,500), against 720 in the
 third run. Its worst port slack at SS reads +49.4 ps at the egress ports on the extraction, as before.
 ``scan_feed_42/A`` stays 0.2 ps over the target, and the second round's repair did not act on it.
+
+The revision's routed layout, drawn with ``flow/routed_picture.py`` from ``build/txs_top_eco/final.gds`` of this run
+(egress and credit pins on the north edge's east half):
+
+.. image:: txs_top_eco_1_2_routed.png
