@@ -31,6 +31,10 @@ foreach clock {core_clk ring_clk} {
   set roots($clock) $root
 }
 
+# output port buffers beside their pins
+source flow/port_buffers.tcl
+move_output_port_buffers $block
+
 # sinks of the core clock: registers, clock gates and SRAMs; the SRAM clock pins stay out of
 # the tree builder's macro tree and hang on the register tree, each behind a driver of its own
 set registers {}
