@@ -71,7 +71,7 @@
       "+test=ring +seed=6 +then=pacing",
       "+test=reset_core +seed=7",
       "+test=reset_ring +seed=8",
-      "+test=reset_both +seed=9",
+      "+test=reset_both +seed=9 +then=drr_turn",
       "+test=reset_crossing +seed=10 +verilator+rand+reset+2 +first_offset=11",
       "+test=power_up +seed=13 +order=core +verilator+rand+reset+2 +verilator+seed+115",
       "+test=power_up +seed=25 +order=ring +verilator+rand+reset+2 +verilator+seed+5",

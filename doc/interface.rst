@@ -320,8 +320,7 @@ packet whose last beat is transferred at edge e is held from cycle e + 2. A queu
 a packet that was not yet chosen, and keeps its deficit. A queue whose quantum is below its head packet's length adds
 its quantum and passes the turn, with a gap of one or two cycles each time. A deficit saturates at 511 beats. A turn
 that starts within a cycle of the core taking a new configuration may add the quantum of either configuration, or none
-if the new configuration disables its queue. A queue that takes the turn again at the grant of its own last packet of
-a turn, because no other queue holds a closed packet, may add the quantum of its previous turn once more.
+if the new configuration disables its queue.
 
 Latencies, uncontended: a stream request is granted 5 cycles after its ``slot_req`` pulse, and the first beat of every granted
 packet leaves the egress pins 7 cycles after its grant. A bulk packet whose last beat is transferred at edge e leaves its

@@ -1258,7 +1258,8 @@ The sign-off command takes at most twelve runs of a bench, so some sign-off runs
 runs the second test after both reset pins have been held low together, with the ring logic in reset before the core
 logic leaves it, and the bench's traffic settings back at their starting values. The partition's sign-off runs pair
 ``stuffing`` with ``wrap``, ``pacing_low`` with ``pacing_high`` and ``registers`` with ``random``. The top's runs
-pair ``bulk`` with ``drr_pause``, ``credits`` with ``full_rate``, ``order`` with ``drr`` and ``ring`` with ``pacing``.
+pair ``bulk`` with ``drr_pause``, ``credits`` with ``full_rate``, ``order`` with ``drr``, ``ring`` with ``pacing`` and
+``reset_both`` with ``drr_turn``.
 ``credits`` comes first, so that the figure of its pool of 16 beats, which the sign-off record keeps, is measured as
 before.
 
@@ -1384,6 +1385,13 @@ core kind in ``reset_both`` and ``reset_crossing``.
    * - ``drr_pause``
      - a queue disabled during its turn before it has sent, while a stream packet chosen ahead of it waits for credits,
        then enabled again: the bulk order that follows, packet by packet, from the deficit of 9 beats that it kept
+     - F10
+   * - ``drr_turn``
+     - a queue that takes the turn from itself at the grant of its last packet of a turn: with its quantum below its
+       next packet, where another queue's packet is held from the cycle of the grant and from the cycle after it,
+       the bulk order that follows, packet by packet; and with a backlog, in four rounds, that each of its turns adds
+       the quantum that the core took 400 cycles or more before, so that at most one of its packets is decided from
+       the cycle that another queue's packet is held from before that packet
      - F10
    * - ``pacing``
      - token rates at gain 0 and at either clamp over a long window, and a base rate of 2\ :sup:`24` − 1 that the gain

@@ -1298,6 +1298,134 @@
     end_checks();
   endtask
 
+  // bulk order after queue 0's last packet of a turn, granted in cycle d = x + 2 on the credit sampled at edge x,
+  // while queue 0 holds one more packet, longer than its deficit and quantum. Queue 1's packet is transferred at edge
+  // x + late, queue 2's three at edges x + 2 to x + 4. Returns the five bulk queues after queue 0's first packet.
+  task automatic drr_turn_order(int late, output string seen);
+    int mark;
+    longint x;
+    seen = "";
+    mark = order_source.size();
+    script_packet(0, 4);
+    script_packet(0, 4);
+    script_wait(100);
+    wait_cycles(40);
+    release_credits(3);
+    if (order_source.size() != mark) fail($sformatf("drr_turn: %0d packets left on 3 credits", order_source.size() - mark));
+    x = cycle + 10;
+    plan(x - 1, 0, 0);
+    plan(x + late - 1, 1, 1);
+    for (int i = 0; i < 3; i++) plan(x + 1, 2, 1);
+    wait_cycles(60);
+    if (last_close[1] != x + late) fail($sformatf("drr_turn: queue 1's packet transferred at edge %0d, x + %0d = %0d planned", last_close[1], late, x + late));
+    if (last_close[2] != x + 4) fail($sformatf("drr_turn: queue 2's last packet transferred at edge %0d, x + 4 = %0d planned", last_close[2], x + 4));
+    if (order_source.size() != mark + 1 || order_source[mark] != 4) begin
+      fail($sformatf("drr_turn: %0d packets left on the fourth credit, queue 0's first one expected", order_source.size() - mark));
+      return;
+    end
+    // the grant decided in cycle d = x + 2 puts the first beat at the egress pins in cycle d + 8
+    if (order_cycle[mark] != x + 10) fail($sformatf("drr_turn: queue 0's packet at the egress pins in cycle %0d, x + 10 = %0d expected", order_cycle[mark], x + 10));
+    release_credits(8);
+    wait_cycles(100);
+    for (int i = mark + 1; i < order_source.size(); i++) seen = {seen, $sformatf(" %0d", order_source[i] - 4)};
+  endtask
+
+  // a queue that takes the turn from itself adds the quantum that the core holds at that moment (interface,
+  // Scheduling; Register ring)
+  task automatic test_drr_turn();
+    string seen;
+    int mark;
+    int probes;
+    tp_pool = 32;
+    tp_manual = 1;
+    tp_release = 0;
+    start_up(10 + below(8), 8 + below(4));
+    for (int q = 0; q < 8; q++) drr_quantum[q] = 9;
+    drr_quantum[0] = 2;
+    drr_quantum[2] = 1;
+    bulk_setup(8'h00);
+    ring_settle();
+    queue_enable_armed(8'h07);
+    wait_ring_cycles(20);
+
+    // queue 1 held from cycle d: the turn passes to queue 1 at queue 0's grant, and queue 0 keeps a deficit of 0
+    drr_turn_order(0, seen);
+    $display("drr_turn: queue 1 held from cycle d, bulk order after queue 0's packet%s, expected 1 2 2 0 2", seen);
+    if (seen != " 1 2 2 0 2") fail($sformatf("drr_turn: queue 1 held from cycle d: bulk order%s after queue 0's packet, 1 2 2 0 2 expected", seen));
+
+    // queue 1 held from cycle d + 1: in cycle d only queue 0 holds a closed packet, so queue 0 takes the turn at
+    // its own grant, adds 2, and passes the turn to queue 1; its second packet then leaves with a deficit of 4
+    drr_turn_order(1, seen);
+    $display("drr_turn: queue 1 held from cycle d + 1, bulk order after queue 0's packet%s, expected 1 2 0 2 2", seen);
+    if (seen != " 1 2 0 2 2") fail($sformatf("drr_turn: queue 1 held from cycle d + 1: bulk order%s after queue 0's packet, 1 2 0 2 2 expected", seen));
+    tp_manual = 0;
+    drain(2000);
+
+    // queue 0 backlogged with 9-beat packets, credits at about half a beat per cycle once the transport's 32 free
+    // entries are returned, so that queue 0 holds three closed packets or more
+    turn_disarm("quanta rewritten while traffic runs");
+    tp_drain = 50;
+    tp_return = 100;
+    drr_quantum[0] = 27;
+    drr_quantum[2] = 9;
+    bulk_setup(8'h03);
+    ring_settle();
+    bulk_mode = FIXED_LENGTH;
+    bulk_fixed_length = 9;
+    bulk_mask = 8'h01;
+    bulk_valid_percent = 100;
+    wait_cycles(300);
+
+    // Four rounds. In each, QUANTUM0 = 27 and queue 1's packet, after which queue 0 takes the turn with 27 and
+    // then takes every turn from itself; then QUANTUM0 = 9, which the core takes within 16 ring cycles. From then
+    // on each turn of queue 0 holds one packet, so at most one packet of queue 0 is decided in the cycle h that
+    // queue 1's next packet is held from, or later, before it. Each round's probe comes 400 cycles or more after
+    // the take, 0, 13, 26 or 39 cycles after the first beat of one of queue 0's packets, so that the probes fall
+    // at four points of queue 0's grant spacing.
+    probes = 0;
+    for (int p = 0; p < 4; p++) begin
+      longint h;
+      int after;
+      ring_write(TOP_NODE, QUANTUM0, 16'd27);
+      wait_ring_cycles(16);
+      mark = order_source.size();
+      script_packet(1, 9);
+      script_wait(200);
+      for (int i = 0; i < 400 && !(order_source.size() > mark && order_source[order_source.size() - 1] == 5); i++) wait_cycles(1);
+      if (order_source.size() == mark || order_source[order_source.size() - 1] != 5) fail($sformatf("drr_turn: round %0d: queue 1's first packet did not leave", p));
+      wait_cycles(100);
+      ring_write(TOP_NODE, QUANTUM0, 16'd9);
+      wait_ring_cycles(16);
+      wait_cycles(400 + 50 * p);
+      mark = order_source.size();
+      for (int i = 0; i < 200 && order_source.size() == mark; i++) wait_cycles(1);
+      wait_cycles(13 * p);
+      mark = order_source.size();
+      script_packet(1, 9);
+      script_wait(200);
+      h = last_close[1] + 2;
+      for (int i = 0; i < 400 && !(order_source.size() > mark && order_source[order_source.size() - 1] == 5); i++) wait_cycles(1);
+      after = 0;
+      seen = "";
+      for (int i = mark; i < order_source.size(); i++) begin
+        seen = {seen, $sformatf(" %0d@%0d", order_source[i] - 4, order_cycle[i] - 8)};
+        if (order_source[i] == 5) break;
+        if (order_cycle[i] - 8 >= h) after++;
+      end
+      $display("drr_turn: round %0d, queue 1 held from cycle %0d, bulk queues at their decision cycles%s", p, h, seen);
+      if (order_source.size() == mark || order_source[order_source.size() - 1] != 5) fail($sformatf("drr_turn: round %0d: queue 1's second packet did not leave", p));
+      else if (after > 1) fail($sformatf("drr_turn: round %0d: %0d packets of queue 0 decided in cycle %0d or later before queue 1's, at most 1 expected with QUANTUM0 = 9", p, after, h));
+      else probes++;
+    end
+    if (probes != 4) fail($sformatf("drr_turn: %0d of 4 rounds after QUANTUM0 = 9 passed", probes));
+    drr_quantum[0] = 9;
+    quantum_in_core[0] = 9;
+    bulk_mode = FINISH;
+    bulk_mask = 8'hFF;
+    drain(4000);
+    end_checks();
+  endtask
+
   // token rates at gain 0 and at either clamp, counted on egress over a long window
   task automatic test_pacing();
     int base [4];

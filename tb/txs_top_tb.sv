@@ -280,6 +280,34 @@ module txs_top_tb;
   longint window_bulk_in = 0;
   longint window_dp_in [4] = '{default: 0};
 
+  // bulk packets (length 1 to 9) and single credits (length 0) due at given core cycles, started in the clock
+  // process, so that one planned at cycle n reaches the pins at edge n + 1
+  longint plan_cycle [$];
+  int plan_queue [$];
+  int plan_length [$];
+  longint last_close [8] = '{default: 0};
+
+  function automatic void plan(longint at, int q, int length);
+    plan_cycle.push_back(at);
+    plan_queue.push_back(q);
+    plan_length.push_back(length);
+  endfunction
+
+  function automatic void plan_step();
+    for (int i = 0; i < plan_cycle.size(); ) begin
+      if (plan_cycle[i] <= cycle) begin
+        if (plan_cycle[i] < cycle) fail($sformatf("planned bulk traffic of cycle %0d met in cycle %0d", plan_cycle[i], cycle));
+        if (plan_length[i] == 0) tp_release++;
+        else script_packet(plan_queue[i], plan_length[i]);
+        plan_cycle.delete(i);
+        plan_queue.delete(i);
+        plan_length.delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endfunction
+
   `include "txs_top_drr.svh"
 
   // dp sources
@@ -337,6 +365,7 @@ module txs_top_tb;
     bulk_expect_length[q].push_back(open_beats[q].size());
     bulk_expect_closed[q].push_back(cycle);
     turn_close[q].push_back(cycle);
+    last_close[q] = cycle;
     turn_length[q].push_back(open_beats[q].size());
     held_beats[q] += open_beats[q].size();
     open_beats[q].delete();
@@ -699,6 +728,7 @@ module txs_top_tb;
       dp_sample();
       bulk_sample();
       egress_sample();
+      plan_step();
       transport_step();
       turn_watch();
     end else begin
@@ -1017,6 +1047,7 @@ module txs_top_tb;
       "ring": test_ring();
       "drr": test_drr();
       "drr_pause": test_drr_pause();
+      "drr_turn": test_drr_turn();
       "pacing": test_pacing();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();

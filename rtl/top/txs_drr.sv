@@ -44,6 +44,7 @@ module txs_drr (
   logic [7:0]       stale;
 
   logic             candidate_multiple;
+  logic [7:0]       candidate_quantum_now;
   logic             candidate_enable;
   logic [3:0]       candidate_second;
   logic             keep_turn;
@@ -54,6 +55,7 @@ module txs_drr (
   logic             restart_fit;
   logic [9:0]       restart_sum;
   logic [8:0]       restart_deficit;
+  logic [8:0]       self_pass_deficit;
 
   logic [7:0]       other_eligible;
   logic             other_found;
@@ -81,6 +83,7 @@ module txs_drr (
   logic [9:0]       drop_sum;
   logic [8:0]       drop_deficit;
   logic             pass;
+  logic             self_pass;
   logic             move_pointer;
   logic [7:0]       pointer_next;
 
@@ -155,13 +158,15 @@ module txs_drr (
     end
   end
 
-  // the candidate's queue after its grant
+  // the candidate's queue after its grant, and the quantum that the core holds for it
   always_comb begin
     candidate_multiple = |(queue_multiple & candidate_queue);
     candidate_enable = |(queue_enable & candidate_queue);
     candidate_second = '0;
+    candidate_quantum_now = '0;
     for (int q = 0; q < 8; q++) begin
       candidate_second |= queue_second[q] & {4{candidate_queue[q]}};
+      candidate_quantum_now |= quantum[q] & {8{candidate_queue[q]}};
     end
   end
 
@@ -170,11 +175,15 @@ module txs_drr (
   assign continue_turn = keep_turn && continue_fit;
   assign continue_deficit = candidate_deficit - {5'd0, candidate_second};
 
-  // a restart is only looked at when the deficit left is below the next length, so below 9
+  // a restart is only looked at when the deficit left is below the next length, so below 9. candidate_quantum
+  // follows the core's quantum of the candidate's queue one cycle late, so a queue that takes the turn from itself
+  // adds the quantum of the configuration that the core holds, or in the cycle that the core takes a new one, of
+  // the one before
   assign restart_small_sum = {1'b0, candidate_quantum[3:0]} + {1'b0, candidate_deficit[3:0]};
   assign restart_fit = candidate_quantum_large || {1'b0, candidate_second} <= restart_small_sum;
   assign restart_sum = {1'b0, candidate_deficit} + {2'd0, candidate_quantum};
   assign restart_deficit = 9'(restart_sum - {6'd0, candidate_second});
+  assign self_pass_deficit = restart_sum[9] ? 9'h1FF : restart_sum[8:0];
 
   // the next queue is searched after the granted candidate, whose own queue comes last, or else from the pointer
   assign other_eligible = eligible & ~candidate_queue;
@@ -218,6 +227,7 @@ module txs_drr (
     keep = 1'b0;
     drop = 1'b0;
     pass = 1'b0;
+    self_pass = 1'b0;
     move_pointer = 1'b0;
     pointer_next = rotate(target);
     if (candidate_valid && grant) begin
@@ -226,7 +236,7 @@ module txs_drr (
         load_queue = candidate_queue;
         load_length = candidate_second;
         load_deficit = continue_deficit;
-        load_quantum = candidate_quantum;
+        load_quantum = candidate_quantum_now;
       end else if (other_found) begin
         if (target_stale) begin
           move_pointer = 1'b1;
@@ -242,8 +252,10 @@ module txs_drr (
         load_queue = candidate_queue;
         load_length = candidate_second;
         load_deficit = restart_deficit;
-        load_quantum = candidate_quantum;
+        load_quantum = candidate_quantum_now;
       end else begin
+        // a queue that takes the turn from itself with its quantum below its head adds the quantum and passes
+        self_pass = keep_turn;
         move_pointer = 1'b1;
         pointer_next = rotate(candidate_queue);
       end
@@ -287,8 +299,16 @@ module txs_drr (
       candidate_queue <= load_queue;
       candidate_length <= load_length;
       candidate_deficit <= load_deficit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       candidate_quantum <= load_quantum;
       candidate_quantum_large <= load_quantum >= 8'd9;
+    end else begin
+      candidate_quantum <= candidate_quantum_now;
+      candidate_quantum_large <= candidate_quantum_now >= 8'd9;
     end
   end
 
@@ -304,13 +324,14 @@ module txs_drr (
   assign drop_sum = {1'b0, candidate_deficit} + {6'd0, candidate_length};
   assign drop_deficit = drop_sum[9] ? 9'h1FF : drop_sum[8:0];
 
-  // a granted queue keeps the deficit left unless it empties
+  // a granted queue keeps the deficit left unless it empties, its quantum added if it took the turn from itself
+  // and passed it
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
       if (reset) begin
         deficit[q] <= '0;
       end else if (grant && candidate_queue[q]) begin
-        deficit[q] <= candidate_deficit & {9{candidate_multiple}};
+        deficit[q] <= self_pass ? self_pass_deficit : candidate_deficit & {9{candidate_multiple}};
       end else if (drop && candidate_queue[q]) begin
         deficit[q] <= drop_deficit;
       end else if (pass && target[q]) begin

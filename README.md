@@ -183,8 +183,8 @@ run of the same scripts; the sign-off command's figures are marked.
   with a fill of 249 words against 251 to 257 expected; its cause is not known.
 - The top bench has no case like the partition's for mutant 98 (the valid bit loaded on the acknowledge), so a like
   mutant of the top's node would likely survive; the top's draw has not held it.
-- The model passes the deficit round robin's turn at once where the RTL takes one or two cycles, and it adds the
-  current quantum where a restarting RTL queue may reuse the previous one; its own tests check the order only.
+- The model passes the deficit round robin's turn at once where the RTL takes one or two cycles; its own tests check
+  the order only.
 - The incremental ECO route costs nearly as much router time as a whole-level route, since pin access and the first
   passes visit the whole level; a pin without access point on an untouched net (DRT-1231) costs a second router run.
   Its partition run was not taken to its end; its top run was (`runs/eco_incremental.rst`).
