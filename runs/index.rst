@@ -492,6 +492,16 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - core 116,472 um2
+   * - :doc:`drr_turn`
+     - ``txs_top``
+     - bench on RTL: run drr_turn fails on the RTL before the fix of a queue that takes the turn from itself and
+       passes on the fixed RTL
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
    * - :doc:`drr_disabled_turn`
      - ``txs_top``
      - bench on RTL: run drr_pause fails on the RTL before the deficit round robin's fix and passes on the fixed RTL;
