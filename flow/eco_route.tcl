@@ -57,55 +57,12 @@ proc eco_route {nets} {
   utl::report "ECO route: [llength $nets] touched nets, $cleared of them routed before"
   global_route -end_incremental
 
-  # the incremental route first, in at most 12 passes; should it leave violations, every signal wire
-  # is cleared and the whole level routed again on the global route's guides, since the incremental
-  # route can stall on violations between wires that were not touched
+  # the router can stop on a pin without access point of a net that was not touched; that net is
+  # cleared as well and the route run again
   set report $::env(BUILD_DIR)/eco_drc.rpt
-  set iterations [expr {min($::env(ROUTE_ITERATIONS), 12)}]
-  set violations [eco_detailed_route $block $report $iterations]
-  set runs 1
-  if {$violations > 0} {
-    set cleared 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-    utl::report "ECO route: the incremental route left $violations violations; every signal wire cleared ($cleared nets) and routed again"
-    set violations [eco_detailed_route $block $report $::env(ROUTE_ITERATIONS)]
-    incr runs
-  }
-  if {$violations > 0} {
-    utl::error FLW 606 "Detailed route left $violations violations ($report)."
-  }
-
-  foreach net $nets {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      utl::error FLW 607 "Touched net [$net getName] has no wire after the route."
-    }
-  }
-
-  set routed [clock_tree_state $block]
-  set changed [lmap key [lsort -unique [concat [dict keys $clock_tree] [dict keys $routed]]] {
-    if {[dict exists $clock_tree $key] && [dict exists $routed $key]
-        && [dict get $clock_tree $key] eq [dict get $routed $key]} continue
-    set key
-  }]
-  if {[llength $changed] > 0} {
-    utl::error FLW 608 "Routing changed the clock tree: [join [lrange $changed 0 9]]."
-  }
-  utl::report "ECO route: $runs routes, 0 violations, clock tree unchanged"
-  return
-}
-
-# detailed route; the router can stop on a pin without access point of a net that was not touched,
-# and that net is then cleared as well and the route run again. Returns the violations that the
-# router's report names.
-proc eco_detailed_route {block report iterations} {
   set attempts 4
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set command [list detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1]
+    set command [list detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
     if {![catch {tee -variable log $command} message]} break
     set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
       set pin
@@ -140,5 +97,26 @@ proc eco_detailed_route {block report iterations} {
   if {$violations == 0 && [string trim $text] ne ""} {
     utl::error FLW 605 "No violation could be read from the nonempty report $report."
   }
-  return $violations
+  if {$violations > 0} {
+    utl::error FLW 606 "Detailed route left $violations violations ($report)."
+  }
+
+  foreach net $nets {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 607 "Touched net [$net getName] has no wire after the route."
+    }
+  }
+
+  set routed [clock_tree_state $block]
+  set changed [lmap key [lsort -unique [concat [dict keys $clock_tree] [dict keys $routed]]] {
+    if {[dict exists $clock_tree $key] && [dict exists $routed $key]
+        && [dict get $clock_tree $key] eq [dict get $routed $key]} continue
+    set key
+  }]
+  if {[llength $changed] > 0} {
+    utl::error FLW 608 "Routing changed the clock tree: [join [lrange $changed 0 9]]."
+  }
+  utl::report "ECO route: $attempt runs, 0 violations, clock tree unchanged"
+  return
 }

@@ -16,6 +16,16 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
+**The top's RTL at this commit is not laid out.** It holds the deficit round robin's fix for a queue that takes the
+turn from itself (bench run `drr_turn`, `runs/drr_turn.rst`), and the partition's flow places its output port buffers
+beside their pins (design review G13). In release 1.2's fourth `make signoff` run (`runs/make_signoff.rst`) the
+partition was laid out with them and signed off (SIGNOFF PASS, 28 checks; setup +44.3 ps, hold +5.0 ps; release run
+29 checks), and the top was routed clean, but the top's repair ECO stopped with 517 router violations that a whole
+reroute did not clear either; their cause is not traced. So neither top revision of this RTL exists or is signed off,
+and the figures below are those of the third run, on the RTL before the fix. On the fixed RTL the top's bench passed
+16 of 16 runs, coverage 100% of lines and 99.76% of branches, and mutants 26 of 30 and 19 of 20, with one new survivor
+(listed below).
+
 **Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
 asynchronously (design review F13, T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition
 limit of 160 ps with repair and repeaters on the top's reset distribution (`runs/transition_limit.rst`), a top core
@@ -163,10 +173,17 @@ run of the same scripts; the sign-off command's figures are marked.
 - The partition's views are written in mode `func` only and read by the top in both modes; the typical view is written
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
-- The partition's views read the top's `dpN_ready` outputs 13.2 ps and its ring ports 5.8 ps more optimistic at
-  setup than flat timing, over the view correlation's 5 ps (listed in `signoff/pending`). The partition's flow leaves
-  its output port buffers where placement put them, `dp_ready`'s about 100 um from its pin, and a Liberty arc lumps
-  that wire into a load (design review G13). The flat timing check passes with +116.6 ps at SS.
+- The top's repair ECO on the fixed RTL stops with 517 router violations along the partitions' east edges and in the
+  strip, after a pin without access point (DRT-1231) on a net it had not touched; a whole reroute in the same session
+  ended at the same count (`runs/make_signoff.rst`, fourth run). Until it is traced, the top of this RTL has no layout.
+- In the third run the partition's views read the top's `dpN_ready` outputs 13.2 ps and its ring ports 5.8 ps more
+  optimistic at setup than flat timing, over the view correlation's 5 ps (listed in `signoff/pending`), since the
+  partition's `dp_ready` port buffer stood about 100 um from its pin (design review G13). The partition's flow now
+  places its output port buffers beside their pins; the check has not run on that layout, since the top's layout
+  did not finish.
+- Mutant 3 of the top's draw on the fixed RTL survives: bit 4 of `candidate_quantum_now` stuck at 0 in the deficit
+  round robin. No bench run has a queue that restarts its turn with a quantum of 16 or more while another queue's
+  packet waits on that turn; the test that would catch it is not written yet.
 - The ECO revision's repair on the extraction leaves `scan_feed_42/A` at 144.2 ps, 0.2 ps over its target of 144 ps
   and under the limit of 160 ps, and a spare's net at 153.9 ps, which the revision keeps as it is.
 - The skew of the top's core clock through the hierarchy is 88.7 ps at SS, under the limit of 100 ps and over the
