@@ -68,5 +68,7 @@ The Python model adds the current quantum at every turn and was not changed. The
 (run ``drr``) allows a turn to pass in the cycle before the grant or in the grant's cycle, so it did not catch the
 first fault; it is unchanged.
 
-Layout: both levels are laid out anew with this RTL in release 1.2's fourth ``make signoff`` run
-(:doc:`make_signoff`).
+Layout: the top of this RTL has none yet. In release 1.2's fourth ``make signoff`` run the top was routed clean, but
+its repair ECO stopped on 517 router violations (:doc:`make_signoff`). That run's sign-off command still ran the top's
+bench (16 of 16), coverage and mutants on this RTL; one new survivor, bit 4 of ``candidate_quantum_now`` stuck at 0,
+needs a run in which a queue restarts its turn with a quantum of 16 or more while another queue's packet waits on it.
