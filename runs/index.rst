@@ -483,6 +483,15 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 routing violations
      - core 116,472 um2
+   * - :doc:`make_signoff` (commit 7aff5fb, release 1.2, fourth run)
+     - both
+     - partition SIGNOFF PASS (28), release run 29; top routed, repair ECO stopped on 517 router violations
+     - +44.3 partition; top not signed off
+     - 0
+     - +5.0 at FF partition
+     - 0
+     - top ECO 517 router violations
+     - partition core 14,165 um2
    * - :doc:`make_signoff` (commit 050c039, release 1.2, ECO revision made again)
      - ``txs_top_eco``
      - ECO revision, 726 cells touched; SIGNOFF PASS (30); every own check of the revision passed
