@@ -20,7 +20,7 @@ configuration. The Scheduling section's sentence that let a restarting queue add
 Bench run
 ---------
 
-The top bench's run ``drr_turn`` (chained after ``reset_both`` with seed 9 in the sign-off runs) has two parts.
+The top bench's run ``drr_turn`` (chained after ``reset_both`` with seed 9 in the sign-off runs) has three parts.
 
 1. Quanta 2, 9 and 1 on queues 0 to 2. Queue 0 holds two 4-beat packets, A and B, and passes the turn to itself
    until A fits. A waits on 3 credits; the fourth is sampled at edge x, so A's grant is decided in cycle d = x + 2
@@ -28,7 +28,13 @@ The top bench's run ``drr_turn`` (chained after ``reset_both`` with seed 9 in th
    are transferred at edges d to d + 2, and queue 1's one-beat packet at edge d - 2 (held from cycle d) and then, in
    a second pass, at edge d - 1 (held from cycle d + 1). The bench schedules these beats and credits inside its clock
    process, so that their edges are exact, and checks them.
-2. Queue 0 backlogged with 9-beat packets, credits at about half a beat per cycle. Four rounds: ``QUANTUM0`` = 27
+2. ``QUANTUM1`` = 27 and ``QUANTUM2`` = 9, written while every queue is empty. Queue 1 takes the turn from empty
+   with 27 and sends three 9-beat packets on 9 credits each, taking in a new packet after each of the first two, since
+   a queue holds at most some 30 beats. At the third one's grant queue 1 is the only queue holding a closed packet,
+   so it takes the turn from itself with a deficit of 0 and its fourth packet is chosen. Queue 2's packet and queue
+   1's sixth are then held, and 36 credits returned. Expected after the first three: 1 1 1 2, queue 1 keeping 18
+   after its fourth packet. A restart that added 1, 2, 8 or 16 less than 27 gives 1 1 2 1 or 1 2 1 1.
+3. Queue 0 backlogged with 9-beat packets, credits at about half a beat per cycle. Four rounds: ``QUANTUM0`` = 27
    and one packet of queue 1, after which queue 0 takes the turn with 27 and then takes every turn from itself; then
    ``QUANTUM0`` = 9, and 400 cycles or more after the core took it, one more packet of queue 1, each round at another
    point of queue 0's grant spacing. At most one packet of queue 0 may be decided in or after the cycle that queue
@@ -57,6 +63,23 @@ the four rounds) and passed on the fixed RTL. The twelve sign-off command lines 
 in the same build. Which rounds fail on the old RTL depends on where queue 1's packet falls in queue 0's turn of
 three packets; a round that falls on the last packet of a turn passes on either RTL.
 
+The third part was added after the top's sign-off command, run in release 1.2's fourth ``make signoff`` run on the
+fixed RTL, left a surviving mutant: bit 4 of ``candidate_quantum_now`` stuck at 0 (mutant 3 of the top's draw), which
+makes a restarting queue with a quantum of 16 or more add 16 less. The bench was built with Verilator from
+``design.json``'s files, once from ``rtl/`` and once from a copy whose line 169 of ``txs_drr.sv`` masks that bit
+(``& 8'hEF``). With the mutant, on ``+test=drr_turn`` seeds 14 and 3 and on the sign-off line ``+test=reset_both
++seed=9 +then=drr_turn``::
+
+   ERROR 54004.836 ns core cycle 48566: DRR order: queue 2 granted in cycle 48559, the reference allows queues 00000010 (1 states)
+   drr_turn: queue 1 restarting with QUANTUM1 = 27, bulk order after its first three packets 1 2 1 1, expected 1 1 1 2
+   ERROR 54280.612 ns core cycle 48813: drr_turn: queue 1 restarting with QUANTUM1 = 27: bulk order 1 2 1 1 after its first three packets, 1 1 1 2 expected
+   BENCH FAIL: 2 errors
+
+The bench's own round robin reference, armed in this run, caught it too. From ``rtl/``, the same lines and seed 21
+passed (``bulk order after its first three packets 1 1 1 2``), and so did all twelve sign-off command lines of the
+bench. The first build of this part held seven packets in queue 1 at once and stopped on the queue's limit (``bulk
+script stalled with 2 beats left``); the part was rewritten to take packets in as credits let the first ones leave.
+
 The order with queue 1 held from cycle d (1 2 2 0 2) is right on both RTLs; it shows that the run reaches the cycle
 that the fault needs, one cycle later.
 
@@ -70,5 +93,4 @@ first fault; it is unchanged.
 
 Layout: the top of this RTL has none yet. In release 1.2's fourth ``make signoff`` run the top was routed clean, but
 its repair ECO stopped on 517 router violations (:doc:`make_signoff`). That run's sign-off command still ran the top's
-bench (16 of 16), coverage and mutants on this RTL; one new survivor, bit 4 of ``candidate_quantum_now`` stuck at 0,
-needs a run in which a queue restarts its turn with a quantum of 16 or more while another queue's packet waits on it.
+bench (16 of 16), coverage and mutants on this RTL, and left the survivor that the third part now catches.

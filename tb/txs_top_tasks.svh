@@ -1330,6 +1330,41 @@
     for (int i = mark + 1; i < order_source.size(); i++) seen = {seen, $sformatf(" %0d", order_source[i] - 4)};
   endtask
 
+  // bulk order after queue 1's first three 9-beat packets, with QUANTUM1 = 27. A queue holds at most some 30 beats
+  // (interface, Bulk ports), so the packets come in as credits let the first ones leave: queue 1 holds three when
+  // 9 credits send the first, and three again when the next 9 send the second and the next 9 the third. At the
+  // third one's grant queue 1 is the only queue holding a closed packet and takes the turn from itself, adding 27
+  // to its deficit of 0, and its fourth packet is chosen. Queue 2's packet and queue 1's sixth are held before the
+  // fourth one is granted. Returns the four bulk queues after queue 1's first three packets.
+  task automatic drr_restart_order(output string seen);
+    int mark;
+    seen = "";
+    mark = order_source.size();
+    for (int i = 0; i < 3; i++) script_packet(1, 9);
+    script_wait(200);
+    wait_cycles(40);
+    for (int p = 0; p < 3; p++) begin
+      release_credits(9);
+      wait_cycles(20);
+      if (order_source.size() != mark + p + 1 || order_source[order_source.size() - 1] != 5) begin
+        fail($sformatf("drr_turn: %0d packets left on %0d credits, queue 1's first %0d expected", order_source.size() - mark, 9 * (p + 1), p + 1));
+        return;
+      end
+      if (p < 2) begin
+        script_packet(1, 9);
+        script_wait(200);
+        wait_cycles(20);
+      end
+    end
+    script_packet(2, 9);
+    script_packet(1, 9);
+    script_wait(200);
+    wait_cycles(20);
+    release_credits(36);
+    wait_cycles(200);
+    for (int i = mark + 3; i < order_source.size(); i++) seen = {seen, $sformatf(" %0d", order_source[i] - 4)};
+  endtask
+
   // a queue that takes the turn from itself adds the quantum that the core holds at that moment (interface,
   // Scheduling; Register ring)
   task automatic test_drr_turn();
@@ -1358,6 +1393,21 @@
     drr_turn_order(1, seen);
     $display("drr_turn: queue 1 held from cycle d + 1, bulk order after queue 0's packet%s, expected 1 2 0 2 2", seen);
     if (seen != " 1 2 0 2 2") fail($sformatf("drr_turn: queue 1 held from cycle d + 1: bulk order%s after queue 0's packet, 1 2 0 2 2 expected", seen));
+
+    // a queue that takes the turn from itself adds its whole quantum: queue 1, restarting with a deficit of 0 and
+    // QUANTUM1 = 27, keeps 18 after its fourth packet and sends the fifth and sixth before queue 2's packet. A
+    // quantum of 27 sets bits 0, 1, 3 and 4, and a restart that added 1, 2, 8 or 16 less would pass the turn to
+    // queue 2 one or two packets earlier. Every queue is empty while the core takes the new quanta.
+    drr_quantum[1] = 27;
+    drr_quantum[2] = 9;
+    quantum_in_core[1] = 27;
+    quantum_in_core[2] = 9;
+    ring_write(TOP_NODE, QUANTUM0 + 1, 16'd27);
+    ring_write(TOP_NODE, QUANTUM0 + 2, 16'd9);
+    wait_ring_cycles(20);
+    drr_restart_order(seen);
+    $display("drr_turn: queue 1 restarting with QUANTUM1 = 27, bulk order after its first three packets%s, expected 1 1 1 2", seen);
+    if (seen != " 1 1 1 2") fail($sformatf("drr_turn: queue 1 restarting with QUANTUM1 = 27: bulk order%s after its first three packets, 1 1 1 2 expected", seen));
     tp_manual = 0;
     drain(2000);
 
@@ -1367,6 +1417,7 @@
     tp_drain = 50;
     tp_return = 100;
     drr_quantum[0] = 27;
+    drr_quantum[1] = 9;
     drr_quantum[2] = 9;
     bulk_setup(8'h03);
     ring_settle();
