@@ -8,6 +8,8 @@ ECO_BASE_DIR ?= build/txs_top
 ECO_CONSTRAINTS ?= $(CONSTRAINTS_DIR)
 ECO_CELL_LIMIT = 2500
 export ECO_SETUP_MARGIN ?= 20
+# the revision's rounds route the nets that they touch (flow/eco_route.tcl)
+ECO_REVISION_ROUTE = nets
 
 # The partition views come from the level's own partition build unless ECO_PARTITION_DIR names
 # another folder, such as the partition's functional ECO. Such a folder has no stage keys, so the
@@ -30,7 +32,7 @@ $(eco_revision_OUTPUTS): private BUILD_DIR = $(ECO_DIR)
 # scripts, pin order and constraints, its settings, and the content of the base's routed database
 # and extraction (file dates are not looked at). The key is worked out only for a goal that needs it,
 # since it reads the base's database.
-eco_revision_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS PORT_BUFFER PIN_LAYER_SIDES \
+eco_revision_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_REVISION_ROUTE ROUTE_ITERATIONS PORT_BUFFER PIN_LAYER_SIDES \
   PIN_LAYER_ENDS FILL_CELLS DONT_USE HOLD_CELLS
 eco_revision_ITEMS = script:eco/txs_top_eco.tcl script:eco/txs_top_eco_round.tcl script:eco/txs_top_eco_finish.tcl \
   script:flow/gds.py input:$(ECO_CONSTRAINTS)/txs_top.func_eco.sdc \
@@ -48,7 +50,7 @@ eco-revision: $(eco_revision_OUTPUTS)
 # the first round moves the pins and repairs on estimates, up to two more repair on the extraction,
 # each in a session of its own, and the last writes the final files
 eco_revision_env = BUILD_DIR=$(ECO_DIR) ECO_SDC=$(ECO_CONSTRAINTS)/txs_top.func_eco.sdc ECO_PINS=flow/pins/txs_top_eco.pins \
-  $(eco_partition_env)
+  ECO_ROUTE=$(ECO_REVISION_ROUTE) $(eco_partition_env)
 
 $(eco_revision_OUTPUTS) &: $(if $(filter stale,$(word 2,$(eco_revision_STATE))),FORCE)
 	@[ -f $(ECO_BASE_DIR)/final.odb ] && [ -f $(ECO_BASE_DIR)/final.spef ] || \

@@ -57,6 +57,33 @@ proc eco_route {nets} {
   utl::report "ECO route: [llength $nets] touched nets, $cleared of them routed before"
   global_route -end_incremental
 
+  # ECO_ROUTE = level (the top): every signal wire is cleared and the level is routed again from a
+  # new global route with the route stage's layers and adjustment (flow/route.tcl). At the top the
+  # detailed router, started from the routed wires and the incremental route's guides, stopped on a
+  # pin without access point and then stood at 517 violations beside the resized hold buffers of
+  # the partitions' data buses, and so did a reroute of every wire on those guides; a new global
+  # route of the same placement routed clean in four passes.
+  if {$::env(ECO_ROUTE) eq "level"} {
+    set wires 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+    utl::report "ECO route: the level routed again, $wires signal wires cleared"
+    set_global_routing_layer_adjustment M2-$::env(ROUTING_TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
+    if {$::env(PARTITION) ne ""} {
+      set tech [ord::get_db_tech]
+      set above [$tech findRoutingLayer [expr {[[$tech findLayer $::env(ROUTING_TOP_LAYER)] getRoutingLevel] + 1}]]
+      set_routing_layers -signal M2-[$above getName] -clock $::env(CLOCK_LAYERS)
+      set_global_routing_layer_adjustment [$above getName] 1.0
+    }
+    global_route -congestion_report_file $::env(BUILD_DIR)/eco_global_route_congestion.rpt -verbose
+    set_routing_layers -signal M2-$::env(ROUTING_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
+  } elseif {$::env(ECO_ROUTE) ne "nets"} {
+    utl::error FLW 609 "ECO_ROUTE is '$::env(ECO_ROUTE)', not nets or level."
+  }
+
   # the router can stop on a pin without access point of a net that was not touched; that net is
   # cleared as well and the route run again
   set report $::env(BUILD_DIR)/eco_drc.rpt

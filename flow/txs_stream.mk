@@ -71,4 +71,6 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
+# the repair ECO routes the nets that it touched (flow/eco_route.tcl)
+export ECO_ROUTE = nets
 

@@ -117,3 +117,6 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
+# the repair ECO routes the whole level again from a new global route, since the incremental route
+# of the nets that it touched stalled beside the partitions' data buses (flow/eco_route.tcl)
+export ECO_ROUTE = level
