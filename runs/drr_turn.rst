@@ -91,6 +91,7 @@ The Python model adds the current quantum at every turn and was not changed. The
 (run ``drr``) allows a turn to pass in the cycle before the grant or in the grant's cycle, so it did not catch the
 first fault; it is unchanged.
 
-Layout: the top of this RTL has none yet. In release 1.2's fourth ``make signoff`` run the top was routed clean, but
-its repair ECO stopped on 517 router violations (:doc:`make_signoff`). That run's sign-off command still ran the top's
+Layout: the top of this RTL has no signed-off layout yet. In release 1.2's fourth ``make signoff`` run the top was
+routed clean, but its repair ECO stopped on 517 router violations (:doc:`make_signoff`, :doc:`txs_top_eco_route`);
+the fifth run, with the ECO routing the whole level again, had not finished the top when this was written. That run's sign-off command still ran the top's
 bench (16 of 16), coverage and mutants on this RTL, and left the survivor that the third part now catches.

@@ -501,6 +501,25 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - core 116,472 um2
+   * - :doc:`make_signoff` (commit a3d28dc, release 1.2, fifth run)
+     - both
+     - partition SIGNOFF PASS (28); the top still building when recorded
+     - +44.3 partition
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 beyond a stock block's
+     - partition core 14,165 um2
+   * - :doc:`txs_top_eco_route`
+     - ``txs_top``
+     - repair ECO on the fixed RTL: the incremental detailed route stalls (260 after the first pass, DRT-1231); a new
+       global route of the same placement routes clean
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations after four passes from a new global route
+     - not measured
    * - :doc:`drr_turn`
      - ``txs_top``
      - bench on RTL: run drr_turn fails on the RTL before the fix of a queue that takes the turn from itself and

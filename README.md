@@ -20,11 +20,16 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 turn from itself (bench run `drr_turn`, `runs/drr_turn.rst`), and the partition's flow places its output port buffers
 beside their pins (design review G13). In release 1.2's fourth `make signoff` run (`runs/make_signoff.rst`) the
 partition was laid out with them and signed off (SIGNOFF PASS, 28 checks; setup +44.3 ps, hold +5.0 ps; release run
-29 checks), and the top was routed clean, but the top's repair ECO stopped with 517 router violations that a whole
-reroute did not clear either; their cause is not traced. So neither top revision of this RTL exists or is signed off,
-and the figures below are those of the third run, on the RTL before the fix. On the fixed RTL the top's bench passed
-16 of 16 runs, coverage 100% of lines and 99.76% of branches, and mutants 26 of 30 and 19 of 20, with one new survivor
-(listed below).
+29 checks), and the top was routed clean, but the top's repair ECO stopped with 517 router violations. On a new build
+the same ECO's incremental detailed route stalled again, while a new global route of the placement it leaves routed
+clean (`runs/txs_top_eco_route.rst`), so the top's ECO now routes the whole level again (`ECO_ROUTE = level` in
+`flow/txs_top.mk`); run alone on the new build's routed top, its first round routed clean and left setup +106.3 ps and
+hold +2.0 ps. A fifth `make signoff SIGNOFF_FLAGS=--record` run was started at commit a3d28dc: the partition signed off
+again (SIGNOFF PASS, 28 checks; setup +44.3 ps, hold +5.0 ps), and the top was still building when this was written.
+So neither top revision of this RTL is signed off yet, and the figures below are those of the third run, on the RTL
+before the fix. On the fixed RTL the top's bench passed 16 of 16 runs, coverage 100% of lines
+and 99.76% of branches, and mutants 26 of 30 and 19 of 20 in the fourth run; the one survivor that was new there,
+bit 4 of `candidate_quantum_now` stuck at 0, fails the bench run `drr_turn` since its third part was added.
 
 **Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
 asynchronously (design review F13, T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition
@@ -63,8 +68,9 @@ buffer, about 100 um from its pin, whose wire the views lump into a load (design
 
 The first two runs (commits 94fa4a3 and bf7b2b5) failed on the findings G1 to G8 of the design review, and the third
 was started four times, after each of three flow faults that it found was fixed (G9 to G11, `runs/make_signoff.rst`).
-`.ci/run` passed from a clean clone of commit b5992e1 with an empty HOME in 1,342 s, on cores 0 to 14; the commits after
-it add run records and this line. The tables below are those of release 1.1, from
+`.ci/run` passed from a clean clone of commit b5992e1 with an empty HOME in 1,342 s, on cores 0 to 14. It has not been
+run on the commits after it, which change the top bench's run `drr_turn` (run here on its twelve sign-off lines), the
+ECO stage's routing and the records. The tables below are those of release 1.1, from
 its released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
@@ -173,17 +179,15 @@ run of the same scripts; the sign-off command's figures are marked.
 - The partition's views are written in mode `func` only and read by the top in both modes; the typical view is written
   but not correlated, and clock pins are characterised at a 10 ps transition only (`runs/view_correlation.rst`).
   Hold at SS and setup at FF through partition outputs are not compared, since a Liberty arc carries one delay.
-- The top's repair ECO on the fixed RTL stops with 517 router violations along the partitions' east edges and in the
-  strip, after a pin without access point (DRT-1231) on a net it had not touched; a whole reroute in the same session
-  ended at the same count (`runs/make_signoff.rst`, fourth run). Until it is traced, the top of this RTL has no layout.
+- The top's repair ECO's incremental detailed route stalls on the fixed RTL (260 violations after its first pass,
+  then a pin without access point on a net that it had not touched, then 517), although the placement it leaves routes
+  clean from a new global route (`runs/txs_top_eco_route.rst`); why the router cannot clear them is not traced. The
+  top's ECO routes the whole level again instead, about 25 minutes a round.
 - In the third run the partition's views read the top's `dpN_ready` outputs 13.2 ps and its ring ports 5.8 ps more
   optimistic at setup than flat timing, over the view correlation's 5 ps (listed in `signoff/pending`), since the
   partition's `dp_ready` port buffer stood about 100 um from its pin (design review G13). The partition's flow now
   places its output port buffers beside their pins; the check has not run on that layout, since the top's layout
   did not finish.
-- Mutant 3 of the top's draw on the fixed RTL survives: bit 4 of `candidate_quantum_now` stuck at 0 in the deficit
-  round robin. No bench run has a queue that restarts its turn with a quantum of 16 or more while another queue's
-  packet waits on that turn; the test that would catch it is not written yet.
 - The ECO revision's repair on the extraction leaves `scan_feed_42/A` at 144.2 ps, 0.2 ps over its target of 144 ps
   and under the limit of 160 ps, and a spare's net at 153.9 ps, which the revision keeps as it is.
 - The skew of the top's core clock through the hierarchy is 88.7 ps at SS, under the limit of 100 ps and over the
@@ -193,8 +197,8 @@ run of the same scripts; the sign-off command's figures are marked.
   run again after the two ECO fixes, whose scripts they source, since neither fix acts there; their keys were recorded
   anew by hand (`runs/make_signoff.rst`).
 - One partition trial on two threads stopped in the repair ECO's incremental route with 5 shorts (FLW-0606), and a
-  retry that clears the shorted nets did not converge on another database; it is not in the flow. The ECO routes of
-  both release 1.2 runs and the trials ended clean.
+  retry that clears the shorted nets did not converge on another database; it is not in the flow. The partition's ECO
+  routes of release 1.2's runs ended clean, and so did the top's up to the third run.
 - The partition bench models the top's ring reset registers as the interface document of release 1.1 states them,
   released at power-up, which is harsher than release 1.2's. In one seed pairing, since removed, the wrap run failed
   with a fill of 249 words against 251 to 257 expected; its cause is not known.
