@@ -61,3 +61,22 @@ At the top, ``ECO_ROUTE = level`` (``flow/txs_top.mk``, commit a3d28dc): the ECO
 incremental global route and routes the level again, globally with the route stage's layers and adjustment and then
 in detail. The partition and the ECO revision keep routing only the nets that they touch (``ECO_ROUTE = nets``), which
 has served them in every run. It costs the top's ECO about 25 minutes a round on eight threads.
+
+The fixed stage (``flow/eco.tcl`` of commit a3d28dc) was run on a copy of the same routed top in a folder of its own,
+on seven threads beside other runs (07:24 to 09:12 by the machine's clock). Its log::
+
+   ECO: 16 cells added, 22 resized or moved, 0 removed; 72 nets touched
+   ECO route: the level routed again, 33821 signal wires cleared
+   [INFO DRT-0199]   Number of violations = 0.
+   After the ECO
+   worst slack max 106.3
+   worst slack min 2.0
+   ECO route: the level routed again, 33828 signal wires cleared
+   [INFO DRT-0199]   Number of violations = 0.
+   After the second round
+   worst slack max 108.2
+   worst slack min 6.3
+   core_clk: clock arrival at SS moved by at most +31.5 ps (stream_dp_data[206]_reg/CLK), 5411 register clock pins compared
+
+The first round took four passes (7,412, 743, 376, 0), the second five (7,533, 749, 331, 16, 0). The slacks are the
+ECO script's, at both corners of its own extraction; the sign-off command has not read this database.

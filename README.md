@@ -23,8 +23,8 @@ partition was laid out with them and signed off (SIGNOFF PASS, 28 checks; setup 
 29 checks), and the top was routed clean, but the top's repair ECO stopped with 517 router violations. On a new build
 the same ECO's incremental detailed route stalled again, while a new global route of the placement it leaves routed
 clean (`runs/txs_top_eco_route.rst`), so the top's ECO now routes the whole level again (`ECO_ROUTE = level` in
-`flow/txs_top.mk`); run alone on the new build's routed top, its first round routed clean and left setup +106.3 ps and
-hold +2.0 ps. A fifth `make signoff SIGNOFF_FLAGS=--record` run was started at commit a3d28dc: the partition signed off
+`flow/txs_top.mk`); run alone on the new build's routed top, both of its rounds routed clean and left setup +108.2 ps and
+hold +6.3 ps by the ECO script's own extraction (not a sign-off figure). A fifth `make signoff SIGNOFF_FLAGS=--record` run was started at commit a3d28dc: the partition signed off
 again (SIGNOFF PASS, 28 checks; setup +44.3 ps, hold +5.0 ps), and the top was still building when this was written.
 So neither top revision of this RTL is signed off yet, and the figures below are those of the third run, on the RTL
 before the fix. On the fixed RTL the top's bench passed 16 of 16 runs, coverage 100% of lines
