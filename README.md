@@ -68,9 +68,9 @@ buffer, about 100 um from its pin, whose wire the views lump into a load (design
 
 The first two runs (commits 94fa4a3 and bf7b2b5) failed on the findings G1 to G8 of the design review, and the third
 was started four times, after each of three flow faults that it found was fixed (G9 to G11, `runs/make_signoff.rst`).
-`.ci/run` passed from a clean clone of commit b5992e1 with an empty HOME in 1,342 s, on cores 0 to 14. It has not been
-run on the commits after it, which change the top bench's run `drr_turn` (run here on its twelve sign-off lines), the
-ECO stage's routing and the records. The tables below are those of release 1.1, from
+`.ci/run` passed from a clean clone of commit ed246ef with an empty HOME in 2,619 s, on cores 0 to 14 beside the
+fifth run's build; the top's mutants there left survivors 12, 22, 24 and 100 and no longer mutant 3. The commits
+after it change only records and this line. The tables below are those of release 1.1, from
 its released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
