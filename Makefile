@@ -70,11 +70,21 @@ export VIEW_SOURCE ?= final
 export ECO_HOLD_MARGIN = 5
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R
 export ECO_SLEW_MARGIN = 10
+# after its own session, the ECO runs up to this many slew rounds, each in a new session on a new
+# extraction (flow/eco_slew.tcl), and one more that reports what is left
+export ECO_SLEW_ROUNDS = 2
 
 # slew repair margins of the earlier stages, in percent of the constraints' transition limit, since the
 # placement estimates and the global route read long nets faster than the extraction does
 export PLACE_SLEW_MARGIN = 5
 export ROUTE_SLEW_MARGIN = 10
+
+# the ECO's slew rounds, and the one that reports what they left
+eco_slew_rounds = $(shell seq 1 $$(( $(ECO_SLEW_ROUNDS) + 1 )))
+define newline
+
+
+endef
 
 # a stage logs to its own file and adds its run time to times.txt
 define run
@@ -142,7 +152,7 @@ route_SCRIPTS = flow/route.tcl
 route_AFTER = cts
 
 eco_OUTPUTS = $(BUILD_DIR)/eco.odb
-eco_SCRIPTS = flow/eco.tcl
+eco_SCRIPTS = flow/eco.tcl flow/eco_slew.tcl
 eco_AFTER = route
 
 finish_OUTPUTS = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef
@@ -187,7 +197,7 @@ cts_SETTINGS = CLOCK_LAYERS CTS_LEAF_BUFFER CTS_BRANCH_BUFFER CTS_TRUNK_BUFFER C
   CTS_RING_LEVELS CTS_TOLERANCE CTS_SLEW_LIMIT CTS_REPEATER_DISTANCE SRAM_CLOCK_BUFFER SETUP_MARGIN \
   HOLD_MARGIN PLACE_SLEW_MARGIN HOLD_CELLS $(CTS_EXTRA_SETTINGS)
 route_SETTINGS = ROUTING_ADJUSTMENT ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_CELLS
-eco_SETTINGS = ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS HOLD_CELLS ECO_ROUTE ROUTING_ADJUSTMENT
+eco_SETTINGS = ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS HOLD_CELLS ECO_ROUTE ROUTING_ADJUSTMENT ECO_SLEW_ROUNDS
 finish_SETTINGS = FILL_CELLS
 views_TT_SETTINGS = LIBS_TYPICAL
 views_FF_SETTINGS = LIBS_FAST
@@ -385,7 +395,10 @@ $(route_OUTPUTS) &: $(call stage_inputs,route)
 
 $(eco_OUTPUTS) &: $(call stage_inputs,eco)
 	$(call start,eco)
+	@rm -f $(BUILD_DIR)/eco_slew_*.status
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(foreach round,$(eco_slew_rounds),$(call run,eco_slew_$(round),env ECO_SLEW_ROUND=$(round) $(OPENROAD) \
+	  flow/eco_slew.tcl)$(newline))
 	$(call record,eco)
 
 $(finish_OUTPUTS) &: $(call stage_inputs,finish)
