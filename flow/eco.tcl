@@ -54,7 +54,7 @@ if {$::env(PARTITION) ne ""} {
   utl::report "Clock repeaters added for slew: $slew_repeaters"
 }
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_slew $::env(ECO_SLEW_MARGIN)
 repair_hold $::env(ECO_HOLD_MARGIN)
 place_changes $block $places_before
 

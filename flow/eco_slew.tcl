@@ -1,6 +1,6 @@
 # a slew round of the repair ECO, in a session of its own on the database that the ECO saved: pins
-# over the repair target on a new extraction, and hold, are repaired, the touched nets routed again
-# (ECO_ROUTE), and the database saved again. A session that has edited nets times them afterwards
+# over the repair target on a new extraction, and hold, are repaired, the touched nets routed again,
+# and the database saved again. A session that has edited nets times them afterwards
 # on the placement estimates, whatever it extracts, and the repair of hold in the ECO's second round
 # adds buffers whose routed wires no repair reads; so each round opens the saved database afresh.
 # ECO_SLEW_ROUND counts the rounds; round ECO_SLEW_ROUNDS + 1 only reports what is left.
@@ -8,6 +8,7 @@ source flow/corners.tcl
 source flow/eco_route.tcl
 source flow/hold.tcl
 source flow/eco_steps.tcl
+source flow/clock_tree.tcl
 
 set round $::env(ECO_SLEW_ROUND)
 set last [expr {$round > $::env(ECO_SLEW_ROUNDS)}]
@@ -53,6 +54,40 @@ proc pins_over {slew_limit} {
   return [lsort -real -decreasing -index 1 $over]
 }
 
+# pins over the target on a net of one load whose driver's output is fast: the slew is the wire's,
+# which a larger driver does not mend and repair_design leaves (a scan feed of 100 um, 21 fF of wire,
+# read 163.8 ps behind a BUFx12f whose output read 12.6 ps); a buffer goes halfway between driver
+# and load, and each half of the wire has about a quarter of its delay
+proc split_wires {over target} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach item $over {
+    set pin [get_pins [lindex $item 0]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isSpecial] || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"
+        || [llength [$db_net getBTerms]] > 0 || [llength [$db_net getITerms]] != 2} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [get_property $driver slew_max] > $target / 2.0} continue
+    set db_driver [sta::sta_to_db_pin $driver]
+    if {[[[$db_driver getInst] getMaster] isBlock]} continue
+    lassign [load_location $db_driver] x0 y0
+    lassign [load_location [sta::sta_to_db_pin $pin]] x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set name wire_split_[incr split]
+    while {[$block findInst $name] ne "NULL"} {
+      set name wire_split_[incr split]_r$::round
+    }
+    insert_buffer -load_pins [list $pin] -buffer_cell $::env(PORT_BUFFER) \
+      -buffer_name $name -net_name ${name}_out -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    utl::report [format "Slew round %d: %s at %.1f ps, a buffer halfway from %s" $::round [get_full_name $pin] \
+      [lindex $item 1] [get_full_name $driver]]
+  }
+  return $split
+}
+
 define_process_corner -ext_model_index 0 X
 read_extracted eco_slew_$round
 report_slack "Slew round $round, on a new extraction of the ECO's database"
@@ -78,7 +113,8 @@ if {[llength $over_target] == 0 && $hold >= 0.0} {
   set pins_before [net_pins $block]
   set places_before [cell_places $block]
   global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  utl::report "Slew round $round: [split_wires $over_target $target] wires split"
+  repair_slew $::env(ECO_SLEW_MARGIN)
   repair_hold $::env(ECO_HOLD_MARGIN)
   place_changes $block $places_before
   if {[dict size [cell_places $block]] == [dict size $places_before] && [cell_places $block] eq $places_before} {
@@ -86,6 +122,9 @@ if {[llength $over_target] == 0 && $hold >= 0.0} {
     utl::warn FLW 614 "Slew round $round changed no cell; the pins above stay over the repair target."
     set result unchanged
   } else {
+    # the touched nets alone are routed again: a new route of the whole level gave nets that the round
+    # had not touched new transitions over the limit (170.8 ps at a repeater's input 111 um from its driver)
+    set ::env(ECO_ROUTE) nets
     route_changes $block $pins_before $places_before
     unlock $block $routed
     check_antennas

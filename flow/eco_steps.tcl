@@ -139,3 +139,23 @@ proc route_changes {block pins_before places_before} {
   utl::report "ECO: $added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets touched"
   eco_route [lmap name [dict keys $touched] {$block findNet $name}]
 }
+
+# slew repair with the hold cells kept at their size: resized to a buffer, a hold cell that drives a
+# long wire loses the delay that hold repair put there (the top's bulk data inputs read -2.9 ps of
+# flat hold at FF after their hold cells became BUFx2), while a buffer after it keeps that delay
+proc repair_slew {margin} {
+  set holds {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(HOLD_CELLS) && ![$inst isDoNotTouch]} {
+      lappend holds [$inst getName]
+    }
+  }
+  utl::report "Slew repair: [llength $holds] hold cells kept at their size"
+  if {[llength $holds] > 0} {
+    set_dont_touch [get_cells $holds]
+  }
+  repair_design -slew_margin $margin
+  if {[llength $holds] > 0} {
+    unset_dont_touch [get_cells $holds]
+  }
+}
