@@ -9,7 +9,7 @@ specification (Verification). A run marked planned does not yet check the findin
 revision's own cases, written with its scripts, and the checks that cover them. Findings F12 to F14 come from a review
 of the status snapshot's fix for release 1.1, in which the handshake was worked through cycle by cycle, in both
 directions, with each reset alone and both together, before the fix was built. Findings T1 to T5 come from the review of the
-release 1.2 plan, and G1 to G13 from the ``make signoff`` runs of release 1.2, whose checks or builds failed on them. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
+release 1.2 plan, and G1 to G14 from the ``make signoff`` runs of release 1.2, whose checks or builds failed on them. Findings F15 and F16 come from a review of T1's fix, the ring reset's asynchronous assertion, before
 it was routed. Power-up with the core released first, the ring first and both together, each reset alone in
 mid-traffic and in each cycle of the configuration handshake, and both resets later were worked through edge by edge
 from a random start state, at the minimum reset lengths and any clock phase. None of those cases gave a wrong or a lost
@@ -545,6 +545,18 @@ take, and a simulation of the crossing with the top's reset registers gave none 
        top's wire, so the top's first cell sees 73.5 ps of transition in the views against 127.3 ps flat, and the
        views read ``dpN_ready`` 13.2 ps optimistic at setup (ring ports 5.8 ps, limit 5 ps).
      - minor
-     - None yet. The partition's flow is to place its output port buffers beside their pins, as the top's does; that
-       needs a new layout of the partition and the top.
-     - own check view correlation, which failed in the third release 1.2 run
+     - The partition's flow places its output port buffers beside their pins, as the top's does.
+     - own check view correlation, which failed in the third release 1.2 run and passed in the sixth (largest
+       difference 2.6 ps)
+   * - G14
+     - The top's repair ECO repaired slew once, on the route stage's extraction, and then routed the whole level
+       again after its hold repair; 8 pins of the top were left over the 160 ps limit at SS (worst 169.3 ps at a bulk
+       write data register). Slew rounds in sessions of their own that also routed the whole level again laid
+       untouched nets on slower wires (a repeater's input 170.8 ps), and their resizing of hold buffers on the bulk
+       data inputs took away hold delay (flat hold -2.9 ps at FF).
+     - serious
+     - Slew rounds after the ECO's session, each on a new extraction (``flow/eco_slew.tcl``), that keep hold cells
+       at their size, put a buffer halfway on a one-load net whose transition is the wire's, and route only the nets
+       that they touch. Tried on copies of the sixth run's databases only (``runs/txs_top_eco_slew.rst``).
+     - sign-off of ``txs_top``, electrical check, and own check flat timing, which failed in the sixth release 1.2
+       run

@@ -510,6 +510,26 @@ Every run that decided something has a record beside this table. Timing is at th
      - 0
      - 0 beyond a stock block's
      - partition core 14,165 um2
+   * - :doc:`make_signoff` (commit 2926cf9, release 1.2, sixth run)
+     - both
+     - partition SIGNOFF PASS (28); top SIGNOFF FAIL on electrical (one pin at 170.8 ps) and own flat timing hold
+       -2.9 ps at FF; ECO revision not built (killed for memory)
+     - +44.3 partition; flat +93.5 top
+     - 0
+     - +5.0 at FF partition; flat -2.9 at FF top
+     - 0
+     - not known: the top's DRC check was still running when recorded
+     - 154,191 cells
+   * - :doc:`txs_top_eco_slew`
+     - ``txs_top``
+     - repair ECO's slew rounds on a new extraction, routing the whole level again, in the sixth run; and two
+       experiments on copies: one round routing its touched nets only, and ``repair_design`` on a wire-dominated net
+     - +102.0 after the rounds (ECO's extraction, with partition views)
+     - 0
+     - +0.4 after the rounds (views); flat -2.9 at FF (own check)
+     - 0
+     - 0 router violations in every round
+     - 1 pin over 160 ps (170.8 ps), as sign-off read it
    * - :doc:`txs_top_eco_route`
      - ``txs_top``
      - repair ECO on the fixed RTL: the incremental detailed route stalls (260 after the first pass, DRT-1231); a new

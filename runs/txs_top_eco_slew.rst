@@ -77,3 +77,27 @@ After the report session read hold +0.4 ps on the top with its partition views, 
 run read hold at FF -2.9 ps in mode ``func`` (9 endpoints) and -2.3 ps in mode ``shift`` (4 endpoints), all but one
 from ``bulk_data`` inputs to ``u_bulk_buffer.u_sram0.write_data`` registers (``bulk_data[136]`` to
 ``write_data[136]_reg`` the worst; the others ``bulk_last`` and ``bulk_queue[1]``). Setup there was +93.5 ps.
+
+The fix in the flow
+-------------------
+
+Commit 8a30175 changes the slew rounds (design review G14): the ECO's slew repair keeps the hold cells
+(``HB1xp67``) at their size, so that ``repair_design`` buffers after them; a pin still over the target on a one-load
+net whose driver's output is under half the target gets a buffer halfway between driver and load; and the rounds
+route only the nets that they touch, while the ECO's own session keeps its whole-level route. These were tried on
+copies of the sixth run's databases only, with the scripts of that change in a worktree, beside the run:
+
+3. On the ECO's database as the sixth run left it (``place10879/A`` 170.8 ps, 4 pins over 144 ps), a session that
+   read the report session's extraction and ran ``repair_design -slew_margin 10`` with the 4,370 hold cells held at
+   their size added 4 buffers and resized nothing; the three nets it had read over the target were then driven by a
+   new ``BUFx2``, ``BUFx6f`` and ``BUFx3`` (their new wires on placement estimates).
+4. On the database that experiment 1 left, the round with the halfway buffers split the three scan feed nets over
+   the target (``scan_feed_60``, ``scan_feed_34`` and ``scan_feed_66``); its route was stopped in its second pass
+   (151 violations after the first), since it and experiment 5 had pushed the machine out of memory, and the kernel
+   had killed the ECO revision's build of the sixth run.
+5. On the ECO's database as the sixth run left it, a whole round of the changed script (one slew round, then one
+   that reports), on three threads: the round found 4 pins over the target, split no wire (no net qualified), added
+   4 buffers after hold cells and 1 hold buffer, and routed its 10 touched nets, 5 of them routed before; its detailed
+   route stood at 83 violations after the first pass and 28 at 90% of the second, about 28 minutes a pass, when this
+   record was written. The reporting round had not run, so this experiment shows neither the transitions nor the
+   hold that the change leaves.

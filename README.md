@@ -16,20 +16,33 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-**The top's RTL at this commit is not laid out.** It holds the deficit round robin's fix for a queue that takes the
-turn from itself (bench run `drr_turn`, `runs/drr_turn.rst`), and the partition's flow places its output port buffers
-beside their pins (design review G13). In release 1.2's fourth `make signoff` run (`runs/make_signoff.rst`) the
-partition was laid out with them and signed off (SIGNOFF PASS, 28 checks; setup +44.3 ps, hold +5.0 ps; release run
-29 checks), and the top was routed clean, but the top's repair ECO stopped with 517 router violations. On a new build
-the same ECO's incremental detailed route stalled again, while a new global route of the placement it leaves routed
-clean (`runs/txs_top_eco_route.rst`), so the top's ECO now routes the whole level again (`ECO_ROUTE = level` in
-`flow/txs_top.mk`); run alone on the new build's routed top, both of its rounds routed clean and left setup +108.2 ps and
-hold +6.3 ps by the ECO script's own extraction (not a sign-off figure). A fifth `make signoff SIGNOFF_FLAGS=--record` run was started at commit a3d28dc: the partition signed off
-again (SIGNOFF PASS, 28 checks; setup +44.3 ps, hold +5.0 ps), and the top was still building when this was written.
-So neither top revision of this RTL is signed off yet, and the figures below are those of the third run, on the RTL
-before the fix. On the fixed RTL the top's bench passed 16 of 16 runs, coverage 100% of lines
-and 99.76% of branches, and mutants 26 of 30 and 19 of 20 in the fourth run; the one survivor that was new there,
-bit 4 of `candidate_quantum_now` stuck at 0, fails the bench run `drr_turn` since its third part was added.
+**The top's RTL at this commit is not signed off in either revision.** The RTL holds the deficit round robin's fixes
+(bench runs `drr_pause` and `drr_turn`), and the partition's flow places its output port buffers beside their pins
+(design review G13). Release 1.2's sixth `make signoff SIGNOFF_FLAGS=--record` run, at commit 2926cf9 from an empty
+build folder (`runs/make_signoff.rst`), gave:
+
+- `txs_stream`: SIGNOFF PASS (28 checks). Setup +44.3 ps at SS, hold +5.0 ps at FF. Every own check of the partition
+  passed.
+- `txs_top`: the sign-off command's electrical check failed at SS in both modes: one pin over the transition limit,
+  `place10879/A` at 170.8 ps against 160 ps (listed in `signoff/pending`); its DRC check had not ended when this was
+  written, and every other check that had ended passed. The own check flat timing failed on hold at
+  FF: -2.9 ps in mode `func` (9 endpoints) and -2.3 ps in mode `shift` (4), on `bulk_data` inputs to the bulk buffer's
+  write data registers (listed in `signoff/pending`). View correlation passed on every row (largest difference
+  2.6 ps, limit 5 ps), and so did scan flush, four-state, clock tree (skew through the hierarchy 84.7 ps at SS), targets
+  (154,191 cells), spares, feed points, settle time and formal.
+- `txs_top_eco`: not built in that run: its first repair round was killed for memory while experiments ran beside
+  it, so every step that reads it failed. It is not signed off on this RTL.
+
+Both top misses come from the top's repair ECO (`runs/txs_top_eco_slew.rst`). Its slew rounds (`flow/eco_slew.tcl`)
+repair on a new extraction in sessions of their own, but at commit 2926cf9 they routed the whole level again, which
+laid nets that they had not touched on slower wires, and they fixed the bulk inputs' slews by resizing hold buffers,
+which took the hold delay away.
+
+The flow at this commit changes the slew rounds for both (design review G14): the ECO's slew repair keeps hold cells
+at their size and buffers after them, a pin over the target on a one-load net whose transition is the wire's gets a
+buffer halfway, and the rounds route only the nets that they touch. Those changes were tried only on copies of the
+sixth run's databases, where none ran to a new extraction (`runs/txs_top_eco_slew.rst`); they have not been run
+through `make signoff`, so neither the misses' fix nor the ECO revision on this RTL is shown.
 
 **Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
 asynchronously (design review F13, T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition
@@ -37,41 +50,23 @@ limit of 160 ps with repair and repeaters on the top's reset distribution (`runs
 clock that shares a trunk to a centre and an H over the partition column (`runs/txs_top_clock_trunk.rst`), and the
 deficit round robin's fix for a bulk queue disabled in its turn before it has sent (bench run `drr_pause`).
 
-Release 1.2's third `make signoff SIGNOFF_FLAGS=--record` run (commit c5b893d, `runs/make_signoff.rst`) gave:
+The last layouts of release 1.2 that signed off are those of its third `make signoff SIGNOFF_FLAGS=--record` run
+(commit c5b893d, `runs/make_signoff.rst`), on the RTL before the deficit round robin's fix for a queue that takes the
+turn from itself, with the partition's `dp_ready` port buffer still about 100 um from its pin:
 
 - `txs_stream`: SIGNOFF PASS (28 checks). Setup +46.4 ps at SS, hold +5.1 ps at FF, utilization 55.9%, IR drop
-  0.25%, no DRC violation. Every own check of the partition passed. Its release run passed 29 checks.
-- `txs_top`: SIGNOFF PASS (29 checks). Setup +107.1 ps, hold +3.6 ps at FF (a DP input), IR drop 1.18%, no DRC
-  violation, mutants 27 of 30 and 19 of 20 in control logic. Flat timing through the hierarchy +116.6 ps at SS and
-  +2.5 ps at FF, skew through the hierarchy 88.7 ps at SS (limit 100, target 85), every spare within 34.5 um of each
-  kind, 154,301 cells in all. Its release run (`signoff run --release`, on the same database) passed 30 checks.
-- `txs_top_eco` failed the sign-off command's electrical check on one transition of 178.3 ps (limit 160) at a moved
-  port buffer, since the revision repaired on placement estimates only (design review G12, `runs/eco_revision_slew.rst`).
+  0.25%, no DRC violation. Its release run passed 29 checks.
+- `txs_top`: SIGNOFF PASS (29 checks). Setup +107.1 ps, hold +3.6 ps at FF, IR drop 1.18%, no DRC violation. Flat
+  timing +116.6 ps at SS and +2.5 ps at FF, skew through the hierarchy 88.7 ps at SS. Its release run passed 30
+  checks.
+- `txs_top_eco`, made again on that base at commit 050c039 (726 cells touched of 2,500): SIGNOFF PASS (30 checks),
+  setup +49.3 ps, hold +3.8 ps, worst transition 153.9 ps. Its release run passed 31 checks, and every own check of
+  the revision passed.
 
-The ECO revision now repairs again on the extraction, in sessions of its own. It was made again on the same base
-(commit 050c039) and touches 726 cells (397 added, 69 resized, 260 moved; ceiling 2,500):
-
-- `txs_top_eco`: SIGNOFF PASS (30 checks). Setup +49.3 ps at SS, hold +3.8 ps at FF, worst
-  transition 153.9 ps at SS (limit 160), IR drop 1.18%, no DRC violation. Its release run passed 31 checks.
-
-Its own checks, run again as the steps of `make signoff` on the new revision, all passed: scan flush, four-state, flat
-timing (+58.1 ps at SS, +3.8 ps at FF), clock tree (skew through the hierarchy 88.7 ps at SS, clock slew 52.2 ps),
-targets, spares (unchanged against the base, within 34.5 um), the cells touched and frozen against the base, feed
-points, and the hand-off views with their correlation. The partition and the base top were not built or signed off
-again, since their databases are those of the third run.
-
-The own check view correlation still fails: the partition's views read the `dpN_ready` outputs 13.2 ps and the ring
-ports 5.8 ps more optimistic than flat timing, against 5 ps allowed. The cause is the partition's `dp_ready` port
-buffer, about 100 um from its pin, whose wire the views lump into a load (design review G13,
-`runs/view_correlation.rst`). The fix needs a new layout of the partition and the top and is listed in
-`signoff/pending`, so release 1.2 is not signed off.
-
-The first two runs (commits 94fa4a3 and bf7b2b5) failed on the findings G1 to G8 of the design review, and the third
-was started four times, after each of three flow faults that it found was fixed (G9 to G11, `runs/make_signoff.rst`).
-`.ci/run` passed from a clean clone of commit ed246ef with an empty HOME in 2,619 s, on cores 0 to 14 beside the
-fifth run's build; the top's mutants there left survivors 12, 22, 24 and 100 and no longer mutant 3. The commits
-after it change only records and this line. The tables below are those of release 1.1, from
-its released commits.
+In that run the own check view correlation failed (`dpN_ready` 13.2 ps optimistic in the views, design review G13);
+it passes on the sixth run's layout. `.ci/run` last ran from a clean clone of commit ed246ef with an empty HOME
+(passed, 2,619 s); the commits after it change the repair ECO's scripts, the Makefile's ECO recipe and records, and
+CI, which stops at global placement, was not run on them. The tables below are those of release 1.1, from its released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
 empty build folder and the Makefile's defaults in 3 h 22 min, gave SIGNOFF PASS for the partition `txs_stream`, the
@@ -182,17 +177,14 @@ run of the same scripts; the sign-off command's figures are marked.
 - The top's repair ECO's incremental detailed route stalls on the fixed RTL (260 violations after its first pass,
   then a pin without access point on a net that it had not touched, then 517), although the placement it leaves routes
   clean from a new global route (`runs/txs_top_eco_route.rst`); why the router cannot clear them is not traced. The
-  top's ECO routes the whole level again instead, about 25 minutes a round.
-- In the third run the partition's views read the top's `dpN_ready` outputs 13.2 ps and its ring ports 5.8 ps more
-  optimistic at setup than flat timing, over the view correlation's 5 ps (listed in `signoff/pending`), since the
-  partition's `dp_ready` port buffer stood about 100 um from its pin (design review G13). The partition's flow now
-  places its output port buffers beside their pins; the check has not run on that layout, since the top's layout
-  did not finish.
+  top's ECO routes the whole level again instead, about 25 minutes a round; its slew rounds route only the nets that
+  they touch, which ended clean in four passes on a copy of the sixth run's database (`runs/txs_top_eco_slew.rst`).
 - The ECO revision's repair on the extraction leaves `scan_feed_42/A` at 144.2 ps, 0.2 ps over its target of 144 ps
   and under the limit of 160 ps, and a spare's net at 153.9 ps, which the revision keeps as it is.
-- The skew of the top's core clock through the hierarchy is 88.7 ps at SS, under the limit of 100 ps and over the
-  85 ps target. The repair ECO aligns the top's trees to the partitions once on the extracted wires; a second round
-  reads the split trunk nets without their wires, so the alignment stops within about a delay buffer's step.
+- The skew of the top's core clock through the hierarchy was 88.7 ps at SS in the third run and 84.7 ps in the sixth,
+  under the limit of 100 ps; the 85 ps target was met only in the sixth. The repair ECO aligns the top's trees to the
+  partitions once on the extracted wires; a second round reads the split trunk nets without their wires, so the
+  alignment stops within about a delay buffer's step.
 - In release 1.2's third run the partition's stages from the repair ECO on and the top's stages up to routing were not
   run again after the two ECO fixes, whose scripts they source, since neither fix acts there; their keys were recorded
   anew by hand (`runs/make_signoff.rst`).
@@ -220,9 +212,6 @@ run of the same scripts; the sign-off command's figures are marked.
   the configuration handshake, which the interface document bounds only from above, so no bench fails on them: the
   one-stage synchronizer in both levels (simulation has no metastability) and the ring acknowledge raised with no
   request, which rests on a hand trace, not a proof.
-- A bulk queue that takes the turn again from itself, because no other queue holds a closed packet, adds the quantum
-  stored at the start of its turn, so a new `QUANTUMn` reaches it only when its run of turns is broken. The interface
-  document (Scheduling) states this as allowed; it was found while that section was checked against the RTL.
 - The deficit round robin's drop of a disabled queue's candidate saturates its deficit at 511 beats, a branch that the
   top bench never reaches (99.8% of branches covered), since the candidate's deficit plus its length never exceeds 511.
 - After a queue disabled in its turn, the turn pointer moves past that queue, as in the model. The interface document's
