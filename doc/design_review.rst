@@ -557,6 +557,7 @@ take, and a simulation of the crossing with the top's reset registers gave none 
      - serious
      - Slew rounds after the ECO's session, each on a new extraction (``flow/eco_slew.tcl``), that keep hold cells
        at their size, put a buffer halfway on a one-load net whose transition is the wire's, and route only the nets
-       that they touch. Tried on copies of the sixth run's databases only (``runs/txs_top_eco_slew.rst``).
+       that they touch. Tried on copies of the sixth run's databases only: no pin over 144 ps and hold +4.1 ps with the
+       partition views after one round (``runs/txs_top_eco_slew.rst``).
      - sign-off of ``txs_top``, electrical check, and own check flat timing, which failed in the sixth release 1.2
        run

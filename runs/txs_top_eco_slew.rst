@@ -96,8 +96,8 @@ copies of the sixth run's databases only, with the scripts of that change in a w
    (151 violations after the first), since it and experiment 5 had pushed the machine out of memory, and the kernel
    had killed the ECO revision's build of the sixth run.
 5. On the ECO's database as the sixth run left it, a whole round of the changed script (one slew round, then one
-   that reports), on three threads: the round found 4 pins over the target, split no wire (no net qualified), added
-   4 buffers after hold cells and 1 hold buffer, and routed its 10 touched nets, 5 of them routed before; its detailed
-   route stood at 83 violations after the first pass and 28 at 90% of the second, about 28 minutes a pass, when this
-   record was written. The reporting round had not run, so this experiment shows neither the transitions nor the
-   hold that the change leaves.
+   that reports), on three threads from 04:33 to 05:57: the round read setup +102.0 ps, hold +0.4 ps and 4 pins over
+   the target, split no wire (no net qualified), added 4 buffers after hold cells and 1 hold buffer, and routed its 10
+   touched nets clean in three passes (83, 5, 0). The reporting session then read, on a new extraction with the
+   partition views, setup +101.5 ps, hold +4.1 ps, and no pin over 144 ps. Flat timing and the sign-off command were
+   not run on that database.

@@ -41,8 +41,9 @@ which took the hold delay away.
 The flow at this commit changes the slew rounds for both (design review G14): the ECO's slew repair keeps hold cells
 at their size and buffers after them, a pin over the target on a one-load net whose transition is the wire's gets a
 buffer halfway, and the rounds route only the nets that they touch. Those changes were tried only on copies of the
-sixth run's databases, where none ran to a new extraction (`runs/txs_top_eco_slew.rst`); they have not been run
-through `make signoff`, so neither the misses' fix nor the ECO revision on this RTL is shown.
+sixth run's databases (`runs/txs_top_eco_slew.rst`): one changed round on the sixth run's ECO database left no pin
+over 144 ps and hold +4.1 ps on a new extraction with the partition views (flat timing not run). They have not been
+run through `make signoff`, so neither the misses' fix nor the ECO revision on this RTL is shown.
 
 **Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
 asynchronously (design review F13, T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition
