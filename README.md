@@ -24,8 +24,8 @@ build folder (`runs/make_signoff.rst`), gave:
 - `txs_stream`: SIGNOFF PASS (28 checks). Setup +44.3 ps at SS, hold +5.0 ps at FF. Every own check of the partition
   passed.
 - `txs_top`: the sign-off command's electrical check failed at SS in both modes: one pin over the transition limit,
-  `place10879/A` at 170.8 ps against 160 ps (listed in `signoff/pending`); its DRC check had not ended when this was
-  written, and every other check that had ended passed. The own check flat timing failed on hold at
+  `place10879/A` at 170.8 ps against 160 ps (listed in `signoff/pending`); the run was stopped before its DRC check
+  ended, so the top's verdict was not seen; every other check that had ended passed. The own check flat timing failed on hold at
   FF: -2.9 ps in mode `func` (9 endpoints) and -2.3 ps in mode `shift` (4), on `bulk_data` inputs to the bulk buffer's
   write data registers (listed in `signoff/pending`). View correlation passed on every row (largest difference
   2.6 ps, limit 5 ps), and so did scan flush, four-state, clock tree (skew through the hierarchy 84.7 ps at SS), targets
@@ -67,7 +67,7 @@ turn from itself, with the partition's `dp_ready` port buffer still about 100 um
 In that run the own check view correlation failed (`dpN_ready` 13.2 ps optimistic in the views, design review G13);
 it passes on the sixth run's layout. `.ci/run` last ran from a clean clone of commit ed246ef with an empty HOME
 (passed, 2,619 s); the commits after it change the repair ECO's scripts, the Makefile's ECO recipe and records, and
-CI, which stops at global placement, was not run on them. The tables below are those of release 1.1, from its released commits.
+`.ci/run` was not run on them (not enough session time was left); whether it passes at this commit is not known. The tables below are those of release 1.1, from its released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
 empty build folder and the Makefile's defaults in 3 h 22 min, gave SIGNOFF PASS for the partition `txs_stream`, the
