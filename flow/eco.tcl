@@ -2,7 +2,7 @@ source flow/corners.tcl
 source flow/eco_route.tcl
 source flow/hold.tcl
 source flow/eco_steps.tcl
-open_corners $::env(BUILD_DIR)/route.odb
+open_corners $::env(BUILD_DIR)/route.odb 1 [port_hold_sdc]
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]

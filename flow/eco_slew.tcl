@@ -28,7 +28,7 @@ if {$round > 1} {
   }
 }
 
-open_corners $::env(BUILD_DIR)/eco.odb
+open_corners $::env(BUILD_DIR)/eco.odb 1 [port_hold_sdc]
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]

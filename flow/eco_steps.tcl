@@ -25,6 +25,43 @@ proc read_extracted {name} {
   }
 }
 
+# the constraints that the ECO repairs to. A top's port budgets count from the register at the mean
+# clock arrival, which the SDC picks among the registers that a session holds: in the ECO the top's
+# own and one clock pin of each partition's view, in flat timing every register of the partitions too,
+# whose pick arrives earlier at FF. So the ECO repairs port hold with each port delay's -min lowered by
+# ECO_PORT_HOLD_ALLOWANCE ps in a copy of the constraints; sign-off and the own checks read the
+# committed constraints, and the flat timing check judges what the allowance gives
+proc port_hold_sdc {} {
+  set allowance $::env(ECO_PORT_HOLD_ALLOWANCE)
+  if {![string is double -strict $allowance] || $allowance < 0} {
+    utl::error FLW 615 "ECO_PORT_HOLD_ALLOWANCE is $allowance, not a delay of 0 ps or more."
+  }
+  if {$allowance == 0} {
+    return $::env(SDC)
+  }
+  set handle [open $::env(SDC)]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set lowered 0
+  set copy {}
+  foreach line $lines {
+    if {[regexp {^\s*set_(input|output)_delay\s} $line]
+        && [regsub {\s-min\s+(\S+)} $line " -min \[expr {\\1 - $allowance}\]" line]} {
+      incr lowered
+    }
+    lappend copy $line
+  }
+  if {$lowered == 0} {
+    utl::error FLW 616 "[file tail $::env(SDC)] sets no port delay with -min, which the allowance would lower."
+  }
+  set sdc $::env(BUILD_DIR)/eco_ports.sdc
+  set handle [open $sdc w]
+  puts -nonewline $handle [join $copy "\n"]
+  close $handle
+  utl::report "Port hold: $lowered port delays' -min lowered by $allowance ps for the repair"
+  return $sdc
+}
+
 proc report_slack {title} {
   utl::report $title
   report_worst_slack -max -digits 1

@@ -115,6 +115,10 @@ export RESET_PIN_TRANSITION = 100
 # repair and routing
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
+# the ECO repairs port hold to the constraints with each port delay's -min 12 ps lower, since the
+# register at the mean clock arrival that flat timing picks, among the partitions' registers too,
+# arrives earlier at FF than the one that the top's sessions pick among its own and the views'
+export ECO_PORT_HOLD_ALLOWANCE = 12
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
 # the repair ECO routes the whole level again from a new global route, since the incremental route
