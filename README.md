@@ -104,6 +104,14 @@ that its hand-off models read outputs 3.1 to 4.8 ps optimistic; release 1.1 answ
 A release is rebuilt from its own commit: a clean clone checked out at the commit in the table, with an empty build
 folder, then `make signoff`. Release 1.1's commit builds the levels of release 1.0 and its fix stages on them.
 
+The fix stages of release 1.1 stay in `eco/release_1_1/`, as they stood at commit ed404f1, where they ran in `make
+signoff` from `eco/` and `flow/eco_fix.mk`: the status snapshot fix as patches of the RTL, the constraints and the
+benches (`rtl.patch`, `constraints.patch`, `tb.patch`), the scripts that copy the changed registers' fan-in cones into
+the routed databases (`cone_extract.tcl`, `cone_apply.tcl`, `registers.tcl`, `fix.tcl`) with their register lists,
+the buffers beside the partitions' reset pins (`reset_buffers.tcl`) and the stages' make rules (`eco_fix.mk`). Release
+1.2 builds both levels from `rtl/`, which holds that fix, and needs none of them; neither the build nor CI reads the
+folder, and its files run only in a checkout of commit ed404f1.
+
 ### Release 1.0
 
 | target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
