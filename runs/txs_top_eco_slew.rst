@@ -101,3 +101,35 @@ copies of the sixth run's databases only, with the scripts of that change in a w
    touched nets clean in three passes (83, 5, 0). The reporting session then read, on a new extraction with the
    partition views, setup +101.5 ps, hold +4.1 ps, and no pin over 144 ps. Flat timing and the sign-off command were
    not run on that database.
+
+Flat hold on the bulk inputs: the launch reference
+--------------------------------------------------
+
+Experiment 5's database was then read by the own check's flat timing script (``scripts/flat_timing.tcl``, both
+netlists, the partition's ``final.spef`` for each copy and the reporting session's extraction for the top) at FF, on
+four threads from 07:20 by the machine's clock: hold -2.8 ps in mode ``func`` (8 endpoints) and -2.3 ps in mode
+``shift`` (4), the worst again ``bulk_data[136]`` to ``u_bulk_buffer.u_sram0.write_data[136]_reg/D``. Its hold
+buffer ``hold13893`` was still a ``BUFx2``, as the sixth run's slew rounds had left it.
+
+On the same database and extraction, an ECO-style session (both corners, the partition views) read that path at
++6.6 ps. The cells, wires and capture clock (316.4 ps) are the same in both; the launch is not. The ports' budgets
+count from the register that ``at_mean_arrival`` picks nearest the mean clock arrival among the registers that the
+session holds:
+
+============================  =====================================================  ====================
+session                       register picked for ``core_clk``                       launch at FF (early)
+============================  =====================================================  ====================
+top with the partition views  ``u_bulk_buffer.g_packets[4].u_packets.fill[15]_reg``  276.1 ps
+flat, both levels             ``u_stream1/pkt_data[159]_reg`` (35,403 registers)     266.7 ps
+============================  =====================================================  ====================
+
+So every input's ``-min`` budget launches 9.4 ps earlier in flat timing, and a hold repair to the ECO's 5 ps margin on
+the views leaves flat hold below zero on the port paths whatever the hold cells' sizes. On that database 309 input
+endpoints read under 17 ps of hold in the ECO-style session, none under 5 ps, and no output under 22 ps.
+
+Commit a1fca6b lets the top's ECO and its slew rounds repair to a copy of the constraints with each port delay's
+``-min`` lowered by ``ECO_PORT_HOLD_ALLOWANCE`` (12 ps at the top, 0 at the partition); with it the ECO-style session
+read that path at -5.4 ps (6.6 ps less 12 ps), and setup from ``bulk_data[136]``, which no ``-min`` budget
+enters, at +403.5 ps. Sign-off and
+the own checks read the committed constraints. Its effect is judged by the seventh ``make signoff`` run
+(:doc:`make_signoff`).
