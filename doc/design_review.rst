@@ -552,12 +552,12 @@ take, and a simulation of the crossing with the top's reset registers gave none 
      - The top's repair ECO repaired slew once, on the route stage's extraction, and then routed the whole level
        again after its hold repair; 8 pins of the top were left over the 160 ps limit at SS (worst 169.3 ps at a bulk
        write data register). Slew rounds in sessions of their own that also routed the whole level again laid
-       untouched nets on slower wires (a repeater's input 170.8 ps), and their resizing of hold buffers on the bulk
-       data inputs took away hold delay (flat hold -2.9 ps at FF).
+       untouched nets on slower wires (a repeater's input 170.8 ps), and flat hold at FF failed on the bulk data
+       inputs (-2.9 ps) where the ECO's last session, with the partition views, read +0.4 ps: flat timing counts the
+       ports' budgets from a register that launches them 9.4 ps earlier at FF.
      - serious
      - Slew rounds after the ECO's session, each on a new extraction (``flow/eco_slew.tcl``), that keep hold cells
        at their size, put a buffer halfway on a one-load net whose transition is the wire's, and route only the nets
-       that they touch. Tried on copies of the sixth run's databases only: no pin over 144 ps and hold +4.1 ps with the
-       partition views after one round (``runs/txs_top_eco_slew.rst``).
-     - sign-off of ``txs_top``, electrical check, and own check flat timing, which failed in the sixth release 1.2
-       run
+       that they touch; the ECO and its rounds repair port hold with each port delay's ``-min`` 12 ps lower
+       (``ECO_PORT_HOLD_ALLOWANCE``, ``runs/txs_top_eco_slew.rst``).
+     - sign-off of ``txs_top``, electrical check, and own check flat timing: in the seventh release 1.2 run

@@ -522,14 +522,25 @@ Every run that decided something has a record beside this table. Timing is at th
      - 154,191 cells
    * - :doc:`txs_top_eco_slew`
      - ``txs_top``
-     - repair ECO's slew rounds on a new extraction, routing the whole level again, in the sixth run; and two
-       experiments on copies: one round routing its touched nets only, and ``repair_design`` on a wire-dominated net
+     - repair ECO's slew rounds on a new extraction, routing the whole level again, in the sixth run; experiments on
+       copies: one round routing its touched nets only, ``repair_design`` on a wire-dominated net, and flat hold
+       traced to the ports' launch register
      - +102.0 after the rounds (ECO's extraction, with partition views)
      - 0
      - +0.4 after the rounds (views); flat -2.9 at FF (own check)
      - 0
      - 0 router violations in every round
      - 1 pin over 160 ps (170.8 ps), as sign-off read it
+   * - :doc:`make_signoff` (commit 241dfe8, release 1.2, seventh run)
+     - both
+     - partition SIGNOFF PASS (28); top built, its repair ECO's last session clean; sign-off of the tops and the ECO
+       revision not ended when recorded
+     - +44.3 partition; +111.0 top (ECO's extraction, with partition views)
+     - 0
+     - +5.0 at FF partition; +5.1 top against port budgets 12 ps lower (ECO's extraction)
+     - 0
+     - 0 router violations in every ECO route of the top
+     - no pin over 144 ps (ECO's extraction)
    * - :doc:`txs_top_eco_route`
      - ``txs_top``
      - repair ECO on the fixed RTL: the incremental detailed route stalls (260 after the first pass, DRT-1231); a new

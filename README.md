@@ -18,32 +18,21 @@ and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 **The top's RTL at this commit is not signed off in either revision.** The RTL holds the deficit round robin's fixes
 (bench runs `drr_pause` and `drr_turn`), and the partition's flow places its output port buffers beside their pins
-(design review G13). Release 1.2's sixth `make signoff SIGNOFF_FLAGS=--record` run, at commit 2926cf9 from an empty
-build folder (`runs/make_signoff.rst`), gave:
+(design review G13). The top's repair ECO repairs slew in rounds of their own that keep hold cells at their size and
+route only the nets that they touch, and repairs port hold with each port delay's `-min` 12 ps lower than the
+constraints (`ECO_PORT_HOLD_ALLOWANCE`), since flat timing counts the ports' budgets from a register that arrives
+9.4 ps earlier at FF than the one that the top's sessions with the partition views pick (design review G14,
+`runs/txs_top_eco_slew.rst`). `signoff/pending` is empty.
 
-- `txs_stream`: SIGNOFF PASS (28 checks). Setup +44.3 ps at SS, hold +5.0 ps at FF. Every own check of the partition
-  passed.
-- `txs_top`: the sign-off command's electrical check failed at SS in both modes: one pin over the transition limit,
-  `place10879/A` at 170.8 ps against 160 ps (listed in `signoff/pending`); the run was stopped before its DRC check
-  ended, so the top's verdict was not seen; every other check that had ended passed. The own check flat timing failed on hold at
-  FF: -2.9 ps in mode `func` (9 endpoints) and -2.3 ps in mode `shift` (4), on `bulk_data` inputs to the bulk buffer's
-  write data registers (listed in `signoff/pending`). View correlation passed on every row (largest difference
-  2.6 ps, limit 5 ps), and so did scan flush, four-state, clock tree (skew through the hierarchy 84.7 ps at SS), targets
-  (154,191 cells), spares, feed points, settle time and formal.
-- `txs_top_eco`: not built in that run: its first repair round was killed for memory while experiments ran beside
-  it, so every step that reads it failed. It is not signed off on this RTL.
+Release 1.2's seventh `make signoff SIGNOFF_FLAGS=--record` run, at commit 241dfe8 from a clean checkout
+(`runs/make_signoff.rst`), had not ended when this was written:
 
-Both top misses come from the top's repair ECO (`runs/txs_top_eco_slew.rst`). Its slew rounds (`flow/eco_slew.tcl`)
-repair on a new extraction in sessions of their own, but at commit 2926cf9 they routed the whole level again, which
-laid nets that they had not touched on slower wires, and they fixed the bulk inputs' slews by resizing hold buffers,
-which took the hold delay away.
-
-The flow at this commit changes the slew rounds for both (design review G14): the ECO's slew repair keeps hold cells
-at their size and buffers after them, a pin over the target on a one-load net whose transition is the wire's gets a
-buffer halfway, and the rounds route only the nets that they touch. Those changes were tried only on copies of the
-sixth run's databases (`runs/txs_top_eco_slew.rst`): one changed round on the sixth run's ECO database left no pin
-over 144 ps and hold +4.1 ps on a new extraction with the partition views (flat timing not run). They have not been
-run through `make signoff`, so neither the misses' fix nor the ECO revision on this RTL is shown.
+- `txs_stream`: SIGNOFF PASS (28 checks) in the run's first start, at commit a1fca6b, whose flow is the same. Setup
+  +44.3 ps at SS, hold +5.0 ps at FF. Scan flush, four-state, clock tree and spares passed.
+- `txs_top`: built. The repair ECO's last session read no pin over 144 ps on a new extraction, setup +111.0 ps and
+  hold +5.1 ps against the lowered port budgets. The sign-off command, flat timing and the other own checks of the
+  top had not ended.
+- `txs_top_eco`: not yet built.
 
 **Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
 asynchronously (design review F13, T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition
@@ -65,9 +54,8 @@ turn from itself, with the partition's `dp_ready` port buffer still about 100 um
   the revision passed.
 
 In that run the own check view correlation failed (`dpN_ready` 13.2 ps optimistic in the views, design review G13);
-it passes on the sixth run's layout. `.ci/run` last ran from a clean clone of commit ed246ef with an empty HOME
-(passed, 2,619 s); the commits after it change the repair ECO's scripts, the Makefile's ECO recipe and records, and
-`.ci/run` was not run on them (not enough session time was left); whether it passes at this commit is not known. The tables below are those of release 1.1, from its released commits.
+it passed on the sixth run's layout. `.ci/run` passed from a clean clone of commit e439e48 (this commit's flow, less the
+empty `signoff/pending`) with an empty HOME in 2,071 s on cores 8 to 14, beside the seventh run's top build. The tables below are those of release 1.1, from its released commits.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
 empty build folder and the Makefile's defaults in 3 h 22 min, gave SIGNOFF PASS for the partition `txs_stream`, the
@@ -171,9 +159,11 @@ run of the same scripts; the sign-off command's figures are marked.
 - The crossing proof runs at one bit of configuration and status, on a netlist check that the handshake never reads
   them, and models metastability only at the first stage of the synchronizers between the clocks
   (`runs/config_crossing_proof.rst`).
-- The `at_mean_arrival` reference of the top's port delays is the mean over the top's registers when the partitions
-  are views, and over the partitions' registers too in flat timing (6.1 ps apart at `scan_in[15]` in an earlier run).
-  The view correlation counts both sides from the views' register; the flat timing check keeps its own.
+- The `at_mean_arrival` reference of the top's port delays is the register nearest the mean over the top's registers
+  and the views' clock pins when the partitions are views, and over the partitions' registers too in flat timing: at
+  FF the flat pick launched the core clock's inputs 9.4 ps earlier on the sixth run's top (`runs/txs_top_eco_slew.rst`).
+  The top's repair ECO allows 12 ps for it in its port hold repair, a figure read from that one build; the view
+  correlation counts both sides from the views' register; the flat timing check keeps its own.
 - The hand-off models of release 1.0 read the outputs 3.1 to 4.8 ps optimistic at SS. The cause was the 10 ps
   transition at the clock pins, against the 19.3 ps that the constraints' driving cell gives; written at the latter,
   the base's models read every row within 0.1 to 1.8 ps of flat timing. About 1.2 ps of input optimism is the driving
@@ -186,8 +176,9 @@ run of the same scripts; the sign-off command's figures are marked.
 - The top's repair ECO's incremental detailed route stalls on the fixed RTL (260 violations after its first pass,
   then a pin without access point on a net that it had not touched, then 517), although the placement it leaves routes
   clean from a new global route (`runs/txs_top_eco_route.rst`); why the router cannot clear them is not traced. The
-  top's ECO routes the whole level again instead, about 25 minutes a round; its slew rounds route only the nets that
-  they touch, which ended clean in four passes on a copy of the sixth run's database (`runs/txs_top_eco_slew.rst`).
+  top's ECO routes the whole level again instead, 25 to 40 minutes a round; its slew rounds route only the nets that
+  they touch, which still takes the router 28 minutes a round on the top (77 and 8 nets in the seventh run, each
+  ended clean).
 - The ECO revision's repair on the extraction leaves `scan_feed_42/A` at 144.2 ps, 0.2 ps over its target of 144 ps
   and under the limit of 160 ps, and a spare's net at 153.9 ps, which the revision keeps as it is.
 - The skew of the top's core clock through the hierarchy was 88.7 ps at SS in the third run and 84.7 ps in the sixth,
