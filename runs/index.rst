@@ -533,11 +533,11 @@ Every run that decided something has a record beside this table. Timing is at th
      - 1 pin over 160 ps (170.8 ps), as sign-off read it
    * - :doc:`make_signoff` (commit 241dfe8, release 1.2, seventh run)
      - both
-     - partition SIGNOFF PASS (28); top built, its repair ECO's last session clean; sign-off of the tops and the ECO
+     - partition SIGNOFF PASS (28); top built, every own check of it passed; sign-off of the tops and the ECO
        revision not ended when recorded
-     - +44.3 partition; +111.0 top (ECO's extraction, with partition views)
+     - +44.3 partition; flat +111.0 top
      - 0
-     - +5.0 at FF partition; +5.1 top against port budgets 12 ps lower (ECO's extraction)
+     - +5.0 at FF partition; flat +5.0 at FF top
      - 0
      - 0 router violations in every ECO route of the top
      - no pin over 144 ps (ECO's extraction)

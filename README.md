@@ -27,12 +27,14 @@ constraints (`ECO_PORT_HOLD_ALLOWANCE`), since flat timing counts the ports' bud
 Release 1.2's seventh `make signoff SIGNOFF_FLAGS=--record` run, at commit 241dfe8 from a clean checkout
 (`runs/make_signoff.rst`), had not ended when this was written:
 
-- `txs_stream`: SIGNOFF PASS (28 checks) in the run's first start, at commit a1fca6b, whose flow is the same. Setup
-  +44.3 ps at SS, hold +5.0 ps at FF. Scan flush, four-state, clock tree and spares passed.
-- `txs_top`: built. The repair ECO's last session read no pin over 144 ps on a new extraction, setup +111.0 ps and
-  hold +5.1 ps against the lowered port budgets. The sign-off command, flat timing and the other own checks of the
-  top had not ended.
-- `txs_top_eco`: not yet built.
+- `txs_stream`: SIGNOFF PASS (28 checks). Setup +44.3 ps at SS, hold +5.0 ps at FF. Scan flush, four-state, clock
+  tree and spares passed.
+- `txs_top`: the repair ECO's last session read no pin over 144 ps on a new extraction. Own checks: flat timing setup
+  +111.0 ps at SS and hold +5.0 ps at FF in both modes, view correlation within 2.7 ps on every row (limit 5 ps), clock
+  tree (skew through the hierarchy 84.7 ps at SS, clock slew 51.5 ps), targets (154,677 cells, +6.5% against the
+  planned 145,200; SLVT 6.5%), spares, feed points, settle time, scan flush and four-state passed, and so did formal.
+  The sign-off command had not ended.
+- `txs_top_eco`: building; not yet judged.
 
 **Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
 asynchronously (design review F13, T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition
