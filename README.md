@@ -32,8 +32,8 @@ Release 1.2's seventh `make signoff SIGNOFF_FLAGS=--record` run, at commit 241df
 - `txs_top`: the repair ECO's last session read no pin over 144 ps on a new extraction. Own checks: flat timing setup
   +111.0 ps at SS and hold +5.0 ps at FF in both modes, view correlation within 2.7 ps on every row (limit 5 ps), clock
   tree (skew through the hierarchy 84.7 ps at SS, clock slew 51.5 ps), targets (154,677 cells, +6.5% against the
-  planned 145,200; SLVT 6.5%), spares, feed points, settle time, scan flush and four-state passed, and so did formal.
-  The sign-off command had not ended.
+  planned 145,200; SLVT 6.5%), spares, feed points, settle time, scan flush and four-state passed. The sign-off
+  command and the proofs (`make formal`) had not ended.
 - `txs_top_eco`: building; not yet judged.
 
 **Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
