@@ -560,4 +560,5 @@ take, and a simulation of the crossing with the top's reset registers gave none 
        at their size, put a buffer halfway on a one-load net whose transition is the wire's, and route only the nets
        that they touch; the ECO and its rounds repair port hold with each port delay's ``-min`` 12 ps lower
        (``ECO_PORT_HOLD_ALLOWANCE``, ``runs/txs_top_eco_slew.rst``).
-     - sign-off of ``txs_top``, electrical check, and own check flat timing: in the seventh release 1.2 run
+     - sign-off of ``txs_top``, electrical check, and own check flat timing: both passed in the seventh release 1.2
+       run (hold +5.0 ps at FF, flat)

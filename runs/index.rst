@@ -533,14 +533,13 @@ Every run that decided something has a record beside this table. Timing is at th
      - 1 pin over 160 ps (170.8 ps), as sign-off read it
    * - :doc:`make_signoff` (commit 241dfe8, release 1.2, seventh run)
      - both
-     - partition SIGNOFF PASS (28); top built, every own check of it passed; sign-off of the tops and the ECO
-       revision not ended when recorded
-     - +44.3 partition; flat +111.0 top
+     - SIGNOFF PASS at every level (28, 29 and 30 checks); every own check of both revisions passed
+     - +44.3 partition; +111.0 top, +69.6 ECO revision (sign-off)
      - 0
-     - +5.0 at FF partition; flat +5.0 at FF top
+     - +5.0 at FF partition; +5.1 top, +5.1 ECO revision (sign-off); flat +5.0 at FF
      - 0
-     - 0 router violations in every ECO route of the top
-     - no pin over 144 ps (ECO's extraction)
+     - 0 beyond a stock block's at every level
+     - 154,677 cells base, 155,028 ECO revision
    * - :doc:`txs_top_eco_route`
      - ``txs_top``
      - repair ECO on the fixed RTL: the incremental detailed route stalls (260 after the first pass, DRT-1231); a new

@@ -131,5 +131,5 @@ Commit a1fca6b lets the top's ECO and its slew rounds repair to a copy of the co
 ``-min`` lowered by ``ECO_PORT_HOLD_ALLOWANCE`` (12 ps at the top, 0 at the partition); with it the ECO-style session
 read that path at -5.4 ps (6.6 ps less 12 ps), and setup from ``bulk_data[136]``, which no ``-min`` budget
 enters, at +403.5 ps. Sign-off and
-the own checks read the committed constraints. Its effect is judged by the seventh ``make signoff`` run
-(:doc:`make_signoff`).
+the own checks read the committed constraints. In the seventh ``make signoff`` run (:doc:`make_signoff`) the top's
+flat hold at FF was +5.0 ps in both modes, and its electrical check passed.

@@ -6,58 +6,48 @@ and cut them into 260-byte tunnel packets paced by a fill-driven rate loop. The 
 for eight queues, the scheduler (streams first, then deficit round robin over the bulk queues, with credit return) and a
 256-bit egress mux. It is built in ASAP7 at 900 MHz as four hardened partitions and a top, with 18 SRAMs.
 
-![routed top](runs/txs_top_routed.png)
+![routed top](runs/txs_top_1_2_seventh_routed.png)
 
 The routed base top of release 1.2, four partitions in the west column and the strip to the east, from the build of
-release 1.2's third `make signoff` run (`runs/make_signoff.rst`).
+release 1.2's seventh `make signoff` run (`runs/make_signoff.rst`).
 
 The design is described in `doc/spec.rst` (the plan), `doc/interface.rst` (ports and registers), `doc/integration.rst`
 and `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-**The top's RTL at this commit is not signed off in either revision.** The RTL holds the deficit round robin's fixes
-(bench runs `drr_pause` and `drr_turn`), and the partition's flow places its output port buffers beside their pins
-(design review G13). The top's repair ECO repairs slew in rounds of their own that keep hold cells at their size and
-route only the nets that they touch, and repairs port hold with each port delay's `-min` 12 ps lower than the
-constraints (`ECO_PORT_HOLD_ALLOWANCE`), since flat timing counts the ports' budgets from a register that arrives
-9.4 ps earlier at FF than the one that the top's sessions with the partition views pick (design review G14,
-`runs/txs_top_eco_slew.rst`). `signoff/pending` is empty.
+**The top's RTL at commit 241dfe8 is signed off in both revisions.** Release 1.2's seventh `make signoff
+SIGNOFF_FLAGS=--record` run, at commit 241dfe8 from a clean checkout (`runs/make_signoff.rst`), gave SIGNOFF PASS for
+the partition `txs_stream` (28 checks), the base top `txs_top` (29 checks) and the ECO revision `txs_top_eco` (30
+checks), with every own check passing on both revisions and `signoff/pending` empty. The run used a build folder of
+earlier runs, in which a stage runs again only where the content of its inputs has changed: the partition's stages up
+to routing were those of the sixth run (commit 2926cf9, the same inputs), and every later stage of the partition and
+every stage of both tops were built by this run's flow. The commits after 241dfe8 change records only.
 
-Release 1.2's seventh `make signoff SIGNOFF_FLAGS=--record` run, at commit 241dfe8 from a clean checkout
-(`runs/make_signoff.rst`), had not ended when this was written:
+- `txs_stream`: setup +44.3 ps at SS, hold +5.0 ps at FF, IR drop 0.25%, no DRC violation. Scan flush, four-state,
+  clock tree and spares passed.
+- `txs_top`: setup +111.0 ps at SS, hold +5.1 ps at FF, port skew 19.7 ps, IR drop 1.18%, no pin over the 160 ps transition
+  limit, no DRC violation (sign-off). Flat timing +111.0 ps at SS and +5.0 ps at FF in both modes; view correlation
+  within 2.7 ps on every row (limit 5 ps); skew through the hierarchy 84.7 ps at SS.
+- `txs_top_eco`, 680 cells touched of 2,500: setup +69.6 ps, hold +5.1 ps, port skew 19.6 ps, IR drop 1.18%, no DRC violation
+  (sign-off). Flat timing +65.3 ps at SS and +5.0 ps at FF in both modes. The hand-off views and their correlation
+  passed.
 
-- `txs_stream`: SIGNOFF PASS (28 checks). Setup +44.3 ps at SS, hold +5.0 ps at FF. Scan flush, four-state, clock
-  tree and spares passed.
-- `txs_top`: the repair ECO's last session read no pin over 144 ps on a new extraction. Own checks: flat timing setup
-  +111.0 ps at SS and hold +5.0 ps at FF in both modes, view correlation within 2.7 ps on every row (limit 5 ps), clock
-  tree (skew through the hierarchy 84.7 ps at SS, clock slew 51.5 ps), targets (154,677 cells, +6.5% against the
-  planned 145,200; SLVT 6.5%), spares, feed points, settle time, scan flush and four-state passed. The sign-off
-  command and the proofs (`make formal`) had not ended.
-- `txs_top_eco`: building; not yet judged.
+The RTL holds the deficit round robin's fixes (bench runs `drr_pause` and `drr_turn`), and the partition's flow places
+its output port buffers beside their pins (design review G13). The top's repair ECO repairs slew in rounds of their
+own that keep hold cells at their size and route only the nets that they touch, and repairs port hold with each port
+delay's `-min` 12 ps lower than the constraints (`ECO_PORT_HOLD_ALLOWANCE`), since flat timing counts the ports'
+budgets from a register that arrives 9.4 ps earlier at FF than the one that the top's sessions with the partition
+views pick (design review G14, `runs/txs_top_eco_slew.rst`).
 
-**Release 1.2 is not signed off.** It rebuilds the base layers of both levels from `rtl/` with the ring reset asserted
-asynchronously (design review F13, T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition
-limit of 160 ps with repair and repeaters on the top's reset distribution (`runs/transition_limit.rst`), a top core
-clock that shares a trunk to a centre and an H over the partition column (`runs/txs_top_clock_trunk.rst`), and the
-deficit round robin's fix for a bulk queue disabled in its turn before it has sent (bench run `drr_pause`).
+**Release 1.2 is not released:** its release runs (`signoff run --release`) have not been made on this build. It
+rebuilds the base layers of both levels from `rtl/` with the ring reset asserted asynchronously (design review F13,
+T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition limit of 160 ps with repair and
+repeaters on the top's reset distribution (`runs/transition_limit.rst`), a top core clock that shares a trunk to a
+centre and an H over the partition column (`runs/txs_top_clock_trunk.rst`), and the deficit round robin's fixes.
 
-The last layouts of release 1.2 that signed off are those of its third `make signoff SIGNOFF_FLAGS=--record` run
-(commit c5b893d, `runs/make_signoff.rst`), on the RTL before the deficit round robin's fix for a queue that takes the
-turn from itself, with the partition's `dp_ready` port buffer still about 100 um from its pin:
-
-- `txs_stream`: SIGNOFF PASS (28 checks). Setup +46.4 ps at SS, hold +5.1 ps at FF, utilization 55.9%, IR drop
-  0.25%, no DRC violation. Its release run passed 29 checks.
-- `txs_top`: SIGNOFF PASS (29 checks). Setup +107.1 ps, hold +3.6 ps at FF, IR drop 1.18%, no DRC violation. Flat
-  timing +116.6 ps at SS and +2.5 ps at FF, skew through the hierarchy 88.7 ps at SS. Its release run passed 30
-  checks.
-- `txs_top_eco`, made again on that base at commit 050c039 (726 cells touched of 2,500): SIGNOFF PASS (30 checks),
-  setup +49.3 ps, hold +3.8 ps, worst transition 153.9 ps. Its release run passed 31 checks, and every own check of
-  the revision passed.
-
-In that run the own check view correlation failed (`dpN_ready` 13.2 ps optimistic in the views, design review G13);
-it passed on the sixth run's layout. `.ci/run` passed from a clean clone of commit e439e48 (this commit's flow, less the
-empty `signoff/pending`) with an empty HOME in 2,071 s on cores 8 to 14, beside the seventh run's top build. The tables below are those of release 1.1, from its released commits.
+`.ci/run` passed from a clean clone of commit e439e48 (the flow of 241dfe8, with `signoff/pending` not yet emptied)
+with an empty HOME in 2,071 s on cores 8 to 14.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
 empty build folder and the Makefile's defaults in 3 h 22 min, gave SIGNOFF PASS for the partition `txs_stream`, the
@@ -101,6 +91,32 @@ the routed databases (`cone_extract.tcl`, `cone_apply.tcl`, `registers.tcl`, `fi
 the buffers beside the partitions' reset pins (`reset_buffers.tcl`) and the stages' make rules (`eco_fix.mk`). Release
 1.2 builds both levels from `rtl/`, which holds that fix, and needs none of them; neither the build nor CI reads the
 folder, and its files run only in a checkout of commit ed404f1.
+
+### Release 1.2, seventh run
+
+Figures of `make signoff SIGNOFF_FLAGS=--record` at commit 241dfe8 (`runs/make_signoff.rst`); the sign-off command's
+figures are marked, the rest are the own checks'.
+
+| target | specification | base revision (`txs_top`) | ECO revision (`txs_top_eco`) |
+|---|---|---|---|
+| core clock, partition | 900 MHz (1111 ps) at SS | setup +44.3 ps at SS, hold +5.0 ps at FF (sign-off) | same partition |
+| core clock, top | 900 MHz (1111 ps) at SS | setup +111.0 ps, hold +5.1 ps (sign-off); flat setup +111.0 ps, hold +5.0 ps | setup +69.6 ps, hold +5.1 ps (sign-off); flat +65.3 ps, +5.0 ps |
+| transition | at most 160 ps at SS | electrical check passed (sign-off) | electrical check passed (sign-off) |
+| ECO revision, cells touched | at most 2,500 | | 680 (351 added, 70 resized, 259 moved); 0 clock-tree cells and 0 unlisted cells changed |
+| cells | about 112,000 estimated, 145,200 planned | 154,677 with 2,088 spares (+6.5%): 4 x 30,586 + 32,333 | 155,028 (+6.8%) |
+| partition outline | 1:3.5 at 54% | 232.4 x 66.4 um (3.499), 55.9% | same partition |
+| top outline | square, at most 12 um between partitions | 345.6 um square; gaps 12.00, 11.98, 12.00 um | the same |
+| SLVT share | at most 35% | 7.1% partition, 4.2% top, 6.5% in all | 7.1%, 4.2%, 6.5% |
+| clock insertion through the hierarchy | at most 600 ps | 399.1 to 506.5 ps at SS, 248.3 to 335.2 ps at FF | the same |
+| clock skew through the hierarchy | at most 100 ps | 84.7 ps at SS, 71.7 ps at FF | 84.7 ps at SS, 71.7 ps at FF |
+| partition's own tree | insertion 300 ps, spread 40 ps at SS | 293.2 ps, 38.5 ps | same partition |
+| clock slew | at most 60 ps | 51.5 ps at SS, 42.2 ps at FF | 51.5 ps at SS, 42.2 ps at FF |
+| port skew | 5% of the period | 19.7 ps (sign-off) | 19.6 ps (sign-off) |
+| IR drop | 1.5% per rail per level, 3% in all | 1.383% VDD, 1.427% VSS in all (IR shares) | 1.383% VDD, 1.427% VSS in all (IR shares) |
+| partition reset pins | at most 100 ps at SS | at most 20.7 ps | not measured |
+| scan, four-state | every chain flushed, no control output unknown | 9 and 42 chains flushed; none unknown | 42 chains flushed; none unknown |
+| DRC, LVS | clean | 0 violations beyond a stock block's, LVS clean, at both levels (sign-off) | the same (sign-off) |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 93.3% and 95%; top 90% and 95% (sign-off) | 90% and 95% (sign-off) |
 
 ### Release 1.0
 
