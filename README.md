@@ -46,7 +46,7 @@ T1, F15, F16), spare cells in both levels (`runs/spare_cells.rst`), a transition
 repeaters on the top's reset distribution (`runs/transition_limit.rst`), a top core clock that shares a trunk to a
 centre and an H over the partition column (`runs/txs_top_clock_trunk.rst`), and the deficit round robin's fixes.
 
-`.ci/run` passed from a clean clone of commit e439e48 (the flow of 241dfe8, with `signoff/pending` not yet emptied)
+`.ci/run` passed from a clean clone of commit fad4e03 with an empty HOME in 2090 s on cores 0 to 14, and earlier from e439e48
 with an empty HOME in 2,071 s on cores 8 to 14.
 
 **Release 1.1 is signed off:** `make signoff SIGNOFF_FLAGS=--record` at commit ed404f1, run from a clean clone with an
